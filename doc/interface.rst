@@ -1,0 +1,191 @@
+Carrier recovery block: interface
+=================================
+
+The block has a symbol input from timing recovery and the register port on the
+west edge, and the symbol output to the demapper on the east edge. Symbols move on
+``clk`` (115 MHz), and the register port on ``reg_clk`` (40 MHz), which is
+asynchronous to ``clk``. The arithmetic behind the outputs is in the plan
+(``doc/plan.rst``).
+
+Ports
+-----
+
+===================  ====  =====  ===========  =====  ==================================
+port                 dir   width  clock        edge   function
+===================  ====  =====  ===========  =====  ==================================
+``clk``              in    1                   west   core clock, 8.695 ns
+``rst_n``            in    1      async        west   core reset, active low
+``in_valid``         in    1      ``clk``      west   a symbol is on ``in_i``, ``in_q``
+``in_i``             in    10     ``clk``      west   in-phase, two's complement
+``in_q``             in    10     ``clk``      west   quadrature, two's complement
+``reg_clk``          in    1                   west   register port clock, 25 ns
+``reg_rst_n``        in    1      async        west   register port reset, active low
+``reg_req``          in    1      ``reg_clk``  west   request level
+``reg_write``        in    1      ``reg_clk``  west   1 for a write, 0 for a read
+``reg_addr``         in    8      ``reg_clk``  west   word address
+``reg_wdata``        in    32     ``reg_clk``  west   write data
+``reg_ack``          out   1      ``reg_clk``  west   acknowledge level
+``reg_rdata``        out   32     ``reg_clk``  west   read data, valid while ``reg_ack``
+``test_mode``        in    1      static       west   1 in scan shift and test
+``scan_en``          in    1      static       west   scan shift enable
+``scan_in``          in    9                   west   scan chain inputs
+``out_valid``        out   1      ``clk``      east   a symbol is on the outputs
+``out_i``            out   10     ``clk``      east   corrected in-phase
+``out_q``            out   10     ``clk``      east   corrected quadrature
+``out_slot_start``   out   1      ``clk``      east   first symbol of the header or a slot
+``out_pilot``        out   1      ``clk``      east   pilot symbol
+``out_header``       out   1      ``clk``      east   header symbol
+``scan_out``         out   9                   east   scan chain outputs, 0 unless
+                                                      ``test_mode``
+===================  ====  =====  ===========  =====  ==================================
+
+Every symbol and register port signal is registered at the port. Chains 0 to 7
+of the scan chains run on ``clk`` and chain 8 on ``reg_clk``. In functional use
+``test_mode`` and ``scan_en`` are held at 0.
+
+Timing at the pins
+------------------
+
+Budgets count from the mean clock arrival at the registers.
+
+=====================================  ===========  ===========================
+ports                                  clock        budget outside the block
+=====================================  ===========  ===========================
+``in_*``                               ``clk``      3.1 ns input delay
+``out_*``                              ``clk``      4.3 ns output delay, 20 fF
+``reg_req``, ``reg_write``,            ``reg_clk``  10 ns input delay
+``reg_addr``, ``reg_wdata``
+``reg_ack``, ``reg_rdata``             ``reg_clk``  10 ns output delay
+every port in scan shift (40 ns)       both         10 ns each way
+=====================================  ===========  ===========================
+
+Symbol input and output
+-----------------------
+
+A symbol is taken on every rising edge of ``clk`` with ``in_valid`` high, at up to
+one per cycle. There is no back pressure. The symbol taken ``n``-th after reset
+leaves on ``out_valid`` in step with the input: exactly 10 cycles after the
+symbol ``n + 8846`` is taken. At full rate that is 8,856 cycles after it entered.
+When the input pauses, the output pauses with it, and the last 8,846 symbols wait
+in the buffer until the input resumes. The first 8,846 symbols after a core reset
+produce no output.
+
+``out_i``, ``out_q`` and the three flags hold their values while ``out_valid`` is
+low. The flags come from the frame that frame timing found (the plan's frame
+geometry): ``out_header`` on the 90 header symbols, ``out_pilot`` on the 36
+symbols of each pilot block, and ``out_slot_start`` on the first header symbol
+and the first symbol of each slot. Outside a known frame all three are 0.
+
+Register port
+-------------
+
+Each access is a four-phase handshake, synchronous to ``reg_clk`` at the pins:
+
+#. The master drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises
+   ``reg_req``. They must stay stable until ``reg_ack`` is seen high.
+#. The block performs the access in the core and raises ``reg_ack``. For a read,
+   ``reg_rdata`` is valid from the same edge. For a write it is 0.
+#. The master lowers ``reg_req``.
+#. The block lowers ``reg_ack``. The master may start the next access on the
+   next edge after it sees ``reg_ack`` low.
+
+The request level crosses into the core through a synchronizer, the address and
+data are crossed as qualified data held by the handshake, and the acknowledge
+returns through a synchronizer. An access takes about 10 ``reg_clk`` cycles from
+``reg_req`` to ``reg_ack``, depending on the clock phases. A write takes effect in
+the core before ``reg_ack`` rises, and a read returns the value at one core cycle
+before ``reg_ack`` rises.
+
+Register map
+------------
+
+Addresses are word addresses. Unlisted addresses read 0 and ignore writes. Bits
+not listed read 0 and ignore writes.
+
+=======  ==================  ======  =====================  ==================================
+addr     name                access  reset                  function
+=======  ==================  ======  =====================  ==================================
+0x00     ``ID``              RO      0x43520001             block and version
+0x01     ``STATUS``          RO      0                      bit 0 locked, bit 1 output
+                                                            running, bits 31:16 frame starts
+                                                            since reset (wraps)
+0x02     ``NCO_FREQ``        RW      0                      frequency word ``F`` in 2^-32
+                                                            turn per symbol; reads the
+                                                            current value
+0x03     ``FRAME_SLOTS``     RW      360                    bits 9:0, slots per frame ``S``
+                                                            (1 to 1023; 0 reads back 0 and
+                                                            acts as 1)
+0x04     ``PEAK_THRESHOLD``  RW      2048                   bits 17:0, correlator peak
+                                                            threshold
+0x05     ``LOOP_GAIN``       RW      13107                  bits 15:0, estimator gain
+0x06     ``UPDATE_BLOCKS``   RW      4                      bits 3:0, pilot blocks per
+                                                            frequency update, 0 stops updates
+0x07     ``MISS_LIMIT``      RW      3                      bits 3:0, flywheeled headers
+                                                            before acquisition
+0x08     ``BLOCK_PHASE``     RO      0                      bits 15:0, the last smoothed block
+                                                            phase pushed, 2^-16 turn
+0x10     ``HEADER_REF0``     RW      0x8F2D910F             reference bits 31:0
+0x11     ``HEADER_REF1``     RW      0x15C22F3F             reference bits 63:32
+0x12     ``HEADER_REF2``     RW      0x00001324             reference bits 79:64
+=======  ==================  ======  =====================  ==================================
+
+Reference bits at and above ``CORRELATOR_TERMS`` read 0 and ignore writes. At the
+planned 64 terms, ``HEADER_REF2`` reads 0.
+
+Where requests meet
+-------------------
+
+The frequency word ``F`` has three writers. A register write of ``NCO_FREQ`` wins
+over a seed and an update on the same edge, a seed wins over an update, and the
+loser is dropped. A register write of ``NCO_FREQ`` also cancels a pending seed and
+an update in flight, clears the lag sums and returns frame timing to acquisition,
+so the next header found seeds ``F`` again. A seed cancels an update in flight.
+Because the register write reaches the core through a synchronizer, its edge
+relative to the symbol stream is not defined. Software that needs a known
+frequency writes ``NCO_FREQ`` while the input is idle.
+
+A write of ``FRAME_SLOTS`` affects the next frame start only, a detected or a
+flywheeled one. A write of ``PEAK_THRESHOLD``, ``HEADER_REF*``, ``MISS_LIMIT``,
+``UPDATE_BLOCKS`` or ``LOOP_GAIN`` takes effect on the next core cycle after the
+write, in whatever state the units are. A read of ``NCO_FREQ`` in the cycle of a
+seed or update returns either the old or the new value.
+
+Resets
+------
+
+=================================  ======================================================
+event                              outcome
+=================================  ======================================================
+``rst_n`` low                      the core returns to its reset state, symbols are
+                                   dropped, ``out_valid`` is 0, ``reg_ack`` is held low
+                                   and a pending request waits
+``rst_n`` released                 the core starts empty, the first output appears after
+                                   8,846 symbols, a request still raised is served
+``reg_rst_n`` low                  ``reg_ack`` is 0, the front end ignores ``reg_req``,
+                                   and the core is not affected
+``reg_rst_n`` released             the next rising ``reg_req`` starts a new access
+=================================  ======================================================
+
+A reset of one domain alone in the middle of an access ends as follows.
+
+* Core reset after the request is captured: the access has either not reached the
+  core, or it was performed and its effect was then cleared by the reset. The
+  acknowledge synchronizer is cleared and ``reg_ack`` stays low while the core is
+  in reset. Once the core leaves reset, the request, if still raised, is performed
+  and acknowledged. A write is therefore applied after the reset, never lost
+  silently.
+* Core reset after ``reg_ack`` rose: ``reg_ack`` falls within three ``reg_clk``
+  cycles of the reset. If the master still holds ``reg_req``, the access is
+  performed again after the reset and acknowledged. A read then returns the reset
+  value.
+* Front-end reset after the request is captured: ``reg_ack`` stays 0. The address
+  and data that the core may already be using are held until the core's
+  acknowledge is seen low, so the core performs the access exactly once with the
+  captured address and data, or not at all. The master cannot tell which, and
+  repeats the access after the reset.
+* Front-end reset after ``reg_ack`` rose: ``reg_ack`` falls at once. The access has
+  been performed exactly once.
+
+The first access after either reset behaves as any other, including one whose
+``reg_req`` rises in the first ``reg_clk`` cycle after ``reg_rst_n`` is released,
+or in the first cycle after the core's reset ends.

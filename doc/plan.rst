@@ -1,0 +1,468 @@
+Carrier recovery block: specification and plan
+==============================================
+
+The block sits between timing recovery and the demapper of a DVB-S2X very-low-SNR
+demodulator. It takes one complex symbol per 115 MHz cycle, removes the carrier
+frequency and phase offset, and hands each symbol to the demapper exactly six
+pilot periods (8,856 symbols) after it arrived. A header correlator finds each
+frame and seeds the carrier frequency. A pilot estimator refines the frequency in
+a loop around the input derotator and measures one phase per pilot block. The
+symbols wait in an eight-bank slot buffer until the pilot blocks on both sides of
+them are measured, and the output derotator then applies a phase interpolated
+between those blocks.
+
+The estimators follow "Simple and Robust Carrier Frequency Recovery for DVB-S2"
+(ICACT 2010), section II: the Luise-Reggiannini estimator with nine lags for the
+fine frequency, the pilot-block phase detector, and the linear phase interpolation
+over a pilot period of 1,476 symbols.
+
+The top module and the only sign-off level is ``carrier_recovery``. It is
+implemented flat. Ports, the register port protocol and the register map are in
+the interface description (``doc/interface.rst``).
+
+Frame geometry
+--------------
+
+A frame is a 90-symbol header followed by ``S`` slots of 90 symbols, with a
+36-symbol pilot block after every 16th slot except after the last slot. With
+``P = floor((S - 1) / 16)`` pilot blocks the frame is ``90 + 90 S + 36 P`` symbols
+long. ``S`` comes from the ``FRAME_SLOTS`` register (reset value 360, so a frame
+of 33,282 symbols with 22 pilot blocks).
+
+Within a frame, symbol ``k = 0`` is the first header symbol. For ``k >= 90`` let
+``j = k - 90``, ``q = floor(j / 1476)`` and ``r = j mod 1476``. The symbol is a
+pilot when ``r >= 1440`` and ``q < P``, and otherwise a data symbol of slot
+``16 q + floor(r / 90)``. A slot starts where ``r < 1440`` and ``r mod 90 = 0``.
+The centre of pilot block ``q`` (its node) is the pilot with ``r = 1458``, the
+19th of 36.
+
+Every symbol after the header, pilots included, is scrambled by the PL scrambling
+sequence of code 0 (EN 302 307 section 5.5.4), with index ``i = j``. The block
+supports scrambling code 0 only. The sequences start as ``x(0) = 1``, ``x(1 .. 17)
+= 0`` and ``y(0 .. 17) = 1``, and continue as ``x(i + 18) = x(i + 7) xor x(i)`` and
+``y(i + 18) = y(i + 10) xor y(i + 7) xor y(i + 5) xor y(i)``. With ``z(i) = x(i)
+xor y(i)``, the scrambling value is ``R(i) = 2 z((i + 131072) mod 262143) + z(i)``,
+and a scrambled symbol is the plain one turned by ``R`` quarter turns
+counter-clockwise.
+
+Symbol format and positions
+---------------------------
+
+I and Q are 10-bit two's complement numbers. The nominal level from timing
+recovery is a magnitude of about 256 (QPSK points near (181, 181)). Each unit that
+needs positions counts the valid symbols of its own input stream from zero after
+reset, modulo 11,808 (eight pilot periods). Position ``p`` is the ``p``-th valid
+symbol sampled at the input since reset, modulo 11,808.
+
+Cycle conventions
+-----------------
+
+A symbol is *sampled on edge t* when ``in_valid`` is high at rising edge ``t`` of
+``clk`` and the input port registers take it. All fixed latencies below count
+from that edge. The write side flows every cycle and carries a valid bit with each
+symbol, so none of them stretches when the input has gaps.
+
+====================================================  =========================
+event                                                 edge
+====================================================  =========================
+symbol sampled (input port registers)                 t
+derotated symbol leaves the input derotator           t + 5
+peak decision (symbol after the peak sampled on t)    t + 7
+seed written to the frequency register                t + 15
+update written (last pilot of a block sampled on t)   t + 22
+output of symbol ``n`` (symbol ``n + 8846`` on t)     t + 10
+====================================================  =========================
+
+Input derotator and NCO
+-----------------------
+
+The NCO holds a 32-bit phase ``P`` and a 32-bit frequency ``F``, both in units of
+2^-32 turn, and both reset to zero. The symbol sampled on edge ``t`` is derotated
+by the value that ``P`` holds during cycle ``t``. At edge ``t + 1``, if that symbol
+was valid, ``P`` becomes ``P + F`` (modulo 2^32) with the value that ``F`` held
+during cycle ``t``. A frequency written on edge ``w`` therefore first changes the
+phase of the first valid symbol sampled after ``w``.
+
+The derotation uses the 10 top bits of the phase, ``a = P[31:22]``, and the table
+values ``c = round(511 cos(2 pi a / 1024))`` and ``s = round(511 sin(2 pi a /
+1024))``. Rounding is to the nearest integer. With input ``(x, y)`` the products
+are
+
+* ``u = x c + y s``
+* ``v = y c - x s``
+
+and the outputs are ``clamp((u + 256) >> 9)`` and ``clamp((v + 256) >> 9)``, where
+``>>`` is an arithmetic shift (floor) and ``clamp`` limits to -512..511. The
+output derotator uses the same arithmetic.
+
+Three writers change ``F``, at most one of them in a cycle:
+
+============  ====================================  ==========================
+priority      writer                                effect on ``F``
+============  ====================================  ==========================
+1             register write of ``NCO_FREQ``        ``F = wdata``
+2             seed from a header peak               ``F = angle << 16``
+3             estimator update                      ``F = F + increment``
+============  ====================================  ==========================
+
+When a register write and a seed or an update fall on one edge, the register
+write is applied and the others are dropped. A seed that meets an update applies
+and the update is dropped. A register write of ``NCO_FREQ`` also cancels a seed
+whose peak has been decided but not yet applied, cancels an update in flight,
+clears the estimator's lag sums and block count, and returns frame timing to
+acquisition. A seed cancels an update in flight and clears the lag sums and block
+count. These rules make the result independent of how close the writers come.
+
+Header correlator
+-----------------
+
+The correlator works on the raw symbols from the input port registers, so the
+angle of its peak is the whole carrier offset. For each valid symbol ``r_n`` with
+previous valid symbol ``r_(n-1)`` (zero after reset) it forms the differential
+product ``d_n = r_n conj(r_(n-1))``:
+
+* ``dI = (xn x(n-1) + yn y(n-1)) >> 10``
+* ``dQ = (yn x(n-1) - xn y(n-1)) >> 10``
+
+each an 11-bit number. With ``N = CORRELATOR_TERMS`` (64, allowed 40 to 80) and
+reference bits ``b_k`` from the ``HEADER_REF`` registers, the correlation at
+symbol ``n`` is
+
+``C_n = sum over k = 0 .. N-1 of (-1)^(b_k) d_(n-N+1+k)``
+
+A header whose first symbol is at position ``h`` gives its peak at ``n = h + N``.
+The header is pi/2-BPSK, so at zero offset the differential products of a clean
+header are ``+j`` or ``-j`` times a sign. Reference bit ``k`` is 1 where the
+product of header symbols ``k + 1`` and ``k`` is ``-j``, so that a clean header
+gives ``C = j M`` with ``M > 0``. The correlator turns ``C`` by -90 degrees:
+``A = CQ`` and ``B = -CI``. Its magnitude is ``m = max(|A|, |B|) + (min(|A|, |B|)
+>> 1)``.
+
+The reset value of the reference comes from the start-of-frame field (0x18D2E82,
+26 bits) followed by the PLS code of PLS value 0 (the scrambling word
+0x719D83C953422DFA, 64 bits), both sent MSB first and mapped as in EN 302 307
+section 5.5.2 (even symbol indices from 0 on ``(1 + j)``, odd ones on ``(-1 + j)``,
+times ``1 - 2y``). Bit ``k`` of the 80-bit reference is then bit ``k`` of
+0x132415C22F3F8F2D910F. Only bits 0 to ``N - 1`` are used.
+
+Symbol ``n`` is a peak when ``m_n >= PEAK_THRESHOLD``, ``m_n > m_(n-1)`` and
+``m_n >= m_(n+1)``, where the neighbours are the previous and next valid symbols.
+The decision is made when the next valid symbol has been sampled, on edge ``t +
+7`` after that symbol's sampling edge ``t``. For every peak decided while frame
+timing is in acquisition, the angle ``alpha = atan2(B, A)`` is computed with the
+vectoring CORDIC below, giving a 16-bit angle in units of 2^-16 turn, and the seed
+``F = alpha << 16`` is written on edge ``t + 15``.
+
+Arctangent
+----------
+
+Every arctangent in the block is the same CORDIC in vectoring mode. Its inputs
+``(x, y)`` are extended by two bits. If ``x < 0`` the vector is turned by half a
+turn (``x = -x``, ``y = -y``, ``z = 32768``), else ``z = 0``. Then for ``i = 0 ..
+14``: if ``y >= 0``, ``x, y, z = x + (y >> i), y - (x >> i), z + T_i``, else ``x,
+y, z = x - (y >> i), y + (x >> i), z - T_i``, where ``>>`` is an arithmetic shift
+and
+
+``T = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1``
+
+(``T_i = round(65536 atan(2^-i) / (2 pi))``). The angle is ``z`` modulo 2^16, a
+signed number of 2^-16 turn. The zero vector gives angle 0.
+
+Frame timing
+------------
+
+Frame timing has two states. In acquisition, every peak decision starts a frame at
+``h = n - N``, requests a seed, captures ``S`` from ``FRAME_SLOTS`` and moves to
+the locked state. When locked, the next header is expected at ``h + L`` where ``L``
+is the captured frame length. A peak at ``n = h_expected + N + e`` with ``e`` in
+-2..2 retimes the frame to ``h = h_expected + e``, and the miss count is cleared.
+If no peak falls in that window, the frame start is flywheeled at ``h_expected``
+and the miss count increments. When the miss count would exceed ``MISS_LIMIT``,
+frame timing returns to acquisition instead and no frame starts. The first peak in the
+window wins. The window closes with the decision on symbol ``h_expected + N +
+2``, and a flywheeled frame starts then.
+Peaks outside the window are ignored while locked. ``S`` is read only at each
+frame start, so a register change affects neither the frame being received nor
+frames in the buffer.
+
+At each frame start frame timing pushes a frame event ``(h, S)`` to the read side.
+It counts the frame's symbols on the derotated stream and gives the estimator,
+for each derotated symbol, whether it is a pilot, the pilot's index in its block,
+and a strobe on the first symbol after the header, where the scrambling sequence
+starts.
+
+Pilot estimator
+---------------
+
+The estimator takes derotated symbols, so it measures the residual offset left by
+the NCO. For each pilot ``(x, y)`` with scrambling index ``i`` and scrambling
+value ``R = R(i)`` (0 to 3), it first removes the scrambling by turning the
+symbol by ``-R`` quarter turns (``R = 1`` gives ``(y, -x)``, ``R = 2`` gives ``(-x,
+-y)``, ``R = 3`` gives ``(-y, x)``), then the pilot modulation ``(1 + j)`` by
+multiplying with ``(1 - j)`` (giving ``(x + y, y - x)``), and rounds each part to
+6 bits: ``z = clamp((w + 16) >> 5)`` limited to -31..31.
+
+A pilot with index 0 starts a block, and a block counts only when its pilot with
+index 35 arrives, so a block cut short by a return to acquisition is dropped.
+Over the 36 pilots ``z_0 .. z_35`` of each block it accumulates, for ``m = 1 ..
+9``,
+
+``A_m = A_m + sum over k = m .. 35 of z_k conj(z_(k-m))``
+
+(real part ``zk.I z(k-m).I + zk.Q z(k-m).Q``, imaginary part ``zk.Q z(k-m).I -
+zk.I z(k-m).Q``). After ``UPDATE_BLOCKS`` blocks it forms the weighted sum ``W =
+sum w_m A_m`` with ``w = 49, 51, 52, 54, 56, 58, 60, 62, 64`` (that is
+``round(64 x 27 / (36 - m))``, the Luise-Reggiannini normalisation by ``36 - m``),
+takes its angle ``beta`` with the CORDIC, and adds ``increment = beta x LOOP_GAIN``
+(a signed 16-bit angle times an unsigned 16-bit gain, modulo 2^32) to ``F``. The
+sums and the block count then clear. The reset gain 13,107 is ``2^16 / 5``, the
+full correction ``beta / (pi (M + 1))`` for ``M = 9``. ``UPDATE_BLOCKS = 0``
+stops the updates. The update lands on edge ``t + 22`` after the last pilot of the
+block was sampled on edge ``t``, within the 28 cycles that the loop allows.
+
+For each block it also sums ``B = sum z_k`` and takes its angle ``theta_k`` with
+the CORDIC. The block phases are smoothed over neighbouring blocks with the
+differences taken modulo one turn, which unwraps them:
+
+``s_k = theta_k + ((wrap(theta_(k-1) - theta_k) + wrap(theta_(k+1) - theta_k)) >> 2)``
+
+modulo 2^16, where ``wrap`` reads a 16-bit difference as signed. For the first
+block after reset ``theta_(k-1)`` is ``theta_k``. When ``theta_(k+1)`` is known,
+the estimator pushes the phase event ``(c_k, s_k)`` with the node position
+``c_k`` of block ``k``.
+
+Slot buffer
+-----------
+
+Bank ``b`` holds the derotated symbols with ``floor(p / 1476) mod 8 = b``, three to
+a word at word ``floor((p mod 1476) / 3)``, with the symbol ``p mod 3 = 0`` in bits
+19:0, ``1`` in bits 39:20 and ``2`` in bits 59:40 (I in the upper ten bits of each
+field). Bits 63:60 are written as zero. A word is written when its third symbol
+arrives. The read side reads a word when the first of its symbols is due and
+unpacks the next two from a holding register.
+
+The read position is 8,846 symbols behind the write position, so the read bank is
+five or six banks behind the write bank. A bank never sees a read and a write in
+one cycle, so single-port macros suffice. Each bank's data out is captured by its
+own register beside the macro, and the eight-way selection is made one cycle
+later.
+
+Output derotator
+----------------
+
+The read side advances on the pipelined ``in_valid``. Symbol ``n`` is read when
+symbol ``n + 8846`` is sampled on edge ``t`` and leaves on edge ``t + 10``, so at
+full rate every symbol leaves exactly 8,856 cycles after it was sampled. The first
+8,846 symbols after reset produce no output. ``out_valid`` is high for one cycle
+per symbol, and the other outputs hold their values while it is low.
+
+Flags come from the frame events. When the read position reaches the position
+``h`` of the oldest frame event, a frame of ``S`` slots starts there, and the
+geometry above gives ``out_header`` (``k < 90``), ``out_pilot`` and
+``out_slot_start`` (set on the first header symbol and on the first symbol of
+every slot). After the frame's last symbol all flags stay low until the next frame
+event.
+
+The phase applied to symbol ``n`` is a 32-bit accumulator ``phi`` in 2^-32 turn.
+When the read position reaches the node ``c_k`` of the oldest phase event, the
+event is taken, ``phi = s_k << 16``, and the step for the following symbols is
+``step = (wrap(s_(k+1) - s_k) x 45466) >> 10``, with ``s_(k+1)`` from the next
+event (``45466 / 1024`` is ``2^16 / 1476`` to five digits). If no next event is
+queued, the step is zero. At every other symbol ``phi = phi + step``. Before the
+first event ``phi`` is zero. The symbol is derotated with the top ten bits of
+``phi`` by the derotator arithmetic above.
+
+Both event queues hold eight entries (at most seven pilot events and five frame
+starts fall in 8,856 symbols). An event that finds its queue full is dropped.
+
+Resets
+------
+
+``rst_n`` resets the core. ``P``, ``F``, every counter, both queues, frame timing,
+the estimator and the registers go to their reset values, symbols are dropped
+while it is low, and register requests wait unacknowledged. The SRAM contents are
+not cleared. No stale word reaches the output because the read side starts only
+after 8,846 new symbols. ``reg_rst_n`` resets only the register port front end.
+Both are asserted asynchronously and released through two-stage synchronizers,
+bypassed by ``test_mode``. What each reset does to a register access is stated in
+the interface description.
+
+Frequency loop budget
+---------------------
+
+A new frequency word must act on the input derotator no more than 28 cycles after
+the last pilot symbol of a block is sampled. The estimator sits beside the
+buffer, about 1 mm from the NCO, so both directions are pipelined.
+
+==========================================  ======
+step                                        cycles
+==========================================  ======
+input register                              1
+phase accumulator                           1
+sine and cosine                             2
+complex multiply, round                     2
+transport to the estimator                  2
+descramble, round to 6 bits                 1
+lag products, accumulate                    2
+weighted sum of nine lags                   2
+arctangent, three iterations a cycle        6
+loop gain                                   1
+transport to the NCO                        2
+frequency register                          1
+total                                       23
+==========================================  ======
+
+The frequency register is written on edge ``t + 22``, so the first symbol derotated
+with the new frequency is sampled on edge ``t + 23``. The five spare cycles belong
+to placement.
+
+Clocks, gating and idle power
+-----------------------------
+
+``clk`` runs everything but the register port front end, which runs on
+``reg_clk``. Just after the root, integrated clock gates (``sg13g2_slgcp_1`` behind
+the ``clock_gate`` wrapper, test enable on ``test_mode``) cut four branches: the
+input branch (derotator, correlator and frame timing datapaths), the estimator,
+the buffer interfaces and the read side. Each enable is the branch's own advance
+signal one cycle ahead of the edge that needs it: the valid bits in flight on the
+write side, the estimator's pilots and update sequence, the buffer's write and
+read strobes, and the pipelined ``in_valid`` on the read side. The three
+frequency-write strobes join the input branch's enable, so an update that lands
+while the input is idle is not lost. The input port registers, the
+synchronizers, the gate enables, the stage valid flags and ``out_valid`` stay on
+the ungated clock.
+
+With the input idle and the register port live only those free-running registers
+toggle, which should leave well under the 15% of full-load power that the
+specification allows.
+
+The insertion delay is planned at 2.4 ns at the slow corner against the 2.7 ns
+cap. The macros' input hold is large (data 1.05 ns slow), so the SRAM clock pins
+are tapped 0.8 to 1.0 ns ahead of the register leaves, which meets write hold
+without delay cells and adds the same margin to the read path.
+
+Floorplan
+---------
+
+Eight macros of 784.48 x 191.34 um make 1.20 mm2. The standard cells of the
+scan-inserted netlist were estimated at 0.59 mm2, so at 53% utilization the core
+is about 3.38 mm2, or 2,325 x 1,453 um at 1.6 to 1. The outline is recomputed
+from the netlist at RTL freeze and then fixed.
+
+The macros stand in two columns of four at the east side. Their pins are on the
+bottom edge, on Metal2, and they block Metal1 to Metal4, so they are paired to
+face shared channels. From south to north, row 0 sits on the core edge mirrored
+(pins up), row 1 unmirrored above the south channel, row 2 mirrored back to back
+with row 1, and row 3 unmirrored on the north core edge above the north channel.
+Each channel is about 330 um tall and holds the interfaces of its four banks. A
+vertical channel of about 40 um between the columns and an east strip of about
+100 um carry north-south wires, since only Metal5 crosses a macro.
+
+The west zone holds the input port registers, NCO, derotator, correlator and
+frame timing near the ``in_*`` pins, and the register port near the ``reg_*``
+pins. The packer and the estimator sit at the west mouths of the two channels.
+The east strip holds the read merge, interpolator, output derotator and output
+registers next to the ``out_*`` pins.
+
+Power grid
+----------
+
+Metal1 rails follow the rows. Metal5 straps run east-west over logic and macros
+and cross the macros' vertical Metal4 supply pins. TopMetal1 straps run
+north-south and are the block's supply pins. TopMetal2 belongs to the chip and is
+left empty. Signals use Metal1 to Metal5. The static drop budget is 3% of the
+supply on each rail.
+
+Scan and test
+-------------
+
+Every register is a scan flop, stitched by location after the first global
+placement: eight chains on ``clk`` and one on ``reg_clk``, because no lockup latch
+is on the approved cell list. In shift mode ``scan_en`` and ``test_mode`` are 1,
+the clock gates pass the clock and the reset synchronizers are bypassed.
+``scan_out`` is gated by ``test_mode``, so it is constant in functional mode.
+
+Approved cell list
+------------------
+
+A build-time script reads the installed kit and writes the approved subset. It
+removes four-input NAND and NOR, every cell with a series stack of four
+transistors, four-input muxes, tristate buffers and inverters, latches other than
+integrated clock gates, and the smallest delay cell. Synthesis, every repair and
+the tree builder read only that list, and the project's own check finds no other
+cell in any netlist or in the routed database.
+
+Units
+-----
+
+One module per file. Each unit that counts positions counts its own input
+stream. ``reset_n`` below is the synchronized core reset.
+
+=====================  ==================================================================
+module                 function
+=====================  ==================================================================
+``carrier_recovery``   top: port registers, reset synchronizers, branch clock gates,
+                       transport registers, unit instances
+``input_derotator``    NCO (phase, frequency and its three writers), sine and cosine,
+                       complex multiply
+``header_correlator``  differential products, sliding correlation, magnitude, peak
+                       decision, seed arctangent
+``frame_timing``       acquisition and lock, frame geometry on the derotated stream,
+                       frame events
+``pilot_estimator``    scrambling sequence, descrambling, lag sums, frequency update,
+                       block phase, smoothing, phase events
+``slot_buffer``        packing, bank rotation, write and read addressing, capture
+                       registers, eight-way read select, unpacking
+``sram_bank``          wrapper of one ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+``output_derotator``   event queues, read-side frame tracker, phase interpolation,
+                       derotation, output registers
+``register_port``      request/acknowledge front end on ``reg_clk``, crossing, register
+                       file on ``clk``
+``cordic_vectoring``   the arctangent, pipelined three iterations a cycle
+``sincos_table``       the 1,024-point sine and cosine table, by quadrant symmetry
+``event_queue``        eight-entry queue
+``clock_gate``         wrapper of ``sg13g2_slgcp_1``
+``synchronizer``       two-stage synchronizer
+``reset_synchronizer`` asynchronous assert, synchronous release, ``test_mode`` bypass
+=====================  ==================================================================
+
+The signals between units, with the edge on which each is registered, relative to
+the sampling edge ``t`` of the symbol concerned:
+
+=================================================  ==================================  ==========
+signal                                             from, to                            edge
+=================================================  ==================================  ==========
+``sample_valid``, ``sample_i``, ``sample_q``       port registers, derotator and       t
+                                                   correlator
+``derotated_valid``, ``derotated_i``,              derotator, frame timing,            t + 5
+``derotated_q``                                    estimator, buffer
+``peak_valid``                                     correlator, frame timing            t + 7
+                                                   (``t`` of the symbol after the
+                                                   peak)
+``seed_valid``, ``seed_frequency``                 correlator, derotator               t + 14
+``pilot_valid``, ``pilot_index``,                  frame timing, estimator             t + 6
+``data_start``
+``update_valid``, ``update_increment``             estimator, derotator                t + 21
+                                                   (``t`` of the block's last pilot)
+``frame_event_valid``, position, slots             frame timing, output derotator      any
+``phase_event_valid``, position, phase             estimator, output derotator         any
+``read_valid``, ``read_i``, ``read_q``             buffer, output derotator            t + 5
+                                                   (``t`` of symbol ``n + 8846``)
+``freq_write``, ``freq_value``                     register file, derotator            any
+=================================================  ==================================  ==========
+
+The derotator writes ``F`` on the edge after each strobe, so the seed lands on
+``t + 15`` and the update on ``t + 22``. ``acquiring`` (frame timing to the
+correlator) is sampled at each peak decision to decide whether a seed follows.
+``freq_write`` also goes to the correlator (cancel a pending seed), the estimator
+(cancel and clear) and frame timing (return to acquisition). ``seed_valid`` also
+goes to the estimator (cancel and clear).
+
+Each unit in a gated branch takes ``clk`` and its branch's ``gated_clk``, and
+drives ``clock_enable``, registered on ``clk``, which must be high in the cycle
+before every edge on which a register on ``gated_clk`` has to change. The top ORs
+the enables of the derotator, correlator and frame timing for the input branch.
+The estimator, the buffer and the output derotator each have their own gate.
+Registers that must change while their branch is idle (valid flags, counters that
+follow ``in_valid``, the enables themselves) stay on ``clk``. The register file is
+on ``clk``.

@@ -1,0 +1,87 @@
+# Carrier recovery block: the specification's limits
+
+kind = "block"
+kit = "ihp-sg13g2"
+
+# about 32,000 instances planned; ceiling at twice that
+cells = 64000
+
+[limits]
+ir_drop_pct = 3
+
+# signals on Metal1 to Metal5, grid up to TopMetal1, TopMetal2 is the chip's
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# clocks by mode
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 8.695
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = ["reg_clk"]
+modes = ["func"]
+period_ns = 25.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.3]
+
+# symbol input from timing recovery
+[[timing.port]]
+name = ["in_*"]
+modes = ["func"]
+input_ns = [0.0, 3.1]
+
+# demapper output across the die
+[[timing.port]]
+name = ["out_*"]
+modes = ["func"]
+output_ns = [0.0, 4.3]
+load_ff = 20.0
+
+# register port
+[[timing.port]]
+name = ["reg_req", "reg_write", "reg_addr*", "reg_wdata*"]
+modes = ["func"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["reg_ack", "reg_rdata*"]
+modes = ["func"]
+output_ns = [0.0, 10.0]
+
+# scan shift, every port
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# clock sources
+[[timing.port]]
+name = ["clk", "reg_clk"]
+driver = "sg13g2_buf_8"
+
+# drivers and loads, every mode
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_2"
+load_ff = 10.0
+
+# one symbol per cycle sustained at 115 MHz
+[[goal]]
+figure = "bench_msym_per_s"
+min = 115.0
+
+# six pilot periods of 1,476 symbols, at full rate
+[[goal]]
+figure = "bench_latency_cycles"
+min = 8856
+max = 8856
