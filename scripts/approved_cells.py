@@ -237,6 +237,7 @@ class Cell:
         self.outputs = sorted(name for name, pin in self.pins.items() if pin.value('direction') == 'output')
         self.three_state = sorted(name for name, pin in self.pins.items() if pin.value('three_state'))
         self.latches = group.children('latch')
+        self.flip_flops = group.children('ff')
         self.clock_gate = group.value('clock_gating_integrated_cell')
 
     @staticmethod

@@ -1,0 +1,108 @@
+# carrier_recovery build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+TOP := carrier_recovery
+DESIGN := design.json
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+MEMORY := RM_IHPSG13_1P_512x64_c2_bm_bist
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STDCELL_KIT := $(KIT)/sg13g2_stdcell
+SRAM_KIT := $(KIT)/sg13g2_sram
+
+BUILD := build
+CELLS_DIR := $(BUILD)/cells
+SYNTH_DIR := $(BUILD)/synth
+EQUIV_DIR := $(BUILD)/equiv
+
+# RTL from the design description
+ifneq ($(wildcard $(DESIGN)),)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)")).get("inc") or []))')
+endif
+
+include tools/tools.mk
+
+.PHONY: help cells synth check-cells check-cells-fault equiv FORCE
+
+help:
+	@echo "make cells              approved cell list from the kit ($(CELLS_DIR))"
+	@echo "make synth              synthesis to $(SYNTH_DIR)/$(TOP).v, with cells and area by unit"
+	@echo "make check-cells        every instance of CHECK_DESIGN on the approved list (default: the synthesized netlist)"
+	@echo "make check-cells-fault  the cell check fails on the bad inputs in tests/cases"
+	@echo "make equiv              EQUIV_NETLIST proved equal to the RTL (default: the synthesized netlist)"
+
+# content stamp
+# The stamp is rewritten only when the inputs' content or the given words
+# change, so a stage that depends on it reruns on real changes alone.
+# $(1) files, $(2) words
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# approved cell list
+CELLS_INPUTS := scripts/approved_cells.py $(wildcard $(STDCELL_KIT)/lib/*.lib) $(wildcard $(STDCELL_KIT)/cdl/*.cdl)
+
+$(CELLS_DIR)/inputs.sha: FORCE
+	$(call stamp,$(CELLS_INPUTS),$(STDCELL_KIT))
+
+$(CELLS_DIR)/approved.txt: $(CELLS_DIR)/inputs.sha
+	python3 scripts/approved_cells.py --kit $(STDCELL_KIT) --out $(CELLS_DIR)
+
+cells: $(CELLS_DIR)/approved.txt
+
+# synthesis
+$(SYNTH_DIR)/inputs.sha: $(CELLS_DIR)/approved.txt FORCE
+	@test -f $(DESIGN) || { echo "$(DESIGN) is missing"; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "$(DESIGN) lists no RTL files"; exit 1; }
+	$(call stamp,$(DESIGN) $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPTS) $(SYNTH_LIBS) $(CELLS_DIR)/approved.txt,$(TOOL_VERSIONS) $(RTL_INCLUDES))
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
+	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/rtl_files.txt
+	printf '%s\n' $(RTL_INCLUDES) > $(SYNTH_DIR)/rtl_includes.txt
+	$(synth_run)
+	python3 scripts/unit_area.py $@ $(foreach lib,$(SYNTH_LIBS),--liberty $(lib)) > $(SYNTH_DIR)/units.txt
+
+synth: $(SYNTH_DIR)/$(TOP).v
+	@cat $(SYNTH_DIR)/units.txt
+
+# cell check
+CHECK_DESIGN ?= $(SYNTH_DIR)/$(TOP).v
+
+check-cells: $(CELLS_DIR)/approved.txt $(CHECK_DESIGN)
+	python3 scripts/check_cells.py --approved $(CELLS_DIR)/approved.txt $(CHECK_DESIGN)
+
+# The check must fail on each bad input, and name the barred cell it holds.
+check-cells-fault: $(CELLS_DIR)/approved.txt
+	@for design in tests/cases/cells_bad.v tests/cases/cells_bad.def; do \
+	  result=$(CELLS_DIR)/fault_$$(basename $$design).txt; \
+	  if python3 scripts/check_cells.py --approved $(CELLS_DIR)/approved.txt $$design > $$result 2>&1; then \
+	    echo "cell check passed the bad input $$design"; exit 1; \
+	  fi; \
+	  grep -q 'not approved (.*sg13g2_nand4_1' $$result || { cat $$result; echo "cell check failed on $$design for another reason"; exit 1; }; \
+	  tail -1 $$result; \
+	done
+
+# equivalence with the RTL
+EQUIV_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+EQUIV_NAME ?= synth
+EQUIV_JOB := $(EQUIV_DIR)/$(EQUIV_NAME)
+
+$(EQUIV_JOB)/inputs.sha: $(EQUIV_NETLIST) $(SYNTH_DIR)/$(TOP).v FORCE
+	$(call stamp,$(EQUIV_NETLIST) $(DESIGN) $(RTL_FILES) $(SYNTH_DIR)/stages/ladder.txt $(EQUIV_SCRIPTS) $(SYNTH_LIBS),$(TOOL_VERSIONS) $(RTL_INCLUDES))
+
+$(EQUIV_JOB)/passed: $(EQUIV_JOB)/inputs.sha
+	rm -f $@
+	$(call equiv_run,$(EQUIV_NETLIST),$(EQUIV_JOB))
+	touch $@
+
+equiv: $(EQUIV_JOB)/passed
+
+FORCE:
