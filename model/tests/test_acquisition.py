@@ -1,0 +1,120 @@
+"""Header correlator, seeds and frame timing."""
+
+from model.carrier_recovery_model import (CarrierRecoveryModel, FrameTiming, frame_length)
+from model.transmitter import Transmitter, full_rate
+
+from .scenarios import full_rate_run, seed_angle, stream
+
+SLOTS = 20
+LENGTH = frame_length(SLOTS)
+
+
+def test_clean_frame_at_zero_offset_seeds_zero():
+    signal, result = full_rate_run(SLOTS, 1)
+    assert [p.position for p in result.peaks] == [30 + 64]
+    assert abs(seed_angle(result)) <= 4
+    signal, result = full_rate_run(SLOTS, 1, phase=0.37, seed=4)
+    assert abs(seed_angle(result)) <= 4
+
+
+def test_seed_error_at_offsets():
+    # a clean frame leaves the floor of the differential products, within 24 units of 2^-16 turn
+    for offset in (0.0, 0.001, -0.15):
+        for seed in range(3):
+            signal, result = full_rate_run(SLOTS, 1, offset=offset, phase=0.1 * seed, seed=seed)
+            assert result.peaks[0].position == 30 + 64
+            assert abs(seed_angle(result) - offset * 65536) <= 24, (offset, seed, seed_angle(result))
+
+
+def test_seed_error_with_noise():
+    # at 15 dB the 64 terms leave about 0.02 rad, so 250 units is over three deviations
+    for offset in (0.0, 0.001, -0.15):
+        for seed in range(3):
+            signal, result = full_rate_run(SLOTS, 1, offset=offset, phase=0.2, esn0_db=15.0, seed=seed)
+            assert result.peaks[0].acquiring
+            assert abs(seed_angle(result) - offset * 65536) <= 250, (offset, seed, seed_angle(result))
+
+
+def test_decision_seed_and_frame_event_edges():
+    signal, result = full_rate_run(SLOTS, 3, offset=0.001)
+    first = result.peaks[0]
+    peak_index = first.position
+    assert first.edge == result.sample_edges[peak_index + 1] + 7
+    seed = [w for w in result.f_writes if w.kind == "seed"][0]
+    assert seed.edge == result.sample_edges[peak_index + 1] + 15
+    assert seed.value == (first.angle & 0xFFFF) << 16
+    starts = [(event.position, event.slots, event.kind) for event in result.frame_events]
+    assert starts == [(30, SLOTS, "acquired"), (30 + LENGTH, SLOTS, "retimed"),
+                      (30 + 2 * LENGTH, SLOTS, "retimed")]
+    assert [event.edge for event in result.frame_events] == [p.edge + 1 for p in result.peaks]
+    assert [p.acquiring for p in result.peaks] == [True, False, False]
+    assert [w.kind for w in result.f_writes].count("seed") == 1
+
+
+def _stream_with_edits(frames, remove_headers=(), shift=None, seed=2):
+    transmitter = Transmitter(slots=SLOTS, offset=0.0004, phase=0.3, seed=seed)
+    signal = transmitter.stream(frames=frames, lead_in=30)
+    samples = list(signal.samples)
+    for frame in remove_headers:
+        start = signal.frame_starts[frame]
+        samples[start:start + 90] = [(0, 0)] * 90
+    if shift is not None:
+        frame, extra = shift
+        start = signal.frame_starts[frame]
+        if extra > 0:
+            samples[start:start] = [(181, -181)] * extra
+        else:
+            del samples[start + extra:start]
+    return signal, samples
+
+
+def test_flywheel_over_a_missing_header():
+    signal, samples = _stream_with_edits(5, remove_headers=(2,))
+    result = CarrierRecoveryModel(frame_slots=SLOTS).run(full_rate(samples))
+    kinds = [(e.position, e.kind) for e in result.frame_events]
+    assert kinds == [(30 + n * LENGTH, kind) for n, kind in
+                     enumerate(("acquired", "retimed", "flywheel", "retimed", "retimed"))]
+    flywheel = result.frame_events[2]
+    expected = 30 + 2 * LENGTH
+    assert flywheel.edge == result.sample_edges[expected + 64 + 3] + 7 + 1
+
+
+def test_miss_limit_returns_to_acquisition_and_seeds_again():
+    signal, samples = _stream_with_edits(6, remove_headers=(2, 3))
+    result = CarrierRecoveryModel(frame_slots=SLOTS, miss_limit=1).run(full_rate(samples))
+    kinds = [(e.position, e.kind) for e in result.frame_events]
+    assert kinds == [(30, "acquired"), (30 + LENGTH, "retimed"), (30 + 2 * LENGTH, "flywheel"),
+                     (30 + 4 * LENGTH, "acquired"), (30 + 5 * LENGTH, "retimed")]
+    assert [w.kind for w in result.f_writes if w.kind == "seed"] == ["seed", "seed"]
+    assert [c.locked for c in result.lock] == [True, False, True]
+    lost = result.lock[1].edge
+    assert lost == result.sample_edges[30 + 3 * LENGTH + 64 + 3] + 7
+
+
+def test_window_retimes_by_two_and_ignores_three():
+    for extra, kind in ((2, "retimed"), (-2, "retimed"), (3, "flywheel"), (-3, "flywheel")):
+        signal, samples = _stream_with_edits(4, shift=(2, extra))
+        result = CarrierRecoveryModel(frame_slots=SLOTS).run(full_rate(samples))
+        third = result.frame_events[2]
+        assert third.kind == kind, (extra, result.frame_events)
+        if kind == "retimed":
+            assert third.position == 30 + 2 * LENGTH + extra
+        else:
+            assert third.position == 30 + 2 * LENGTH
+            assert result.frame_events[3].kind == "flywheel"
+
+
+def test_first_peak_in_the_window_wins():
+    timing = FrameTiming(64, SLOTS, 3)
+    assert timing.decide(100, True) == ("acquired", 36)
+    target = 36 + LENGTH + 64
+    assert timing.decide(target - 3, True) is None
+    assert timing.decide(target - 1, True) == ("retimed", 36 + LENGTH - 1)
+    assert timing.decide(target + 1, True) is None
+    assert timing.decide(target + 2, False) is None
+
+
+def test_slots_register_zero_acts_as_one():
+    timing = FrameTiming(64, 0, 3)
+    timing.decide(100, True)
+    assert timing.slots == 1 and timing.length == 180
