@@ -1,0 +1,33 @@
+// One 512 x 64 single-port SRAM bank with the byte masks, delay setting and BIST port tied off
+module sram_bank (
+    input         clk,
+    input         memory_enable,
+    input         write_enable,
+    input         read_enable,
+    input  [8:0]  address,
+    input  [63:0] write_data,
+    output [63:0] read_data
+);
+
+    // The datasheet asks for A_DLY tied high.
+    RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+        .A_CLK(clk),
+        .A_MEN(memory_enable),
+        .A_WEN(write_enable),
+        .A_REN(read_enable),
+        .A_ADDR(address),
+        .A_DIN(write_data),
+        .A_DLY(1'b1),
+        .A_DOUT(read_data),
+        .A_BM({64{1'b1}}),
+        .A_BIST_CLK(1'b0),
+        .A_BIST_EN(1'b0),
+        .A_BIST_MEN(1'b0),
+        .A_BIST_WEN(1'b0),
+        .A_BIST_REN(1'b0),
+        .A_BIST_ADDR(9'd0),
+        .A_BIST_DIN(64'd0),
+        .A_BIST_BM(64'd0)
+    );
+
+endmodule
