@@ -1,0 +1,109 @@
+"""Pilot estimator, frequency updates and the corrected output."""
+
+import cmath
+import math
+
+from model.carrier_recovery_model import LAG_WEIGHTS, cordic_angle, frame_length
+
+from .scenarios import frequency_error, full_rate_run
+
+LENGTH = frame_length(360)
+
+
+def _updates(result):
+    return [write for write in result.f_writes if write.kind == "update"]
+
+
+def test_clean_pilots_descramble_to_one_point():
+    # the seed leaves 2 units of 2^-16 turn, so the point turns slowly from block to block
+    signal, result = full_rate_run(20, 3)
+    assert len(result.pilots) == 3 * 36
+    for n in range(0, len(result.pilots), 36):
+        points = {(p.z_i, p.z_q) for p in result.pilots[n:n + 36]}
+        assert len(points) == 1
+        z_i, z_q = points.pop()
+        assert 10 <= math.hypot(z_i, z_q) <= 12
+    assert (result.pilots[0].z_i, result.pilots[0].z_q) == (11, -3)
+    assert [p.index for p in result.pilots] == list(range(36)) * 3
+    assert [p.edge for p in result.pilots[:36]] == list(range(30 + 1530, 30 + 1566))
+
+
+def test_updates_match_the_lag_sums_of_the_pilots():
+    signal, result = full_rate_run(20, 8, offset=0.002, phase=0.4, esn0_db=10.0, update_blocks=3)
+    blocks = [result.pilots[n:n + 36] for n in range(0, len(result.pilots), 36)]
+    frequency = [w for w in result.f_writes if w.kind == "seed"][0].value
+    updates = _updates(result)
+    expected = []
+    sums = [[0, 0] for _ in LAG_WEIGHTS]
+    for number, block in enumerate(blocks, 1):
+        z = [(p.z_i, p.z_q) for p in block]
+        for m in range(1, 10):
+            for k in range(m, 36):
+                sums[m - 1][0] += z[k][0] * z[k - m][0] + z[k][1] * z[k - m][1]
+                sums[m - 1][1] += z[k][1] * z[k - m][0] - z[k][0] * z[k - m][1]
+        if number % 3 == 0:
+            beta = cordic_angle(sum(w * s[0] for w, s in zip(LAG_WEIGHTS, sums)),
+                                sum(w * s[1] for w, s in zip(LAG_WEIGHTS, sums)))
+            frequency = (frequency + beta * 13107) & 0xFFFFFFFF
+            expected.append((block[-1].edge + 22, frequency))
+            sums = [[0, 0] for _ in LAG_WEIGHTS]
+    assert [(w.edge, w.value) for w in updates] == expected
+    assert len(expected) == 2
+
+
+def test_update_blocks_zero_stops_updates():
+    signal, result = full_rate_run(20, 6, offset=0.001, update_blocks=0)
+    assert [w.kind for w in result.f_writes] == ["seed"]
+    assert len(result.pilots) == 6 * 36
+
+
+def test_loop_converges_at_8_db():
+    # a quarter of the full gain averages the noise of single estimates
+    for seed in (0, 2):
+        signal, result = full_rate_run(360, 2, offset=-0.15, phase=0.2, esn0_db=8.0, seed=seed,
+                                       loop_gain=3277)
+        seed_error = abs(frequency_error(result.f_writes[0].value, -0.15))
+        errors = [abs(frequency_error(w.value, -0.15)) for w in _updates(result)]
+        assert seed_error > 1e-3
+        assert len(errors) == 11
+        assert sum(errors[-4:]) / 4 < min(4e-4, seed_error / 3), (seed_error, errors)
+
+
+def test_loop_holds_a_clean_stream():
+    # the 6-bit pilots of a clean stream leave a dead zone of about 1.6e-4 cycles per symbol
+    for offset in (0.001, -0.15):
+        signal, result = full_rate_run(360, 2, offset=offset, phase=0.2, seed=7)
+        errors = [frequency_error(w.value, offset) for w in _updates(result)]
+        assert len(errors) == 11
+        assert max(abs(e) for e in errors) < 2e-4, errors
+
+
+def _phase_errors(signal, result, first, last):
+    errors = []
+    for out in result.outputs:
+        k = (out.index - 30) % LENGTH
+        if out.index < 30 + LENGTH or not first <= k <= last:
+            continue
+        clean = signal.clean[out.index]
+        received = complex(out.i, out.q)
+        errors.append((abs(cmath.phase(received / clean)) / (2 * math.pi),
+                       abs(received - clean) / abs(clean)))
+    return errors
+
+
+def test_output_follows_the_constellation_after_lock():
+    for offset in (0.001, -0.15):
+        signal, result = full_rate_run(360, 3, offset=offset, phase=0.2, seed=7)
+        errors = _phase_errors(signal, result, 0, LENGTH - 1)
+        assert len(errors) == 2 * LENGTH - 8846
+        assert max(e[0] for e in errors) < 0.1
+        assert math.sqrt(sum(e[1] ** 2 for e in errors) / len(errors)) < 0.1
+
+
+def test_output_between_nodes_without_updates():
+    # with a constant frequency the phase line between nodes whose smoothing stays
+    # within the frame is exact to the table
+    signal, result = full_rate_run(360, 3, offset=0.001, phase=0.2, seed=7, update_blocks=0)
+    errors = _phase_errors(signal, result, 90 + 1476 + 1458, 90 + 20 * 1476 + 1458)
+    assert max(e[0] for e in errors) < 0.01
+    assert max(e[1] for e in errors) < 0.05
