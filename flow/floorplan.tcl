@@ -1,0 +1,118 @@
+# Floorplan: core outline, macros, halos and tracks
+
+source flow/settings.tcl
+read_views
+read_verilog $netlist
+link_design $design
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# core area from the scan-inserted netlist
+set twins [dict create {*}$scan_twin]
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[dict exists $twins [$master getName]]} {
+    set master [$db findMaster [dict get $twins [$master getName]]]
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set gate [$db findMaster $scan_out_gate]
+set gate_area [expr {double([$gate getWidth]) * [$gate getHeight] / $dbu / $dbu}]
+set cell_area [expr {$cell_area + ($clk_chains + 1) * $gate_area}]
+
+set site [[$db findMaster sg13g2_inv_1] getSite]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_width [expr {ceil(sqrt($core_target * $core_aspect) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_width / $core_aspect / $row_height) * $row_height}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+
+set report [open $build/reports/floorplan.rpt w]
+puts $report [format "cell area (scan flops, scan outputs) %.0f um2" $cell_area]
+puts $report [format "macro area %.0f um2 in %d macros" $macro_area [llength $macros]]
+puts $report [format "core %.2f x %.2f um, %.3f mm2" $core_width $core_height [expr {$core_width * $core_height / 1e6}]]
+puts $report [format "starting utilization %.1f %%" [expr {100 * $utilization}]]
+close $report
+puts [format "core %.2f x %.2f um, starting utilization %.1f %%" $core_width $core_height [expr {100 * $utilization}]]
+
+# The margins are whole sites and whole tracks, so rows, cell pins and tracks share one grid.
+set core_x1 $core_margin_x
+set core_y1 $core_margin_y
+set core_x2 [expr {$core_x1 + $core_width}]
+set core_y2 [expr {$core_y1 + $core_height}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 [expr {$core_x2 + $core_margin_x}] [expr {$core_y2 + $core_margin_y}]] \
+  -core_area [list $core_x1 $core_y1 $core_x2 $core_y2]
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+# macro slots
+# Bank b sits in channel b/4 (south, north), column (b mod 4)/2 from the west,
+# below the channel for even b and above it for odd b. Rows 0 and 2 are
+# mirrored so that every bank's pins face its channel.
+if {[llength $macros] != 8} {
+  error "expected 8 macros of $sram_master, found [llength $macros]"
+}
+set macro_width [expr {double([[$db findMaster $sram_master] getWidth]) / $dbu}]
+set macro_height [expr {double([[$db findMaster $sram_master] getHeight]) / $dbu}]
+set column_x1 [expr {floor(($core_x2 - $macro_east_strip - $macro_width) / $site_width) * $site_width}]
+set column_x0 [expr {floor(($column_x1 - $macro_column_gap - $macro_width) / $site_width) * $site_width}]
+set pair_height [expr {ceil($macro_height / $row_height) * $row_height + $macro_height}]
+set channel [expr {($core_height - 2 * $macro_height - $pair_height) / 2}]
+set row_y0 $core_y1
+set row_y1 [expr {$core_y1 + round(($macro_height + $channel) / $row_height) * $row_height}]
+set row_y2 [expr {$row_y1 + ceil($macro_height / $row_height) * $row_height}]
+set row_y3 [expr {$core_y2 - $macro_height}]
+puts [format "macro channels %.1f and %.1f um" [expr {$row_y1 - $row_y0 - $macro_height}] [expr {$row_y3 - $row_y2 - $macro_height}]]
+
+set pin_side {}
+foreach inst $macros {
+  if {![regexp {(\d+)} [$inst getName] -> bank]} {
+    error "no bank number in [$inst getName]"
+  }
+  set row [expr {2 * ($bank / 4) + $bank % 2}]
+  set x [expr {($bank % 4) / 2 ? $column_x1 : $column_x0}]
+  set y [set row_y$row]
+  set orient [expr {$row % 2 ? "R0" : "MX"}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  lappend pin_side [list $x $y $row]
+}
+
+# halos
+# Rows stop a few microns short of every macro. On the pin side a wider
+# strip stays free of cells, so the router has room to reach the Metal2 pins.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+foreach slot $pin_side {
+  lassign $slot x y row
+  set x1 [expr {$x - $macro_halo}]
+  set x2 [expr {$x + $macro_width + $macro_halo}]
+  if {$row % 2} {
+    set y1 [expr {$y - $macro_halo_pins}]
+    set y2 $y
+  } else {
+    set y1 [expr {$y + $macro_height}]
+    set y2 [expr {$y1 + $macro_halo_pins}]
+  }
+  odb::dbBlockage_create $block \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+}
+
+save_stage floorplan

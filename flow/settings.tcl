@@ -1,0 +1,92 @@
+# Layout settings shared by every stage
+
+set design carrier_recovery
+set build build/layout
+set netlist build/synth/carrier_recovery.v
+set sdc_file constraints/func.sdc
+set dont_use_file build/cells/dont_use.txt
+file mkdir $build/reports
+
+# kit views
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram sram
+set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram_lef $kit/sg13g2_sram/lef/$sram_master.lef
+set slow_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+
+# floorplan
+set core_utilization 0.53
+set core_aspect 1.6
+set core_margin_x 21.12
+set core_margin_y 22.68
+set macro_east_strip 100.0
+set macro_column_gap 40.0
+set macro_halo_pins 12.0
+set macro_halo 3.0
+
+# routing
+set signal_layers Metal2-Metal5
+set top_signal_layer Metal5
+set pin_layer Metal3
+set placement_adjustment 0.3
+
+# placement
+set place_density 0.65
+
+# scan
+set clk_chains 8
+set scan_twin {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_out_gate sg13g2_and2_1
+
+proc read_views {} {
+  foreach lef [list $::tech_lef $::cell_lef $::sram_lef] {
+    read_lef $lef
+  }
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+# Every step that may add or resize cells reads the approved list first.
+proc read_dont_use {} {
+  if {![file exists $::dont_use_file]} {
+    error "approved cell list missing: $::dont_use_file"
+  }
+  set patterns {}
+  set stream [open $::dont_use_file]
+  foreach line [split [read $stream] \n] {
+    set line [string trim [regsub {#.*} $line ""]]
+    if {$line ne ""} {
+      lappend patterns {*}$line
+    }
+  }
+  close $stream
+  if {[llength $patterns] == 0} {
+    error "approved cell list names no cell to leave out: $::dont_use_file"
+  }
+  set_dont_use $patterns
+}
+
+proc read_timing {} {
+  if {![file exists $::sdc_file]} {
+    error "constraints missing: $::sdc_file"
+  }
+  # Scan controls stay free in the flow, so shift paths are timed and repaired too.
+  set ::scan_controls_free 1
+  read_sdc $::sdc_file
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
+
+proc save_stage {name} {
+  write_db $::build/$name.odb
+  write_def $::build/$name.def
+}
