@@ -37,6 +37,10 @@ with the input idle until nothing is left in flight.
 * ``sample_edges``, ``nco_phase``, ``derotated``: per symbol since reset, the
   sampling edge, the NCO phase ``P`` and the derotated ``(i, q)``
 
+``Result.registers(edge)`` gives NCO_FREQ, STATUS and BLOCK_PHASE after an
+edge. STATUS counts a frame start from its push edge and reports the output
+running from the first out_valid.
+
 Positions are symbol counts modulo 11,808. Latencies the specification leaves
 open are fixed here: a frame event is pushed one edge after the peak decision
 that starts the frame, a phase event is pushed on edge ``t + 22`` after the last
@@ -45,8 +49,11 @@ events for symbol ``n`` on edge ``t + 5`` after symbol ``n + 8846`` was sampled
 on ``t``. An event is visible to the read side from the edge after its push, and
 a push finds its queue full if it held eight entries before that edge. A register
 write of NCO_FREQ on edge ``w`` wins over everything else on ``w``: it drops a
-peak decision made on ``w`` and keeps every derotated symbol from ``w - 5`` on
-out of the estimator.
+peak decision made on ``w``, keeps every symbol sampled from ``w - 5`` on out of
+the estimator, and clears the lag sums, the block count and a partly received
+block. A frame started before ``w`` is still pushed. The seed clears the same
+estimator state on its own edge. The CORDIC's two extra bits are taken as
+headroom, so the model shifts the unscaled inputs.
 """
 
 import math
@@ -464,6 +471,28 @@ class Result:
         self.nco_phase = []
         self.derotated = []
         self.edges = 0
+
+    def registers(self, edge):
+        """NCO_FREQ, STATUS and BLOCK_PHASE as they stand after edge."""
+        frequency = 0
+        for write in self.f_writes:
+            if write.edge > edge:
+                break
+            frequency = write.value
+        locked = 0
+        for change in self.lock:
+            if change.edge > edge:
+                break
+            locked = int(change.locked)
+        starts = sum(1 for event in self.frame_events if event.edge <= edge)
+        running = int(bool(self.outputs) and self.outputs[0].edge <= edge)
+        block_phase = 0
+        for event in self.phase_events:
+            if event.edge > edge:
+                break
+            block_phase = event.phase
+        status = locked | (running << 1) | ((starts & 0xFFFF) << 16)
+        return {"NCO_FREQ": frequency, "STATUS": status, "BLOCK_PHASE": block_phase}
 
 
 class CarrierRecoveryModel:

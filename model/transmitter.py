@@ -1,4 +1,12 @@
-"""DVB-S2 style frame source and input gap patterns for the model and testbench."""
+"""DVB-S2 style frame source and input gap patterns for the model and testbench.
+
+``Transmitter(slots, amplitude, offset, phase, esn0_db, seed).stream(frames,
+lead_in, tail)`` returns a ``Signal`` with one entry per symbol in ``samples``
+(10-bit ``(i, q)``), ``clean`` (the scrambled point before offset and noise),
+``kinds`` and the ``frame_starts`` indices. Offset is in cycles per symbol and
+phase in turns. ``full_rate``, ``random_gaps`` and ``idle_periods`` turn samples
+into per-cycle ``(valid, i, q)``.
+"""
 
 import cmath
 import math

@@ -151,3 +151,14 @@ def test_frame_queue_holds_frames_of_twelve_slots():
     for slots, dropped in ((12, False), (11, True)):
         signal, result = full_rate_run(slots, 24000 // frame_length(slots))
         assert bool([d for d in result.dropped_events if d.queue == "frame"]) == dropped
+
+
+def test_status_and_block_phase_registers():
+    signal, result = full_rate_run(SLOTS, 6, **SETTINGS)
+    assert result.registers(0) == {"NCO_FREQ": 0, "STATUS": 0, "BLOCK_PHASE": 0}
+    seed = result.f_writes[0]
+    assert result.registers(seed.edge)["NCO_FREQ"] == seed.value
+    last = result.registers(result.edges)
+    assert last["STATUS"] == 1 | 2 | (6 << 16)
+    assert last["BLOCK_PHASE"] == result.phase_events[-1].phase
+    assert result.registers(result.outputs[0].edge - 1)["STATUS"] & 2 == 0
