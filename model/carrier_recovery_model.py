@@ -24,7 +24,8 @@ with the input idle until nothing is left in flight.
 * ``f_dropped``: ``DroppedWrite(edge, kind, value, reason)``, a seed or update
   dropped on a shared edge or cancelled in flight (edge is where it would land)
 * ``peaks``: ``Peak(edge, position, magnitude, angle, acquiring)`` for every
-  peak decision
+  symbol decided to be a peak, edge the decision edge (the block needs the
+  angle only while acquiring)
 * ``frame_events``: ``FrameEvent(edge, position, slots, kind)``, kind
   ``acquired``, ``retimed`` or ``flywheel``, edge the push edge
 * ``phase_events``: ``PhaseEvent(edge, position, phase)``, the smoothed block
@@ -52,7 +53,8 @@ write of NCO_FREQ on edge ``w`` wins over everything else on ``w``: it drops a
 peak decision made on ``w``, keeps every symbol sampled from ``w - 5`` on out of
 the estimator, and clears the lag sums, the block count and a partly received
 block. A frame started before ``w`` is still pushed. The seed clears the same
-estimator state on its own edge. The CORDIC's two extra bits are taken as
+estimator state on its own edge. Neither clears the block phase that waits for
+its following block. The CORDIC's two extra bits are taken as
 headroom, so the model shifts the unscaled inputs.
 """
 
