@@ -15,7 +15,7 @@ module slot_buffer (
     output logic [9:0]  read_i,
     output logic [9:0]  read_q,
     output logic [13:0] read_position,
-    output logic        primed,
+    output              primed,
     output              clock_enable,
     input               reset_n
 );
@@ -62,20 +62,21 @@ module slot_buffer (
     logic [8:0]  read_word;
     logic [2:0]  read_bank;
     logic [13:0] priming_count;
+    logic        reading;
     logic        read_step;
     logic        read_issue;
     logic [4:1]  stage_valid;
 
-    assign read_step = read_advance && primed;
+    assign read_step = read_advance && reading;
     assign read_issue = read_step && read_lane == 2'd0;
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             priming_count <= 14'd0;
-            primed <= 1'b0;
-        end else if (read_advance && !primed) begin
+            reading <= 1'b0;
+        end else if (read_advance && !reading) begin
             priming_count <= priming_count + 14'd1;
-            primed <= priming_count == LAST_PRIMING;
+            reading <= priming_count == LAST_PRIMING;
         end
     end
 
@@ -109,6 +110,20 @@ module slot_buffer (
             read_valid <= stage_valid[4];
         end
     end
+
+    // The running flag rises with the first out_valid, five edges after the
+    // first read_valid.
+    logic [4:0] running;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            running <= 5'd0;
+        end else begin
+            running <= {running[3:0], running[0] || read_valid};
+        end
+    end
+
+    assign primed = running[4];
 
     // Starts one below zero so that the first symbol read is position 0.
     always_ff @(posedge clk or negedge reset_n) begin

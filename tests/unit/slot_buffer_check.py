@@ -58,13 +58,20 @@ def write_cycles(path, cycles, result):
 
 
 def build():
-    sources = [os.path.join(ROOT, "rtl", name) for name in ("slot_buffer.sv", "sram_bank.sv")]
-    sources += [os.path.join(SRAM, "RM_IHPSG13_1P_512x64_c2_bm_bist.v"),
-                os.path.join(SRAM, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
-                os.path.join(ROOT, "tests", "unit", "slot_buffer_tb.sv")]
+    """Lint the unit with every warning, then build the testbench."""
+    design = [os.path.join(ROOT, "rtl", name) for name in ("slot_buffer.sv", "sram_bank.sv")]
+    kit = [os.path.join(SRAM, "RM_IHPSG13_1P_512x64_c2_bm_bist.v"),
+           os.path.join(SRAM, "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
+    # the kit's memory model is not ours to lint
+    waiver = os.path.join(BUILD, "kit.vlt")
+    with open(waiver, "w") as handle:
+        handle.write('`verilator_config\nlint_off -file "%s/*"\n' % SRAM)
+    subprocess.run(["verilator", "--lint-only", "-Wall", "-DFUNCTIONAL", "--top-module", "slot_buffer", waiver]
+                   + design + kit, check=True)
     subprocess.run(["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint",
                     "-DFUNCTIONAL", "--top-module", "slot_buffer_tb",
-                    "-Mdir", os.path.join(BUILD, "obj")] + sources,
+                    "-Mdir", os.path.join(BUILD, "obj")]
+                   + design + kit + [os.path.join(ROOT, "tests", "unit", "slot_buffer_tb.sv")],
                    check=True, stdout=subprocess.DEVNULL)
 
 
@@ -105,10 +112,10 @@ def run_case(name, corrupt):
                 seen[index][mismatch] if mismatch < len(seen[index]) else None,
                 wanted[mismatch] if mismatch < len(wanted) else None))
 
-    # primed rises on the edge after the 8,846th symbol is sampled
-    priming_edge = result.sample_edges[8845] + 1 if len(result.sample_edges) > 8845 else None
-    if primed.get(1) != priming_edge:
-        failures.append("primed on edge %s, expected %s" % (primed.get(1), priming_edge))
+    # the running flag for STATUS rises with the first out_valid
+    running_edge = result.outputs[0].edge if result.outputs else None
+    if primed.get(1) != running_edge:
+        failures.append("running from edge %s, expected %s" % (primed.get(1), running_edge))
 
     banks = sorted({(p // 1476) % 8 for _, p, _, _ in reads})
     latencies = sorted({edge - result.sample_edges[position_index] for (edge, _, _, _), position_index in
