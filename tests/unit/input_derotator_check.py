@@ -7,8 +7,9 @@ of the branch opening it at random:
 * frames: a generated stream with gaps run through the whole model; the seeds
   and updates the model applied or dropped on a shared edge are replayed as
   strobes.
-* writers: random symbols and dense random strobes of all three writers,
-  checked with the model's derotation and the priority of the writers.
+* writers: random symbols with idle stretches and dense random strobes of
+  all three writers, checked with the model's derotation and the priority of
+  the writers.
 """
 import os
 import random
@@ -81,8 +82,12 @@ def frames_case():
 def writers_case():
     rng = random.Random(11)
     edges = []
+    idle = 0
     for _ in range(12000):
-        edge = Edge(int(rng.random() < 0.7), rng.randint(-512, 511), rng.randint(-512, 511))
+        if rng.random() < 0.01:
+            idle = rng.randint(5, 40)
+        idle = max(idle - 1, 0)
+        edge = Edge(int(not idle and rng.random() < 0.7), rng.randint(-512, 511), rng.randint(-512, 511))
         if rng.random() < 0.05:
             edge.i, edge.q = rng.choice((-512, 511)), rng.choice((-512, 511))
         if rng.random() < 0.04:
