@@ -83,6 +83,8 @@ module output_derotator (
         end
     end
 
+    // The enable is an OR of registered flags, because read_valid and the event
+    // strobes arrive on the edge just before the first gated edge that they need.
     assign clock_enable = read_valid || (stage_valid != 4'd0) || frame_event_valid || phase_event_valid;
 
     // frame tracker
@@ -143,6 +145,9 @@ module output_derotator (
     end
 
     // stage 6, node
+    // The next event counts even when it was pushed on the edge before the node
+    // is read, so the difference is registered here and the step multiply gets
+    // the following cycle beside the accumulator.
     logic               stage6_node;
     logic        [15:0] stage6_node_phase;
     logic signed [15:0] stage6_difference;

@@ -134,6 +134,9 @@ module slot_buffer (
         end
     end
 
+    // The enable is an OR of registered flags rather than a register of its own,
+    // because derotated_valid and read_advance arrive on the edge just before the
+    // first gated edge that they need.
     assign clock_enable = derotated_valid || write_pending || read_step || (stage_valid != 4'd0);
 
     // packing

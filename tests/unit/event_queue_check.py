@@ -11,7 +11,7 @@ BUILD = os.path.join(ROOT, "build", "unit", "event_queue")
 def main():
     os.makedirs(BUILD, exist_ok=True)
     subprocess.run(["verilator", "--lint-only", "-Wall", "--top-module", "event_queue",
-                    os.path.join(ROOT, "rtl", "event_queue.sv")], check=True)
+                    os.path.join(ROOT, "rtl", "event_queue.sv")], check=True, stdout=subprocess.DEVNULL)
     subprocess.run(["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal",
                     "--top-module", "event_queue_tb", "-Mdir", os.path.join(BUILD, "obj"),
                     os.path.join(ROOT, "rtl", "event_queue.sv"),

@@ -231,7 +231,8 @@ def build():
     """Lint the unit with every warning, then build the testbench."""
     design = [os.path.join(ROOT, "rtl", name) for name in
               ("output_derotator.sv", "event_queue.sv", "sincos_table.sv")]
-    subprocess.run(["verilator", "--lint-only", "-Wall", "--top-module", "output_derotator"] + design, check=True)
+    subprocess.run(["verilator", "--lint-only", "-Wall", "--top-module", "output_derotator"] + design,
+                   check=True, stdout=subprocess.DEVNULL)
     subprocess.run(["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint",
                     "--top-module", "output_derotator_tb", "-Mdir", os.path.join(BUILD, "obj")]
                    + design + [os.path.join(ROOT, "tests", "unit", "output_derotator_tb.sv")],

@@ -67,7 +67,8 @@ def build():
     with open(waiver, "w") as handle:
         handle.write('`verilator_config\nlint_off -file "%s/*"\n' % SRAM)
     subprocess.run(["verilator", "--lint-only", "-Wall", "-DFUNCTIONAL", "--top-module", "slot_buffer", waiver]
-                   + design + kit, check=True)
+                   + design + kit,
+                   check=True, stdout=subprocess.DEVNULL)
     subprocess.run(["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint",
                     "-DFUNCTIONAL", "--top-module", "slot_buffer_tb",
                     "-Mdir", os.path.join(BUILD, "obj")]
