@@ -1,0 +1,585 @@
+#!/usr/bin/env python3
+"""Stimulus and expected outputs of the top-level testbench, from the reference model."""
+
+import argparse
+import cmath
+import contextlib
+import math
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(HERE))
+sys.path.insert(0, ROOT)
+
+from model import carrier_recovery_model as crm  # noqa: E402
+from model import transmitter as tx  # noqa: E402
+
+COMMAND = "python3 tests/cases/make_cases.py"
+
+# register map
+ID = 0x00
+STATUS = 0x01
+NCO_FREQ = 0x02
+FRAME_SLOTS = 0x03
+PEAK_THRESHOLD = 0x04
+LOOP_GAIN = 0x05
+UPDATE_BLOCKS = 0x06
+MISS_LIMIT = 0x07
+BLOCK_PHASE = 0x08
+
+MODEL_ARGUMENT = {
+    FRAME_SLOTS: "frame_slots",
+    PEAK_THRESHOLD: "peak_threshold",
+    LOOP_GAIN: "loop_gain",
+    UPDATE_BLOCKS: "update_blocks",
+    MISS_LIMIT: "miss_limit",
+}
+
+# control operations, as the testbench decodes them
+OP_IDLE = 0x01
+OP_WRITE = 0x02
+OP_READ = 0x03
+OP_MARK = 0x04
+OP_WAIT = 0x05
+OP_START = 0x06
+OP_UPDATE_CHECK = 0x07
+
+MARK_WINDOW_START = 1
+MARK_WINDOW_END = 2
+MARK_LATENCY = 3
+MARK_IDLE_START = 4
+MARK_IDLE_END = 5
+
+# A read in traffic returns a value from somewhere in this many cycles after
+# it is issued. The testbench fails an access that takes longer.
+READ_WINDOW = 160
+
+
+def to_unsigned(value, bits):
+    return value & ((1 << bits) - 1)
+
+
+# channel
+
+def channel(units, frequency, phase=0.0, esn0_db=None, seed=1, amplitude=256.0):
+    """Turn unit symbols by a carrier whose frequency (turn per symbol) may vary by index."""
+    rng = random.Random(seed)
+    sigma = None
+    if esn0_db is not None:
+        sigma = amplitude / math.sqrt(2 * 10 ** (esn0_db / 10))
+    samples = []
+    turn = phase
+    for n, unit in enumerate(units):
+        value = unit * amplitude * cmath.exp(2j * math.pi * turn)
+        if sigma is not None:
+            value += complex(rng.gauss(0, sigma), rng.gauss(0, sigma))
+        samples.append((tx.quantize(value.real), tx.quantize(value.imag)))
+        turn += frequency(n)
+    return samples
+
+
+def frames(source, slot_counts):
+    """Unit symbols of frames with the given slot counts, and the frame starts."""
+    units = []
+    starts = []
+    for slots in slot_counts:
+        source.slots = slots
+        symbols, _ = source.frame()
+        starts.append(len(units))
+        units.extend(symbols)
+    return units, starts
+
+
+def last_pilot(frame_start, slots, block):
+    """Stream index of the last pilot of a block."""
+    assert block < crm.pilot_blocks(slots)
+    return frame_start + crm.HEADER_LENGTH + block * crm.PILOT_PERIOD + 1475
+
+
+# frame slot writes in traffic
+
+@contextlib.contextmanager
+def frame_slot_schedule(changes):
+    """Let the model's frame timing see FRAME_SLOTS change at given symbols.
+
+    The model takes its registers as constant, so frame timing is swapped for
+    one that reads the register from a schedule of (symbol index, value).
+    """
+    original = crm.FrameTiming
+
+    class ScheduledFrameTiming(original):
+        def decide(self, index, peak):
+            value = self.slots_register
+            for start, written in changes:
+                if index >= start:
+                    value = written
+            self.slots_register = value
+            return original.decide(self, index, peak)
+
+    crm.FrameTiming = ScheduledFrameTiming
+    try:
+        yield
+    finally:
+        crm.FrameTiming = original
+
+
+# segments
+
+class Segment:
+    """One stream played by the testbench after a core reset, with its checks."""
+
+    def __init__(self, name, registers):
+        self.name = name
+        self.registers = dict(registers)
+        self.cycles = []
+        self.symbols = []
+        self.operations = []
+        self.nco_writes = []
+        self.slot_changes = []
+        self.resolvers = []
+        self.result = None
+        for address, value in sorted(self.registers.items()):
+            self.operation(OP_WRITE, address, value)
+            self.operation(OP_WAIT)
+        self.operation(OP_START)
+
+    def operation(self, code, address=0, a=0, b=0):
+        self.operations.append([len(self.symbols), code, address, a, b])
+        return self.operations[-1]
+
+    @property
+    def edge(self):
+        return len(self.cycles)
+
+    def send(self, samples):
+        for i, q in samples:
+            self.symbols.append((i, q))
+            self.cycles.append((1, i, q))
+
+    def idle(self, count):
+        if count <= 0:
+            return
+        self.operation(OP_IDLE, a=count)
+        self.cycles.extend([(0, 0, 0)] * count)
+
+    def play(self, cycles):
+        """A cycle list from the frame source's gap patterns."""
+        run = 0
+        for valid, i, q in cycles:
+            if valid:
+                self.idle(run)
+                run = 0
+                self.send([(i, q)])
+            else:
+                run += 1
+        self.idle(run)
+
+    def mark(self, kind, value=0):
+        self.operation(OP_MARK, kind, value)
+
+    def write(self, address, value, land=None):
+        """A register write issued now; NCO_FREQ lands `land` cycles later in the model."""
+        self.operation(OP_WRITE, address, to_unsigned(value, 32))
+        if address == NCO_FREQ:
+            self.nco_writes.append((self.edge + (10 if land is None else land), to_unsigned(value, 32)))
+        elif address == FRAME_SLOTS:
+            self.slot_changes.append((len(self.symbols), value))
+
+    def read(self, address, expect):
+        """A register read issued now; `expect(result, edge)` gives the values at an edge."""
+        entry = self.operation(OP_READ, address)
+        self.resolvers.append((entry, self.edge, address, expect))
+
+    def read_value(self, address, value):
+        self.read(address, lambda result, edge: value)
+
+    def update_check(self, pilot, count):
+        self.operation(OP_UPDATE_CHECK, a=pilot, b=count)
+
+    def run(self, nco_writes=None):
+        arguments = {MODEL_ARGUMENT[a]: v for a, v in self.registers.items() if a in MODEL_ARGUMENT}
+        writes = self.nco_writes if nco_writes is None else nco_writes
+        arguments["nco_freq_writes"] = writes
+        if self.registers.get(NCO_FREQ):
+            raise ValueError("set NCO_FREQ in traffic with write()")
+        with frame_slot_schedule(self.slot_changes):
+            return crm.CarrierRecoveryModel(**arguments).run(self.cycles)
+
+    def simulate(self):
+        self.result = self.run()
+        for entry, edge, address, expect in self.resolvers:
+            values = sorted({expect(self.result, e) for e in range(edge, edge + READ_WINDOW)})
+            if len(values) > 2:
+                raise ValueError("%s: read of 0x%02x at edge %d sees %d values"
+                                 % (self.name, address, edge, len(values)))
+            entry[3] = values[0]
+            entry[4] = values[-1]
+        outputs = self.result.outputs
+        assert [o.index for o in outputs] == list(range(len(outputs)))
+        return self.result
+
+    def write_files(self, folder):
+        header = "// Generated by %s from the reference model; do not edit.\n" % COMMAND
+        with open(os.path.join(folder, self.name + "_symbols.hex"), "w") as out:
+            out.write(header)
+            out.write("%05x\n" % len(self.symbols))
+            for i, q in self.symbols:
+                out.write("%05x\n" % (to_unsigned(i, 10) << 10 | to_unsigned(q, 10)))
+        with open(os.path.join(folder, self.name + "_control.hex"), "w") as out:
+            out.write(header)
+            out.write("%026x\n" % len(self.operations))
+            for index, code, address, a, b in self.operations:
+                word = (index << 80) | (code << 72) | (address << 64) | (a << 32) | b
+                out.write("%026x\n" % word)
+        with open(os.path.join(folder, self.name + "_expected.hex"), "w") as out:
+            out.write(header)
+            out.write("%06x\n" % len(self.result.outputs))
+            for o in self.result.outputs:
+                flags = o.header << 2 | o.pilot << 1 | o.slot_start
+                out.write("%06x\n" % (flags << 20 | to_unsigned(o.i, 10) << 10 | to_unsigned(o.q, 10)))
+
+
+# register values the model predicts
+
+def frequency_at(result, edge):
+    return result.registers(edge)["NCO_FREQ"]
+
+
+def status_at(result, edge):
+    return result.registers(edge)["STATUS"]
+
+
+def block_phase_at(result, edge):
+    return result.registers(edge)["BLOCK_PHASE"]
+
+
+def read_state(segment):
+    """Reads of the state registers, issued in an idle stretch."""
+    segment.read(NCO_FREQ, frequency_at)
+    segment.idle(READ_WINDOW)
+    segment.read(STATUS, status_at)
+    segment.idle(READ_WINDOW)
+    segment.read(BLOCK_PHASE, block_phase_at)
+    segment.idle(READ_WINDOW)
+
+
+def settle(segment):
+    """Idle long enough for every pipeline to drain, with the last reads done."""
+    segment.idle(READ_WINDOW)
+
+
+# the runs' segments
+
+def workload():
+    """Full rate over eight frames of 33 slots, with the register port reading the NCO."""
+    segment = Segment("workload", {FRAME_SLOTS: 33})
+    source = tx.Transmitter(seed=11)
+    units = source.filler(37)
+    body, starts = frames(source, [33] * 8)
+    units += body
+    samples = channel(units, lambda n: 0.0123, phase=0.31, esn0_db=6.0, seed=12)
+
+    segment.mark(MARK_LATENCY, 10000)
+    segment.mark(MARK_WINDOW_START, 0)
+    total = len(samples)
+    segment.mark(MARK_WINDOW_END, total - crm.READ_DELAY - 1)
+    position = 0
+    for target in range(2500, total, 2100):
+        segment.send(samples[position:target])
+        position = target
+        segment.read(NCO_FREQ, frequency_at)
+    segment.send(samples[position:])
+    settle(segment)
+    read_state(segment)
+    return segment
+
+
+def acquisition(name, offset, esn0_db, seed, frames_after=0):
+    """Acquire on the first header at a given offset and read the seeded frequency."""
+    segment = Segment(name, {FRAME_SLOTS: 17})
+    source = tx.Transmitter(seed=seed)
+    units = source.filler(53)
+    body, starts = frames(source, [17] * (1 + frames_after))
+    units += body
+    samples = channel(units, lambda n: offset, phase=0.77, esn0_db=esn0_db, seed=seed + 1)
+    split = 53 + crm.HEADER_LENGTH + 40
+    segment.send(samples[:split])
+    segment.idle(60)
+    segment.read(NCO_FREQ, frequency_at)
+    segment.idle(READ_WINDOW)
+    segment.read(STATUS, status_at)
+    segment.idle(READ_WINDOW)
+    if frames_after:
+        segment.send(samples[split:])
+        settle(segment)
+        read_state(segment)
+    return segment
+
+
+def tracking():
+    """Several locked frames on a drifting carrier, the NCO read after every update."""
+    segment = Segment("tracking", {FRAME_SLOTS: 17, UPDATE_BLOCKS: 1})
+    source = tx.Transmitter(seed=21)
+    units = source.filler(29)
+    body, starts = frames(source, [17] * 7)
+    units += body
+    drift = 2.0e-7
+    samples = channel(units, lambda n: -0.0371 + drift * n, phase=0.05, esn0_db=8.0, seed=22)
+    position = 0
+    for start in starts:
+        target = 29 + start + crm.HEADER_LENGTH + 1476 + 400
+        if target >= len(samples):
+            break
+        segment.send(samples[position:target])
+        position = target
+        segment.read(NCO_FREQ, frequency_at)
+    segment.send(samples[position:])
+    settle(segment)
+    read_state(segment)
+    return segment
+
+
+def gaps():
+    """Random gaps until the write side has passed every bank with the read side running."""
+    segment = Segment("gaps", {FRAME_SLOTS: 33})
+    source = tx.Transmitter(seed=31)
+    units = source.filler(20)
+    body, _ = frames(source, [33] * 7)
+    units += body
+    samples = channel(units, lambda n: 0.0071, phase=0.6, esn0_db=8.0, seed=32)
+    assert len(samples) >= crm.READ_DELAY + 8 * crm.PILOT_PERIOD
+    segment.play(tx.random_gaps(samples, 0.25, seed=33))
+    settle(segment)
+    read_state(segment)
+    return segment
+
+
+def idle():
+    """Bursts with idle periods longer than any pipeline, and one long idle window."""
+    segment = Segment("idle", {FRAME_SLOTS: 17})
+    source = tx.Transmitter(seed=41)
+    units = source.filler(61)
+    body, starts = frames(source, [17] * 7)
+    units += body
+    samples = channel(units, lambda n: -0.0042, phase=0.2, esn0_db=7.0, seed=42)
+    rng = random.Random(43)
+
+    # idle stretches at chosen stream positions: right after pilot blocks,
+    # inside headers, on slot starts and elsewhere
+    cuts = set()
+    for start in starts:
+        base = 61 + start
+        cuts.add(base + 45)
+        cuts.add(base + crm.HEADER_LENGTH)
+        cuts.add(base + crm.HEADER_LENGTH + 1476)
+        cuts.add(base + crm.HEADER_LENGTH + 1476 - 18)
+        cuts.add(base + crm.HEADER_LENGTH + 7 * 90)
+    cuts.update(rng.randrange(200, len(samples) - 100) for _ in range(6))
+    long_cut = crm.READ_DELAY + 1500
+    cuts.discard(long_cut)
+    position = 0
+    for cut in sorted(cuts) + [len(samples)]:
+        if cut > long_cut >= position:
+            segment.send(samples[position:long_cut])
+            position = long_cut
+            # long idle window with the register port live
+            segment.idle(40)
+            segment.mark(MARK_IDLE_START)
+            for _ in range(8):
+                segment.read(NCO_FREQ, frequency_at)
+                segment.idle(READ_WINDOW)
+                segment.read(STATUS, status_at)
+                segment.idle(READ_WINDOW)
+            segment.mark(MARK_IDLE_END)
+            segment.idle(20)
+        segment.send(samples[position:cut])
+        position = cut
+        if cut < len(samples):
+            segment.idle(rng.choice((33, 47, 64, 100, 151, 300)))
+    settle(segment)
+    read_state(segment)
+    return segment
+
+
+def frequency_loop():
+    """Updates after gaps and idle, the NCO register written during updates, and a
+    full-rate stretch where the update time shows in the output phases."""
+    registers = {FRAME_SLOTS: 17, UPDATE_BLOCKS: 1}
+    segment = Segment("frequency_loop", registers)
+    source = tx.Transmitter(seed=51)
+    lead = 44
+    units = source.filler(lead)
+    body, starts = frames(source, [17] * 6)
+    units += body
+    # The carrier steps up after the first header, so the first update is
+    # large and its edge shows clearly in the output phase.
+    first_data = lead + starts[0] + crm.HEADER_LENGTH
+
+    def frequency(n):
+        return 0.0021 + (0.02 if n >= first_data else 0.0)
+
+    samples = channel(units, frequency, phase=0.4, esn0_db=None, seed=52)
+    ends = [lead + last_pilot(start, 17, 0) for start in starts]
+    position = 0
+
+    def upto(index):
+        nonlocal position
+        segment.send(samples[position:index + 1])
+        position = index + 1
+
+    # frame 0: full rate through the update, checked from the output phases
+    upto(ends[0])
+    segment.update_check(ends[0], 100)
+    # frame 1: short gaps right after the last pilot
+    upto(ends[1])
+    rng = random.Random(53)
+    for _ in range(12):
+        segment.idle(rng.randint(1, 4))
+        upto(position)
+    # frame 2: idle right after the last pilot, through the update
+    upto(ends[2])
+    segment.idle(300)
+    # frames 3 to 5: NCO_FREQ written at three offsets into the update window
+    writes = []
+    for frame, (delay, value) in zip((3, 4, 5), ((5, 0x01234567), (9, 0x02345678), (13, 0x00F00F00))):
+        upto(ends[frame])
+        segment.idle(delay)
+        land = segment.edge
+        segment.write(NCO_FREQ, value, land=10)
+        writes.append((land, value))
+        segment.idle(240)
+        segment.read_value(NCO_FREQ, value)
+        segment.idle(READ_WINDOW)
+    segment.send(samples[position:])
+    # flush the buffer with filler, so that every checked symbol leaves
+    segment.send(channel(source.filler(crm.READ_DELAY), lambda n: 0.0, seed=54))
+    settle(segment)
+    read_state(segment)
+
+    result = segment.simulate()
+    # the update the check looks at is the first one
+    first = [w for w in result.f_writes if w.kind == "update"][0]
+    t_edge = result.sample_edges[ends[0]]
+    assert first.edge == t_edge + crm.UPDATE_LATENCY, (first, t_edge)
+    before = frequency_at(result, first.edge - 1)
+    step = crm.wrap16((first.value - before) >> 16)
+    assert abs(step) > 0.012 * 65536, step
+    # every write falls where it cancels or overwrites the update, and where
+    # it lands in the idle stretch does not change the outputs
+    for land, value in writes:
+        edges = [p.edge for p in result.pilots if p.edge < land]
+        assert edges and land - edges[-1] <= 25
+    base = [tuple(o) for o in result.outputs]
+    for shift in (5, 10, 20, 40, 200):
+        moved = [(edge - 10 + shift, value) for edge, value in segment.nco_writes]
+        other = segment.run(nco_writes=moved)
+        assert [tuple(o) for o in other.outputs] == base, shift
+    return segment
+
+
+def registers():
+    """FRAME_SLOTS written in the middle of frames, 0 meaning one slot."""
+    segment = Segment("registers", {FRAME_SLOTS: 17})
+    source = tx.Transmitter(seed=61)
+    lead = 71
+    counts = [17, 1, 1, 1, 33, 17, 17]
+    units = source.filler(lead)
+    body, starts = frames(source, counts)
+    units += body
+    units += source.filler(crm.READ_DELAY - 800)
+    samples = channel(units, lambda n: 0.0151, phase=0.9, esn0_db=9.0, seed=62)
+    # writes in mid frame: slots 0 (acts as 1), then 33, then 17
+    changes = ((0, 700, 0), (3, 100, 33), (4, 1600, 17))
+    position = 0
+    for frame, offset, value in changes:
+        index = lead + starts[frame] + offset
+        segment.send(samples[position:index])
+        position = index
+        segment.write(FRAME_SLOTS, value)
+    segment.send(samples[position:])
+    settle(segment)
+    read_state(segment)
+    segment.read_value(FRAME_SLOTS, 17)
+    segment.idle(READ_WINDOW)
+    return segment
+
+
+def plain_stream(name, slots, frame_count, offset, seed):
+    segment = Segment(name, {FRAME_SLOTS: slots})
+    source = tx.Transmitter(seed=seed)
+    units = source.filler(17)
+    body, _ = frames(source, [slots] * frame_count)
+    units += body
+    samples = channel(units, lambda n: offset, phase=0.15, esn0_db=8.0, seed=seed + 1)
+    segment.send(samples)
+    settle(segment)
+    read_state(segment)
+    return segment
+
+
+SEGMENTS = {
+    "workload": workload,
+    "acquire_zero": lambda: acquisition("acquire_zero", 0.0, None, 71),
+    "acquire_small": lambda: acquisition("acquire_small", 0.001, None, 73),
+    "acquire_large": lambda: acquisition("acquire_large", -0.15, 10.0, 75, frames_after=6),
+    "acquire_high": lambda: acquisition("acquire_high", 0.31, 10.0, 77),
+    "tracking": tracking,
+    "gaps": gaps,
+    "idle": idle,
+    "frequency_loop": frequency_loop,
+    "registers": registers,
+    "core_reset": lambda: plain_stream("core_reset", 17, 6, 0.0093, 81),
+    "port_reset": lambda: plain_stream("port_reset", 17, 7, -0.0212, 83),
+}
+
+
+def signed32(value):
+    value &= crm.MASK32
+    return value - (1 << 32) if value & 0x80000000 else value
+
+
+def check(segment, result):
+    """Sanity of each case: lock where it is expected, no dropped events, and
+    checks that would see the faults they are meant for."""
+    assert not result.dropped_events, (segment.name, result.dropped_events[:3])
+    kinds = [event.kind for event in result.frame_events]
+    assert kinds and kinds[0] == "acquired", (segment.name, kinds)
+    seeds = [w for w in result.f_writes if w.kind == "seed"]
+    if segment.name.startswith("acquire"):
+        # a seed a quarter turn off would read far from the carrier
+        offset = {"acquire_zero": 0.0, "acquire_small": 0.001,
+                  "acquire_large": -0.15, "acquire_high": 0.31}[segment.name]
+        assert abs(signed32(seeds[0].value) / 2.0 ** 32 - offset) < 0.002, seeds
+    if segment.name == "tracking":
+        # a seed from every header would move the frequency word visibly
+        moved = 0
+        for peak in result.peaks:
+            if not peak.acquiring:
+                reseed = (peak.angle & 0xFFFF) << 16
+                if abs(signed32(reseed - frequency_at(result, peak.edge))) > 0.0005 * 2 ** 32:
+                    moved += 1
+        assert moved >= 4, moved
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", help="segments to write (default: all)")
+    parser.add_argument("--out", default=HERE)
+    parser.add_argument("--summary", action="store_true")
+    options = parser.parse_args()
+    for name in options.names or SEGMENTS:
+        segment = SEGMENTS[name]()
+        result = segment.result or segment.simulate()
+        check(segment, result)
+        segment.write_files(options.out)
+        if options.summary:
+            updates = [w for w in result.f_writes if w.kind == "update"]
+            print("%-16s symbols %6d cycles %6d outputs %6d frames %s updates %d"
+                  % (name, len(segment.symbols), len(segment.cycles), len(result.outputs),
+                     "".join(e.kind[0] for e in result.frame_events), len(updates)))
+
+
+if __name__ == "__main__":
+    main()
