@@ -96,6 +96,7 @@ module carrier_recovery_tb;
     string test;
     real clk_period;
     bit failed;
+    int cycle;
 
     task automatic fail(input string reason);
         if (!failed) begin
@@ -133,7 +134,7 @@ module carrier_recovery_tb;
     // stimulus and expectations of the current segment
     logic [19:0] symbols [0:SYMBOL_DEPTH];
     logic [22:0] expected [0:SYMBOL_DEPTH];
-    logic [103:0] control [0:CONTROL_DEPTH];
+    logic [135:0] control [0:CONTROL_DEPTH];
     int symbol_count;
     int expected_count;
     int control_count;
@@ -160,7 +161,6 @@ module carrier_recovery_tb;
     // input side
     // The bench counts the symbols that the core must take, and knows from
     // them on which edge each output is due.
-    int cycle;
     bit counting;
     int sample_count;
     int sample_edge [0:SYMBOL_DEPTH];
@@ -385,13 +385,20 @@ module carrier_recovery_tb;
         access(1'b0, address, 32'd0, value);
     endtask
 
-    task automatic expect_register(input logic [7:0] address, input logic [31:0] first, input logic [31:0] second);
+    task automatic expect_one_of(input logic [7:0] address, input logic [31:0] first, input logic [31:0] second,
+                                 input logic [31:0] third);
         logic [31:0] value;
         read_register(address, value);
-        if (value !== first && value !== second) begin
-            if (first == second) fail($sformatf("register 0x%02h reads %h, expected %h", address, value, first));
-            else fail($sformatf("register 0x%02h reads %h, expected %h or %h", address, value, first, second));
+        if (value !== first && value !== second && value !== third) begin
+            if (first == second && first == third)
+                fail($sformatf("register 0x%02h reads %h, expected %h", address, value, first));
+            else
+                fail($sformatf("register 0x%02h reads %h, expected one of %h %h %h", address, value, first, second, third));
         end
+    endtask
+
+    task automatic expect_register(input logic [7:0] address, input logic [31:0] first, input logic [31:0] second);
+        expect_one_of(address, first, second, second);
     endtask
 
     // protocol at the pins
@@ -427,11 +434,12 @@ module carrier_recovery_tb;
         {in_i, in_q} = valid ? value : junk[19:0];
     endtask
 
-    task automatic issue_read(input logic [7:0] address, input logic [31:0] first, input logic [31:0] second);
+    task automatic issue_read(input logic [7:0] address, input logic [31:0] first, input logic [31:0] second,
+                              input logic [31:0] third);
         if (port_busy) fail($sformatf("register port still busy when a read of 0x%02h is due", address));
         port_busy = 1'b1;
         fork
-            expect_register(address, first, second);
+            expect_one_of(address, first, second, third);
         join_none
     endtask
 
@@ -443,21 +451,23 @@ module carrier_recovery_tb;
         join_none
     endtask
 
-    task automatic operate(input logic [103:0] word);
+    task automatic operate(input logic [135:0] word);
         int code;
         logic [7:0] address;
         logic [31:0] a;
         logic [31:0] b;
-        code = int'(word[79:72]);
-        address = word[71:64];
-        a = word[63:32];
-        b = word[31:0];
+        logic [31:0] c;
+        code = int'(word[111:104]);
+        address = word[103:96];
+        a = word[95:64];
+        b = word[63:32];
+        c = word[31:0];
         case (code)
             OP_IDLE: begin
                 for (int k = 0; k < int'(a) && !abort_play; k++) drive(1'b0, 20'd0);
             end
             OP_WRITE: issue_write(address, a);
-            OP_READ: issue_read(address, a, b);
+            OP_READ: issue_read(address, a, b, c);
             OP_MARK: begin
                 case (int'(address))
                     MARK_WINDOW_START: window_start = int'(a);
@@ -487,12 +497,12 @@ module carrier_recovery_tb;
     // or until a reset aborts it.
     task automatic play(input int stop);
         int entry;
-        logic [103:0] word;
+        logic [135:0] word;
         play_symbol = 0;
         entry = 1;
         while (!abort_play) begin
             word = control[entry];
-            if (entry <= control_count && int'(word[103:80]) <= play_symbol) begin
+            if (entry <= control_count && int'(word[135:112]) <= play_symbol) begin
                 operate(word);
                 entry = entry + 1;
             end else if (play_symbol < symbol_count && (stop < 0 || play_symbol < stop)) begin
@@ -800,6 +810,7 @@ module carrier_recovery_tb;
         run_segment("acquire_zero");
         run_segment("acquire_small");
         run_segment("acquire_high");
+        run_segment("acquire_collision");
         run_segment("acquire_large");
     endtask
 

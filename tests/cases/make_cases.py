@@ -145,8 +145,8 @@ class Segment:
             self.operation(OP_WAIT)
         self.operation(OP_START)
 
-    def operation(self, code, address=0, a=0, b=0):
-        self.operations.append([len(self.symbols), code, address, a, b])
+    def operation(self, code, address=0, a=0, b=0, c=0):
+        self.operations.append([len(self.symbols), code, address, a, b, c])
         return self.operations[-1]
 
     @property
@@ -188,7 +188,8 @@ class Segment:
             self.slot_changes.append((len(self.symbols), value))
 
     def read(self, address, expect):
-        """A register read issued now; `expect(result, edge)` gives the values at an edge."""
+        """A register read issued now; `expect(result, edge)` gives the value at an
+        edge, or a list of the values that may be read."""
         entry = self.operation(OP_READ, address)
         self.resolvers.append((entry, self.edge, address, expect))
 
@@ -210,12 +211,13 @@ class Segment:
     def simulate(self):
         self.result = self.run()
         for entry, edge, address, expect in self.resolvers:
-            values = sorted({expect(self.result, e) for e in range(edge, edge + READ_WINDOW)})
-            if len(values) > 2:
+            values = expect(self.result, edge)
+            if isinstance(values, int):
+                values = sorted({expect(self.result, e) for e in range(edge, edge + READ_WINDOW)})
+            if not 1 <= len(values) <= 3:
                 raise ValueError("%s: read of 0x%02x at edge %d sees %d values"
                                  % (self.name, address, edge, len(values)))
-            entry[3] = values[0]
-            entry[4] = values[-1]
+            entry[3:6] = (list(values) * 3)[:3]
         outputs = self.result.outputs
         assert [o.index for o in outputs] == list(range(len(outputs)))
         return self.result
@@ -229,10 +231,10 @@ class Segment:
                 out.write("%05x\n" % (to_unsigned(i, 10) << 10 | to_unsigned(q, 10)))
         with open(os.path.join(folder, self.name + "_control.hex"), "w") as out:
             out.write(header)
-            out.write("%026x\n" % len(self.operations))
-            for index, code, address, a, b in self.operations:
-                word = (index << 80) | (code << 72) | (address << 64) | (a << 32) | b
-                out.write("%026x\n" % word)
+            out.write("%034x\n" % len(self.operations))
+            for index, code, address, a, b, c in self.operations:
+                word = (index << 112) | (code << 104) | (address << 96) | (a << 64) | (b << 32) | c
+                out.write("%034x\n" % word)
         with open(os.path.join(folder, self.name + "_expected.hex"), "w") as out:
             out.write(header)
             out.write("%06x\n" % len(self.result.outputs))
@@ -318,6 +320,41 @@ def acquisition(name, offset, esn0_db, seed, frames_after=0):
     return segment
 
 
+def acquisition_collision():
+    """NCO_FREQ written just as a seed is pending: either the seed or the write
+    stands, whatever the edge on which the write lands."""
+    segment = Segment("acquire_collision", {FRAME_SLOTS: 17})
+    source = tx.Transmitter(seed=79)
+    lead = 41
+    units = source.filler(lead)
+    body, _ = frames(source, [17])
+    units += body
+    samples = channel(units, lambda n: -0.043, phase=0.3, esn0_db=None, seed=80)
+    # stop on the symbol after the peak, whose sampling edge starts the decision
+    segment.send(samples[:lead + 64 + 2])
+    decided = segment.edge - 1
+    value = 0x7654_3210
+    segment.write(NCO_FREQ, value, land=10)
+    segment.idle(250)
+    outcomes = {}
+    segment.read(NCO_FREQ, lambda result, edge: outcomes["NCO_FREQ"])
+    segment.idle(READ_WINDOW)
+    segment.read(STATUS, lambda result, edge: outcomes["STATUS"])
+    segment.idle(READ_WINDOW)
+    for name in ("NCO_FREQ", "STATUS"):
+        outcomes[name] = set()
+    for land in range(decided + 1, decided + 40):
+        result = segment.run(nco_writes=[(land, value)])
+        registers = result.registers(segment.edge)
+        for name in outcomes:
+            outcomes[name].add(registers[name])
+    for name in outcomes:
+        outcomes[name] = sorted(outcomes[name])
+    seed = [f for f in outcomes["NCO_FREQ"] if f != value]
+    assert len(seed) == 1 and abs(signed32(seed[0]) / 2.0 ** 32 + 0.043) < 0.002, outcomes
+    return segment
+
+
 def tracking():
     """Several locked frames on a drifting carrier, the NCO read after every update."""
     segment = Segment("tracking", {FRAME_SLOTS: 17, UPDATE_BLOCKS: 1})
@@ -342,12 +379,21 @@ def tracking():
 
 
 def gaps():
-    """Random gaps until the write side has passed every bank with the read side running."""
-    segment = Segment("gaps", {FRAME_SLOTS: 33})
+    """Random gaps until the write side has passed every bank with the read side
+    running. Two headers are lost, so frame timing flywheels once and then
+    returns to acquisition, and later headers come early or late."""
+    segment = Segment("gaps", {FRAME_SLOTS: 33, MISS_LIMIT: 1})
     source = tx.Transmitter(seed=31)
     units = source.filler(20)
-    body, _ = frames(source, [33] * 7)
-    units += body
+    shifts = {4: -2, 5: 2, 6: 1}
+    for frame in range(7):
+        body, _ = frames(source, [33])
+        if frame in (1, 2):
+            body[:crm.HEADER_LENGTH] = source.filler(crm.HEADER_LENGTH)
+        shift = shifts.get(frame, 0)
+        if shift < 0:
+            del units[shift:]
+        units += source.filler(max(shift, 0)) + body
     samples = channel(units, lambda n: 0.0071, phase=0.6, esn0_db=8.0, seed=32)
     assert len(samples) >= crm.READ_DELAY + 8 * crm.PILOT_PERIOD
     segment.play(tx.random_gaps(samples, 0.25, seed=33))
@@ -525,6 +571,7 @@ SEGMENTS = {
     "acquire_small": lambda: acquisition("acquire_small", 0.001, None, 73),
     "acquire_large": lambda: acquisition("acquire_large", -0.15, 10.0, 75, frames_after=6),
     "acquire_high": lambda: acquisition("acquire_high", 0.31, 10.0, 77),
+    "acquire_collision": acquisition_collision,
     "tracking": tracking,
     "gaps": gaps,
     "idle": idle,
@@ -546,8 +593,10 @@ def check(segment, result):
     assert not result.dropped_events, (segment.name, result.dropped_events[:3])
     kinds = [event.kind for event in result.frame_events]
     assert kinds and kinds[0] == "acquired", (segment.name, kinds)
+    if segment.name == "gaps":
+        assert "".join(kind[0] for kind in kinds) == "afarrr", kinds
     seeds = [w for w in result.f_writes if w.kind == "seed"]
-    if segment.name.startswith("acquire"):
+    if segment.name.startswith("acquire") and segment.name != "acquire_collision":
         # a seed a quarter turn off would read far from the carrier
         offset = {"acquire_zero": 0.0, "acquire_small": 0.001,
                   "acquire_large": -0.15, "acquire_high": 0.31}[segment.name]
