@@ -1,0 +1,26 @@
+// Reset with asynchronous assertion and synchronous release
+
+module reset_synchronizer (
+    input  logic clk,
+    input  logic async_reset_n,
+    input  logic test_mode,
+    output logic reset_n
+);
+
+    logic first_stage;
+    logic second_stage;
+
+    always_ff @(posedge clk or negedge async_reset_n) begin
+        if (!async_reset_n) begin
+            first_stage <= 1'b0;
+            second_stage <= 1'b0;
+        end else begin
+            first_stage <= 1'b1;
+            second_stage <= first_stage;
+        end
+    end
+
+    // The pin drives the resets directly in test so scan controls them
+    assign reset_n = test_mode ? async_reset_n : second_stage;
+
+endmodule
