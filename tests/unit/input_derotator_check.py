@@ -10,9 +10,12 @@ of the branch opening it at random:
 * writers: random symbols with idle stretches and dense random strobes of
   all three writers, checked with the model's derotation and the priority of
   the writers.
+
+Lint runs first, and any warning beyond the reviewed ones below fails.
 """
 import os
 import random
+import re
 import subprocess
 import sys
 
@@ -22,6 +25,9 @@ sys.path.insert(0, ROOT)
 
 from model.carrier_recovery_model import MASK32, CarrierRecoveryModel, derotate  # noqa: E402
 from model.transmitter import Transmitter, random_gaps  # noqa: E402
+
+# reviewed lint warnings: rounding drops the low nine bits of the sums
+REVIEWED = {("UNUSEDSIGNAL", "sum_i"), ("UNUSEDSIGNAL", "sum_q")}
 
 LATENCY = 5
 
@@ -166,6 +172,20 @@ def compare(name, output, expected_symbols, expected_frequency):
     return good
 
 
+def lint(rtl):
+    run = subprocess.run(["verilator", "--lint-only", "-Wall", "--top-module", "input_derotator",
+                          os.path.join(ROOT, "rtl", "sincos_table.sv"), rtl],
+                         capture_output=True, text=True)
+    found = set(re.findall(r"%Warning-(\w+): [^\n]*?'(\w+)'", run.stderr))
+    errors = re.findall(r"%Error(?!: Exiting due to)[^\n]*", run.stderr)
+    unexpected = found - REVIEWED
+    for code, name in sorted(unexpected):
+        print("lint: %s on %s" % (code, name))
+    for line in errors:
+        print("lint: %s" % line)
+    return not unexpected and not errors
+
+
 def main():
     rtl = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "rtl", "input_derotator.sv")
     os.makedirs(BUILD, exist_ok=True)
@@ -175,6 +195,10 @@ def main():
                     os.path.join(ROOT, "tests", "unit", "input_derotator_tb.sv")],
                    check=True, stdout=subprocess.DEVNULL)
     passed = failed = 0
+    if lint(rtl):
+        passed += 1
+    else:
+        failed += 1
     for case_name, case in (("frames", frames_case), ("writers", writers_case)):
         edges, symbols, changes = case()
         for gate_name, share in (("own gate", 0.0), ("shared gate", 0.3)):
