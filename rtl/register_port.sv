@@ -192,7 +192,6 @@ module register_port #(
     end
 
     // Register file
-    logic [9:0]                  frame_slots_value;
     logic [CORRELATOR_TERMS-1:0] reference_bits;
     logic [95:0]                 reference_word;
     logic                        write_access;
@@ -202,7 +201,7 @@ module register_port #(
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            frame_slots_value <= 10'd360;
+            frame_slots <= 10'd360;
             peak_threshold <= 18'd2048;
             loop_gain <= 16'd13107;
             update_blocks <= 4'd4;
@@ -212,7 +211,7 @@ module register_port #(
         end else begin
             if (write_access) begin
                 case (core_address)
-                    ADDRESS_FRAME_SLOTS: frame_slots_value <= core_data[9:0];
+                    ADDRESS_FRAME_SLOTS: frame_slots <= core_data[9:0];
                     ADDRESS_PEAK_THRESHOLD: peak_threshold <= core_data[17:0];
                     ADDRESS_LOOP_GAIN: loop_gain <= core_data[15:0];
                     ADDRESS_UPDATE_BLOCKS: update_blocks <= core_data[3:0];
@@ -231,9 +230,6 @@ module register_port #(
     assign freq_value = core_data;
     assign reference = 80'(reference_bits);
 
-    // A slot count of 0 reads back as written and acts as 1
-    assign frame_slots = (frame_slots_value == 10'd0) ? 10'd1 : frame_slots_value;
-
     // Read data, held while the acknowledge is high. It has no reset, because a
     // core reset must not change it while the front end may be sampling it.
     logic [31:0] read_value;
@@ -243,7 +239,7 @@ module register_port #(
             ADDRESS_ID: read_value = BLOCK_ID;
             ADDRESS_STATUS: read_value = {frame_count, 14'd0, output_running, locked};
             ADDRESS_NCO_FREQ: read_value = frequency;
-            ADDRESS_FRAME_SLOTS: read_value = 32'(frame_slots_value);
+            ADDRESS_FRAME_SLOTS: read_value = 32'(frame_slots);
             ADDRESS_PEAK_THRESHOLD: read_value = 32'(peak_threshold);
             ADDRESS_LOOP_GAIN: read_value = 32'(loop_gain);
             ADDRESS_UPDATE_BLOCKS: read_value = 32'(update_blocks);

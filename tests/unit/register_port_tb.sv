@@ -189,9 +189,7 @@ module register_port_tb #(
 
     // Outputs of the register file against the model
     task automatic check_outputs();
-        logic [9:0] slots;
-        slots = (model[FRAME_SLOTS][9:0] == 0) ? 10'd1 : model[FRAME_SLOTS][9:0];
-        if (frame_slots !== slots) fail($sformatf("frame_slots %0d, expected %0d", frame_slots, slots));
+        if (frame_slots !== model[FRAME_SLOTS][9:0]) fail("frame_slots output");
         if (peak_threshold !== model[PEAK_THRESHOLD][17:0]) fail("peak_threshold output");
         if (loop_gain !== model[LOOP_GAIN][15:0]) fail("loop_gain output");
         if (update_blocks !== model[UPDATE_BLOCKS][3:0]) fail("update_blocks output");
@@ -453,7 +451,7 @@ module register_port_tb #(
         repeat (access_limit) next_edge();
         if (freq_writes - writes_before > 1) fail("interrupted write performed twice");
         if (freq_writes != writes_before && last_freq_value !== data) fail("interrupted write torn");
-        if (frame_slots !== ((slots_before[9:0] == 0) ? 10'd1 : slots_before[9:0])) begin
+        if (frame_slots !== slots_before[9:0]) begin
             fail("front end reset let the core take another word");
         end
         if (frequency !== ((freq_writes == writes_before) ? frequency_before : data)) begin
