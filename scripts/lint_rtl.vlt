@@ -1,0 +1,11 @@
+`verilator_config
+
+// Kit models
+lint_off -rule SPECIFYIGN
+lint_off -file "*ihp-sg13g2/libs.ref/*"
+
+// Port name fixed by the interface between the register file and the correlator
+lint_off -rule SYMRSVDWORD -file "*rtl/*" -match "*'reference'*"
+
+// Scan inputs are used only after scan insertion in the layout
+lint_off -rule UNUSEDSIGNAL -file "*rtl/carrier_recovery.sv" -match "*'scan_*"
