@@ -13,7 +13,9 @@
   reference, which give the largest sums.
 
 Each stimulus runs once with the gate opened by the unit alone and once with
-another unit of the branch opening it at random. Lint runs first, and any
+another unit of the branch opening it at random. The frames stimulus runs once
+more after a core reset in the middle of random traffic, and must give the
+same result as from the first reset. Lint runs first, and any
 warning beyond the reviewed ones below fails.
 """
 import os
@@ -49,6 +51,7 @@ class Edge:
         self.valid, self.i, self.q = valid, i, q
         self.acquiring = 0
         self.cancel = 0
+        self.reset = 0
 
 
 def magnitudes(edges, terms, reference):
@@ -162,19 +165,30 @@ def extremes_case(terms, reference):
     return edges, terms, reference, threshold, expected
 
 
+def after_reset():
+    traffic = random_case(64, 4)[0][:4000]
+    reset = Edge()
+    reset.reset = 1
+    edges, terms, reference, threshold, expected = frames_case()
+    return traffic + [reset] + edges, terms, reference, threshold, expected
+
+
 def write_stimulus(path, edges, other_share, seed):
     rng = random.Random(seed)
     with open(path, "w") as stream:
         for edge in edges:
             other = int(rng.random() < other_share)
-            fields = (edge.valid, edge.i & 0x3FF, edge.q & 0x3FF, edge.acquiring, edge.cancel, other)
+            fields = (edge.valid | edge.reset << 1, edge.i & 0x3FF, edge.q & 0x3FF, edge.acquiring, edge.cancel, other)
             stream.write(" ".join("%x" % field for field in fields) + "\n")
 
 
 def compare(name, output, expected):
     seen = {"M": [], "P": [], "S": []}
     ended = False
-    for line in output.splitlines():
+    lines = output.splitlines()
+    if "RESET" in lines:
+        lines = lines[len(lines) - lines[::-1].index("RESET"):]
+    for line in lines:
         words = line.split()
         if not words:
             continue
@@ -239,6 +253,7 @@ def main():
         ("random 80 terms", lambda: random_case(80, 3)),
         ("extremes, zero reference", lambda: extremes_case(64, 0)),
         ("extremes, one reference", lambda: extremes_case(80, (1 << 80) - 1)),
+        ("frames after a reset in traffic", after_reset),
     ]
     binaries = {}
     passed = failed = 0

@@ -4,6 +4,11 @@ module header_correlator_tb #(
 );
   logic clk = 1'b0;
   logic reset_n = 1'b0;
+  logic line_reset = 1'b0;
+  logic core_reset_n;
+
+  // a stimulus line may hold the core in reset for its edge
+  assign core_reset_n = reset_n & ~line_reset;
 
   // registers as the top and the other units drive them
   logic              sample_valid = 1'b0;
@@ -38,7 +43,7 @@ module header_correlator_tb #(
   ) dut (
     .clk            (clk),
     .gated_clk      (gated_clk),
-    .reset_n        (reset_n),
+    .reset_n        (core_reset_n),
     .sample_valid   (sample_valid),
     .sample_i       (sample_i),
     .sample_q       (sample_q),
@@ -64,13 +69,14 @@ module header_correlator_tb #(
   // one line per edge, the values registered on it
   always @(posedge clk) begin
     if (reset_n) begin
-      edge_index <= edge_index + 1;
       fields = $fscanf(stimulus, "%h %h %h %h %h %h\n",
                        word[0], word[1], word[2], word[3], word[4], word[5]);
       if (fields != 6) begin
         for (int k = 0; k < 6; k++) word[k] = '0;
         done = 1'b1;
       end
+      edge_index <= word[0][1] ? -1 : edge_index + 1;
+      line_reset <= word[0][1];
       sample_valid <= word[0][0];
       sample_i <= word[1][9:0];
       sample_q <= word[2][9:0];
@@ -82,7 +88,10 @@ module header_correlator_tb #(
 
   // what the edge registered; the magnitude is read inside the unit
   always @(negedge clk) begin
-    if (reset_n && edge_index >= 0) begin
+    if (line_reset) begin
+      $display("RESET");
+    end
+    if (core_reset_n && edge_index >= 0) begin
       if (dut.magnitude_valid) begin
         $display("M %0d %0d", edge_index, dut.magnitude);
       end

@@ -11,6 +11,9 @@ of the branch opening it at random:
   all three writers, checked with the model's derotation and the priority of
   the writers.
 
+The writers stimulus runs once more after a core reset in the middle of the
+frames traffic, and must give the same result as from the first reset.
+
 Lint runs first, and any warning beyond the reviewed ones below fails.
 """
 import os
@@ -41,6 +44,7 @@ class Edge:
         self.seed = None
         self.update = None
         self.other = 0
+        self.reset = 0
 
 
 def frames_case():
@@ -134,7 +138,7 @@ def write_stimulus(path, edges, other_share, seed):
     with open(path, "w") as stream:
         for edge in edges:
             other = int(rng.random() < other_share)
-            fields = (edge.valid, edge.i & 0x3FF, edge.q & 0x3FF,
+            fields = (edge.valid | edge.reset << 1, edge.i & 0x3FF, edge.q & 0x3FF,
                       int(edge.write is not None), edge.write or 0,
                       int(edge.seed is not None), edge.seed or 0,
                       int(edge.update is not None), edge.update or 0, other)
@@ -145,7 +149,10 @@ def compare(name, output, expected_symbols, expected_frequency):
     symbols = []
     changes = []
     ended = False
-    for line in output.splitlines():
+    lines = output.splitlines()
+    if "RESET" in lines:
+        lines = lines[len(lines) - lines[::-1].index("RESET"):]
+    for line in lines:
         words = line.split()
         if not words:
             continue
@@ -199,11 +206,18 @@ def main():
         passed += 1
     else:
         failed += 1
-    for case_name, case in (("frames", frames_case), ("writers", writers_case)):
-        edges, symbols, changes = case()
-        for gate_name, share in (("own gate", 0.0), ("shared gate", 0.3)):
+    frames = frames_case()
+    writers = writers_case()
+    reset = Edge()
+    reset.reset = 1
+    after_reset = (frames[0][:3000] + [reset] + writers[0], writers[1], writers[2])
+    runs = [("frames", frames, (0.0, 0.3)), ("writers", writers, (0.0, 0.3)),
+            ("writers after a reset in traffic", after_reset, (0.0,))]
+    for case_name, (edges, symbols, changes), shares in runs:
+        for share in shares:
+            gate_name = "shared gate" if share else "own gate"
             name = "%s, %s" % (case_name, gate_name)
-            path = os.path.join(BUILD, "%s_%d.txt" % (case_name, int(share * 10)))
+            path = os.path.join(BUILD, "%s_%d.txt" % (case_name.replace(" ", "_"), int(share * 10)))
             write_stimulus(path, edges, share, 5)
             run = subprocess.run([os.path.join(BUILD, "obj", "Vinput_derotator_tb"), "+stimulus=" + path],
                                  capture_output=True, text=True)

@@ -2,6 +2,11 @@
 module input_derotator_tb;
   logic clk = 1'b0;
   logic reset_n = 1'b0;
+  logic line_reset = 1'b0;
+  logic core_reset_n;
+
+  // a stimulus line may hold the core in reset for its edge
+  assign core_reset_n = reset_n & ~line_reset;
 
   // registers as the top drives them
   logic              sample_valid = 1'b0;
@@ -36,7 +41,7 @@ module input_derotator_tb;
   input_derotator dut (
     .clk              (clk),
     .gated_clk        (gated_clk),
-    .reset_n          (reset_n),
+    .reset_n          (core_reset_n),
     .sample_valid     (sample_valid),
     .sample_i         (sample_i),
     .sample_q         (sample_q),
@@ -65,7 +70,6 @@ module input_derotator_tb;
   // one line per edge, the values registered on it
   always @(posedge clk) begin
     if (reset_n) begin
-      edge_index <= edge_index + 1;
       fields = $fscanf(stimulus, "%h %h %h %h %h %h %h %h %h %h\n",
                        word[0], word[1], word[2], word[3], word[4],
                        word[5], word[6], word[7], word[8], word[9]);
@@ -73,6 +77,8 @@ module input_derotator_tb;
         for (int k = 0; k < 10; k++) word[k] = '0;
         done = 1'b1;
       end
+      edge_index <= word[0][1] ? -1 : edge_index + 1;
+      line_reset <= word[0][1];
       sample_valid <= word[0][0];
       sample_i <= word[1][9:0];
       sample_q <= word[2][9:0];
@@ -88,7 +94,11 @@ module input_derotator_tb;
 
   // what the edge registered
   always @(negedge clk) begin
-    if (reset_n && edge_index >= 0) begin
+    if (line_reset) begin
+      $display("RESET");
+      last_frequency = '0;
+    end
+    if (core_reset_n && edge_index >= 0) begin
       if (derotated_valid) begin
         $display("D %0d %0d %0d", edge_index, derotated_i, derotated_q);
       end
