@@ -2,6 +2,11 @@
 // The vector is widened by two bits and turned by half a turn when x is negative,
 // then fifteen iterations run three to a stage. The inputs are taken on edge e and
 // the angle is registered on edge e + 6.
+//
+// After the pre-rotation x stays positive and grows, and for i >= 1 every
+// iteration keeps |y_i| <= 2 (x_i >> i) + i. With x below 2.33 2^WIDTH + 66
+// that bounds y_i, so y is carried in fewer bits as the iterations go on. The
+// arithmetic is still exact, because no value ever leaves its width.
 module cordic_vectoring #(
     parameter WIDTH = 32
 ) (
@@ -15,6 +20,7 @@ module cordic_vectoring #(
 );
 
     localparam int VW = WIDTH + 2;
+    localparam int ITERATIONS = 15;
     localparam int STAGES = 5;
 
     // The zero vector turns by +T_i at every iteration, so it starts from minus
@@ -40,15 +46,31 @@ module cordic_vectoring #(
         endcase
     endfunction
 
-    logic signed [VW-1:0] stage_x [0:STAGES];
-    logic signed [VW-1:0] stage_y [0:STAGES];
-    logic        [15:0]   stage_z [0:STAGES];
-    logic        [STAGES:0] stage_valid;
+    // bits that hold y_i with its sign
+    function automatic int y_width(input int i);
+        longint bound;
+        int width;
+        if (i == 0) begin
+            y_width = VW;
+        end else begin
+            bound = ((((longint'(2386) << WIDTH) >> 10) + 67) >> i) + longint'(i) + 1;
+            width = 2;
+            while ((longint'(1) << (width - 1)) <= bound) begin
+                width = width + 1;
+            end
+            y_width = (width < VW) ? width : VW;
+        end
+    endfunction
+
+    logic [STAGES:0] stage_valid;
 
     // half-turn pre-rotation
     logic signed [VW-1:0] wide_x;
     logic signed [VW-1:0] wide_y;
     logic                 input_zero;
+    logic signed [VW-1:0] start_x;
+    logic signed [VW-1:0] start_y;
+    logic        [15:0]   start_z;
 
     assign wide_x = VW'(input_x);
     assign wide_y = VW'(input_y);
@@ -56,43 +78,82 @@ module cordic_vectoring #(
 
     always_ff @(posedge clk) begin
         if (input_x[WIDTH-1]) begin
-            stage_x[0] <= -wide_x;
-            stage_y[0] <= -wide_y;
-            stage_z[0] <= 16'd32768;
+            start_x <= -wide_x;
+            start_y <= -wide_y;
+            start_z <= 16'd32768;
         end else begin
-            stage_x[0] <= wide_x;
-            stage_y[0] <= wide_y;
-            stage_z[0] <= input_zero ? ZERO_START : 16'd0;
+            start_x <= wide_x;
+            start_y <= wide_y;
+            start_z <= input_zero ? ZERO_START : 16'd0;
         end
     end
 
-    // iterations, three a stage
-    for (genvar s = 0; s < STAGES; s++) begin : g_stage
-        logic signed [VW-1:0] x_step [0:3];
-        logic signed [VW-1:0] y_step [0:3];
-        logic        [15:0]   z_step [0:3];
+    // iterations, a stage register after every third
+    for (genvar i = 0; i < ITERATIONS; i++) begin : g_iteration
+        localparam int YW_IN = y_width(i);
+        localparam int YW_OUT = y_width(i + 1);
 
-        always_comb begin
-            x_step[0] = stage_x[s];
-            y_step[0] = stage_y[s];
-            z_step[0] = stage_z[s];
-            for (int k = 0; k < 3; k++) begin
-                if (!y_step[k][VW-1]) begin
-                    x_step[k+1] = x_step[k] + (y_step[k] >>> (3 * s + k));
-                    y_step[k+1] = y_step[k] - (x_step[k] >>> (3 * s + k));
-                    z_step[k+1] = z_step[k] + step_angle(3 * s + k);
-                end else begin
-                    x_step[k+1] = x_step[k] - (y_step[k] >>> (3 * s + k));
-                    y_step[k+1] = y_step[k] + (x_step[k] >>> (3 * s + k));
-                    z_step[k+1] = z_step[k] - step_angle(3 * s + k);
-                end
+        logic signed [YW_IN-1:0]  y_in;
+        logic        [15:0]       z_in;
+        logic                     turn_down;
+        logic        [15:0]       z_out;
+
+        if (i == 0) begin : g_first
+            assign y_in = start_y;
+            assign z_in = start_z;
+        end else if (i % 3 == 0) begin : g_staged
+            assign y_in = g_iteration[i-1].g_stage.y_stage;
+            assign z_in = g_iteration[i-1].g_stage.z_stage;
+        end else begin : g_chained
+            assign y_in = g_iteration[i-1].g_vector.y_out;
+            assign z_in = g_iteration[i-1].z_out;
+        end
+
+        assign turn_down = !y_in[YW_IN-1];
+        assign z_out = turn_down ? z_in + step_angle(i) : z_in - step_angle(i);
+
+        // The last iteration only decides, and the one before needs no x.
+        if (i < ITERATIONS - 1) begin : g_vector
+            logic signed [VW-1:0]     x_in;
+            logic signed [YW_OUT-1:0] x_part;
+            logic signed [YW_OUT-1:0] y_out;
+
+            if (i == 0) begin : g_first
+                assign x_in = start_x;
+            end else if (i % 3 == 0) begin : g_staged
+                assign x_in = g_iteration[i-1].g_stage.x_stage;
+            end else begin : g_chained
+                assign x_in = g_iteration[i-1].g_vector.g_grow.x_out;
+            end
+
+            assign x_part = YW_OUT'(x_in >>> i);
+            assign y_out = turn_down ? YW_OUT'(y_in) - x_part : YW_OUT'(y_in) + x_part;
+
+            if (i < ITERATIONS - 2) begin : g_grow
+                logic signed [VW-1:0] y_shift;
+                logic signed [VW-1:0] x_out;
+
+                assign y_shift = VW'(y_in) >>> i;
+                assign x_out = turn_down ? x_in + y_shift : x_in - y_shift;
             end
         end
 
-        always_ff @(posedge clk) begin
-            stage_x[s+1] <= x_step[3];
-            stage_y[s+1] <= y_step[3];
-            stage_z[s+1] <= z_step[3];
+        if (i == ITERATIONS - 1) begin : g_stage
+            logic [15:0] z_stage;
+
+            always_ff @(posedge clk) begin
+                z_stage <= z_out;
+            end
+        end else if (i % 3 == 2) begin : g_stage
+            logic signed [VW-1:0]     x_stage;
+            logic signed [YW_OUT-1:0] y_stage;
+            logic        [15:0]       z_stage;
+
+            always_ff @(posedge clk) begin
+                x_stage <= g_vector.g_grow.x_out;
+                y_stage <= g_vector.y_out;
+                z_stage <= z_out;
+            end
         end
     end
 
@@ -106,6 +167,6 @@ module cordic_vectoring #(
     end
 
     assign angle_valid = stage_valid[STAGES];
-    assign angle = stage_z[STAGES];
+    assign angle = g_iteration[ITERATIONS-1].g_stage.z_stage;
 
 endmodule

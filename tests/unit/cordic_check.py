@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""Compare cordic_vectoring with the arctangent of the model on random and corner vectors."""
+"""Compare cordic_vectoring with the model's arctangent.
+
+Every vector at widths 8 and 10, and corner and random vectors at the widths the
+design uses (12 for the block phase, 18 for the correlator, 30 for the frequency
+sum) and at the default of 32. The narrowed y widths rest on a bound that the
+exhaustive widths check in full.
+"""
 import os
 import random
 import subprocess
@@ -7,7 +13,6 @@ import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 BUILD = os.path.join(ROOT, "build", "unit", "cordic")
-WIDTH = 32
 T = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1]
 
 
@@ -34,41 +39,44 @@ def model_angle():
     return getattr(model, "cordic_angle", None)
 
 
-def vectors(seed, count):
+def vectors(width, seed, count):
+    low, high = -(1 << (width - 1)), (1 << (width - 1)) - 1
+    if count is None:
+        return [(x, y) for x in range(low, high + 1) for y in range(low, high + 1)]
     rng = random.Random(seed)
-    low, high = -(1 << (WIDTH - 1)), (1 << (WIDTH - 1)) - 1
     corners = [low, low + 1, -1, 0, 1, high - 1, high]
     result = [(x, y) for x in corners for y in corners]
     result += [(x, 0) for x in range(-4, 5)] + [(0, y) for y in range(-4, 5)]
+    result += [(rng.choice((low, high, low + 1, high - 1)), rng.randint(low, high)) for _ in range(count // 10)]
+    result += [(rng.randint(low, high), rng.choice((low, high, low + 1, high - 1))) for _ in range(count // 10)]
     while len(result) < count:
-        bits = rng.randint(1, WIDTH)
+        bits = rng.randint(1, width)
         x = rng.randint(-(1 << (bits - 1)), (1 << (bits - 1)) - 1)
         y = rng.randint(-(1 << (bits - 1)), (1 << (bits - 1)) - 1)
         result.append((x, y))
     return result
 
 
-def main():
-    count = int(sys.argv[1]) if len(sys.argv) > 1 else 20000
-    os.makedirs(BUILD, exist_ok=True)
-    inputs = vectors(1, count)
-    mask = (1 << WIDTH) - 1
-    with open(os.path.join(BUILD, "vectors.hex"), "w") as handle:
+def run_width(width, count, model):
+    build = os.path.join(BUILD, "w%d" % width)
+    os.makedirs(build, exist_ok=True)
+    inputs = vectors(width, width, count)
+    mask = (1 << 32) - 1
+    with open(os.path.join(build, "vectors.hex"), "w") as handle:
         for x, y in inputs:
             handle.write("%08x%08x\n" % (x & mask, y & mask))
 
-    subprocess.run(["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal",
-                    "--top-module", "cordic_tb", "-Mdir", os.path.join(BUILD, "obj"),
+    subprocess.run(["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-GWIDTH=%d" % width,
+                    "--top-module", "cordic_tb", "-Mdir", os.path.join(build, "obj"),
                     os.path.join(ROOT, "rtl", "cordic_vectoring.sv"),
                     os.path.join(ROOT, "tests", "unit", "cordic_tb.sv")],
                    check=True, stdout=subprocess.DEVNULL)
-    run = subprocess.run([os.path.join(BUILD, "obj", "Vcordic_tb"),
-                          "+vectors=" + os.path.join(BUILD, "vectors.hex"), "+count=%d" % count],
-                         check=True, capture_output=True, text=True)
+    run = subprocess.run([os.path.join(build, "obj", "Vcordic_tb"),
+                          "+vectors=" + os.path.join(build, "vectors.hex"), "+count=%d" % len(inputs)],
+                         capture_output=True, text=True)
 
-    model = model_angle()
     angles = {}
-    failures = 0
+    failures = 0 if run.returncode == 0 else 1
     for line in run.stdout.splitlines():
         if "BENCH FAIL" in line:
             if failures < 10:
@@ -78,18 +86,30 @@ def main():
             _, index, value = line.split()
             angles[int(index)] = int(value, 16)
     for index, (x, y) in enumerate(inputs):
-        expected = reference_angle(x, y)
-        if model is not None and model(x, y) % 65536 != expected:
-            print("reference and model differ at", x, y)
-            failures += 1
+        expected = model(x, y) % 65536
         if angles.get(index) != expected:
             if failures < 10:
-                print("mismatch", index, x, y, angles.get(index), expected)
+                print("width %d: mismatch at %d, (%d, %d) gives %s, expected %d" % (
+                    width, index, x, y, angles.get(index), expected))
             failures += 1
-    print("cordic: %d vectors, model %s, %d failures" % (
-        count, "compared" if model else "not found, reference only", failures))
-    print("PASS" if failures == 0 and len(angles) == count else "FAIL")
-    return 0 if failures == 0 and len(angles) == count else 1
+    good = failures == 0 and len(angles) == len(inputs)
+    print("width %d: %d vectors, %s" % (width, len(inputs), "pass" if good else "FAIL"))
+    return good
+
+
+def main():
+    model = model_angle()
+    if model is None:
+        print("model not found")
+        return 1
+    if any(reference_angle(x, y) != model(x, y) % 65536 for x, y in vectors(12, 3, 3000)):
+        print("the model's arctangent differs from the plan's iteration")
+        return 1
+    runs = ((8, None), (10, None), (12, 20000), (18, 30000), (30, 60000), (32, 30000))
+    results = [run_width(width, count, model) for width, count in runs]
+    passed = sum(results)
+    print("%d passed, %d failed" % (passed, len(results) - passed))
+    return 0 if all(results) else 1
 
 
 if __name__ == "__main__":

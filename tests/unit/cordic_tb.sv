@@ -1,7 +1,8 @@
 // Unit testbench of cordic_vectoring: vectors from a file, one angle printed a line
-module cordic_tb;
-    localparam int WIDTH = 32;
-    localparam int DEPTH = 65536;
+module cordic_tb #(
+    parameter int WIDTH = 32
+);
+    localparam int DEPTH = 1 << 20;
 
     logic clk = 0;
     logic reset_n = 0;
@@ -10,7 +11,7 @@ module cordic_tb;
     logic signed [WIDTH-1:0] input_y = '0;
     logic angle_valid;
     logic [15:0] angle;
-    logic [2*WIDTH-1:0] vectors [0:DEPTH-1];
+    logic [63:0] vectors [0:DEPTH-1];
     string vector_file;
     int count;
     int sent;
@@ -38,8 +39,8 @@ module cordic_tb;
         input_valid <= 0;
         if (running && sent < count && sent % 7 != 3 + (edge_count % 2)) begin
             input_valid <= 1;
-            input_x <= vectors[sent][2*WIDTH-1:WIDTH];
-            input_y <= vectors[sent][WIDTH-1:0];
+            input_x <= WIDTH'(vectors[sent][63:32]);
+            input_y <= WIDTH'(vectors[sent][31:0]);
             sent_edge[sent] <= edge_count;
             sent <= sent + 1;
         end
