@@ -1,0 +1,472 @@
+// Pilot estimator
+//
+// We descramble each pilot, round it to 6 bits and feed two sums: the frequency
+// sum over UPDATE_BLOCKS blocks and the phase sum of each block. The frequency sum
+// is the weighted sum of the nine lag sums, taken in the equivalent order
+// sum z_k conj(Y_k), where Y_k = sum w_m z_(k-m) is kept from the earlier pilots of
+// the block. That is one complex product a pilot instead of nine, and it gives the
+// same integer. One CORDIC takes the frequency sum and, a cycle later, the phase sum.
+//
+// The edges below count from the sampling edge t of a pilot. The last pilot of a
+// block updates F on edge t + 22: transport t + 6 and t + 7, descrambling t + 8,
+// product t + 9, block sum t + 10, frequency sum t + 11, CORDIC t + 12 to t + 18,
+// gain t + 19, transport t + 20 and t + 21.
+
+module pilot_estimator (
+    input               clk,
+    input               gated_clk,
+    input               reset_n,
+    input               derotated_valid,
+    input  signed [9:0] derotated_i,
+    input  signed [9:0] derotated_q,
+    input               pilot_valid,
+    input        [5:0]  pilot_index,
+    input               data_start,
+    input        [15:0] loop_gain,
+    input        [3:0]  update_blocks,
+    input               clear,
+    output logic        update_valid,
+    output logic [31:0] update_increment,
+    output logic        phase_event_valid,
+    output logic [13:0] phase_event_position,
+    output logic [15:0] phase_event_phase,
+    output logic [15:0] block_phase,
+    output logic        clock_enable
+);
+
+    localparam int POSITIONS = 11808;
+    localparam logic [13:0] LAST_POSITION = 14'(POSITIONS - 1);
+    localparam logic [5:0] LAST_PILOT = 6'd35;
+    localparam logic [5:0] NODE_PILOT = 6'd18;
+    localparam int LAGS = 9;
+    localparam int SUM_WIDTH = 30;
+
+    // Scrambling code 0. The second pair starts 131,072 steps ahead of the first.
+    localparam logic [17:0] X_START = 18'h00001;
+    localparam logic [17:0] Y_START = 18'h3FFFF;
+    localparam logic [17:0] X_AHEAD = 18'h01008;
+    localparam logic [17:0] Y_AHEAD = 18'h2FAA8;
+
+    function automatic logic [6:0] lag_weight(input int m);
+        case (m)
+            1:       lag_weight = 7'd49;
+            2:       lag_weight = 7'd51;
+            3:       lag_weight = 7'd52;
+            4:       lag_weight = 7'd54;
+            5:       lag_weight = 7'd56;
+            6:       lag_weight = 7'd58;
+            7:       lag_weight = 7'd60;
+            8:       lag_weight = 7'd62;
+            default: lag_weight = 7'd64;
+        endcase
+    endfunction
+
+    // transport, edge t + 6
+    logic              symbol_valid;
+    logic signed [9:0] symbol_i;
+    logic signed [9:0] symbol_q;
+    logic [13:0]       symbol_position;
+
+    always_ff @(posedge clk) begin
+        symbol_i <= derotated_i;
+        symbol_q <= derotated_q;
+    end
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            symbol_valid <= 1'b0;
+            symbol_position <= LAST_POSITION;
+        end else begin
+            symbol_valid <= derotated_valid;
+            if (derotated_valid) begin
+                symbol_position <= (symbol_position == LAST_POSITION) ? 14'd0 : symbol_position + 14'd1;
+            end
+        end
+    end
+
+    // block membership
+    // A clear is seen here one cycle late, because pilots up to that cycle were
+    // derotated before F changed and still belong to the old block. Their block
+    // phase stands, but they leave the frequency sum.
+    logic clear_delayed;
+    logic in_block;
+    logic member;
+    logic counted;
+    logic first_pilot;
+    logic last_pilot;
+
+    assign first_pilot = pilot_index == 6'd0;
+    assign last_pilot = pilot_index == LAST_PILOT;
+    assign member = pilot_valid && (in_block || first_pilot);
+    assign counted = member && !clear && !clear_delayed;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            clear_delayed <= 1'b0;
+            in_block <= 1'b0;
+        end else begin
+            clear_delayed <= clear;
+            if (clear_delayed) begin
+                in_block <= 1'b0;
+            end else if (member) begin
+                in_block <= !last_pilot;
+            end
+        end
+    end
+
+    // scrambling sequence, edge t + 7
+    logic [17:0] x_first;
+    logic [17:0] y_first;
+    logic [17:0] x_second;
+    logic [17:0] y_second;
+    logic [17:0] x_now;
+    logic [17:0] y_now;
+    logic [17:0] x_ahead_now;
+    logic [17:0] y_ahead_now;
+
+    assign x_now = data_start ? X_START : x_first;
+    assign y_now = data_start ? Y_START : y_first;
+    assign x_ahead_now = data_start ? X_AHEAD : x_second;
+    assign y_ahead_now = data_start ? Y_AHEAD : y_second;
+
+    always_ff @(posedge gated_clk) begin
+        if (symbol_valid) begin
+            x_first <= {x_now[7] ^ x_now[0], x_now[17:1]};
+            y_first <= {y_now[10] ^ y_now[7] ^ y_now[5] ^ y_now[0], y_now[17:1]};
+            x_second <= {x_ahead_now[7] ^ x_ahead_now[0], x_ahead_now[17:1]};
+            y_second <= {y_ahead_now[10] ^ y_ahead_now[7] ^ y_ahead_now[5] ^ y_ahead_now[0], y_ahead_now[17:1]};
+        end
+    end
+
+    // transport, edge t + 7
+    logic              pilot_b;
+    logic              counted_b;
+    logic signed [9:0] pilot_i_b;
+    logic signed [9:0] pilot_q_b;
+    logic [1:0]        turns_b;
+    logic              first_b;
+    logic              last_b;
+    logic [13:0]       node_position;
+
+    always_ff @(posedge gated_clk) begin
+        pilot_i_b <= symbol_i;
+        pilot_q_b <= symbol_q;
+        turns_b <= {x_ahead_now[0] ^ y_ahead_now[0], x_now[0] ^ y_now[0]};
+        first_b <= first_pilot;
+        last_b <= last_pilot;
+        if (member && pilot_index == NODE_PILOT) begin
+            node_position <= symbol_position;
+        end
+    end
+
+    // descrambling and rounding, edge t + 8
+    logic signed [10:0] pilot_sum;
+    logic signed [10:0] pilot_difference;
+    logic signed [11:0] turned_i;
+    logic signed [11:0] turned_q;
+    logic signed [11:0] rounded_i;
+    logic signed [11:0] rounded_q;
+    logic              pilot_c;
+    logic              counted_c;
+    logic              first_c;
+    logic              last_c;
+    logic signed [5:0] z_i;
+    logic signed [5:0] z_q;
+
+    assign pilot_sum = 11'(pilot_i_b) + 11'(pilot_q_b);
+    assign pilot_difference = 11'(pilot_q_b) - 11'(pilot_i_b);
+
+    always_comb begin
+        case (turns_b)
+            2'd0: begin
+                turned_i = 12'(pilot_sum);
+                turned_q = 12'(pilot_difference);
+            end
+            2'd1: begin
+                turned_i = 12'(pilot_difference);
+                turned_q = -12'(pilot_sum);
+            end
+            2'd2: begin
+                turned_i = -12'(pilot_sum);
+                turned_q = -12'(pilot_difference);
+            end
+            default: begin
+                turned_i = -12'(pilot_difference);
+                turned_q = 12'(pilot_sum);
+            end
+        endcase
+    end
+
+    assign rounded_i = (turned_i + 12'sd16) >>> 5;
+    assign rounded_q = (turned_q + 12'sd16) >>> 5;
+
+    function automatic logic signed [5:0] clamp_pilot(input logic signed [11:0] value);
+        if (value > 12'sd31) begin
+            clamp_pilot = 6'sd31;
+        end else if (value < -12'sd31) begin
+            clamp_pilot = -6'sd31;
+        end else begin
+            clamp_pilot = 6'(value);
+        end
+    endfunction
+
+    always_ff @(posedge gated_clk) begin
+        z_i <= clamp_pilot(rounded_i);
+        z_q <= clamp_pilot(rounded_q);
+        first_c <= first_b;
+        last_c <= last_b;
+    end
+
+    // lag product and history, edge t + 9
+    // The history holds the earlier pilots of the block, nearest first, and the
+    // weighted sum registered with it is Y for the next pilot.
+    logic signed [5:0]  history_i [1:LAGS];
+    logic signed [5:0]  history_q [1:LAGS];
+    logic signed [14:0] weighted_i;
+    logic signed [14:0] weighted_q;
+    logic signed [14:0] next_weighted_i;
+    logic signed [14:0] next_weighted_q;
+    logic signed [20:0] product_i;
+    logic signed [20:0] product_q;
+    logic signed [11:0] phase_sum_i;
+    logic signed [11:0] phase_sum_q;
+    logic               counted_d;
+    logic               first_d;
+    logic               last_d;
+
+    always_comb begin
+        next_weighted_i = 15'(lag_weight(1)) * 15'(z_i);
+        next_weighted_q = 15'(lag_weight(1)) * 15'(z_q);
+        if (!first_c) begin
+            for (int m = 2; m <= LAGS; m++) begin
+                next_weighted_i = next_weighted_i + 15'(lag_weight(m)) * 15'(history_i[m-1]);
+                next_weighted_q = next_weighted_q + 15'(lag_weight(m)) * 15'(history_q[m-1]);
+            end
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        if (pilot_c) begin
+            history_i[1] <= z_i;
+            history_q[1] <= z_q;
+            for (int m = 2; m <= LAGS; m++) begin
+                history_i[m] <= first_c ? 6'sd0 : history_i[m-1];
+                history_q[m] <= first_c ? 6'sd0 : history_q[m-1];
+            end
+            weighted_i <= next_weighted_i;
+            weighted_q <= next_weighted_q;
+            phase_sum_i <= first_c ? 12'(z_i) : phase_sum_i + 12'(z_i);
+            phase_sum_q <= first_c ? 12'(z_q) : phase_sum_q + 12'(z_q);
+        end
+        product_i <= 21'(z_i) * 21'(weighted_i) + 21'(z_q) * 21'(weighted_q);
+        product_q <= 21'(z_q) * 21'(weighted_i) - 21'(z_i) * 21'(weighted_q);
+        first_d <= first_c;
+        last_d <= last_c;
+    end
+
+    // block sum, edge t + 10
+    logic signed [25:0] block_sum_i;
+    logic signed [25:0] block_sum_q;
+    logic               block_done;
+
+    always_ff @(posedge gated_clk) begin
+        if (counted_d) begin
+            block_sum_i <= first_d ? 26'd0 : block_sum_i + 26'(product_i);
+            block_sum_q <= first_d ? 26'd0 : block_sum_q + 26'(product_q);
+        end
+    end
+
+    // frequency sum over blocks, edge t + 11
+    // A clear marks the sum empty on the ungated clock, and the next block then
+    // starts it afresh.
+    logic signed [SUM_WIDTH-1:0] total_i;
+    logic signed [SUM_WIDTH-1:0] total_q;
+    logic                        total_live;
+    logic [3:0]                  block_count;
+    logic [3:0]                  next_count;
+    logic                        update_due;
+
+    assign next_count = (total_live ? block_count : 4'd0) + 4'd1;
+    assign update_due = (update_blocks == 4'd0) || (next_count >= update_blocks);
+
+    always_ff @(posedge gated_clk) begin
+        if (block_done) begin
+            total_i <= (total_live ? total_i : '0) + SUM_WIDTH'(block_sum_i);
+            total_q <= (total_live ? total_q : '0) + SUM_WIDTH'(block_sum_q);
+        end
+    end
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            total_live <= 1'b0;
+            block_count <= '0;
+        end else if (clear) begin
+            total_live <= 1'b0;
+            block_count <= '0;
+        end else if (block_done) begin
+            total_live <= !update_due;
+            block_count <= update_due ? 4'd0 : next_count;
+        end
+    end
+
+    // sequence flags
+    // The frequency update is killed by a clear at every stage. The block phase is
+    // not, because its block was complete before F changed.
+    logic        update_start;
+    logic [8:0]  update_sequence;
+    logic        phase_start;
+    logic [11:0] phase_sequence;
+    logic        event_live;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            pilot_b <= 1'b0;
+            counted_b <= 1'b0;
+            pilot_c <= 1'b0;
+            counted_c <= 1'b0;
+            counted_d <= 1'b0;
+            block_done <= 1'b0;
+            update_start <= 1'b0;
+            update_sequence <= '0;
+            update_valid <= 1'b0;
+            phase_start <= 1'b0;
+            phase_sequence <= '0;
+            phase_event_valid <= 1'b0;
+        end else begin
+            pilot_b <= member;
+            counted_b <= counted;
+            pilot_c <= pilot_b;
+            counted_c <= counted_b && !clear;
+            counted_d <= counted_c && !clear;
+            block_done <= counted_d && last_d && !clear;
+            update_start <= block_done && update_blocks != 4'd0 && update_due && !clear;
+            update_sequence <= {update_sequence[7:0], update_start} & ~{9{clear}};
+            update_valid <= update_sequence[8] && !clear;
+            phase_start <= pilot_c && last_c;
+            phase_sequence <= {phase_sequence[10:0], phase_start};
+            phase_event_valid <= phase_sequence[11] && event_live;
+        end
+    end
+
+    // CORDIC, frequency sum in on edge t + 12 and the phase sum on t + 13
+    logic signed [SUM_WIDTH-1:0] cordic_x;
+    logic signed [SUM_WIDTH-1:0] cordic_y;
+    logic [15:0]                 angle;
+    logic                        cordic_valid;
+
+    always_ff @(posedge gated_clk) begin
+        if (update_start) begin
+            cordic_x <= total_i;
+            cordic_y <= total_q;
+        end else begin
+            cordic_x <= SUM_WIDTH'(phase_sum_i);
+            cordic_y <= SUM_WIDTH'(phase_sum_q);
+        end
+    end
+
+    cordic_vectoring #(
+        .WIDTH(SUM_WIDTH)
+    ) u_cordic_vectoring (
+        .clk(gated_clk),
+        .input_valid(update_sequence[0]),
+        .input_x(cordic_x),
+        .input_y(cordic_y),
+        .angle_valid(cordic_valid),
+        .angle(angle),
+        .reset_n(reset_n)
+    );
+
+    // gain and transport, edges t + 19 to t + 21
+    logic [31:0] increment;
+    logic [31:0] increment_moved;
+
+    always_ff @(posedge gated_clk) begin
+        increment <= 32'($signed(angle) * $signed({1'b0, loop_gain}));
+        increment_moved <= increment;
+        update_increment <= increment_moved;
+    end
+
+    // block phase smoothing, edges t + 20 to t + 22
+    // The pending block waits for the next block's phase. The first block after
+    // reset stands in for its own predecessor.
+    logic               phase_valid;
+    logic [15:0]        pending_phase;
+    logic [13:0]        pending_node;
+    logic               before_valid;
+    logic [15:0]        before_phase;
+    logic [15:0]        event_phase;
+    logic [13:0]        event_node;
+    logic signed [15:0] step_before;
+    logic signed [15:0] step_after;
+    logic signed [16:0] step_sum;
+    logic [15:0]        event_base;
+    logic [13:0]        event_node_moved;
+    logic [15:0]        smoothed_phase;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            phase_valid <= 1'b0;
+            before_valid <= 1'b0;
+            event_live <= 1'b0;
+        end else if (phase_sequence[9]) begin
+            phase_valid <= 1'b1;
+            before_valid <= phase_valid;
+            event_live <= phase_valid;
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        if (phase_sequence[9]) begin
+            pending_phase <= angle;
+            pending_node <= node_position;
+            before_phase <= pending_phase;
+            event_phase <= pending_phase;
+            event_node <= pending_node;
+            step_before <= (before_valid ? before_phase : pending_phase) - pending_phase;
+            step_after <= angle - pending_phase;
+        end
+        step_sum <= 17'(step_before) + 17'(step_after);
+        event_base <= event_phase;
+        event_node_moved <= event_node;
+        if (phase_sequence[11]) begin
+            phase_event_phase <= smoothed_phase;
+            phase_event_position <= event_node_moved;
+        end
+    end
+
+    assign smoothed_phase = event_base + 16'(step_sum >>> 2);
+
+    always_ff @(posedge gated_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            block_phase <= '0;
+        end else if (phase_sequence[11] && event_live) begin
+            block_phase <= smoothed_phase;
+        end
+    end
+
+    // gate enable
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            clock_enable <= 1'b0;
+        end else begin
+            clock_enable <= derotated_valid
+                || symbol_valid
+                || pilot_valid
+                || pilot_b
+                || pilot_c
+                || counted_d
+                || block_done
+                || update_start
+                || (|update_sequence)
+                || phase_start
+                || (|phase_sequence);
+        end
+    end
+
+    // The update reaches the derotator 15 cycles after the block's last pilot
+    // passed the flag stage, so F changes on edge t + 22.
+    assert property (@(posedge clk) update_start |-> $past(counted && last_pilot, 5));
+    assert property (@(posedge clk) update_valid |-> $past(update_start, 10));
+    assert property (@(posedge clk) update_sequence[6] |-> cordic_valid);
+
+endmodule
