@@ -387,54 +387,53 @@ module pilot_estimator (
     end
 
     // block phase smoothing, edges t + 20 to t + 22
-    // The pending block waits for the next block's phase. The first block after
-    // reset stands in for its own predecessor.
+    // The pending block waits for the next block's phase, and it is replaced
+    // when its own event leaves. The first block after reset stands in for its
+    // own predecessor.
     logic               phase_valid;
+    logic               before_valid;
     logic [15:0]        pending_phase;
     logic [13:0]        pending_node;
-    logic               before_valid;
     logic [15:0]        before_phase;
-    logic [15:0]        event_phase;
-    logic [13:0]        event_node;
+    logic [15:0]        next_phase;
     logic signed [15:0] step_before;
     logic signed [15:0] step_after;
     logic signed [16:0] step_sum;
-    logic [15:0]        event_base;
-    logic [13:0]        event_node_moved;
     logic [15:0]        smoothed_phase;
+
+    assign step_before = (before_valid ? before_phase : pending_phase) - pending_phase;
+    assign step_after = angle - pending_phase;
+    assign smoothed_phase = pending_phase + 16'(step_sum >>> 2);
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             phase_valid <= 1'b0;
             before_valid <= 1'b0;
             event_live <= 1'b0;
-        end else if (phase_sequence[9]) begin
-            phase_valid <= 1'b1;
-            before_valid <= phase_valid;
-            event_live <= phase_valid;
+        end else begin
+            if (phase_sequence[9]) begin
+                event_live <= phase_valid;
+            end
+            if (phase_sequence[11]) begin
+                phase_valid <= 1'b1;
+                before_valid <= phase_valid;
+            end
         end
     end
 
     always_ff @(posedge gated_clk) begin
         if (phase_sequence[9]) begin
-            pending_phase <= angle;
-            pending_node <= node_position;
-            before_phase <= pending_phase;
-            event_phase <= pending_phase;
-            event_node <= pending_node;
-            step_before <= (before_valid ? before_phase : pending_phase) - pending_phase;
-            step_after <= angle - pending_phase;
+            next_phase <= angle;
+            step_sum <= 17'(step_before) + 17'(step_after);
         end
-        step_sum <= 17'(step_before) + 17'(step_after);
-        event_base <= event_phase;
-        event_node_moved <= event_node;
         if (phase_sequence[11]) begin
             phase_event_phase <= smoothed_phase;
-            phase_event_position <= event_node_moved;
+            phase_event_position <= pending_node;
+            pending_phase <= next_phase;
+            pending_node <= node_position;
+            before_phase <= pending_phase;
         end
     end
-
-    assign smoothed_phase = event_base + 16'(step_sum >>> 2);
 
     always_ff @(posedge gated_clk or negedge reset_n) begin
         if (!reset_n) begin
