@@ -9,3 +9,6 @@ lint_off -rule SYMRSVDWORD -file "*rtl/*" -match "*'reference'*"
 
 // Scan inputs are used only after scan insertion in the layout
 lint_off -rule UNUSEDSIGNAL -file "*rtl/carrier_recovery.sv" -match "*'scan_*"
+
+// The reference port carries all 80 register bits, and the correlator uses the first CORRELATOR_TERMS
+lint_off -rule UNUSEDSIGNAL -file "*rtl/header_correlator.sv" -match "*'reference'\[79:*"
