@@ -10,7 +10,7 @@
 // The edges below count from the sampling edge t of a pilot. The last pilot of a
 // block updates F on edge t + 22: transport t + 6 and t + 7, descrambling t + 8,
 // product t + 9, block sum t + 10, frequency sum t + 11, CORDIC t + 12 to t + 18,
-// gain t + 19, transport t + 20 and t + 21.
+// transport t + 19 and t + 20, gain t + 21.
 
 module pilot_estimator (
     input               clk,
@@ -376,14 +376,16 @@ module pilot_estimator (
         .reset_n(reset_n)
     );
 
-    // gain and transport, edges t + 19 to t + 21
-    logic [31:0] increment;
-    logic [31:0] increment_moved;
+    // transport and gain, edges t + 19 to t + 21
+    // The angle crosses to the derotator in 16 bits, and the gain is applied on
+    // the last edge.
+    logic [15:0] angle_moved;
+    logic [15:0] angle_arrived;
 
     always_ff @(posedge gated_clk) begin
-        increment <= 32'($signed(angle) * $signed({1'b0, loop_gain}));
-        increment_moved <= increment;
-        update_increment <= increment_moved;
+        angle_moved <= angle;
+        angle_arrived <= angle_moved;
+        update_increment <= 32'($signed(angle_arrived) * $signed({1'b0, loop_gain}));
     end
 
     // block phase smoothing, edges t + 20 to t + 22
