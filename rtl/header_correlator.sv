@@ -49,11 +49,6 @@ module header_correlator #(
   logic signed [9:0]        previous_q;
   logic signed [10:0]       difference_i;
   logic signed [10:0]       difference_q;
-  logic signed [20:0]       product_real;
-  logic signed [20:0]       product_imaginary;
-
-  assign product_real = sample_i * previous_i + sample_q * previous_q;
-  assign product_imaginary = sample_q * previous_i - sample_i * previous_q;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -64,8 +59,8 @@ module header_correlator #(
     end else if (sample_valid) begin
       previous_i <= sample_i;
       previous_q <= sample_q;
-      difference_i <= product_real[20:10];
-      difference_q <= product_imaginary[20:10];
+      difference_i <= 11'((21'(sample_i) * 21'(previous_i) + 21'(sample_q) * 21'(previous_q)) >>> 10);
+      difference_q <= 11'((21'(sample_q) * 21'(previous_i) - 21'(sample_i) * 21'(previous_q)) >>> 10);
     end
   end
 
@@ -266,14 +261,18 @@ module header_correlator #(
     end
   end
 
-  // The first valid symbol after reset must count as position 0.
+  // position counter, the position of the symbol after the candidate
+  logic [13:0] magnitude_count;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      candidate_position <= LAST_POSITION;
+      magnitude_count <= '0;
     end else if (magnitude_valid) begin
-      candidate_position <= (candidate_position == LAST_POSITION) ? 14'd0 : candidate_position + 14'd1;
+      magnitude_count <= (magnitude_count == LAST_POSITION) ? 14'd0 : magnitude_count + 14'd1;
     end
   end
+
+  assign candidate_position = (magnitude_count == 14'd0) ? LAST_POSITION : magnitude_count - 14'd1;
 
   // peak decision, edge t + 7
   // A register write of the frequency on the decision edge drops the decision,
@@ -298,6 +297,7 @@ module header_correlator #(
   logic signed [WIDTH-1:0] cordic_x;
   logic signed [WIDTH-1:0] cordic_y;
   logic        [15:0]      angle;
+  logic                    angle_valid;
   logic        [6:0]       seed_stage;
 
   always_ff @(posedge gated_clk or negedge reset_n) begin
@@ -319,7 +319,7 @@ module header_correlator #(
     .input_valid (seed_stage[0]),
     .input_x     (cordic_x),
     .input_y     (cordic_y),
-    .angle_valid (),
+    .angle_valid (angle_valid),
     .angle       (angle),
     .reset_n     (reset_n)
   );
@@ -331,6 +331,13 @@ module header_correlator #(
     end else begin
       seed_stage <= {seed_stage[5:0], seed_start} & ~{7{cancel}};
       seed_valid <= seed_stage[6] & ~cancel;
+    end
+  end
+
+  // The gate must have moved the CORDIC with every seed in flight.
+  always @(posedge clk) begin
+    if (seed_stage[6]) begin
+      assert (angle_valid);
     end
   end
 

@@ -116,21 +116,16 @@ module input_derotator (
   end
 
   // sums rounded to 11 bits, edge t + 4
-  logic signed [19:0] sum_i;
-  logic signed [19:0] sum_q;
   logic signed [10:0] rounded_i;
   logic signed [10:0] rounded_q;
-
-  assign sum_i = 20'(product_i_cosine) + 20'(product_q_sine) + 20'sd256;
-  assign sum_q = 20'(product_q_cosine) - 20'(product_i_sine) + 20'sd256;
 
   always_ff @(posedge gated_clk or negedge reset_n) begin
     if (!reset_n) begin
       rounded_i <= '0;
       rounded_q <= '0;
     end else begin
-      rounded_i <= sum_i[19:9];
-      rounded_q <= sum_q[19:9];
+      rounded_i <= 11'((20'(product_i_cosine) + 20'(product_q_sine) + 20'sd256) >>> 9);
+      rounded_q <= 11'((20'(product_q_cosine) - 20'(product_i_sine) + 20'sd256) >>> 9);
     end
   end
 

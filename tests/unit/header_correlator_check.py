@@ -32,12 +32,9 @@ from model.carrier_recovery_model import (POSITION_MODULUS, CarrierRecoveryModel
                                           HeaderCorrelator, cordic_angle, header_reference)
 from model.transmitter import Transmitter, random_gaps  # noqa: E402
 
-# reviewed lint warnings: the CORDIC's valid is replaced by the unit's own seed
-# tracking, reference bits above the used terms are ignored, the products are
-# shifted down by ten, and the reference keeps the plan's name
-REVIEWED = {("PINCONNECTEMPTY", "angle_valid"), ("UNUSEDSIGNAL", "reference"),
-            ("UNUSEDSIGNAL", "product_real"), ("UNUSEDSIGNAL", "product_imaginary"),
-            ("SYMRSVDWORD", "reference")}
+# reviewed lint warnings: reference bits above the used terms are ignored, and
+# the reference keeps the plan's name
+REVIEWED = {("UNUSEDSIGNAL", "reference"), ("SYMRSVDWORD", "reference")}
 
 MAGNITUDE_LATENCY = 6
 PEAK_LATENCY = 7
@@ -198,7 +195,7 @@ def compare(name, output, expected):
             seen["S"].append((int(words[1]), int(words[2], 16)))
         elif words[0] == "END":
             ended = True
-        elif "BENCH FAIL" in line:
+        elif "BENCH FAIL" in line or "Assertion failed" in line:
             print(name, line)
             return False
     good = ended
@@ -234,7 +231,7 @@ def lint(rtl, terms):
 
 def build(rtl, terms):
     folder = os.path.join(BUILD, "obj_%d" % terms)
-    subprocess.run(["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal",
+    subprocess.run(["verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal",
                     "--top-module", "header_correlator_tb", "-GCORRELATOR_TERMS=%d" % terms,
                     "-Mdir", folder,
                     os.path.join(ROOT, "rtl", "cordic_vectoring.sv"), rtl,
@@ -273,7 +270,11 @@ def main():
             run = subprocess.run([binaries[terms], "+stimulus=" + path,
                                   "+reference=%x" % reference, "+threshold=%x" % threshold],
                                  capture_output=True, text=True)
-            if run.returncode == 0 and compare(name, run.stdout, expected):
+            if run.returncode != 0:
+                errors = [line for line in (run.stdout + run.stderr).splitlines() if "Error" in line]
+                print("%s: stopped, %s" % (name, errors[0] if errors else "exit code %d" % run.returncode))
+                failed += 1
+            elif compare(name, run.stdout, expected):
                 passed += 1
             else:
                 failed += 1

@@ -14,7 +14,7 @@ of the branch opening it at random:
 The writers stimulus runs once more after a core reset in the middle of the
 frames traffic, and must give the same result as from the first reset.
 
-Lint runs first, and any warning beyond the reviewed ones below fails.
+Lint runs first, and any warning fails.
 """
 import os
 import random
@@ -28,9 +28,6 @@ sys.path.insert(0, ROOT)
 
 from model.carrier_recovery_model import MASK32, CarrierRecoveryModel, derotate  # noqa: E402
 from model.transmitter import Transmitter, random_gaps  # noqa: E402
-
-# reviewed lint warnings: rounding drops the low nine bits of the sums
-REVIEWED = {("UNUSEDSIGNAL", "sum_i"), ("UNUSEDSIGNAL", "sum_q")}
 
 LATENCY = 5
 
@@ -185,18 +182,17 @@ def lint(rtl):
                          capture_output=True, text=True)
     found = set(re.findall(r"%Warning-(\w+): [^\n]*?'(\w+)'", run.stderr))
     errors = re.findall(r"%Error(?!: Exiting due to)[^\n]*", run.stderr)
-    unexpected = found - REVIEWED
-    for code, name in sorted(unexpected):
+    for code, name in sorted(found):
         print("lint: %s on %s" % (code, name))
     for line in errors:
         print("lint: %s" % line)
-    return not unexpected and not errors
+    return not found and not errors
 
 
 def main():
     rtl = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "rtl", "input_derotator.sv")
     os.makedirs(BUILD, exist_ok=True)
-    subprocess.run(["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal",
+    subprocess.run(["verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal",
                     "--top-module", "input_derotator_tb", "-Mdir", os.path.join(BUILD, "obj"),
                     os.path.join(ROOT, "rtl", "sincos_table.sv"), rtl,
                     os.path.join(ROOT, "tests", "unit", "input_derotator_tb.sv")],
@@ -221,7 +217,11 @@ def main():
             write_stimulus(path, edges, share, 5)
             run = subprocess.run([os.path.join(BUILD, "obj", "Vinput_derotator_tb"), "+stimulus=" + path],
                                  capture_output=True, text=True)
-            if run.returncode == 0 and compare(name, run.stdout, symbols, changes):
+            if run.returncode != 0:
+                errors = [line for line in (run.stdout + run.stderr).splitlines() if "Error" in line]
+                print("%s: stopped, %s" % (name, errors[0] if errors else "exit code %d" % run.returncode))
+                failed += 1
+            elif compare(name, run.stdout, symbols, changes):
                 passed += 1
             else:
                 failed += 1
