@@ -95,6 +95,16 @@ foreach inst $macros {
   lappend pin_side [list $x $y $row]
 }
 
+proc block_placement {x1 y1 x2 y2 {soft 0}} {
+  set dbu $::dbu
+  set blockage [odb::dbBlockage_create $::block \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+  if {$soft} {
+    $blockage setSoft
+  }
+}
+
 # halos
 # Rows stop a few microns short of every macro. On the pin side a wider
 # strip stays free of cells, so the router has room to reach the Metal2 pins.
@@ -104,15 +114,29 @@ foreach slot $pin_side {
   set x1 [expr {$x - $macro_halo}]
   set x2 [expr {$x + $macro_width + $macro_halo}]
   if {$row % 2} {
-    set y1 [expr {$y - $macro_halo_pins}]
-    set y2 $y
+    block_placement $x1 [expr {$y - $macro_halo_pins}] $x2 $y
   } else {
-    set y1 [expr {$y + $macro_height}]
-    set y2 [expr {$y1 + $macro_halo_pins}]
+    block_placement $x1 [expr {$y + $macro_height}] $x2 [expr {$y + $macro_height + $macro_halo_pins}]
   }
-  odb::dbBlockage_create $block \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+}
+
+# column gap
+# Only Metal2 and Metal4 cross between the channels here, so no cells stand in
+# the gap beside the macros. Soft blockages keep the placer from crowding the
+# mouths where the gap opens into a channel.
+set gap_x1 [expr {$column_x0 + $macro_width}]
+set gap_x2 $column_x1
+set gap_mouth 40.0
+foreach {y1 y2} [list $row_y0 [expr {$row_y0 + $macro_height}] \
+                     $row_y1 [expr {$row_y2 + $macro_height}] \
+                     $row_y3 $core_y2] {
+  block_placement $gap_x1 $y1 $gap_x2 $y2
+}
+foreach {y1 y2} [list [expr {$row_y0 + $macro_height}] [expr {$row_y0 + $macro_height + $gap_mouth}] \
+                     [expr {$row_y1 - $gap_mouth}] $row_y1 \
+                     [expr {$row_y2 + $macro_height}] [expr {$row_y2 + $macro_height + $gap_mouth}] \
+                     [expr {$row_y3 - $gap_mouth}] $row_y3] {
+  block_placement $gap_x1 $y1 $gap_x2 $y2 1
 }
 
 save_stage floorplan

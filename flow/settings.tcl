@@ -3,6 +3,9 @@
 set design carrier_recovery
 set build build/layout
 set netlist build/synth/carrier_recovery.v
+if {[info exists ::env(LAYOUT_NETLIST)]} {
+  set netlist $::env(LAYOUT_NETLIST)
+}
 set sdc_file constraints/func.sdc
 set dont_use_file build/cells/dont_use.txt
 file mkdir $build/reports
@@ -30,7 +33,6 @@ set macro_halo 3.0
 
 # routing
 set signal_layers Metal2-Metal5
-set top_signal_layer Metal5
 set pin_layer Metal3
 set placement_adjustment 0.3
 

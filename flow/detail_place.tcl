@@ -1,0 +1,44 @@
+# Port buffers, design repair and detailed placement, then timing at the slow corner
+
+source flow/settings.tcl
+read_views
+read_db $build/scan_stitch.odb
+read_timing
+read_dont_use
+
+set_routing_layers -signal $signal_layers
+set_global_routing_layer_adjustment $signal_layers $placement_adjustment
+
+# repair
+buffer_ports
+estimate_parasitics -placement
+repair_design
+
+# legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+save_stage detail_place
+
+# timing at the slow corner, ideal clocks, estimated wires
+estimate_parasitics -placement
+set reports $build/reports
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/placed_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/placed_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_limits.rpt
+set summary $reports/placed_timing.rpt
+set stream [open $summary w]
+puts $stream "slow_1p08V_125C, ideal clocks, wires estimated from placement"
+close $stream
+report_worst_slack -max -digits 3 >> $summary
+report_wns -digits 3 >> $summary
+report_tns -digits 3 >> $summary
+report_wns -min -digits 3 >> $summary
+report_checks -path_delay max -group_path_count 1 -format end >> $summary
+
+# congestion
+# A trial global route, which is not saved. Its report lists only gcells over
+# the adjusted capacity, so an absent file means none.
+file delete $reports/placed_congestion.rpt
+global_route -congestion_report_file $reports/placed_congestion.rpt -allow_congestion
