@@ -1,12 +1,6 @@
-// Vectoring CORDIC giving the angle of (input_x, input_y) in 2^-16 turn.
-// The vector is widened by two bits and turned by half a turn when x is negative,
-// then fifteen iterations run three to a stage. The inputs are taken on edge e and
-// the angle is registered on edge e + 6.
-//
-// After the pre-rotation x stays positive and grows, and for i >= 1 every
-// iteration keeps |y_i| <= 2 (x_i >> i) + i. With x below 2.33 2^WIDTH + 66
-// that bounds y_i, so y is carried in fewer bits as the iterations go on. The
-// arithmetic is still exact, because no value ever leaves its width.
+// Vectoring CORDIC for the angle of a vector in 2^-16 turn. The vector is widened
+// by two bits, turned by half a turn when x is negative, and brought to the x axis
+// by fifteen iterations, three to a pipeline stage.
 module cordic_vectoring #(
     parameter WIDTH = 32
 ) (
@@ -47,6 +41,10 @@ module cordic_vectoring #(
     endfunction
 
     // bits that hold y_i with its sign
+    // After the pre-rotation x stays positive and grows, and for i >= 1 every
+    // iteration keeps |y_i| <= 2 (x_i >> i) + i. With x below 2.33 2^WIDTH + 66
+    // that bounds y_i, so y is carried in fewer bits as the iterations go on and
+    // the arithmetic stays exact.
     function automatic int y_width(input int i);
         longint bound;
         int width;

@@ -3,13 +3,8 @@
 // We lock to the correlator's peaks and follow each frame on the derotated stream.
 // The decision on a symbol comes two cycles after the derotated symbol that follows
 // it, so decisions are counted here from derotated_valid and the correlator only
-// says which of them are peaks. The decision counter holds the frame index of the
-// next decided symbol and finds the window around the next header; the derotated
-// counters walk the header, the pilot periods and the pilot blocks of the frame.
-//
-// A frame start is decided while up to three derotated symbols of the new header
-// have already passed, so the derotated counters are set into the header by the
-// number of symbols between the decided one and the present one.
+// says which of them are peaks. A frame start moves the derotated counters into the
+// new header, past the symbols that have already gone by.
 
 module frame_timing #(
     parameter int CORRELATOR_TERMS = 64

@@ -1,16 +1,10 @@
 // Pilot estimator
 //
-// We descramble each pilot, round it to 6 bits and feed two sums: the frequency
-// sum over UPDATE_BLOCKS blocks and the phase sum of each block. The frequency sum
-// is the weighted sum of the nine lag sums, taken in the equivalent order
-// sum z_k conj(Y_k), where Y_k = sum w_m z_(k-m) is kept from the earlier pilots of
-// the block. That is one complex product a pilot instead of nine, and it gives the
-// same integer. One CORDIC takes the frequency sum and, a cycle later, the phase sum.
-//
-// The edges below count from the sampling edge t of a pilot. The last pilot of a
-// block updates F on edge t + 22: transport t + 6 and t + 7, descrambling t + 8,
-// product t + 9, block sum t + 10, frequency sum t + 11, CORDIC t + 12 to t + 18,
-// transport t + 19 and t + 20, gain t + 21.
+// We descramble each pilot, round it to 6 bits and add it into the block phase sum
+// and the frequency sum. The weighted sum of the nine lag sums is taken in the
+// equivalent order sum z_k conj(Y_k), with Y_k = sum w_m z_(k-m) kept from the
+// earlier pilots of the block, which is one complex product a pilot and the same
+// integer. One CORDIC takes the frequency sum and, an edge later, the phase sum.
 
 module pilot_estimator (
     input               clk,
@@ -286,6 +280,8 @@ module pilot_estimator (
     logic [3:0]                  next_count;
     logic                        update_due;
 
+    // With UPDATE_BLOCKS at 0 the sum restarts at every block, so that it never
+    // outgrows its width.
     assign next_count = (total_live ? block_count : 4'd0) + 4'd1;
     assign update_due = (update_blocks == 4'd0) || (next_count >= update_blocks);
 
