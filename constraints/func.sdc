@@ -48,10 +48,15 @@ set_input_delay {*}$register_clock -min 0.0 [get_ports {reg_req reg_write reg_ad
 set_output_delay {*}$register_clock -max 10.0 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$register_clock -min 0.0 [get_ports {reg_ack reg_rdata*}]
 
-# scan ports
-# They carry nothing in this mode. Each chain's ports take the budgets of the
-# functional ports on its clock and edge, so that the flow, with the test
-# controls free, times and repairs the shift paths against real delays.
+# test controls and scan ports
+# They carry nothing in this mode. Each takes the budgets of the functional
+# ports on its clock and edge, the test controls those of both clocks, so that
+# the flow, with the test controls free, times and repairs the shift paths
+# against real delays.
+set_input_delay {*}$core_clock -max 3.1 [get_ports {test_mode scan_en}]
+set_input_delay {*}$core_clock -min 0.0 [get_ports {test_mode scan_en}]
+set_input_delay {*}$register_clock -max 10.0 -add_delay [get_ports {test_mode scan_en}]
+set_input_delay {*}$register_clock -min 0.0 -add_delay [get_ports {test_mode scan_en}]
 set_input_delay {*}$core_clock -max 3.1 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_output_delay {*}$core_clock -max 4.3 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]

@@ -54,6 +54,10 @@ set_input_delay {*}$register_clock -min 0.0 $register_inputs
 set_output_delay {*}$register_clock -max 10.0 $register_outputs
 set_output_delay {*}$register_clock -min 0.0 $register_outputs
 
+# test controls, which also reach the registers on reg_clk
+set_input_delay {*}$register_clock -max 10.0 -add_delay [get_ports {test_mode scan_en}]
+set_input_delay {*}$register_clock -min 0.0 -add_delay [get_ports {test_mode scan_en}]
+
 # crossings between clk and reg_clk
 # No chain crosses, but the data pins of the scan flops stay timed while scan_en
 # is high, so the functional crossings keep the bound of the functional mode.
