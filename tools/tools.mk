@@ -47,8 +47,8 @@ define equiv_run
 	sed -e "s|@TOP@|$(TOP)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" \
 	  -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))|" \
 	  tools/equiv.yaml.in > $(2)/job.yaml
-	cd "$$(realpath $(2))" && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
-	  tail -3 run.log; exit $$status
+	cd "$$(realpath $(2))" && { $(EQUIV) --config job.yaml > run.log 2>&1 && status=0 || status=$$?; \
+	  tail -3 run.log; exit $$status; }
 endef
 
 space := $(subst ,, )
