@@ -22,20 +22,28 @@ check_placement -verbose
 save_stage detail_place
 
 # timing at the slow corner, ideal clocks, estimated wires
+# The first view is the flow's, with the test controls free. The second holds
+# them at 0, as the functional mode does, and gives the functional paths.
 estimate_parasitics -placement
 set reports $build/reports
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/placed_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/placed_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_limits.rpt
 set summary $reports/placed_timing.rpt
-set stream [open $summary w]
-puts $stream "slow_1p08V_125C, ideal clocks, wires estimated from placement"
-close $stream
-report_worst_slack -max -digits 3 >> $summary
-report_wns -digits 3 >> $summary
-report_tns -digits 3 >> $summary
-report_wns -min -digits 3 >> $summary
-report_checks -path_delay max -group_path_count 1 -format end >> $summary
+foreach view {free held} {
+  if {$view eq "held"} {
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/placed_setup_func.rpt
+  }
+  set stream [open $summary [expr {$view eq "free" ? "w" : "a"}]]
+  puts $stream "\nslow_1p08V_125C, ideal clocks, wires estimated from placement, test controls $view"
+  close $stream
+  report_worst_slack -max -digits 3 >> $summary
+  report_wns -digits 3 >> $summary
+  report_tns -digits 3 >> $summary
+  report_wns -min -digits 3 >> $summary
+  report_checks -path_delay max -group_path_count 1 -format end >> $summary
+}
 
 # congestion
 # A trial global route, which is not saved. Its report lists only gcells over

@@ -3,8 +3,12 @@
 source flow/settings.tcl
 read_views
 read_db $build/grid.odb
-read_timing
 read_dont_use
+
+# Placement weights nets by the functional paths. With the test controls free,
+# their paths across the die to scan_out and every SCE pin would take the
+# weights, though they only matter in shift at 40 ns.
+read_timing 0
 
 set_routing_layers -signal $signal_layers
 set_global_routing_layer_adjustment $signal_layers $placement_adjustment

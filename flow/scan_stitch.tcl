@@ -29,19 +29,30 @@ proc centre {inst} {
                [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
-# Cells that only pass a signal through, as synthesis may put them on test_mode.
+# The port that drives a net through buffers and pairs of inverters, which
+# placement repair may put on test_mode.
 proc source_port {net} {
-  while {[$net getBTerms] eq ""} {
+  set inverted 0
+  while {[llength [$net getBTerms]] == 0} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
       }
     }
-    if {$driver eq "" || ![string match {sg13g2_buf_*} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match {sg13g2_inv_*} $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match {sg13g2_buf_*} $master]} {
       return ""
     }
     set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$inverted} {
+    return ""
   }
   return [[lindex [$net getBTerms] 0] getName]
 }

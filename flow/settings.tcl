@@ -78,12 +78,14 @@ proc read_dont_use {} {
   set_dont_use $patterns
 }
 
-proc read_timing {} {
+# The constraints leave test_mode and scan_en free when scan_controls_free is
+# set, so that shift paths are timed and repaired too. Held at 0 they give the
+# functional paths alone.
+proc read_timing {{scan_controls_free 1}} {
   if {![file exists $::sdc_file]} {
     error "constraints missing: $::sdc_file"
   }
-  # Scan controls stay free in the flow, so shift paths are timed and repaired too.
-  set ::scan_controls_free 1
+  set ::scan_controls_free $scan_controls_free
   read_sdc $::sdc_file
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 }
