@@ -221,28 +221,37 @@ def is_buffer(master):
     return re.fullmatch(r'sg13g2_buf_\d+', master) is not None
 
 
-def through_buffers(design, net):
-    """Loads of a net, looking through buffers."""
+def is_inverter(master):
+    return re.fullmatch(r'sg13g2_inv_\d+', master) is not None
+
+
+def through_buffers(design, net, inverted=False):
+    """Loads of a net, looking through buffers and pairs of inverters."""
     found = []
     for inst, pin in design.loads(net):
-        if inst != 'PIN' and is_buffer(design.master(inst)):
-            out = design.net_of.get((inst, 'X'))
+        master = design.master(inst) if inst != 'PIN' else ''
+        if is_buffer(master) or is_inverter(master):
+            out = design.net_of.get((inst, 'X' if is_buffer(master) else 'Y'))
             if out:
-                found += through_buffers(design, out)
-        else:
+                found += through_buffers(design, out, inverted != is_inverter(master))
+        elif not inverted:
             found.append((inst, pin))
     return found
 
 
 def source_of(design, net):
-    """The port or cell pin that drives a net, looking back through buffers."""
+    """The port or cell pin that drives a net, looking back through buffers
+    and pairs of inverters."""
+    inverted = False
     for _ in range(100):
         driver = design.driver(net)
         if driver is None:
             return None
         inst, pin = driver
-        if inst == 'PIN' or not is_buffer(design.master(inst)):
-            return driver
+        master = design.master(inst) if inst != 'PIN' else ''
+        if not (is_buffer(master) or is_inverter(master)):
+            return None if inverted else driver
+        inverted = inverted != is_inverter(master)
         net = design.net_of.get((inst, 'A'))
         if net is None:
             return None
@@ -471,6 +480,8 @@ def clock_domains(design):
                 out = None
                 if is_buffer(master) and pin == 'A':
                     out = design.net_of.get((inst, 'X'))
+                elif is_inverter(master) and pin == 'A':
+                    out = design.net_of.get((inst, 'Y'))
                 elif master == CLOCK_GATE and pin == 'CLK':
                     out = design.net_of.get((inst, 'GCLK'))
                 elif pin == 'CLK':
