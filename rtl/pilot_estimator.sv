@@ -344,7 +344,9 @@ module pilot_estimator (
         end
     end
 
-    // CORDIC, frequency sum in on edge t + 12 and the phase sum on t + 13
+    // CORDIC, frequency sum in on edge t + 12 and the phase sum on t + 10
+    // The phase sum goes in on the first edge after it is complete, because the
+    // next block may start on the following symbol and overwrite it.
     logic signed [SUM_WIDTH-1:0] cordic_x;
     logic signed [SUM_WIDTH-1:0] cordic_y;
     logic [15:0]                 angle;
@@ -384,7 +386,7 @@ module pilot_estimator (
         update_increment <= 32'($signed(angle_arrived) * $signed({1'b0, loop_gain}));
     end
 
-    // block phase smoothing, edges t + 20 to t + 22
+    // block phase smoothing, edges t + 17 to t + 22
     // The pending block waits for the next block's phase, and it is replaced
     // when its own event leaves. The first block after reset stands in for its
     // own predecessor.
@@ -409,7 +411,7 @@ module pilot_estimator (
             before_valid <= 1'b0;
             event_live <= 1'b0;
         end else begin
-            if (phase_sequence[9]) begin
+            if (phase_sequence[6]) begin
                 event_live <= phase_valid;
             end
             if (phase_sequence[11]) begin
@@ -420,7 +422,7 @@ module pilot_estimator (
     end
 
     always_ff @(posedge gated_clk) begin
-        if (phase_sequence[9]) begin
+        if (phase_sequence[6]) begin
             next_phase <= angle;
             step_sum <= 17'(step_before) + 17'(step_after);
         end

@@ -8,8 +8,9 @@ it at random:
   write, run through the whole model. The derotated symbols, the pilot flags of
   the model's frame timing and the clears are replayed, and the model's own
   pilots, updates and phase events are checked against the replay first.
-* synthetic: random symbols, whole and broken pilot blocks, data starts, and
-  clears placed around the ends of blocks, checked with the model's estimator.
+* synthetic: random symbols, whole and broken pilot blocks, blocks that follow
+  each other at once, data starts, and clears placed around the ends of blocks,
+  checked with the model's estimator.
   One run per update setting, among them UPDATE_BLOCKS = 0 and the largest
   sums (15 blocks of full-scale pilots).
 """
@@ -163,7 +164,7 @@ def frames_case():
     return lines, expected
 
 
-def synthetic_case(seed, blocks, gain, full_scale=False, count=60):
+def synthetic_case(seed, blocks, gain, full_scale=False, count=60, clears=1.0):
     rng = random.Random(seed)
     symbols = []
     flags = {}
@@ -172,8 +173,11 @@ def synthetic_case(seed, blocks, gain, full_scale=False, count=60):
     m = 0
     j = 0
     scrambling = scrambling_values()
-    # pilots that all descramble to (511, 511), the largest rounded pilot
-    largest = ((511, 511), (-511, 511), (-511, -511), (511, -511))
+    # pilots that descramble to (511, 511) or (-511, -511), the largest rounded
+    # pilots, one of them for a whole block
+    largest = (((511, 511), (-511, 511), (-511, -511), (511, -511)),
+               ((-511, -511), (511, -511), (511, 511), (-511, 511)))
+    sign = 0
 
     def symbol(pilot_index=None, start=False):
         nonlocal edge, m, j
@@ -181,7 +185,7 @@ def synthetic_case(seed, blocks, gain, full_scale=False, count=60):
             edge += 1
         j = 0 if start else j + 1
         if full_scale and pilot_index is not None:
-            x, y = largest[scrambling[j]]
+            x, y = largest[sign][scrambling[j]]
         else:
             x, y = rng.randint(-512, 511), rng.randint(-512, 511)
         symbols.append((edge, x, y))
@@ -191,9 +195,13 @@ def synthetic_case(seed, blocks, gain, full_scale=False, count=60):
         m += 1
 
     for _ in range(count):
-        symbol(start=True)
-        for _ in range(rng.randint(0, 40)):
+        # some blocks follow the previous one at once
+        close = rng.random() < 0.25
+        if not close or rng.random() < 0.5:
+            symbol(start=True)
+        for _ in range(0 if close else rng.randint(0, 40)):
             symbol()
+        sign = rng.randint(0, 1)
         shape = 0.0 if full_scale else rng.random()
         if shape < 0.75:
             indices = list(range(36))
@@ -206,14 +214,14 @@ def synthetic_case(seed, blocks, gain, full_scale=False, count=60):
         for index in indices:
             symbol(pilot_index=index)
         last_pilot_edge = symbols[-1][0]
-        if not full_scale:
+        if not full_scale and rng.random() < clears:
             if rng.random() < 0.4:
                 clear_edges.add(last_pilot_edge + rng.randint(-2, 3))
             elif rng.random() < 0.3:
                 clear_edges.add(last_pilot_edge + rng.randint(4, 20))
             elif rng.random() < 0.1:
                 clear_edges.add(last_pilot_edge - rng.randint(4, 30))
-        for _ in range(rng.randint(0, 30)):
+        for _ in range(rng.randint(0, 30) if rng.random() < 0.75 else 0):
             symbol()
     clear_edges = {s for s in clear_edges if s > 25}
     expected = reference(symbols, flags, clear_edges, gain, blocks)
@@ -281,7 +289,7 @@ def main():
     cases = (
         ("frames", frames_case),
         ("blocks 1", lambda: synthetic_case(31, 1, 13107)),
-        ("blocks 3", lambda: synthetic_case(32, 3, 65535)),
+        ("blocks 3", lambda: synthetic_case(32, 3, 65535, clears=0.3)),
         ("blocks 0", lambda: synthetic_case(33, 0, 13107)),
         ("blocks 15, full scale", lambda: synthetic_case(34, 15, 40000, full_scale=True, count=40)),
     )
