@@ -28,7 +28,7 @@ endif
 
 include tools/tools.mk
 
-.PHONY: help cells synth check-cells check-cells-fault equiv FORCE
+.PHONY: help cells synth check-cells check-cells-fault equiv equiv-fault FORCE
 
 help:
 	@echo "make cells              approved cell list from the kit ($(CELLS_DIR))"
@@ -36,6 +36,7 @@ help:
 	@echo "make check-cells        every instance of CHECK_DESIGN on the approved list (default: the synthesized netlist)"
 	@echo "make check-cells-fault  the cell check fails on the bad inputs in tests/cases"
 	@echo "make equiv              EQUIV_NETLIST proved equal to the RTL (default: the synthesized netlist)"
+	@echo "make equiv-fault        the proof fails on the synthesized netlist with one gate swapped"
 
 # content stamp
 # The stamp is rewritten only when the inputs' content or the given words
@@ -104,5 +105,16 @@ $(EQUIV_JOB)/passed: $(EQUIV_JOB)/inputs.sha
 	touch $@
 
 equiv: $(EQUIV_JOB)/passed
+
+# One NAND turned into a NOR must make the proof fail as not equivalent.
+equiv-fault: $(SYNTH_DIR)/$(TOP).v
+	mkdir -p $(EQUIV_DIR)
+	sed '0,/sg13g2_nand2_1 /s//sg13g2_nor2_1 /' $< > $(EQUIV_DIR)/fault.v
+	if cmp -s $< $(EQUIV_DIR)/fault.v; then echo "no gate to swap in $<"; exit 1; fi
+	if $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(EQUIV_DIR)/fault.v EQUIV_NAME=fault; then \
+	  echo "the proof passed a netlist with a swapped gate"; exit 1; \
+	fi
+	grep -q 'NOT-EQUIVALENT (exit 1)' $(EQUIV_DIR)/fault/run.log
+	@echo "equivalence fails on the swapped gate, as it must"
 
 FORCE:
