@@ -11,15 +11,18 @@ set dont_use_file build/cells/dont_use.txt
 file mkdir $build/reports
 
 # kit views
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# Sign-off reads the kit through the open flow's copy of its views, whose
+# technology LEF names the generated vias differently, so the layout is made
+# from the same files.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
 set sram sram
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
-set sram_lef $kit/sg13g2_sram/lef/$sram_master.lef
+set sram_lef $platform/lef/$sram_master.lef
 set slow_libs [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+  $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform/lib/${sram_master}_slow_1p08V_125C.lib]
 
 # floorplan
 set core_utilization 0.53
@@ -87,7 +90,7 @@ proc read_timing {{scan_controls_free 1}} {
   }
   set ::scan_controls_free $scan_controls_free
   read_sdc $::sdc_file
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  source $::platform/setRC.tcl
 }
 
 proc save_stage {name} {

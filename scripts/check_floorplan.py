@@ -587,7 +587,7 @@ def check_scan(design, failures, figures):
 
 
 def main():
-    kit = Path(os.environ.get('PDK_ROOT', '/opt/pdk')) / 'ihp-sg13g2/libs.ref'
+    platform = Path(os.environ.get('FLOW_HOME', '/opt/orfs/flow')) / 'platforms/ihp-sg13g2/lef'
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--def', dest='placed', type=Path, default=Path('build/layout/detail_place.def'))
     parser.add_argument('--start', type=Path, default=Path('build/layout/floorplan.def'),
@@ -595,7 +595,7 @@ def main():
     parser.add_argument('--settings', type=Path, default=Path('flow/settings.tcl'))
     parser.add_argument('--limits', type=Path, default=Path(f'signoff/{TOP}.limits.toml'))
     parser.add_argument('--lef', type=Path, nargs='*', default=[
-        kit / 'sg13g2_stdcell/lef/sg13g2_stdcell.lef', kit / f'sg13g2_sram/lef/{SRAM}.lef'])
+        platform / 'sg13g2_stdcell.lef', platform / f'{SRAM}.lef'])
     args = parser.parse_args()
 
     failures = []
