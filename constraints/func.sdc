@@ -13,8 +13,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # test controls
-# The layout flow sets scan_controls_free before it reads this file, so that
-# the shift paths stay timed there and get hold repair.
+# Sign-off holds them. A layout flow that sets scan_controls_free before it
+# reads this file leaves them free, so that the shift paths stay timed there
+# and get hold repair.
 if {![info exists ::scan_controls_free] || !$::scan_controls_free} {
     # test_mode is tied low on the chip outside test, which selects the reset
     # synchronizers and leaves the clock gates to their enables

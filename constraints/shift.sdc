@@ -13,8 +13,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # test controls
-# The layout flow sets scan_controls_free before it reads this file, as for
-# the functional mode.
+# Sign-off holds them, and a layout flow may leave them free by setting
+# scan_controls_free, as in the functional mode.
 if {![info exists ::scan_controls_free] || !$::scan_controls_free} {
     # The tester drives test_mode high for the whole test, so the clock gates
     # pass the clock and the reset synchronizers are bypassed
