@@ -18,6 +18,7 @@ repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
 
 save_stage detail_place
 

@@ -220,5 +220,6 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
   puts $report "chain $k $clock [llength $chain] flops, first [[lindex $chain 0] getName], last [[lindex $chain end] getName]"
 }
 close $report
+global_connect
 
 save_stage scan_stitch
