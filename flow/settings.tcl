@@ -20,9 +20,12 @@ set cell_lef $platform/lef/sg13g2_stdcell.lef
 set sram sram
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set sram_lef $platform/lef/$sram_master.lef
+# The open flow's SRAM Liberty writes the output pins' load limit as a bare
+# 6.4e-14, which reads as no load at all in pF. The kit's own file, equal but
+# for that line, gives 0.064 pF as sign-off reads it.
 set slow_libs [list \
   $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $platform/lib/${sram_master}_slow_1p08V_125C.lib]
+  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
 
 # floorplan
 set core_utilization 0.53
