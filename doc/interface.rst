@@ -91,8 +91,8 @@ Each access is a four-phase handshake, synchronous to ``reg_clk`` at the pins:
 
 The request level crosses into the core through a synchronizer, the address and
 data are crossed as qualified data held by the handshake, and the acknowledge
-returns through a synchronizer. An access takes about 10 ``reg_clk`` cycles from
-``reg_req`` to ``reg_ack``, depending on the clock phases. A write takes effect in
+returns through a synchronizer. An access takes 6 to 8 ``reg_clk`` cycles from
+``reg_req`` to ``reg_ack`` at the nominal clocks, depending on their phases. A write takes effect in
 the core before ``reg_ack`` rises, and a read returns the value at one core cycle
 before ``reg_ack`` rises.
 
@@ -113,11 +113,11 @@ addr     name                access  reset                  function
                                                             turn per symbol; reads the
                                                             current value
 0x03     ``FRAME_SLOTS``     RW      360                    bits 9:0, slots per frame ``S``
-                                                            (1 to 1023; 0 reads back 0 and
-                                                            acts as 1)
+                                                            (values below 17 read back as
+                                                            written and act as 17)
 0x04     ``PEAK_THRESHOLD``  RW      2048                   bits 17:0, correlator peak
                                                             threshold
-0x05     ``LOOP_GAIN``       RW      13107                  bits 15:0, estimator gain
+0x05     ``LOOP_GAIN``       RW      3277                   bits 15:0, estimator gain
 0x06     ``UPDATE_BLOCKS``   RW      4                      bits 3:0, pilot blocks per
                                                             frequency update, 0 stops updates
 0x07     ``MISS_LIMIT``      RW      3                      bits 3:0, flywheeled headers
@@ -130,7 +130,8 @@ addr     name                access  reset                  function
 =======  ==================  ======  =====================  ==================================
 
 Reference bits at and above ``CORRELATOR_TERMS`` read 0 and ignore writes. At the
-planned 64 terms, ``HEADER_REF2`` reads 0.
+40 terms of this design, ``HEADER_REF1`` holds bits 39:32 only (0x3F after reset)
+and ``HEADER_REF2`` reads 0.
 
 Where requests meet
 -------------------
@@ -146,8 +147,10 @@ frequency writes ``NCO_FREQ`` while the input is idle.
 
 A write of ``FRAME_SLOTS`` affects the next frame start only, a detected or a
 flywheeled one. A write of ``PEAK_THRESHOLD``, ``HEADER_REF*``, ``MISS_LIMIT``,
-``UPDATE_BLOCKS`` or ``LOOP_GAIN`` takes effect on the next core cycle after the
-write, in whatever state the units are. A read of ``NCO_FREQ`` in the cycle of a
+``UPDATE_BLOCKS`` or ``LOOP_GAIN`` takes effect within a few core cycles, in
+whatever state the units are. A decision or an update already in flight may use
+the old or the new value, and for four cycles after a ``HEADER_REF*`` write the
+correlation mixes old and new signs. A read of ``NCO_FREQ`` in the cycle of a
 seed or update returns either the old or the new value.
 
 Resets

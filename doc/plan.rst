@@ -27,7 +27,8 @@ A frame is a 90-symbol header followed by ``S`` slots of 90 symbols, with a
 36-symbol pilot block after every 16th slot except after the last slot. With
 ``P = floor((S - 1) / 16)`` pilot blocks the frame is ``90 + 90 S + 36 P`` symbols
 long. ``S`` comes from the ``FRAME_SLOTS`` register (reset value 360, so a frame
-of 33,282 symbols with 22 pilot blocks).
+of 33,282 symbols with 22 pilot blocks). Values below 17 act as 17, because a
+shorter frame has no pilot block.
 
 Within a frame, symbol ``k = 0`` is the first header symbol. For ``k >= 90`` let
 ``j = k - 90``, ``q = floor(j / 1476)`` and ``r = j mod 1476``. The symbol is a
@@ -124,11 +125,15 @@ product ``d_n = r_n conj(r_(n-1))``:
 * ``dI = (xn x(n-1) + yn y(n-1)) >> 10``
 * ``dQ = (yn x(n-1) - xn y(n-1)) >> 10``
 
-each an 11-bit number. With ``N = CORRELATOR_TERMS`` (64, allowed 40 to 80) and
+each an 11-bit number. With ``N = CORRELATOR_TERMS`` (allowed 40 to 80) and
 reference bits ``b_k`` from the ``HEADER_REF`` registers, the correlation at
 symbol ``n`` is
 
 ``C_n = sum over k = 0 .. N-1 of (-1)^(b_k) d_(n-N+1+k)``
+
+The trial synthesis gave 20,300 cells for the correlator at 64 terms and 49,400
+for the block, against the 32,000 planned, so ``N`` is 40, the nearest the range
+allows (the trial synthesis record in ``runs/``).
 
 A header whose first symbol is at position ``h`` gives its peak at ``n = h + N``.
 The header is pi/2-BPSK, so at zero offset the differential products of a clean
@@ -146,18 +151,22 @@ times ``1 - 2y``). Bit ``k`` of the 80-bit reference is then bit ``k`` of
 0x132415C22F3F8F2D910F. Only bits 0 to ``N - 1`` are used.
 
 Symbol ``n`` is a peak when ``m_n >= PEAK_THRESHOLD``, ``m_n > m_(n-1)`` and
-``m_n >= m_(n+1)``, where the neighbours are the previous and next valid symbols.
+``m_n >= m_(n+1)``, where the neighbours are the previous and next valid symbols
+(``m`` is zero before the first symbol after reset).
 The decision is made when the next valid symbol has been sampled, on edge ``t +
 7`` after that symbol's sampling edge ``t``. For every peak decided while frame
 timing is in acquisition, the angle ``alpha = atan2(B, A)`` is computed with the
 vectoring CORDIC below, giving a 16-bit angle in units of 2^-16 turn, and the seed
-``F = alpha << 16`` is written on edge ``t + 15``.
+``F = alpha << 16`` is written on edge ``t + 15``. Two adjacent symbols are never
+both peaks, so the next decision comes two edges later at the earliest, and frame
+timing's state must change on the edge after a decision. A register write of
+``NCO_FREQ`` that reaches the core on a decision edge drops that decision.
 
 Arctangent
 ----------
 
 Every arctangent in the block is the same CORDIC in vectoring mode. Its inputs
-``(x, y)`` are extended by two bits. If ``x < 0`` the vector is turned by half a
+``(x, y)`` are sign-extended by two bits for growth, with no fractional bits. If ``x < 0`` the vector is turned by half a
 turn (``x = -x``, ``y = -y``, ``z = 32768``), else ``z = 0``. Then for ``i = 0 ..
 14``: if ``y >= 0``, ``x, y, z = x + (y >> i), y - (x >> i), z + T_i``, else ``x,
 y, z = x - (y >> i), y + (x >> i), z - T_i``, where ``>>`` is an arithmetic shift
@@ -167,6 +176,15 @@ and
 
 (``T_i = round(65536 atan(2^-i) / (2 pi))``). The angle is ``z`` modulo 2^16, a
 signed number of 2^-16 turn. The zero vector gives angle 0.
+
+Because the shifts truncate, the error grows as the vector shrinks. Over the
+model's tests it stayed within ``4 + 52150 / |v|`` units of 2^-16 turn for a
+vector of magnitude ``|v|``. The estimator therefore normalizes both of its
+arctangent inputs to 18 bits first: ``x`` and ``y`` are multiplied by ``2^e``,
+with ``e`` the largest integer (negative for a right shift, which is arithmetic)
+for which both results lie in -131072..131071. The zero vector is left as it is.
+This also keeps its CORDIC at 18 bits, so three iterations fit in a cycle. The
+correlator's sum is already at least 2,048 at a peak and goes in unscaled.
 
 Frame timing
 ------------
@@ -185,7 +203,8 @@ Peaks outside the window are ignored while locked. ``S`` is read only at each
 frame start, so a register change affects neither the frame being received nor
 frames in the buffer.
 
-At each frame start frame timing pushes a frame event ``(h, S)`` to the read side.
+At each frame start frame timing pushes a frame event ``(h, S)`` to the read side,
+registered on the edge after the decision.
 It counts the frame's symbols on the derotated stream and gives the estimator,
 for each derotated symbol, whether it is a pilot, the pilot's index in its block,
 and a strobe on the first symbol after the header, where the scrambling sequence
@@ -213,23 +232,42 @@ Over the 36 pilots ``z_0 .. z_35`` of each block it accumulates, for ``m = 1 ..
 zk.I z(k-m).Q``). After ``UPDATE_BLOCKS`` blocks it forms the weighted sum ``W =
 sum w_m A_m`` with ``w = 49, 51, 52, 54, 56, 58, 60, 62, 64`` (that is
 ``round(64 x 27 / (36 - m))``, the Luise-Reggiannini normalisation by ``36 - m``),
-takes its angle ``beta`` with the CORDIC, and adds ``increment = beta x LOOP_GAIN``
+normalizes it as above, takes its angle ``beta`` with the CORDIC, and adds ``increment = beta x LOOP_GAIN``
 (a signed 16-bit angle times an unsigned 16-bit gain, modulo 2^32) to ``F``. The
-sums and the block count then clear. The reset gain 13,107 is ``2^16 / 5``, the
-full correction ``beta / (pi (M + 1))`` for ``M = 9``. ``UPDATE_BLOCKS = 0``
-stops the updates. The update lands on edge ``t + 22`` after the last pilot of the
+sums and the block count then clear. A gain of 13,107 (``2^16 / 5``) would be the
+full correction ``beta / (pi (M + 1))`` for ``M = 9``. One block's estimate is
+too noisy for that at low SNR, so the reset gain is 3,277, a quarter of it, which
+averages over about four updates. ``UPDATE_BLOCKS = 0`` stops the updates, and the
+sums then restart at every block. ``LOOP_GAIN`` is read when the increment is
+formed and ``UPDATE_BLOCKS`` when a block completes. The update lands on edge ``t + 22`` after the last pilot of the
 block was sampled on edge ``t``, within the 28 cycles that the loop allows.
 
-For each block it also sums ``B = sum z_k`` and takes its angle ``theta_k`` with
-the CORDIC. The block phases are smoothed over neighbouring blocks with the
-differences taken modulo one turn, which unwraps them:
+For each block it also sums ``B = sum z_k``, normalizes it and takes its angle
+``theta_k`` with the CORDIC. That is the residual phase at the node. The block
+phases are smoothed over neighbouring blocks. A frequency update between two
+blocks bends the residual phase, so the smoothing works on the carrier's own
+phase at the node, ``psi_k = theta_k + Q_k``, where ``Q_k`` is the top 16 bits of
+the NCO phase ``P`` that derotated the node pilot. The carrier's phase is a
+straight line whatever the NCO did, so its second difference is noise alone:
 
-``s_k = theta_k + ((wrap(theta_(k-1) - theta_k) + wrap(theta_(k+1) - theta_k)) >> 2)``
+``s_k = theta_k + (wrap(psi_(k-1) - 2 psi_k + psi_(k+1)) >> 2)``
 
-modulo 2^16, where ``wrap`` reads a 16-bit difference as signed. For the first
-block after reset ``theta_(k-1)`` is ``theta_k``. When ``theta_(k+1)`` is known,
-the estimator pushes the phase event ``(c_k, s_k)`` with the node position
-``c_k`` of block ``k``.
+modulo 2^16, where ``wrap`` reads a 16-bit number as signed. Taking the difference
+modulo one turn unwraps the phases. The smoothing applies only where both
+neighbours lie exactly 1,476 symbols away (``c_k - c_(k-1) = c_(k+1) - c_k = 1476``
+modulo 11,808), so never across a header. Elsewhere ``s_k = theta_k``.
+
+When ``theta_(k+1)`` is known, the estimator pushes the phase event ``(c_k, s_k,
+step_k)`` with the node position ``c_k`` and the slope to the next node,
+
+``step_k = trunc(wrap(s_(k+1) - s_k) x 65536 / D)``, with ``D = (c_(k+1) - c_k) mod 11808``
+
+in 2^-32 turn per symbol, the division truncating toward zero. Within a frame
+``D`` is 1,476, and across a header it is longer. When frame timing leaves the
+locked state, the block still waiting for its successor is pushed at once with
+``s_k = theta_k`` and ``step_k = 0``. Each phase event is pushed within 64 cycles
+after the last pilot of the next block is sampled, or of its own block on a loss
+of lock.
 
 Slot buffer
 -----------
@@ -265,15 +303,15 @@ event.
 
 The phase applied to symbol ``n`` is a 32-bit accumulator ``phi`` in 2^-32 turn.
 When the read position reaches the node ``c_k`` of the oldest phase event, the
-event is taken, ``phi = s_k << 16``, and the step for the following symbols is
-``step = (wrap(s_(k+1) - s_k) x 45466) >> 10``, with ``s_(k+1)`` from the next
-event (``45466 / 1024`` is ``2^16 / 1476`` to five digits). If no next event is
-queued, the step is zero. At every other symbol ``phi = phi + step``. Before the
+event is taken, ``phi = s_k << 16``, and ``step_k`` becomes the step for the
+following symbols. At every other symbol ``phi = phi + step``. Before the
 first event ``phi`` is zero. The symbol is derotated with the top ten bits of
 ``phi`` by the derotator arithmetic above.
 
-Both event queues hold eight entries (at most seven pilot events and five frame
-starts fall in 8,856 symbols). An event that finds its queue full is dropped.
+Both event queues hold eight entries. At most seven pilot events fall in 8,856
+symbols, and with frames of at least 17 slots (1,656 symbols) at most seven frame
+events wait at once. An event that finds its queue full is dropped. Every event is
+pushed long before the read side reaches its position, so none is passed.
 
 Resets
 ------
@@ -306,15 +344,17 @@ descramble, round to 6 bits                 1
 lag products, accumulate                    2
 weighted sum of nine lags                   2
 arctangent, three iterations a cycle        6
+transport of the angle to the NCO           2
 loop gain                                   1
-transport to the NCO                        2
 frequency register                          1
 total                                       23
 ==========================================  ======
 
 The frequency register is written on edge ``t + 22``, so the first symbol derotated
 with the new frequency is sampled on edge ``t + 23``. The five spare cycles belong
-to placement.
+to placement. The angle crosses the die as 16 bits and the gain is applied beside
+the NCO. The normalization before the arctangent shares the cycle that loads the
+CORDIC's inputs.
 
 Clocks, gating and idle power
 -----------------------------
@@ -326,9 +366,9 @@ input branch (derotator, correlator and frame timing datapaths), the estimator,
 the buffer interfaces and the read side. Each enable is the branch's own advance
 signal one cycle ahead of the edge that needs it: the valid bits in flight on the
 write side, the estimator's pilots and update sequence, the buffer's write and
-read strobes, and the pipelined ``in_valid`` on the read side. The three
-frequency-write strobes join the input branch's enable, so an update that lands
-while the input is idle is not lost. The input port registers, the
+read strobes, and the pipelined ``in_valid`` on the read side. ``P`` and ``F``
+stay on the free-running clock, so an update that lands while the input is idle
+is not lost. The input port registers, the
 synchronizers, the gate enables, the stage valid flags and ``out_valid`` stay on
 the ungated clock.
 
@@ -402,7 +442,7 @@ stream. ``reset_n`` below is the synchronized core reset.
 module                 function
 =====================  ==================================================================
 ``carrier_recovery``   top: port registers, reset synchronizers, branch clock gates,
-                       transport registers, unit instances
+                       unit instances
 ``input_derotator``    NCO (phase, frequency and its three writers), sine and cosine,
                        complex multiply
 ``header_correlator``  differential products, sliding correlation, magnitude, peak
@@ -435,7 +475,7 @@ signal                                             from, to                     
 ``sample_valid``, ``sample_i``, ``sample_q``       port registers, derotator and       t
                                                    correlator
 ``derotated_valid``, ``derotated_i``,              derotator, frame timing,            t + 5
-``derotated_q``                                    estimator, buffer
+``derotated_q``, ``derotated_phase``               estimator, buffer
 ``peak_valid``                                     correlator, frame timing            t + 7
                                                    (``t`` of the symbol after the
                                                    peak)
@@ -445,7 +485,7 @@ signal                                             from, to                     
 ``update_valid``, ``update_increment``             estimator, derotator                t + 21
                                                    (``t`` of the block's last pilot)
 ``frame_event_valid``, position, slots             frame timing, output derotator      any
-``phase_event_valid``, position, phase             estimator, output derotator         any
+``phase_event_valid``, position, phase, step       estimator, output derotator         any
 ``read_valid``, ``read_i``, ``read_q``             buffer, output derotator            t + 5
                                                    (``t`` of symbol ``n + 8846``)
 ``freq_write``, ``freq_value``                     register file, derotator            any
@@ -466,3 +506,7 @@ The estimator, the buffer and the output derotator each have their own gate.
 Registers that must change while their branch is idle (valid flags, counters that
 follow ``in_valid``, the enables themselves) stay on ``clk``. The register file is
 on ``clk``.
+
+``derotated_phase`` is ``P[31:16]`` of the symbol, for the estimator's smoothing.
+The transport registers toward and from the estimator are inside
+``pilot_estimator``.
