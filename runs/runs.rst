@@ -1,0 +1,42 @@
+Runs
+====
+
+One row for each run that reached a stage worth recording. Timing is at the slow
+corner (1.08 V, 125 C) with 5% derates and 300 ps setup uncertainty, in the
+functional view. Before the clock tree the clocks are ideal and the wires are
+estimated from placement, so hold figures there only show where the tree must
+help.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL, flow
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - worst hold (ns)
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+   * - 01 trial synthesis
+     - ea4b2ef, 5ebf957
+     - synthesis
+     - -1.18 (synthesis report, ideal wires)
+     - -171
+     - n/a
+     - n/a
+     - n/a
+     - 49,407
+     - 712,521
+   * - 02 first placement
+     - ea4b2ef, 5ebf957
+     - detailed placement
+     - +0.852
+     - 0
+     - -0.573 (SRAM inputs, ideal clocks)
+     - 0 (trial global route)
+     - not run
+     - 54,736
+     - 799,691 (scan netlist)
