@@ -50,6 +50,7 @@ models=(
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
     "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+    "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
 )
 for model in "${models[@]}"; do
     test -f "$model" || { echo "missing kit model $model"; exit 1; }

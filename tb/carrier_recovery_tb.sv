@@ -4,7 +4,7 @@
 module carrier_recovery_tb;
 
     localparam int SYMBOL_DEPTH = 32768;
-    localparam int CONTROL_DEPTH = 4096;
+    localparam int CONTROL_DEPTH = 16384;
     localparam int READ_DELAY = 8846;
     localparam int OUTPUT_DELAY = 10;
     localparam int ACK_LIMIT = 40;
@@ -552,6 +552,7 @@ module carrier_recovery_tb;
         out_count = 0;
         abort_play = 1'b0;
         play_started = 1'b0;
+        play_symbol = 0;
         latency_tag = -1;
         window_start = -1;
         window_end = -1;
