@@ -13,14 +13,15 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # test controls
-# Sign-off holds them. A layout flow that sets scan_controls_free before it
-# reads this file leaves them free, so that the shift paths stay timed there
-# and get hold repair.
-if {![info exists ::scan_controls_free] || !$::scan_controls_free} {
-    # test_mode is tied low on the chip outside test, which selects the reset
-    # synchronizers and leaves the clock gates to their enables
-    set_case_analysis 0 [get_ports test_mode]
-    # scan_en is low whenever test_mode is low
+# test_mode is tied low on the chip outside test, which selects the reset
+# synchronizers and leaves the clock gates to their enables. The layout flow
+# holds it too: it is static through every test, so no path starts at it.
+set_case_analysis 0 [get_ports test_mode]
+
+# scan_en is low whenever test_mode is low. A layout flow that sets
+# scan_en_free before it reads this file leaves it free, so that the scan data
+# pins stay timed there and the shift paths get hold repair.
+if {![info exists ::scan_en_free] || !$::scan_en_free} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -49,15 +50,12 @@ set_input_delay {*}$register_clock -min 0.0 [get_ports {reg_req reg_write reg_ad
 set_output_delay {*}$register_clock -max 10.0 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$register_clock -min 0.0 [get_ports {reg_ack reg_rdata*}]
 
-# test controls and scan ports
-# They carry nothing in this mode. Each takes the budgets of the functional
-# ports on its clock and edge, the test controls those of both clocks, so that
-# the flow, with the test controls free, times and repairs the shift paths
-# against real delays.
-set_input_delay {*}$core_clock -max 3.1 [get_ports {test_mode scan_en}]
-set_input_delay {*}$core_clock -min 0.0 [get_ports {test_mode scan_en}]
-set_input_delay {*}$register_clock -max 10.0 -add_delay [get_ports {test_mode scan_en}]
-set_input_delay {*}$register_clock -min 0.0 -add_delay [get_ports {test_mode scan_en}]
+# scan ports
+# They carry nothing in this mode, and take the budgets of the functional
+# ports on their clock and edge. Where scan_en is free it counts from clk alone
+# and reaches the reg_clk flops as a crossing, under the bound below.
+set_input_delay {*}$core_clock -max 3.1 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
 set_input_delay {*}$core_clock -max 3.1 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_output_delay {*}$core_clock -max 4.3 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
@@ -70,8 +68,7 @@ set_output_delay {*}$register_clock -min 0.0 [get_ports {scan_out[8]}]
 # resets
 # rst_n and reg_rst_n are asserted asynchronously and released through a
 # synchronizer in their own domain, so they have no clock. One core cycle
-# bounds them, to the synchronizers and, where test_mode is free, through the
-# bypass to every register.
+# bounds their paths to the synchronizers.
 set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # Removal is checked on the synchronized reset, not at the port.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

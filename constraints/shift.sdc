@@ -13,15 +13,12 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # test controls
-# Sign-off holds them, and a layout flow may leave them free by setting
-# scan_controls_free, as in the functional mode.
-if {![info exists ::scan_controls_free] || !$::scan_controls_free} {
-    # The tester drives test_mode high for the whole test, so the clock gates
-    # pass the clock and the reset synchronizers are bypassed
-    set_case_analysis 1 [get_ports test_mode]
-    # scan_en is high while the chains shift
-    set_case_analysis 1 [get_ports scan_en]
-}
+# The tester drives test_mode high for the whole test, so the clock gates
+# pass the clock and the reset synchronizers are bypassed
+set_case_analysis 1 [get_ports test_mode]
+# scan_en is high while the chains shift
+set_case_analysis 1 [get_ports scan_en]
+
 # The tester holds both resets released while it shifts, because a reset
 # would clear the chains through the synchronizer bypass.
 set_case_analysis 1 [get_ports rst_n]
@@ -53,10 +50,6 @@ set_input_delay {*}$register_clock -max 10.0 $register_inputs
 set_input_delay {*}$register_clock -min 0.0 $register_inputs
 set_output_delay {*}$register_clock -max 10.0 $register_outputs
 set_output_delay {*}$register_clock -min 0.0 $register_outputs
-
-# test controls, which also reach the registers on reg_clk
-set_input_delay {*}$register_clock -max 10.0 -add_delay [get_ports {test_mode scan_en}]
-set_input_delay {*}$register_clock -min 0.0 -add_delay [get_ports {test_mode scan_en}]
 
 # crossings between clk and reg_clk
 # No chain crosses, but the data pins of the scan flops stay timed while scan_en

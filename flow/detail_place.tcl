@@ -23,8 +23,8 @@ global_connect
 save_stage detail_place
 
 # timing at the slow corner, ideal clocks, estimated wires
-# The first view is the flow's, with the test controls free. The second holds
-# them at 0, as the functional mode does, and gives the functional paths.
+# The first view is the flow's, with scan_en free. The second holds it at 0,
+# as the functional mode does, and gives the functional paths.
 estimate_parasitics -placement
 set reports $build/reports
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/placed_setup.rpt
@@ -33,11 +33,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 set summary $reports/placed_timing.rpt
 foreach view {free held} {
   if {$view eq "held"} {
-    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    set_case_analysis 0 [get_ports scan_en]
     report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/placed_setup_func.rpt
   }
   set stream [open $summary [expr {$view eq "free" ? "w" : "a"}]]
-  puts $stream "\nslow_1p08V_125C, ideal clocks, wires estimated from placement, test controls $view"
+  puts $stream "\nslow_1p08V_125C, ideal clocks, wires estimated from placement, scan_en $view"
   close $stream
   report_worst_slack -max -digits 3 >> $summary
   report_wns -digits 3 >> $summary

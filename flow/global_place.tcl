@@ -5,9 +5,9 @@ read_views
 read_db $build/grid.odb
 read_dont_use
 
-# Placement weights nets by the functional paths. With the test controls free,
-# their paths across the die to scan_out and every SCE pin would take the
-# weights, though they only matter in shift at 40 ns.
+# Placement weights nets by the functional paths. With scan_en free, its paths
+# to every SCE pin would take the weights, though they matter only in shift at
+# 40 ns.
 read_timing 0
 
 set_routing_layers -signal $signal_layers

@@ -84,14 +84,14 @@ proc read_dont_use {} {
   set_dont_use $patterns
 }
 
-# The constraints leave test_mode and scan_en free when scan_controls_free is
-# set, so that shift paths are timed and repaired too. Held at 0 they give the
-# functional paths alone.
-proc read_timing {{scan_controls_free 1}} {
+# The constraints leave scan_en free when scan_en_free is set, so that the
+# shift paths are timed and repaired too. Held at 0 it gives the functional
+# paths alone.
+proc read_timing {{scan_en_free 1}} {
   if {![file exists $::sdc_file]} {
     error "constraints missing: $::sdc_file"
   }
-  set ::scan_controls_free $scan_controls_free
+  set ::scan_en_free $scan_en_free
   read_sdc $::sdc_file
   source $::platform/setRC.tcl
 }
