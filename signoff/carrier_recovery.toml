@@ -14,6 +14,18 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Scan inputs carry nothing in the functional mode, and the constraints give
+# them the budgets of the functional inputs on their chain's clock.
+[[timing.port]]
+name = ["scan_in[8]"]
+modes = ["func"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 3.1]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
