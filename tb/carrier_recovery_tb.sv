@@ -812,12 +812,15 @@ module carrier_recovery_tb;
         run_segment("acquire_small");
         run_segment("acquire_high");
         run_segment("acquire_collision");
+        run_segment("acquire_inverted");
+        run_segment("acquire_threshold");
         run_segment("acquire_large");
     endtask
 
     task automatic run_registers();
         register_map();
         run_segment("registers");
+        run_segment("short_frames");
     endtask
 
     task automatic run_core_reset();

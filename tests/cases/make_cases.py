@@ -28,6 +28,8 @@ LOOP_GAIN = 0x05
 UPDATE_BLOCKS = 0x06
 MISS_LIMIT = 0x07
 BLOCK_PHASE = 0x08
+HEADER_REF0 = 0x10
+HEADER_REF1 = 0x11
 
 MODEL_ARGUMENT = {
     FRAME_SLOTS: "frame_slots",
@@ -201,6 +203,11 @@ class Segment:
 
     def run(self, nco_writes=None):
         arguments = {MODEL_ARGUMENT[a]: v for a, v in self.registers.items() if a in MODEL_ARGUMENT}
+        if HEADER_REF0 in self.registers or HEADER_REF1 in self.registers:
+            reference = crm.HEADER_REF_RESET
+            low = self.registers.get(HEADER_REF0, reference & crm.MASK32)
+            high = self.registers.get(HEADER_REF1, (reference >> 32) & crm.MASK32)
+            arguments["header_ref"] = high << 32 | low
         writes = self.nco_writes if nco_writes is None else nco_writes
         arguments["nco_freq_writes"] = writes
         if self.registers.get(NCO_FREQ):
@@ -298,9 +305,9 @@ def workload():
     return segment
 
 
-def acquisition(name, offset, esn0_db, seed, frames_after=0):
+def acquisition(name, offset, esn0_db, seed, frames_after=0, registers=None):
     """Acquire on the first header at a given offset and read the seeded frequency."""
-    segment = Segment(name, {FRAME_SLOTS: 17})
+    segment = Segment(name, {FRAME_SLOTS: 17, **(registers or {})})
     source = tx.Transmitter(seed=seed)
     units = source.filler(53)
     body, starts = frames(source, [17] * (1 + frames_after))
@@ -357,7 +364,7 @@ def acquisition_collision():
 
 def tracking():
     """Several locked frames on a drifting carrier, the NCO read after every update."""
-    segment = Segment("tracking", {FRAME_SLOTS: 17, UPDATE_BLOCKS: 1})
+    segment = Segment("tracking", {FRAME_SLOTS: 17, UPDATE_BLOCKS: 1, LOOP_GAIN: 9830})
     source = tx.Transmitter(seed=21)
     units = source.filler(29)
     body, starts = frames(source, [17] * 7)
@@ -533,6 +540,9 @@ def registers():
     counts = [17, 1, 1, 1, 33, 17, 17]
     units = source.filler(lead)
     body, starts = frames(source, counts)
+    # the frame after the last write flywheels with the new slot count
+    lost = starts[5]
+    body[lost:lost + crm.HEADER_LENGTH] = source.filler(crm.HEADER_LENGTH)
     units += body
     units += source.filler(crm.READ_DELAY - 800)
     samples = channel(units, lambda n: 0.0151, phase=0.9, esn0_db=9.0, seed=62)
@@ -552,8 +562,23 @@ def registers():
     return segment
 
 
-def plain_stream(name, slots, frame_count, offset, seed):
-    segment = Segment(name, {FRAME_SLOTS: slots})
+def short_frames():
+    """Frames of one slot, so that frame starts arrive faster than the read side
+    takes them and the queue drops events."""
+    segment = Segment("short_frames", {FRAME_SLOTS: 1})
+    source = tx.Transmitter(seed=91)
+    units = source.filler(33)
+    body, _ = frames(source, [1] * 64)
+    units += body
+    samples = channel(units, lambda n: -0.0077, phase=0.45, esn0_db=10.0, seed=92)
+    segment.send(samples)
+    settle(segment)
+    read_state(segment)
+    return segment
+
+
+def plain_stream(name, slots, frame_count, offset, seed, registers=None):
+    segment = Segment(name, {FRAME_SLOTS: slots, **(registers or {})})
     source = tx.Transmitter(seed=seed)
     units = source.filler(17)
     body, _ = frames(source, [slots] * frame_count)
@@ -572,13 +597,22 @@ SEGMENTS = {
     "acquire_large": lambda: acquisition("acquire_large", -0.15, 10.0, 75, frames_after=6),
     "acquire_high": lambda: acquisition("acquire_high", 0.31, 10.0, 77),
     "acquire_collision": acquisition_collision,
+    # the reference inverted turns the peak by half a turn
+    "acquire_inverted": lambda: acquisition(
+        "acquire_inverted", 0.02, None, 85,
+        registers={HEADER_REF0: ~crm.HEADER_REF_RESET & crm.MASK32,
+                   HEADER_REF1: ~(crm.HEADER_REF_RESET >> 32) & crm.MASK32}),
+    # a threshold over the clean peak finds no header
+    "acquire_threshold": lambda: acquisition("acquire_threshold", 0.02, None, 87,
+                                             registers={PEAK_THRESHOLD: 6000}),
+    "short_frames": short_frames,
     "tracking": tracking,
     "gaps": gaps,
     "idle": idle,
     "frequency_loop": frequency_loop,
     "registers": registers,
     "core_reset": lambda: plain_stream("core_reset", 17, 6, 0.0093, 81),
-    "port_reset": lambda: plain_stream("port_reset", 17, 7, -0.0212, 83),
+    "port_reset": lambda: plain_stream("port_reset", 17, 7, -0.0212, 83, {UPDATE_BLOCKS: 0}),
 }
 
 
@@ -590,17 +624,27 @@ def signed32(value):
 def check(segment, result):
     """Sanity of each case: lock where it is expected, no dropped events, and
     checks that would see the faults they are meant for."""
-    assert not result.dropped_events, (segment.name, result.dropped_events[:3])
+    if segment.name == "short_frames":
+        assert len(result.dropped_events) > 20, len(result.dropped_events)
+    else:
+        assert not result.dropped_events, (segment.name, result.dropped_events[:3])
     kinds = [event.kind for event in result.frame_events]
+    if segment.name == "acquire_threshold":
+        assert not kinds and not result.f_writes, kinds
+        return
     assert kinds and kinds[0] == "acquired", (segment.name, kinds)
+    if segment.name == "registers":
+        assert [e.slots for e in result.frame_events][:8] == [17, 1, 1, 1, 33, 17, 17, 17], result.frame_events
+        assert result.frame_events[5].kind == "flywheel", result.frame_events
     if segment.name == "gaps":
         assert "".join(kind[0] for kind in kinds) == "afarrr", kinds
     seeds = [w for w in result.f_writes if w.kind == "seed"]
     if segment.name.startswith("acquire") and segment.name != "acquire_collision":
         # a seed a quarter turn off would read far from the carrier
-        offset = {"acquire_zero": 0.0, "acquire_small": 0.001,
-                  "acquire_large": -0.15, "acquire_high": 0.31}[segment.name]
-        assert abs(signed32(seeds[0].value) / 2.0 ** 32 - offset) < 0.002, seeds
+        offset = {"acquire_zero": 0.0, "acquire_small": 0.001, "acquire_large": -0.15,
+                  "acquire_high": 0.31, "acquire_inverted": 0.52}[segment.name]
+        error = (seeds[0].value / 2.0 ** 32 - offset + 0.5) % 1.0 - 0.5
+        assert abs(error) < 0.002, seeds
     if segment.name == "tracking":
         # a seed from every header would move the frequency word visibly
         moved = 0
