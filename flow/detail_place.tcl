@@ -10,17 +10,23 @@ set_routing_layers -signal $signal_layers
 set_global_routing_layer_adjustment $signal_layers $placement_adjustment
 
 # repair
+# Ports under case analysis get neither a port buffer nor fanout repair, so
+# test_mode, with 15 loads, is released for these steps.
+unset_case_analysis [get_ports test_mode]
 buffer_ports
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 
 # legalize
 detailed_placement
 optimize_mirroring
-check_placement -verbose
 global_connect
 
+check_layout detail_place 1
+
 save_stage detail_place
+write_verilog $build/detail_place.v
 
 # timing at the slow corner, ideal clocks, estimated wires
 # The first view is the flow's, with scan_en free. The second holds it at 0,

@@ -13,7 +13,7 @@ PYTHON ?= python3
 
 LAYOUT_STAGES := floorplan pins scan_swap grid global_place scan_stitch detail_place
 
-.PHONY: layout-floorplan place placement-picture check-floorplan check-floorplan-cases
+.PHONY: layout-floorplan place placement-picture check-floorplan check-floorplan-cases check-layout-cases
 
 layout-floorplan: $(LAYOUT_DIR)/grid.odb
 place: $(LAYOUT_DIR)/detail_place.odb
@@ -31,7 +31,7 @@ $(LAYOUT_STAGES:%=$(LAYOUT_DIR)/%.odb): $(LAYOUT_DIR)/%.odb: flow/%.tcl flow/set
 	LAYOUT_NETLIST=$(LAYOUT_NETLIST) $(LAYOUT) -no_init -threads $(LAYOUT_THREADS) -exit \
 	  -log $(LAYOUT_DIR)/logs/$*.log flow/$*.tcl
 
-$(LAYOUT_DIR)/detail_place.def: $(LAYOUT_DIR)/detail_place.odb ;
+$(LAYOUT_DIR)/detail_place.def $(LAYOUT_DIR)/detail_place.v: $(LAYOUT_DIR)/detail_place.odb ;
 
 # placement picture
 placement-picture: doc/placement.png
@@ -60,4 +60,16 @@ check-floorplan-cases: $(LAYOUT_DIR)/detail_place.def
 	  if ! grep -q "^FAIL .*$$expect" $(LAYOUT_DIR)/cases/$$name.log; then \
 	    echo "$$name: did not fail on '$$expect'"; exit 1; fi; \
 	  echo "$$name: fails as it should"; \
+	done
+
+# layout checks and their bad inputs
+LAYOUT_CASES := unmatched_name unconstrained_endpoint macro_overlap supply_pin supply_grid supply_grid_unplaced
+
+check-layout-cases: $(LAYOUT_DIR)/detail_place.odb
+	@mkdir -p $(LAYOUT_DIR)/logs/cases
+	@for case in $(LAYOUT_CASES); do \
+	  LAYOUT_CASE=$$case $(LAYOUT) -no_init -threads $(LAYOUT_THREADS) -exit \
+	    -log $(LAYOUT_DIR)/logs/cases/$$case.log flow/check_cases.tcl > /dev/null 2>&1 \
+	    || { tail -5 $(LAYOUT_DIR)/logs/cases/$$case.log; exit 1; }; \
+	  tail -1 $(LAYOUT_DIR)/logs/cases/$$case.log; \
 	done

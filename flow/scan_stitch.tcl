@@ -222,4 +222,6 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
 close $report
 global_connect
 
+check_layout scan_stitch 0
+
 save_stage scan_stitch

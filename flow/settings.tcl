@@ -7,6 +7,9 @@ if {[info exists ::env(LAYOUT_NETLIST)]} {
   set netlist $::env(LAYOUT_NETLIST)
 }
 set sdc_file constraints/func.sdc
+if {[info exists ::env(LAYOUT_SDC)]} {
+  set sdc_file $::env(LAYOUT_SDC)
+}
 set dont_use_file build/cells/dont_use.txt
 file mkdir $build/reports
 
@@ -86,14 +89,128 @@ proc read_dont_use {} {
 
 # The constraints leave scan_en free when scan_en_free is set, so that the
 # shift paths are timed and repaired too. Held at 0 it gives the functional
-# paths alone.
+# paths alone. The timer only warns of a name that matches nothing, which the
+# flow takes as an error.
 proc read_timing {{scan_en_free 1}} {
   if {![file exists $::sdc_file]} {
     error "constraints missing: $::sdc_file"
   }
   set ::scan_en_free $scan_en_free
-  read_sdc $::sdc_file
+  utl::teeStringBegin
+  set failed [catch {read_sdc $::sdc_file} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    error $message
+  }
+  set unmatched [regexp -all -inline -line {^.*WARNING STA-.* not found\.$} $log]
+  if {[llength $unmatched]} {
+    error "$::sdc_file: [llength $unmatched] names match nothing"
+  }
   source $::platform/setRC.tcl
+}
+
+# Ports without an input delay, each bounded by a set_max_delay of its own.
+set asynchronous_inputs {rst_n reg_rst_n}
+
+# Checks from global placement on, each of which stops the stage: every
+# endpoint constrained, macros placed legally, every supply pin on its net and
+# the grid in one piece. Cells are legal only after detailed placement, so
+# before it (legal 0) the placer's check waits and the grid is checked without
+# the cells' rails.
+proc check_layout {stage legal} {
+  set block [ord::get_db_block]
+  set faults {}
+
+  # constraints
+  utl::redirectStringBegin
+  check_setup -verbose
+  set report [utl::redirectStringEnd]
+  puts -nonewline $report
+  set group ""
+  foreach line [split $report \n] {
+    if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> group]} {
+      continue
+    }
+    set name [string trim $line]
+    if {$name eq ""} {
+      continue
+    }
+    if {[string match "*missing set_input_delay" $group] && $name in $::asynchronous_inputs} {
+      continue
+    }
+    lappend faults "timing: $group: $name"
+  }
+
+  # macros
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
+      lappend faults "macro $name: not fixed ([$inst getPlacementStatus])"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "macro $name: outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      lappend faults "macro $name: off the manufacturing grid"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend faults "macro $name: overlaps [$other getName]"
+      }
+    }
+  }
+  if {$legal && [catch {check_placement -verbose} message]} {
+    lappend faults "placement: $message"
+  }
+
+  # supplies
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [$iterm getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      set supply [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+      if {$net eq "NULL" || [$net getName] ne $supply} {
+        lappend faults "supply: [$inst getName]/[[$iterm getMTerm] getName] is not on $supply"
+      }
+    }
+  }
+  set options [expr {$legal ? {} : {-floorplanning}}]
+  foreach net {VDD VSS} {
+    set errors $::build/reports/${stage}_grid_$net.rpt
+    file delete $errors
+    if {[catch {check_power_grid -net $net -error_file $errors {*}$options} message]} {
+      lappend faults "supply: $net is not in one piece ($message, $errors)"
+    }
+  }
+
+  set stream [open $::build/reports/${stage}_checks.rpt w]
+  puts $stream "$stage: [llength $faults] faults"
+  foreach fault $faults {
+    puts $stream $fault
+  }
+  close $stream
+  if {[llength $faults]} {
+    foreach fault [lrange $faults 0 19] {
+      puts "FAULT $fault"
+    }
+    error "$stage: [llength $faults] faults, listed in $::build/reports/${stage}_checks.rpt"
+  }
+  puts "$stage: timing setup, macros and supplies checked"
 }
 
 proc save_stage {name} {
