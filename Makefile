@@ -27,8 +27,9 @@ RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 endif
 
 include tools/tools.mk
+include flow/layout.mk
 
-.PHONY: help cells synth check-cells check-cells-fault equiv equiv-fault FORCE
+.PHONY: help cells synth check-cells check-cells-fault equiv equiv-fault ci FORCE
 
 help:
 	@echo "make cells              approved cell list from the kit ($(CELLS_DIR))"
@@ -37,6 +38,10 @@ help:
 	@echo "make check-cells-fault  the cell check fails on the bad inputs in tests/cases"
 	@echo "make equiv              EQUIV_NETLIST proved equal to the RTL (default: the synthesized netlist)"
 	@echo "make equiv-fault        the proof fails on the synthesized netlist with one gate swapped"
+	@echo "make place              layout from the floorplan to detailed placement ($(LAYOUT_DIR))"
+	@echo "make check-floorplan    floorplan and scan chains of the placed design (and -cases: its bad inputs)"
+	@echo "make check-layout-cases the layout checks fail on a broken copy of the placed design or constraints"
+	@echo "make ci                 every step of continuous integration, in order (make -k ci goes on past a failure)"
 
 # content stamp
 # The stamp is rewritten only when the inputs' content or the given words
@@ -116,5 +121,46 @@ equiv-fault: $(SYNTH_DIR)/$(TOP).v
 	fi
 	grep -q 'NOT-EQUIVALENT (exit 1)' $(EQUIV_DIR)/fault/run.log
 	@echo "equivalence fails on the swapped gate, as it must"
+
+# continuous integration
+# The steps run in the order listed, so never with -j. A plain make stops at
+# the first that fails, and make -k runs the others too.
+SIGNOFF_CONFIG := signoff/carrier_recovery.toml
+SIGNOFF_CORES := 4
+PLACED_DEF := $(LAYOUT_DIR)/detail_place.def
+PLACED_NETLIST := $(LAYOUT_DIR)/detail_place.v
+CI_STEPS := ci-model ci-function ci-synth ci-place ci-placed-cells ci-placed-equiv ci-equiv-fault ci-early ci-layout-checks
+
+.PHONY: $(CI_STEPS)
+
+ci: $(CI_STEPS)
+	@echo "ci: all $(words $(CI_STEPS)) steps passed"
+
+ci-model:
+	python3 -m pytest model/tests -q
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci_function
+
+ci-synth:
+	$(MAKE) --no-print-directory cells synth check-cells check-cells-fault
+
+ci-place:
+	$(MAKE) --no-print-directory place
+
+ci-placed-cells:
+	$(MAKE) --no-print-directory check-cells CHECK_DESIGN=$(PLACED_DEF)
+
+ci-placed-equiv:
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_NAME=placed
+
+ci-equiv-fault:
+	$(MAKE) --no-print-directory equiv-fault
+
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_DEF) --out $(BUILD)/signoff/ci_early
+
+ci-layout-checks:
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-cases check-layout-cases
 
 FORCE:
