@@ -545,8 +545,14 @@ module carrier_recovery_tb;
         release_core_reset();
     endtask
 
+    // A segment normally starts after a core reset of its own. One that follows
+    // a reset in traffic starts without, so that state the reset missed shows.
     task automatic start_segment(input string name);
         core_reset();
+        begin_segment(name);
+    endtask
+
+    task automatic begin_segment(input string name);
         load_segment(name);
         clear_input_side();
         out_count = 0;
@@ -565,6 +571,25 @@ module carrier_recovery_tb;
         if (out_count != expected_count)
             fail($sformatf("%s: %0d outputs seen, %0d expected", segment, out_count, expected_count));
         $display("segment %s: %0d symbols in, %0d outputs compared", segment, sample_count, out_count);
+    endtask
+
+    // Core reset `delay` cycles after symbol `symbol` is driven. A long reset
+    // takes symbols that the core must drop; a short one is a few ns wide.
+    task automatic reset_in_traffic(input int symbol, input int delay, input bit short_pulse);
+        wait (play_symbol > symbol || failed);
+        repeat (delay) @(negedge clk);
+        #1.001;
+        assert_core_reset();
+        if (short_pulse) begin
+            #6.001;
+        end else begin
+            drop_symbols(12);
+            repeat (4) @(negedge clk);
+            #1.001;
+        end
+        rst_n = 1'b1;
+        repeat (8) @(negedge clk);
+        ack_may_fall = 1'b0;
     endtask
 
     task automatic run_segment(input string name);
@@ -814,6 +839,8 @@ module carrier_recovery_tb;
         run_segment("acquire_collision");
         run_segment("acquire_inverted");
         run_segment("acquire_threshold");
+        run_segment("acquire_strong");
+        run_segment("partial_header");
         run_segment("acquire_large");
     endtask
 
@@ -824,28 +851,60 @@ module carrier_recovery_tb;
     endtask
 
     task automatic run_core_reset();
-        // mid traffic, with the read side running
+        // mid traffic at the two handshake points, the second with the read
+        // side running
         start_segment("core_reset");
         fork
             play(-1);
         join_none
-        wait (play_symbol >= 9300 || failed);
+        wait (play_symbol >= 5000 || failed);
+        write_register(LOOP_GAIN, 32'h0000_2222);
+        core_reset_in_access(1, 1'b0, LOOP_GAIN, 32'd0, 32'h0000_2222, 32'd13107, 1'b1);
+
+        start_segment("core_reset");
+        fork
+            play(-1);
+        join_none
+        wait (play_symbol >= 10012 || failed);
         core_reset_in_access(0, 1'b1, LOOP_GAIN, 32'h0000_4321, 32'd0, 32'd0, 1'b1);
         expect_register(LOOP_GAIN, 32'h0000_4321, 32'h0000_4321);
         expect_register(FRAME_SLOTS, 32'd360, 32'd360);
         expect_register(STATUS, 32'd0, 32'd0);
 
-        // mid traffic, before the read side starts
+        // Reset with most of a header in the correlator (frame 2 starts at
+        // symbol 3329), then a stream that starts inside a header, whose peak
+        // comes before the window has filled: stale products would move it.
         start_segment("core_reset");
         fork
             play(-1);
         join_none
-        wait (play_symbol >= 4000 || failed);
-        write_register(LOOP_GAIN, 32'h0000_2222);
-        core_reset_in_access(1, 1'b0, LOOP_GAIN, 32'd0, 32'h0000_2222, 32'd13107, 1'b1);
+        reset_in_traffic(3329 + 50, 0, 1'b0);
+        begin_segment("partial_header");
+        play(-1);
+        finish_segment();
 
-        // the whole stream after the resets
-        run_segment("core_reset");
+        // A reset pulse of a few ns while the estimator works on the block of
+        // frame 3 (last pilot at symbol 6550), then the whole stream again.
+        start_segment("core_reset");
+        fork
+            play(-1);
+        join_none
+        reset_in_traffic(17 + 3 * 1656 + 1565, 12, 1'b1);
+        begin_segment("core_reset");
+        play(-1);
+        finish_segment();
+
+        // A reset pulse in the cycle of a peak decision: the symbol after the
+        // peak of frame 4 (symbol 6706) is sampled on the edge after it is
+        // driven, and the decision follows seven edges later.
+        start_segment("core_reset");
+        fork
+            play(-1);
+        join_none
+        reset_in_traffic(17 + 4 * 1656 + 64 + 1, 8, 1'b1);
+        begin_segment("core_reset");
+        play(-1);
+        finish_segment();
 
         // without traffic: the other access kinds and the first access after a reset
         write_register(LOOP_GAIN, 32'h0000_5151);

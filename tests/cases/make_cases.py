@@ -305,14 +305,15 @@ def workload():
     return segment
 
 
-def acquisition(name, offset, esn0_db, seed, frames_after=0, registers=None):
+def acquisition(name, offset, esn0_db, seed, frames_after=0, registers=None, amplitude=256.0):
     """Acquire on the first header at a given offset and read the seeded frequency."""
     segment = Segment(name, {FRAME_SLOTS: 17, **(registers or {})})
     source = tx.Transmitter(seed=seed)
     units = source.filler(53)
     body, starts = frames(source, [17] * (1 + frames_after))
     units += body
-    samples = channel(units, lambda n: offset, phase=0.77, esn0_db=esn0_db, seed=seed + 1)
+    samples = channel(units, lambda n: offset, phase=0.77, esn0_db=esn0_db, seed=seed + 1,
+                      amplitude=amplitude)
     split = 53 + crm.HEADER_LENGTH + 40
     segment.send(samples[:split])
     segment.idle(60)
@@ -359,6 +360,27 @@ def acquisition_collision():
         outcomes[name] = sorted(outcomes[name])
     seed = [f for f in outcomes["NCO_FREQ"] if f != value]
     assert len(seed) == 1 and abs(signed32(seed[0]) / 2.0 ** 32 + 0.043) < 0.002, outcomes
+    return segment
+
+
+def partial_header():
+    """A stream that starts 20 symbols into a header. The peak comes early, with
+    part of the window still empty, and the frame it starts lies before symbol
+    0, so its event waits at the head of the queue."""
+    segment = Segment("partial_header", {FRAME_SLOTS: 17})
+    source = tx.Transmitter(seed=95)
+    body, _ = frames(source, [17] * 7)
+    units = body[20:]
+    samples = channel(units, lambda n: 0.0129, phase=0.66, esn0_db=9.0, seed=96)
+    segment.send(samples[:150])
+    segment.idle(60)
+    segment.read(NCO_FREQ, frequency_at)
+    segment.idle(READ_WINDOW)
+    segment.read(STATUS, status_at)
+    segment.idle(READ_WINDOW)
+    segment.send(samples[150:])
+    settle(segment)
+    read_state(segment)
     return segment
 
 
@@ -605,13 +627,17 @@ SEGMENTS = {
     # a threshold over the clean peak finds no header
     "acquire_threshold": lambda: acquisition("acquire_threshold", 0.02, None, 87,
                                              registers={PEAK_THRESHOLD: 6000}),
+    # near full scale, with a threshold only the large peak passes
+    "acquire_strong": lambda: acquisition("acquire_strong", 0.047, 20.0, 89, frames_after=6,
+                                          registers={PEAK_THRESHOLD: 9000}, amplitude=460.0),
     "short_frames": short_frames,
+    "partial_header": partial_header,
     "tracking": tracking,
     "gaps": gaps,
     "idle": idle,
     "frequency_loop": frequency_loop,
     "registers": registers,
-    "core_reset": lambda: plain_stream("core_reset", 17, 6, 0.0093, 81),
+    "core_reset": lambda: plain_stream("core_reset", 17, 8, 0.0093, 81),
     "port_reset": lambda: plain_stream("port_reset", 17, 7, -0.0212, 83, {UPDATE_BLOCKS: 0}),
 }
 
@@ -642,7 +668,7 @@ def check(segment, result):
     if segment.name.startswith("acquire") and segment.name != "acquire_collision":
         # a seed a quarter turn off would read far from the carrier
         offset = {"acquire_zero": 0.0, "acquire_small": 0.001, "acquire_large": -0.15,
-                  "acquire_high": 0.31, "acquire_inverted": 0.52}[segment.name]
+                  "acquire_high": 0.31, "acquire_inverted": 0.52, "acquire_strong": 0.047}[segment.name]
         error = (seeds[0].value / 2.0 ** 32 - offset + 0.5) % 1.0 - 0.5
         assert abs(error) < 0.002, seeds
     if segment.name == "tracking":
