@@ -123,8 +123,9 @@ module carrier_recovery_tb;
         end
     end
 
-    // The register clock starts off a picosecond grid that the core clock edges
-    // never meet, so no bench event shares a time step with a core clock edge.
+    // The register clock and the bench's asynchronous events sit on a
+    // picosecond grid that the core clock edges never meet at 8.695 ns, so no
+    // reset or register port event shares a time step with a core clock edge.
     initial begin
         reg_clk = 1'b0;
         #3.101;
@@ -166,7 +167,6 @@ module carrier_recovery_tb;
     int sample_edge [0:SYMBOL_DEPTH];
     bit due_valid [0:15];
     int due_index [0:15];
-    int last_due;
 
     always @(posedge clk) begin
         int slot;
@@ -493,9 +493,8 @@ module carrier_recovery_tb;
         endcase
     endtask
 
-    // Plays the loaded segment up to symbol `stop` (all of it when negative),
-    // or until a reset aborts it.
-    task automatic play(input int stop);
+    // Plays the loaded segment to its end, or until a reset aborts it.
+    task automatic play();
         int entry;
         logic [135:0] word;
         play_symbol = 0;
@@ -505,7 +504,7 @@ module carrier_recovery_tb;
             if (entry <= control_count && int'(word[135:112]) <= play_symbol) begin
                 operate(word);
                 entry = entry + 1;
-            end else if (play_symbol < symbol_count && (stop < 0 || play_symbol < stop)) begin
+            end else if (play_symbol < symbol_count) begin
                 drive(1'b1, symbols[play_symbol + 1]);
                 play_symbol = play_symbol + 1;
             end else begin
@@ -578,14 +577,14 @@ module carrier_recovery_tb;
     task automatic reset_in_traffic(input int symbol, input int delay, input bit short_pulse);
         wait (play_symbol > symbol || failed);
         repeat (delay) @(negedge clk);
-        #1.001;
+        #1.002;
         assert_core_reset();
         if (short_pulse) begin
             #6.001;
         end else begin
             drop_symbols(12);
             repeat (4) @(negedge clk);
-            #1.001;
+            #1.002;
         end
         rst_n = 1'b1;
         repeat (8) @(negedge clk);
@@ -594,7 +593,7 @@ module carrier_recovery_tb;
 
     task automatic run_segment(input string name);
         start_segment(name);
-        play(-1);
+        play();
         finish_segment();
     endtask
 
@@ -855,7 +854,7 @@ module carrier_recovery_tb;
         // side running
         start_segment("core_reset");
         fork
-            play(-1);
+            play();
         join_none
         wait (play_symbol >= 5000 || failed);
         write_register(LOOP_GAIN, 32'h0000_2222);
@@ -863,7 +862,7 @@ module carrier_recovery_tb;
 
         start_segment("core_reset");
         fork
-            play(-1);
+            play();
         join_none
         wait (play_symbol >= 10012 || failed);
         core_reset_in_access(0, 1'b1, LOOP_GAIN, 32'h0000_4321, 32'd0, 32'd0, 1'b1);
@@ -876,22 +875,22 @@ module carrier_recovery_tb;
         // comes before the window has filled: stale products would move it.
         start_segment("core_reset");
         fork
-            play(-1);
+            play();
         join_none
         reset_in_traffic(3329 + 50, 0, 1'b0);
         begin_segment("partial_header");
-        play(-1);
+        play();
         finish_segment();
 
         // A reset pulse of a few ns while the estimator works on the block of
         // frame 3 (last pilot at symbol 6550), then the whole stream again.
         start_segment("core_reset");
         fork
-            play(-1);
+            play();
         join_none
         reset_in_traffic(17 + 3 * 1656 + 1565, 12, 1'b1);
         begin_segment("core_reset");
-        play(-1);
+        play();
         finish_segment();
 
         // A reset pulse in the cycle of a peak decision: the symbol after the
@@ -899,11 +898,11 @@ module carrier_recovery_tb;
         // driven, and the decision follows seven edges later.
         start_segment("core_reset");
         fork
-            play(-1);
+            play();
         join_none
         reset_in_traffic(17 + 4 * 1656 + 64 + 1, 8, 1'b1);
         begin_segment("core_reset");
-        play(-1);
+        play();
         finish_segment();
 
         // without traffic: the other access kinds and the first access after a reset
@@ -923,7 +922,7 @@ module carrier_recovery_tb;
         logic [31:0] value;
         start_segment("port_reset");
         fork
-            play(-1);
+            play();
         join_none
         wait (play_started || failed);
         while (port_busy) @(negedge reg_clk);
