@@ -840,6 +840,7 @@ module carrier_recovery_tb;
         run_segment("acquire_threshold");
         run_segment("acquire_strong");
         run_segment("partial_header");
+        run_segment("full_scale");
         run_segment("acquire_large");
     endtask
 

@@ -363,6 +363,24 @@ def acquisition_collision():
     return segment
 
 
+def full_scale():
+    """Clean symbols at the corners of the input range, with no offset, so that
+    the descrambled pilots exceed the 6-bit range at both ends and are limited."""
+    segment = Segment("full_scale", {FRAME_SLOTS: 17, UPDATE_BLOCKS: 1, PEAK_THRESHOLD: 20000})
+    source = tx.Transmitter(seed=97)
+    units = source.filler(10)
+    body, _ = frames(source, [17] * 2)
+    units += body
+    # half a turn between the two pilot blocks, so both limits are reached
+    samples = channel(units, lambda n: 0.5 if n == 1650 else 0.0, esn0_db=None, amplitude=720.0)
+    segment.send(samples)
+    settle(segment)
+    read_state(segment)
+    result = segment.simulate()
+    assert {p.z_i for p in result.pilots} == {31, -31}, result.pilots[:3]
+    return segment
+
+
 def partial_header():
     """A stream that starts 20 symbols into a header. The peak comes early, with
     part of the window still empty, and the frame it starts lies before symbol
@@ -632,6 +650,7 @@ SEGMENTS = {
                                           registers={PEAK_THRESHOLD: 9000}, amplitude=460.0),
     "short_frames": short_frames,
     "partial_header": partial_header,
+    "full_scale": full_scale,
     "tracking": tracking,
     "gaps": gaps,
     "idle": idle,
