@@ -339,6 +339,8 @@ module carrier_recovery_tb;
         if (port_time != $realtime) @(negedge reg_clk);
     endtask
 
+    int ack_waited;
+
     task automatic wait_ack(input logic level, input string what);
         int waited;
         waited = 0;
@@ -347,6 +349,7 @@ module carrier_recovery_tb;
             waited = waited + 1;
             if (waited > ACK_LIMIT) fail($sformatf("reg_ack not %b within %0d reg_clk cycles (%s)", level, ACK_LIMIT, what));
         end
+        ack_waited = waited;
     endtask
 
     task automatic access(input logic write, input logic [7:0] address, input logic [31:0] data,
@@ -361,6 +364,10 @@ module carrier_recovery_tb;
         reg_req = 1'b1;
         @(negedge reg_clk);
         wait_ack(1'b1, what);
+        // counted from the rising edge before the request, where a master
+        // synchronous to reg_clk launches it
+        if (ack_waited + 1 < 6 || ack_waited + 1 > 8)
+            fail($sformatf("%s acknowledged %0d reg_clk cycles after the request, not 6 to 8", what, ack_waited + 1));
         value = reg_rdata;
         if (write && value !== 32'd0) fail($sformatf("reg_rdata is %h on the acknowledge of a write", value));
         reg_req = 1'b0;
