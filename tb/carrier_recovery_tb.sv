@@ -41,6 +41,10 @@ module carrier_recovery_tb;
     localparam logic [7:0] HEADER_REF2 = 8'h12;
 
     localparam logic [31:0] ID_VALUE = 32'h4352_0001;
+    localparam logic [31:0] LOOP_GAIN_RESET = 32'd3277;
+
+    // correlator terms of this design; HEADER_REF1 holds reference bits 39:32
+    localparam int TERMS = 40;
 
     // pins
     logic clk;
@@ -611,12 +615,12 @@ module carrier_recovery_tb;
         expect_register(NCO_FREQ, 32'd0, 32'd0);
         expect_register(FRAME_SLOTS, 32'd360, 32'd360);
         expect_register(PEAK_THRESHOLD, 32'd2048, 32'd2048);
-        expect_register(LOOP_GAIN, 32'd13107, 32'd13107);
+        expect_register(LOOP_GAIN, LOOP_GAIN_RESET, LOOP_GAIN_RESET);
         expect_register(UPDATE_BLOCKS, 32'd4, 32'd4);
         expect_register(MISS_LIMIT, 32'd3, 32'd3);
         expect_register(BLOCK_PHASE, 32'd0, 32'd0);
         expect_register(HEADER_REF0, 32'h8F2D_910F, 32'h8F2D_910F);
-        expect_register(HEADER_REF1, 32'h15C2_2F3F, 32'h15C2_2F3F);
+        expect_register(HEADER_REF1, 32'h0000_003F, 32'h0000_003F);
         expect_register(HEADER_REF2, 32'd0, 32'd0);
     endtask
 
@@ -664,7 +668,7 @@ module carrier_recovery_tb;
         check_masks(UPDATE_BLOCKS, 32'h0000_000F);
         check_masks(MISS_LIMIT, 32'h0000_000F);
         check_masks(HEADER_REF0, 32'hFFFF_FFFF);
-        check_masks(HEADER_REF1, 32'hFFFF_FFFF);
+        check_masks(HEADER_REF1, 32'h0000_00FF);
         check_masks(HEADER_REF2, 32'h0000_0000);
 
         // one register's value must not leak into another
@@ -682,7 +686,7 @@ module carrier_recovery_tb;
         expect_register(UPDATE_BLOCKS, 32'd9, 32'd9);
         expect_register(MISS_LIMIT, 32'd6, 32'd6);
         expect_register(HEADER_REF0, 32'h0123_4567, 32'h0123_4567);
-        expect_register(HEADER_REF1, 32'h89AB_CDEF, 32'h89AB_CDEF);
+        expect_register(HEADER_REF1, 32'h0000_00EF, 32'h0000_00EF);
         expect_register(NCO_FREQ, 32'hDEAD_BEEF, 32'hDEAD_BEEF);
         expect_register(ID, ID_VALUE, ID_VALUE);
     endtask
@@ -866,7 +870,7 @@ module carrier_recovery_tb;
         join_none
         wait (play_symbol >= 5000 || failed);
         write_register(LOOP_GAIN, 32'h0000_2222);
-        core_reset_in_access(1, 1'b0, LOOP_GAIN, 32'd0, 32'h0000_2222, 32'd13107, 1'b1);
+        core_reset_in_access(1, 1'b0, LOOP_GAIN, 32'd0, 32'h0000_2222, LOOP_GAIN_RESET, 1'b1);
 
         start_segment("core_reset");
         fork
@@ -878,14 +882,15 @@ module carrier_recovery_tb;
         expect_register(FRAME_SLOTS, 32'd360, 32'd360);
         expect_register(STATUS, 32'd0, 32'd0);
 
-        // Reset with most of a header in the correlator (frame 2 starts at
-        // symbol 3329), then a stream that starts inside a header, whose peak
-        // comes before the window has filled: stale products would move it.
+        // Reset with three quarters of a header's products in the correlator
+        // (frame 2 starts at symbol 3329), then a stream that starts inside a
+        // header, whose peak comes before the window has filled: stale
+        // products would move it.
         start_segment("core_reset");
         fork
             play();
         join_none
-        reset_in_traffic(3329 + 50, 0, 1'b0);
+        reset_in_traffic(3329 + TERMS * 3 / 4, 0, 1'b0);
         begin_segment("partial_header");
         play();
         finish_segment();
@@ -902,20 +907,20 @@ module carrier_recovery_tb;
         finish_segment();
 
         // A reset pulse in the cycle of a peak decision: the symbol after the
-        // peak of frame 4 (symbol 6706) is sampled on the edge after it is
-        // driven, and the decision follows seven edges later.
+        // peak of frame 4 is sampled on the edge after it is driven, and the
+        // decision follows seven edges later.
         start_segment("core_reset");
         fork
             play();
         join_none
-        reset_in_traffic(17 + 4 * 1656 + 64 + 1, 8, 1'b1);
+        reset_in_traffic(17 + 4 * 1656 + TERMS + 1, 8, 1'b1);
         begin_segment("core_reset");
         play();
         finish_segment();
 
         // without traffic: the other access kinds and the first access after a reset
         write_register(LOOP_GAIN, 32'h0000_5151);
-        core_reset_in_access(0, 1'b0, LOOP_GAIN, 32'd0, 32'd0, 32'd13107, 1'b0);
+        core_reset_in_access(0, 1'b0, LOOP_GAIN, 32'd0, 32'd0, LOOP_GAIN_RESET, 1'b0);
         core_reset_in_access(1, 1'b1, MISS_LIMIT, 32'd9, 32'd0, 32'd0, 1'b0);
         expect_register(MISS_LIMIT, 32'd9, 32'd9);
         for (int k = 0; k < 4; k++) begin

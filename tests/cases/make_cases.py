@@ -4,6 +4,7 @@
 import argparse
 import cmath
 import contextlib
+import inspect
 import math
 import os
 import random
@@ -17,6 +18,9 @@ from model import carrier_recovery_model as crm  # noqa: E402
 from model import transmitter as tx  # noqa: E402
 
 COMMAND = "python3 tests/cases/make_cases.py"
+
+# correlator terms the model builds by default, as the design does
+TERMS = inspect.signature(crm.CarrierRecoveryModel).parameters["correlator_terms"].default
 
 # register map
 ID = 0x00
@@ -339,7 +343,7 @@ def acquisition_collision():
     units += body
     samples = channel(units, lambda n: -0.043, phase=0.3, esn0_db=None, seed=80)
     # stop on the symbol after the peak, whose sampling edge starts the decision
-    segment.send(samples[:lead + 64 + 2])
+    segment.send(samples[:lead + TERMS + 2])
     decided = segment.edge - 1
     value = 0x7654_3210
     segment.write(NCO_FREQ, value, land=10)
@@ -363,10 +367,17 @@ def acquisition_collision():
     return segment
 
 
+def peak_size(amplitude):
+    """Correlation magnitude of a clean header at a given amplitude."""
+    return TERMS * int(amplitude * amplitude) // 1024
+
+
 def full_scale():
     """Clean symbols at the corners of the input range, with no offset, so that
-    the descrambled pilots exceed the 6-bit range at both ends and are limited."""
-    segment = Segment("full_scale", {FRAME_SLOTS: 17, UPDATE_BLOCKS: 1, PEAK_THRESHOLD: 20000})
+    the descrambled pilots exceed the 6-bit range at both ends and are limited.
+    The threshold is high, as random data correlates far above 2,048 here."""
+    segment = Segment("full_scale", {FRAME_SLOTS: 17, UPDATE_BLOCKS: 1,
+                                     PEAK_THRESHOLD: peak_size(720) * 3 // 4})
     source = tx.Transmitter(seed=97)
     units = source.filler(10)
     body, _ = frames(source, [17] * 2)
@@ -382,14 +393,14 @@ def full_scale():
 
 
 def partial_header():
-    """A stream that starts 20 symbols into a header. The peak comes early, with
+    """A stream that starts 7 symbols into a header. The peak comes early, with
     part of the window still empty, and the frame it starts lies before symbol
     0, so its event waits at the head of the queue."""
     segment = Segment("partial_header", {FRAME_SLOTS: 17})
     source = tx.Transmitter(seed=95)
     body, _ = frames(source, [17] * 7)
-    units = body[20:]
-    samples = channel(units, lambda n: 0.0129, phase=0.66, esn0_db=9.0, seed=96)
+    units = body[7:]
+    samples = channel(units, lambda n: 0.0129, phase=0.66, esn0_db=15.0, seed=96, amplitude=300.0)
     segment.send(samples[:150])
     segment.idle(60)
     segment.read(NCO_FREQ, frequency_at)
@@ -499,7 +510,7 @@ def idle():
 def frequency_loop():
     """Updates after gaps and idle, the NCO register written during updates, and a
     full-rate stretch where the update time shows in the output phases."""
-    registers = {FRAME_SLOTS: 17, UPDATE_BLOCKS: 1}
+    registers = {FRAME_SLOTS: 17, UPDATE_BLOCKS: 1, LOOP_GAIN: 13107}
     segment = Segment("frequency_loop", registers)
     source = tx.Transmitter(seed=51)
     lead = 44
@@ -641,13 +652,14 @@ SEGMENTS = {
     "acquire_inverted": lambda: acquisition(
         "acquire_inverted", 0.02, None, 85,
         registers={HEADER_REF0: ~crm.HEADER_REF_RESET & crm.MASK32,
-                   HEADER_REF1: ~(crm.HEADER_REF_RESET >> 32) & crm.MASK32}),
+                   HEADER_REF1: ~(crm.HEADER_REF_RESET >> 32) & ((1 << (TERMS - 32)) - 1)}),
     # a threshold over the clean peak finds no header
     "acquire_threshold": lambda: acquisition("acquire_threshold", 0.02, None, 87,
                                              registers={PEAK_THRESHOLD: 6000}),
     # near full scale, with a threshold only the large peak passes
     "acquire_strong": lambda: acquisition("acquire_strong", 0.047, 20.0, 89, frames_after=6,
-                                          registers={PEAK_THRESHOLD: 9000}, amplitude=460.0),
+                                          registers={PEAK_THRESHOLD: peak_size(500) * 4 // 5},
+                                          amplitude=500.0),
     "short_frames": short_frames,
     "partial_header": partial_header,
     "full_scale": full_scale,
