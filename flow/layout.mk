@@ -1,4 +1,4 @@
-# Layout: floorplan to detailed placement, in build/layout
+# Layout: floorplan to GDS, in build/layout
 
 LAYOUT_DIR := build/layout
 LAYOUT_NETLIST ?= build/synth/carrier_recovery.v
@@ -11,12 +11,17 @@ OPENROAD ?= openroad
 IMAGE_CONVERT ?= convert
 PYTHON ?= python3
 
-LAYOUT_STAGES := floorplan pins scan_swap grid global_place scan_stitch detail_place
+LAYOUT_STAGES := floorplan pins scan_swap grid global_place scan_stitch detail_place \
+  clock_tree
 
-.PHONY: layout-floorplan place placement-picture check-floorplan check-floorplan-cases check-layout-cases
+# Options that only some routers take, passed to the flow scripts.
+LAYOUT_HOOKS ?= tools/layout_hooks.tcl
+
+.PHONY: layout-floorplan place clock-tree placement-picture check-floorplan check-floorplan-cases check-layout-cases
 
 layout-floorplan: $(LAYOUT_DIR)/grid.odb
 place: $(LAYOUT_DIR)/detail_place.odb
+clock-tree: $(LAYOUT_DIR)/clock_tree.odb
 
 $(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_NETLIST)
 $(LAYOUT_DIR)/pins.odb: $(LAYOUT_DIR)/floorplan.odb
@@ -25,10 +30,11 @@ $(LAYOUT_DIR)/grid.odb: $(LAYOUT_DIR)/scan_swap.odb
 $(LAYOUT_DIR)/global_place.odb: $(LAYOUT_DIR)/grid.odb $(LAYOUT_SDC) $(LAYOUT_CELLS)
 $(LAYOUT_DIR)/scan_stitch.odb: $(LAYOUT_DIR)/global_place.odb $(LAYOUT_SDC)
 $(LAYOUT_DIR)/detail_place.odb: $(LAYOUT_DIR)/scan_stitch.odb $(LAYOUT_SDC) $(LAYOUT_CELLS)
+$(LAYOUT_DIR)/clock_tree.odb: $(LAYOUT_DIR)/detail_place.odb $(LAYOUT_SDC) $(LAYOUT_CELLS) $(LAYOUT_HOOKS)
 
 $(LAYOUT_STAGES:%=$(LAYOUT_DIR)/%.odb): $(LAYOUT_DIR)/%.odb: flow/%.tcl flow/settings.tcl
 	@mkdir -p $(LAYOUT_DIR)/logs
-	LAYOUT_NETLIST=$(LAYOUT_NETLIST) $(LAYOUT) -no_init -threads $(LAYOUT_THREADS) -exit \
+	LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) -no_init -threads $(LAYOUT_THREADS) -exit \
 	  -log $(LAYOUT_DIR)/logs/$*.log flow/$*.tcl
 
 $(LAYOUT_DIR)/detail_place.def $(LAYOUT_DIR)/detail_place.v: $(LAYOUT_DIR)/detail_place.odb ;

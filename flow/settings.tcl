@@ -26,9 +26,19 @@ set sram_lef $platform/lef/$sram_master.lef
 # The open flow's SRAM Liberty writes the output pins' load limit as a bare
 # 6.4e-14, which reads as no load at all in pF. The kit's own file, equal but
 # for that line, gives 0.064 pF as sign-off reads it.
+set sram_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set slow_libs [list \
   $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+  $sram_libs/${sram_master}_slow_1p08V_125C.lib]
+# The SRAM has no fast view at -40 C, so its -55 C view stands in.
+set fast_libs [list \
+  $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $sram_libs/${sram_master}_fast_1p32V_m55C.lib]
+set corner_libs [dict create slow_1p08V_125C $slow_libs fast_1p32V_m40C $fast_libs]
+set corners [dict keys $corner_libs]
+set sram_gds $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$sram_master.gds
+set cell_gds $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # floorplan
 set core_utilization 0.53
@@ -48,6 +58,41 @@ set placement_adjustment 0.3
 # placement
 set place_density 0.65
 
+# clock tree
+# The skew bound keeps the tree builder from trading skew for slack, which
+# would undo the balance that the SRAM lead is measured against.
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set buffer_pattern sg13g2_buf_*
+set clock_cluster_size 8
+set clock_max_fanout 8
+set clock_max_skew 0.15
+set clock_trunk_layers Metal4-Metal5
+set clock_trunk_rule {Metal4:Metal5 *2}
+set clock_gate_master sg13g2_slgcp_1
+set clock_gate_offset 4.8
+set sram_clock_buffer sg13g2_buf_16
+set sram_lead {0.8 1.0}
+set clock_delay_buffer sg13g2_buf_2
+set clock_delay_stages_max 12
+set insertion_delay_limit 2.7
+set setup_margin 0.05
+set hold_margin 0.1
+set hold_buffer_percent 10
+set rebuffer_pattern rebuffer*
+set rebuffer_chain_limit 6
+
+# global route
+# Metal1 serves the cells' pins only. The adjustments leave Metal2, which the
+# cells' pins crowd, the most room.
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+set route_setup_limit -0.15
+
+# detailed route and fill
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_iterations 64
+
 # scan
 set clk_chains 8
 set scan_twin {
@@ -58,13 +103,33 @@ set scan_twin {
 }
 set scan_out_gate sg13g2_and2_1
 
-proc read_views {} {
+# Without corners only the slow libraries are read. With corners, each is
+# defined and gets its own libraries.
+proc read_views {{corners {}}} {
   foreach lef [list $::tech_lef $::cell_lef $::sram_lef] {
     read_lef $lef
   }
-  foreach lib $::slow_libs {
-    read_liberty $lib
+  if {[llength $corners] == 0} {
+    foreach lib $::slow_libs {
+      read_liberty $lib
+    }
+    return
   }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [dict get $::corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Options that only some routers take come from the hook file named in
+# LAYOUT_HOOKS, which redefines these procedures.
+proc tree_options {} {
+  return {}
+}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
 }
 
 # Every step that may add or resize cells reads the approved list first.
@@ -216,4 +281,76 @@ proc check_layout {stage legal} {
 proc save_stage {name} {
   write_db $::build/$name.odb
   write_def $::build/$name.def
+}
+
+# Slack at each corner, and the worst paths and limits, for a stage report.
+proc report_stage_timing {stage} {
+  set reports $::build/reports
+  set stream [open $reports/${stage}_timing.rpt w]
+  puts $stream [format "%-18s %12s %12s %12s %12s" corner "setup slack" "setup TNS" "hold slack" "hold TNS"]
+  foreach corner $::corners {
+    puts $stream [format "%-18s %12.3f %12.3f %12.3f %12.3f" $corner \
+      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+  }
+  close $stream
+  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/${stage}_setup.rpt
+  report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/${stage}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_limits.rpt
+  set stream [open $reports/${stage}_timing.rpt]
+  puts -nonewline [read $stream]
+  close $stream
+}
+
+# Setup repair can string long chains of buffers on a side path and then
+# fail on it. Chains over the limit go again, those of single-load buffers
+# that it named as its own. remove_buffers with no names
+# would strip every buffer, the clock tree too, so it is only called with some.
+proc remove_rebuffer_chains {limit} {
+  set block [ord::get_db_block]
+  set single_load {}
+  foreach inst [$block getInsts] {
+    if {![string match $::rebuffer_pattern [$inst getName]] || ![string match $::buffer_pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        set sinks {}
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} {
+            lappend sinks [$load getInst]
+          }
+        }
+        if {[llength $sinks] == 1 && [llength [$net getBTerms]] == 0} {
+          dict set single_load $inst [lindex $sinks 0]
+        }
+      }
+    }
+  }
+  set fed {}
+  dict for {inst next} $single_load {
+    dict set fed $next 1
+  }
+  set names {}
+  set chains 0
+  dict for {inst next} $single_load {
+    if {[dict exists $fed $inst]} {
+      continue
+    }
+    set chain [list $inst]
+    while {[dict exists $single_load $inst] && [dict exists $single_load [dict get $single_load $inst]]} {
+      set inst [dict get $single_load $inst]
+      lappend chain $inst
+    }
+    if {[llength $chain] > $limit} {
+      lappend names {*}[lmap item $chain {$item getName}]
+      incr chains
+    }
+  }
+  puts "rebuffer chains over $limit cells: $chains, [llength $names] cells"
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  return [llength $names]
 }
