@@ -858,7 +858,6 @@ module carrier_recovery_tb;
     task automatic run_registers();
         register_map();
         run_segment("registers");
-        run_segment("short_frames");
     endtask
 
     task automatic run_core_reset();

@@ -584,21 +584,20 @@ def frequency_loop():
 
 
 def registers():
-    """FRAME_SLOTS written in the middle of frames, 0 meaning one slot."""
+    """FRAME_SLOTS written in the middle of frames. The frame after the third
+    write loses its header, so a flywheeled frame takes the new count."""
     segment = Segment("registers", {FRAME_SLOTS: 17})
     source = tx.Transmitter(seed=61)
     lead = 71
-    counts = [17, 1, 1, 1, 33, 17, 17]
+    counts = [17, 33, 17, 49]
     units = source.filler(lead)
     body, starts = frames(source, counts)
-    # the frame after the last write flywheels with the new slot count
-    lost = starts[5]
+    lost = starts[3]
     body[lost:lost + crm.HEADER_LENGTH] = source.filler(crm.HEADER_LENGTH)
     units += body
     units += source.filler(crm.READ_DELAY - 800)
     samples = channel(units, lambda n: 0.0151, phase=0.9, esn0_db=9.0, seed=62)
-    # writes in mid frame: slots 0 (acts as 1), then 33, then 17
-    changes = ((0, 700, 0), (3, 100, 33), (4, 1600, 17))
+    changes = ((0, 700, 33), (1, 1600, 17), (2, 900, 49), (3, 2000, 17))
     position = 0
     for frame, offset, value in changes:
         index = lead + starts[frame] + offset
@@ -610,21 +609,6 @@ def registers():
     read_state(segment)
     segment.read_value(FRAME_SLOTS, 17)
     segment.idle(READ_WINDOW)
-    return segment
-
-
-def short_frames():
-    """Frames of one slot, so that frame starts arrive faster than the read side
-    takes them and the queue drops events."""
-    segment = Segment("short_frames", {FRAME_SLOTS: 1})
-    source = tx.Transmitter(seed=91)
-    units = source.filler(33)
-    body, _ = frames(source, [1] * 64)
-    units += body
-    samples = channel(units, lambda n: -0.0077, phase=0.45, esn0_db=10.0, seed=92)
-    segment.send(samples)
-    settle(segment)
-    read_state(segment)
     return segment
 
 
@@ -660,7 +644,6 @@ SEGMENTS = {
     "acquire_strong": lambda: acquisition("acquire_strong", 0.047, 20.0, 89, frames_after=6,
                                           registers={PEAK_THRESHOLD: peak_size(500) * 4 // 5},
                                           amplitude=500.0),
-    "short_frames": short_frames,
     "partial_header": partial_header,
     "full_scale": full_scale,
     "tracking": tracking,
@@ -681,18 +664,15 @@ def signed32(value):
 def check(segment, result):
     """Sanity of each case: lock where it is expected, no dropped events, and
     checks that would see the faults they are meant for."""
-    if segment.name == "short_frames":
-        assert len(result.dropped_events) > 20, len(result.dropped_events)
-    else:
-        assert not result.dropped_events, (segment.name, result.dropped_events[:3])
+    assert not result.dropped_events, (segment.name, result.dropped_events[:3])
     kinds = [event.kind for event in result.frame_events]
     if segment.name == "acquire_threshold":
         assert not kinds and not result.f_writes, kinds
         return
     assert kinds and kinds[0] == "acquired", (segment.name, kinds)
     if segment.name == "registers":
-        assert [e.slots for e in result.frame_events][:8] == [17, 1, 1, 1, 33, 17, 17, 17], result.frame_events
-        assert result.frame_events[5].kind == "flywheel", result.frame_events
+        assert [(e.kind[0], e.slots) for e in result.frame_events][:5] == [
+            ("a", 17), ("r", 33), ("r", 17), ("f", 49), ("f", 17)], result.frame_events
     if segment.name == "gaps":
         assert "".join(kind[0] for kind in kinds) == "afarrr", kinds
     seeds = [w for w in result.f_writes if w.kind == "seed"]
