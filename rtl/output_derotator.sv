@@ -1,8 +1,8 @@
 // Read side after the slot buffer. Frame events start a frame tracker that gives
-// the header, pilot and slot flags from the frame geometry, and phase events set
-// the phase accumulator at each pilot node and the step that carries it to the
-// next node. Each symbol is turned by the accumulated phase with the table and the
-// derotator arithmetic, and leaves five cycles after it was read.
+// the header, pilot and slot flags from the frame geometry. Each phase event
+// loads the phase accumulator at its pilot node and brings the step that carries
+// it to the next node. Each symbol is turned by the accumulated phase with the
+// table and the derotator arithmetic, and leaves five cycles after it was read.
 module output_derotator (
     input               clk,
     input               gated_clk,
@@ -16,6 +16,7 @@ module output_derotator (
     input               phase_event_valid,
     input        [13:0] phase_event_position,
     input        [15:0] phase_event_phase,
+    input        [21:0] phase_event_step,
     output logic        out_valid,
     output logic [9:0]  out_i,
     output logic [9:0]  out_q,
@@ -26,21 +27,18 @@ module output_derotator (
     input               reset_n
 );
 
-    // 45466 / 1024 is 65536 / 1476 to five digits.
-    localparam logic signed [31:0] STEP_SCALE = 32'sd45466;
-
     // event queues
     logic        frame_pop;
     logic        frame_head_valid;
     logic [23:0] frame_head;
     logic        phase_pop;
     logic        phase_head_valid;
-    logic [29:0] phase_head;
-    logic        phase_next_valid;
+    logic [51:0] phase_head;
     /* verilator lint_off UNUSEDSIGNAL */
     logic        frame_next_valid;
     logic [23:0] frame_next;
-    logic [29:0] phase_next;
+    logic        phase_next_valid;
+    logic [51:0] phase_next;
     /* verilator lint_on UNUSEDSIGNAL */
 
     event_queue #(.WIDTH(24)) u_frame_queue (
@@ -55,10 +53,10 @@ module output_derotator (
         .reset_n(reset_n)
     );
 
-    event_queue #(.WIDTH(30)) u_phase_queue (
+    event_queue #(.WIDTH(52)) u_phase_queue (
         .clk(gated_clk),
         .push(phase_event_valid),
-        .push_data({phase_event_position, phase_event_phase}),
+        .push_data({phase_event_position, phase_event_phase, phase_event_step}),
         .pop(phase_pop),
         .head_valid(phase_head_valid),
         .head_data(phase_head),
@@ -68,7 +66,10 @@ module output_derotator (
     );
 
     assign frame_pop = read_valid && frame_head_valid && read_position == frame_head[23:10];
-    assign phase_pop = read_valid && phase_head_valid && read_position == phase_head[29:16];
+    assign phase_pop = read_valid && phase_head_valid && read_position == phase_head[51:38];
+
+    // Frame timing raises every slot count below 17 to 17.
+    assert property (@(posedge clk) frame_event_valid |-> frame_event_slots >= 10'd17);
 
     // valid flags
     logic [9:6] stage_valid;
@@ -144,53 +145,42 @@ module output_derotator (
         end
     end
 
-    // stage 6, node
-    // The next event counts even when it was pushed on the edge before the node
-    // is read, so the difference is registered here and the step multiply gets
-    // the following cycle beside the accumulator.
-    logic               stage6_node;
-    logic        [15:0] stage6_node_phase;
-    logic signed [15:0] stage6_difference;
-    logic               stage6_next_valid;
+    // stage 6, phase accumulator
+    logic        [31:0] phase;
+    logic signed [21:0] step;
     logic signed [9:0]  stage6_x;
     logic signed [9:0]  stage6_y;
     logic [2:0]         stage6_flags;
-
-    always_ff @(posedge gated_clk) begin
-        stage6_node <= phase_pop;
-        stage6_node_phase <= phase_head[15:0];
-        stage6_difference <= phase_next[15:0] - phase_head[15:0];
-        stage6_next_valid <= phase_next_valid;
-        stage6_x <= read_i;
-        stage6_y <= read_q;
-        stage6_flags <= {slot_start_flag, pilot_flag, header_flag};
-    end
-
-    // stage 7, phase accumulator
-    logic signed [31:0] step_product;
-    logic signed [21:0] step;
-    logic        [31:0] phase;
-    logic signed [9:0]  stage7_x;
-    logic signed [9:0]  stage7_y;
-    logic [2:0]         stage7_flags;
-
-    assign step_product = 32'(stage6_difference) * STEP_SCALE;
 
     always_ff @(posedge gated_clk or negedge reset_n) begin
         if (!reset_n) begin
             phase <= 32'd0;
             step <= 22'sd0;
-        end else if (stage_valid[6]) begin
-            if (stage6_node) begin
-                phase <= {stage6_node_phase, 16'd0};
-                step <= stage6_next_valid ? 22'(step_product >>> 10) : 22'sd0;
-            end else begin
-                phase <= phase + 32'(step);
-            end
+        end else if (phase_pop) begin
+            phase <= {phase_head[37:22], 16'd0};
+            step <= phase_head[21:0];
+        end else if (read_valid) begin
+            phase <= phase + 32'(step);
         end
     end
 
     always_ff @(posedge gated_clk) begin
+        stage6_x <= read_i;
+        stage6_y <= read_q;
+        stage6_flags <= {slot_start_flag, pilot_flag, header_flag};
+    end
+
+    // stage 7, table address
+    // This stage only delays the symbol, so that the output keeps its edge. It sits
+    // after the accumulator, where the top ten bits are all of the phase that is
+    // still needed.
+    logic [9:0]        stage7_phase;
+    logic signed [9:0] stage7_x;
+    logic signed [9:0] stage7_y;
+    logic [2:0]        stage7_flags;
+
+    always_ff @(posedge gated_clk) begin
+        stage7_phase <= phase[31:22];
         stage7_x <= stage6_x;
         stage7_y <= stage6_y;
         stage7_flags <= stage6_flags;
@@ -206,7 +196,7 @@ module output_derotator (
     logic [2:0]        stage8_flags;
 
     sincos_table u_sincos (
-        .phase(phase[31:22]),
+        .phase(stage7_phase),
         .cosine(table_cosine),
         .sine(table_sine)
     );

@@ -11,21 +11,54 @@ import sys
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 sys.path.insert(0, ROOT)
 
-from model.carrier_recovery_model import (CarrierRecoveryModel, OUTPUT_LATENCY,  # noqa: E402
-                                          POSITION_MODULUS, QUEUE_DEPTH, READ_TAKE_LATENCY, ReadSide,
-                                          frame_length)
+from model.carrier_recovery_model import (MASK32, CarrierRecoveryModel, OUTPUT_LATENCY,  # noqa: E402
+                                          POSITION_MODULUS, QUEUE_DEPTH, READ_TAKE_LATENCY, PhaseEvent,
+                                          ReadSide, derotate, frame_length, symbol_kind)
 from model.transmitter import Transmitter, idle_periods, random_gaps  # noqa: E402
 
 BUILD = os.path.join(ROOT, "build", "unit", "output_derotator")
 LATENCY = OUTPUT_LATENCY - READ_TAKE_LATENCY
+STEP_LIMIT = 1 << 21
+MODEL_HAS_STEPS = "step" in PhaseEvent._fields
 
 
-class CountingReadSide(ReadSide):
+class StepReadSide(ReadSide):
+    """The read side of the plan's second issue, for a model whose phase events carry no step yet.
+    A node loads its own phase and step, and the next event is not looked at."""
+
+    def take(self, edge, index, x, y):
+        position = index % POSITION_MODULUS
+
+        frames = self.frames
+        if frames and frames[0][0] < edge and frames[0][1][0] == position:
+            _, (_, slots) = frames.popleft()
+            self.slots = slots
+            self.length = frame_length(slots)
+            self.k = 0
+        if self.k < self.length:
+            slot_start, pilot, header, _ = symbol_kind(self.k, self.slots)
+            self.k += 1
+        else:
+            slot_start = pilot = header = False
+
+        phases = self.phases
+        if phases and phases[0][0] < edge and phases[0][1][0] == position:
+            _, (_, phase, self.step) = phases.popleft()
+            self.phi = phase << 16
+        else:
+            self.phi = (self.phi + self.step) & MASK32
+
+        out_i, out_q = derotate(x, y, self.phi)
+        return out_i, out_q, int(slot_start), int(pilot), int(header)
+
+
+class CountingReadSide(StepReadSide if not MODEL_HAS_STEPS else ReadSide):
     """The model's read side, counting the corner cases that a schedule reaches."""
 
     def __init__(self, counts):
         super().__init__()
         self.counts = counts
+        self.last_node = None
 
     def take(self, edge, index, x, y):
         position = index % POSITION_MODULUS
@@ -38,10 +71,13 @@ class CountingReadSide(ReadSide):
         if self.frames and self.frames[0][1][0] == position and self.frames[0][0] < edge and self.k < self.length:
             self.counts["frame cut short"] += 1
         if self.phases and self.phases[0][1][0] == position and self.phases[0][0] < edge:
-            if len(self.phases) == 1:
-                self.counts["node with no next event"] += 1
-            elif edge - self.phases[1][0] <= 2:
-                self.counts["node with the next event pushed %d edges before" % (edge - self.phases[1][0])] += 1
+            step = self.phases[0][1][2]
+            self.counts["node with a %s step" % ("negative" if step < 0 else "positive" if step else "zero")] += 1
+            if abs(step) >= STEP_LIMIT - 1:
+                self.counts["node with a step at the end of its range"] += 1
+            if self.last_node == index - 1:
+                self.counts["node on the symbol after a node"] += 1
+            self.last_node = index
         length = self.length
         before = self.k
         out = super().take(edge, index, x, y)
@@ -76,7 +112,7 @@ def from_model(cycles, slots):
     for event in result.frame_events:
         schedule.frames[event.edge] = (event.position, event.slots)
     for event in result.phase_events:
-        schedule.phases[event.edge] = (event.position, event.phase)
+        schedule.phases[event.edge] = (event.position, event.phase, event.step)
     schedule.dropped = len(result.dropped_events)
     return schedule
 
@@ -105,6 +141,31 @@ def plan_pushes(rng, targets, take_edge, previous_edge):
     return pushes
 
 
+def slope(phase, following, distance):
+    """The estimator's step from one node to the next, truncated toward zero."""
+    difference = (following - phase + 32768) % 65536 - 32768
+    magnitude = abs(difference) * 65536 // distance
+    return -magnitude if difference < 0 else magnitude
+
+
+def random_steps(rng, targets, phases):
+    """Steps of both signs and zero, the ends of the 22-bit range, and the slope to the next node
+    where that is at least a pilot period away, as the estimator forms it."""
+    steps = []
+    for k, phase in enumerate(phases):
+        mode = rng.random()
+        if mode < 0.15:
+            step = 0
+        elif mode < 0.25:
+            step = rng.choice((-STEP_LIMIT, STEP_LIMIT - 1, -1, 1))
+        elif mode < 0.6 and k + 1 < len(phases) and targets[k + 1] - targets[k] >= 1476:
+            step = slope(phase, phases[k + 1], targets[k + 1] - targets[k])
+        else:
+            step = rng.randint(-1454925, 1454925)
+        steps.append(step)
+    return steps
+
+
 def synthetic(seed, edges, first_index):
     """Random reads and events, with the model's read side giving the outputs."""
     rng = random.Random(seed)
@@ -129,7 +190,7 @@ def synthetic(seed, edges, first_index):
         frame_targets.append(target)
         frame_slots.append(slots)
         length = frame_length(slots)
-        slots = rng.choice((1, 2, 16, 17, 17, 18, 33, 33, 40, 40, rng.randint(1, 1023)))
+        slots = rng.choice((17, 17, 18, 31, 32, 33, 33, 40, 40, rng.randint(17, 1023)))
         shape = rng.random()
         if shape < 0.4:
             target += length + rng.randint(-2, 2)
@@ -169,8 +230,11 @@ def synthetic(seed, edges, first_index):
     schedule = Schedule()
     for edge, target, slots in zip(plan_pushes(rng, frame_targets, take_edge, -1), frame_targets, frame_slots):
         schedule.frames[edge] = (target % POSITION_MODULUS, slots)
-    for edge, target in zip(plan_pushes(rng, phase_targets, take_edge, -1), phase_targets):
-        schedule.phases[edge] = (target % POSITION_MODULUS, rng.randrange(65536))
+    phases = [rng.randrange(65536) for _ in phase_targets]
+    steps = random_steps(rng, phase_targets, phases)
+    for edge, target, phase, step in zip(plan_pushes(rng, phase_targets, take_edge, -1), phase_targets,
+                                         phases, steps):
+        schedule.phases[edge] = (target % POSITION_MODULUS, phase, step)
 
     side = CountingReadSide(schedule.counts)
     index = first_index
@@ -202,8 +266,8 @@ def stimulus(name):
             frames=3, lead_in=100, tail=9000)
         return from_model([(1, i, q) for i, q in signal.samples], 360)
     if name == "short_frames":
-        signal = Transmitter(slots=1, offset=1e-4, esn0_db=15, seed=15).stream(frames=120, tail=9000)
-        return from_model(random_gaps(signal.samples, 0.1, seed=16), 1)
+        signal = Transmitter(slots=17, offset=1e-4, esn0_db=15, seed=15).stream(frames=20, tail=9000)
+        return from_model(random_gaps(signal.samples, 0.1, seed=16), 17)
     if name.startswith("events"):
         return synthetic(int(name[6:] or 21), 120000, 11000)
     raise ValueError(name)
@@ -216,14 +280,15 @@ def write_cycles(path, schedule):
             word = 0
             if edge in schedule.reads:
                 x, y, position = schedule.reads[edge]
-                word |= (1 << 90) | ((x & 0x3FF) << 80) | ((y & 0x3FF) << 70) | (position << 56)
+                word |= (1 << 112) | ((x & 0x3FF) << 102) | ((y & 0x3FF) << 92) | (position << 78)
             if edge in schedule.frames:
                 position, slots = schedule.frames[edge]
-                word |= (1 << 55) | (position << 41) | (slots << 31)
+                word |= (1 << 77) | (position << 63) | (slots << 53)
             if edge in schedule.phases:
-                position, phase = schedule.phases[edge]
-                word |= (1 << 30) | (position << 16) | phase
-            handle.write("%023x\n" % word)
+                position, phase, step = schedule.phases[edge]
+                assert -STEP_LIMIT <= step < STEP_LIMIT, "step %d does not fit the port" % step
+                word |= (1 << 52) | (position << 38) | (phase << 22) | (step & 0x3FFFFF)
+            handle.write("%029x\n" % word)
     return edges
 
 
@@ -233,18 +298,24 @@ def build():
               ("output_derotator.sv", "event_queue.sv", "sincos_table.sv")]
     subprocess.run(["verilator", "--lint-only", "-Wall", "--top-module", "output_derotator"] + design,
                    check=True, stdout=subprocess.DEVNULL)
-    subprocess.run(["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint",
+    subprocess.run(["verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal", "-Wno-lint",
                     "--top-module", "output_derotator_tb", "-Mdir", os.path.join(BUILD, "obj")]
                    + design + [os.path.join(ROOT, "tests", "unit", "output_derotator_tb.sv")],
                    check=True, stdout=subprocess.DEVNULL)
 
 
-def run_case(name, corrupt):
+def run_case(name, corrupt, short_frame):
+    if not name.startswith("events") and not MODEL_HAS_STEPS:
+        print("%s: FAIL, the model's phase events carry no step" % name)
+        return False
     schedule = stimulus(name)
     expected = list(schedule.outputs)
     if corrupt:
         edge, i, q, slot_start, pilot, header = expected[len(expected) // 2]
         expected[len(expected) // 2] = (edge, i, q, slot_start, pilot ^ 1, header)
+    if short_frame:
+        edge = sorted(schedule.frames)[len(schedule.frames) // 2]
+        schedule.frames[edge] = (schedule.frames[edge][0], 16)
     path = os.path.join(BUILD, name + ".hex")
     edges = write_cycles(path, schedule)
     cut = edges // 2
@@ -267,6 +338,7 @@ def run_case(name, corrupt):
             passed = True
     if run.returncode != 0:
         failures.append("simulation exit code %d" % run.returncode)
+    failures += [line for line in (run.stdout + run.stderr).splitlines() if "Assertion failed" in line]
 
     # The first pass ends in a reset, so it is compared up to the cut.
     first = [out for out in expected if out[0] < cut]
@@ -278,6 +350,11 @@ def run_case(name, corrupt):
                 index, len(seen[index]), len(wanted), mismatch,
                 seen[index][mismatch] if mismatch < len(seen[index]) else None,
                 wanted[mismatch] if mismatch < len(wanted) else None))
+
+    if name.startswith("events"):
+        for sign in ("negative", "zero", "positive"):
+            if not schedule.counts["node with a %s step" % sign]:
+                failures.append("no node with a %s step" % sign)
 
     flags = [sum(out[k] for out in expected) for k in (3, 4, 5)]
     print("%s: %d edges, %d outputs (%d slot starts, %d pilots, %d header), %d frame and %d phase events, "
@@ -296,12 +373,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--corrupt", action="store_true",
                         help="flip one expected flag, to see the comparison fail")
+    parser.add_argument("--short-frame", action="store_true",
+                        help="give one frame event 16 slots, to see the slot count assertion fail")
     parser.add_argument("cases", nargs="*", default=["frames", "long_frames", "short_frames", "events21", "events22", "events23"])
     args = parser.parse_args()
     assert QUEUE_DEPTH == 8
     os.makedirs(BUILD, exist_ok=True)
     build()
-    ok = all([run_case(name, args.corrupt) for name in args.cases])
+    ok = all([run_case(name, args.corrupt, args.short_frame) for name in args.cases])
     print("PASS" if ok else "FAIL")
     return 0 if ok else 1
 

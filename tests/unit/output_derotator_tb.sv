@@ -17,6 +17,7 @@ module output_derotator_tb;
     logic phase_event_valid = 0;
     logic [13:0] phase_event_position = '0;
     logic [15:0] phase_event_phase = '0;
+    logic [21:0] phase_event_step = '0;
     logic out_valid;
     logic [9:0] out_i;
     logic [9:0] out_q;
@@ -25,7 +26,7 @@ module output_derotator_tb;
     logic out_header;
     logic clock_enable;
 
-    logic [90:0] cycles [0:MAX_EDGES-1];
+    logic [112:0] cycles [0:MAX_EDGES-1];
     string cycle_file;
     int edge_count;
     int cut_edge;
@@ -48,6 +49,7 @@ module output_derotator_tb;
         .phase_event_valid(phase_event_valid),
         .phase_event_position(phase_event_position),
         .phase_event_phase(phase_event_phase),
+        .phase_event_step(phase_event_step),
         .out_valid(out_valid),
         .out_i(out_i),
         .out_q(out_q),
@@ -74,7 +76,7 @@ module output_derotator_tb;
         if (reset_n && edge_index < edge_count) begin
             {read_valid, read_i, read_q, read_position,
              frame_event_valid, frame_event_position, frame_event_slots,
-             phase_event_valid, phase_event_position, phase_event_phase} <= cycles[edge_index];
+             phase_event_valid, phase_event_position, phase_event_phase, phase_event_step} <= cycles[edge_index];
         end else begin
             read_valid <= 0;
             frame_event_valid <= 0;
