@@ -2,7 +2,8 @@
 // each symbol is turned back by the top ten bits of the phase it arrives with.
 // F has three writers, the register file, the correlator's seed and the
 // estimator's increment, and the first of them in that order wins an edge.
-// The products are rounded back to ten bits.
+// The products are rounded back to ten bits, and the top 16 bits of the phase
+// leave with each symbol for the estimator.
 
 module input_derotator (
   input  logic               clk,
@@ -20,6 +21,7 @@ module input_derotator (
   output logic               derotated_valid,
   output logic signed [9:0]  derotated_i,
   output logic signed [9:0]  derotated_q,
+  output logic        [15:0] derotated_phase,
   output logic        [31:0] frequency,
   output logic               clock_enable
 );
@@ -51,7 +53,7 @@ module input_derotator (
 
   // symbol with its phase, edge t + 1
   logic              symbol_valid;
-  logic        [9:0] symbol_phase;
+  logic       [15:0] symbol_phase;
   logic signed [9:0] symbol_i;
   logic signed [9:0] symbol_q;
 
@@ -61,7 +63,7 @@ module input_derotator (
       symbol_i <= '0;
       symbol_q <= '0;
     end else if (sample_valid) begin
-      symbol_phase <= phase[31:22];
+      symbol_phase <= phase[31:16];
       symbol_i <= sample_i;
       symbol_q <= sample_q;
     end
@@ -74,9 +76,10 @@ module input_derotator (
   logic signed [9:0] table_sine;
   logic signed [9:0] table_i;
   logic signed [9:0] table_q;
+  logic       [15:0] table_phase;
 
   sincos_table u_sincos_table (
-    .phase  (symbol_phase),
+    .phase  (symbol_phase[15:6]),
     .cosine (lookup_cosine),
     .sine   (lookup_sine)
   );
@@ -87,11 +90,13 @@ module input_derotator (
       table_sine <= '0;
       table_i <= '0;
       table_q <= '0;
+      table_phase <= '0;
     end else begin
       table_cosine <= lookup_cosine;
       table_sine <= lookup_sine;
       table_i <= symbol_i;
       table_q <= symbol_q;
+      table_phase <= symbol_phase;
     end
   end
 
@@ -100,6 +105,7 @@ module input_derotator (
   logic signed [18:0] product_q_sine;
   logic signed [18:0] product_q_cosine;
   logic signed [18:0] product_i_sine;
+  logic        [15:0] product_phase;
 
   always_ff @(posedge gated_clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -107,25 +113,30 @@ module input_derotator (
       product_q_sine <= '0;
       product_q_cosine <= '0;
       product_i_sine <= '0;
+      product_phase <= '0;
     end else begin
       product_i_cosine <= 19'(table_i * table_cosine);
       product_q_sine <= 19'(table_q * table_sine);
       product_q_cosine <= 19'(table_q * table_cosine);
       product_i_sine <= 19'(table_i * table_sine);
+      product_phase <= table_phase;
     end
   end
 
   // sums rounded to 11 bits, edge t + 4
   logic signed [10:0] rounded_i;
   logic signed [10:0] rounded_q;
+  logic        [15:0] rounded_phase;
 
   always_ff @(posedge gated_clk or negedge reset_n) begin
     if (!reset_n) begin
       rounded_i <= '0;
       rounded_q <= '0;
+      rounded_phase <= '0;
     end else begin
       rounded_i <= 11'((20'(product_i_cosine) + 20'(product_q_sine) + 20'sd256) >>> 9);
       rounded_q <= 11'((20'(product_q_cosine) - 20'(product_i_sine) + 20'sd256) >>> 9);
+      rounded_phase <= product_phase;
     end
   end
 
@@ -134,9 +145,11 @@ module input_derotator (
     if (!reset_n) begin
       derotated_i <= '0;
       derotated_q <= '0;
+      derotated_phase <= '0;
     end else begin
       derotated_i <= clamp(rounded_i);
       derotated_q <= clamp(rounded_q);
+      derotated_phase <= rounded_phase;
     end
   end
 

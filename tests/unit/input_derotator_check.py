@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare input_derotator with the model: derotated symbols and every change of F.
+"""Compare input_derotator with the model: derotated symbols with their phase, and every change of F.
 
 Two stimuli, each with the gate opened by the unit alone and with another unit
 of the branch opening it at random:
@@ -76,7 +76,8 @@ def frames_case():
         else:
             edges[dropped.edge - 1].update = dropped.value
 
-    expected_symbols = [(edge + LATENCY, i, q) for edge, (i, q) in zip(result.sample_edges, result.derotated)]
+    expected_symbols = [(edge + LATENCY, i, q, phase >> 16)
+                        for edge, (i, q), phase in zip(result.sample_edges, result.derotated, result.nco_phase)]
     expected_frequency = []
     last = 0
     for write in result.f_writes:
@@ -125,7 +126,7 @@ def writers_case():
                 changes.append((index, frequency))
         if edge.valid:
             i, q = derotate(edge.i, edge.q, phase)
-            symbols.append((index + LATENCY, i, q))
+            symbols.append((index + LATENCY, i, q, phase >> 16))
             phase = (phase + frequency) & MASK32
     return edges, symbols, changes
 

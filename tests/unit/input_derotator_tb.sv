@@ -23,6 +23,7 @@ module input_derotator_tb;
   logic              derotated_valid;
   logic signed [9:0] derotated_i;
   logic signed [9:0] derotated_q;
+  logic [15:0]       derotated_phase;
   logic [31:0]       frequency;
   logic              clock_enable;
 
@@ -54,6 +55,7 @@ module input_derotator_tb;
     .derotated_valid  (derotated_valid),
     .derotated_i      (derotated_i),
     .derotated_q      (derotated_q),
+    .derotated_phase  (derotated_phase),
     .frequency        (frequency),
     .clock_enable     (clock_enable)
   );
@@ -100,7 +102,7 @@ module input_derotator_tb;
     end
     if (core_reset_n && edge_index >= 0) begin
       if (derotated_valid) begin
-        $display("D %0d %0d %0d", edge_index, derotated_i, derotated_q);
+        $display("D %0d %0d %0d %0d", edge_index, derotated_i, derotated_q, derotated_phase);
       end
       if (frequency != last_frequency) begin
         $display("F %0d %08x", edge_index, frequency);
