@@ -54,8 +54,9 @@ peak decision made on ``w``, keeps every symbol sampled from ``w - 5`` on out of
 the estimator, and clears the lag sums, the block count and a partly received
 block. A frame started before ``w`` is still pushed. The seed clears the same
 estimator state on its own edge. Neither clears the block phase that waits for
-its following block. The CORDIC's two extra bits are taken as
-headroom, so the model shifts the unscaled inputs.
+its following block. The CORDIC's two extra bits are headroom. The estimator
+normalizes both of its arctangent inputs to 18 bits, and the correlator's sum
+goes in unscaled.
 """
 
 import math
@@ -72,6 +73,8 @@ PILOTS_PER_BLOCK = 36
 NODE_INDEX = 18
 QUEUE_DEPTH = 8
 STEP_SCALE = 45466
+MIN_SLOTS = 17
+NORMALIZED_LIMIT = 1 << 17
 
 HEADER_REF_RESET = 0x132415C22F3F8F2D910F
 START_OF_FRAME = 0x18D2E82
@@ -153,6 +156,24 @@ def wrap16(value):
     return value - 0x10000 if value & 0x8000 else value
 
 
+def normalize(x, y):
+    """Scale (x, y) by the largest power of two that keeps both within 18 bits."""
+    if x == 0 and y == 0:
+        return x, y
+    shift = 0
+    while _fits(x << (shift + 1), y << (shift + 1)):
+        shift += 1
+    if shift:
+        return x << shift, y << shift
+    while not _fits(x >> shift, y >> shift):
+        shift += 1
+    return x >> shift, y >> shift
+
+
+def _fits(x, y):
+    return -NORMALIZED_LIMIT <= x < NORMALIZED_LIMIT and -NORMALIZED_LIMIT <= y < NORMALIZED_LIMIT
+
+
 def cordic_angle(x, y):
     """Angle of (x, y) in 2^-16 turn, signed, by the vectoring CORDIC."""
     if x == 0 and y == 0:
@@ -226,8 +247,7 @@ def symbol_kind(k, slots):
 
 
 def effective_slots(register):
-    slots = register & 0x3FF
-    return slots if slots else 1
+    return max(register & 0x3FF, MIN_SLOTS)
 
 
 # units
@@ -354,7 +374,7 @@ class PilotEstimator:
         self.block = None
 
     def pilot(self, index, scrambling_index, position, x, y):
-        """Take one derotated pilot; return (z, increment, block result)."""
+        """Take one derotated pilot; return (z, update angle, block result)."""
         r = self.scrambling[scrambling_index]
         if r == 1:
             x, y = y, -x
@@ -388,16 +408,15 @@ class PilotEstimator:
             self.sums[m - 1][1] += imag
         self.blocks += 1
 
-        increment = None
+        beta = None
         if self.update_blocks and self.blocks >= self.update_blocks:
             weighted_i = sum(w * s[0] for w, s in zip(LAG_WEIGHTS, self.sums))
             weighted_q = sum(w * s[1] for w, s in zip(LAG_WEIGHTS, self.sums))
-            beta = cordic_angle(weighted_i, weighted_q)
-            increment = (beta * self.loop_gain) & MASK32
+            beta = cordic_angle(*normalize(weighted_i, weighted_q))
             self.sums = [[0, 0] for _ in LAG_WEIGHTS]
             self.blocks = 0
 
-        theta = cordic_angle(sum(z[0] for z in block), sum(z[1] for z in block))
+        theta = cordic_angle(*normalize(sum(z[0] for z in block), sum(z[1] for z in block)))
         event = None
         if self.pending is not None:
             node, theta_k = self.pending
@@ -406,7 +425,7 @@ class PilotEstimator:
             event = (node, smoothed)
             self.theta_before = theta_k
         self.pending = (self.node, theta)
-        return (zi, zq), increment, (self.node, theta, event)
+        return (zi, zq), beta, (self.node, theta, event)
 
 
 class ReadSide:
@@ -633,10 +652,10 @@ class CarrierRecoveryModel:
                 pilot_index, scrambling_index = pilot
                 sampled = edge - DEROTATED_LATENCY
                 position = index % POSITION_MODULUS
-                z, increment, block = estimator.pilot(pilot_index, scrambling_index, position, x, y)
+                z, beta, block = estimator.pilot(pilot_index, scrambling_index, position, x, y)
                 result.pilots.append(Pilot(sampled, position, pilot_index, z[0], z[1]))
-                if increment is not None:
-                    updates.append((sampled + UPDATE_LATENCY, increment))
+                if beta is not None:
+                    updates.append((sampled + UPDATE_LATENCY, (beta * estimator.loop_gain) & MASK32))
                 if block is not None:
                     node, theta, event = block
                     result.block_phases.append(BlockPhase(sampled + PHASE_EVENT_LATENCY, node, theta))

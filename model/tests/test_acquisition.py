@@ -114,7 +114,19 @@ def test_first_peak_in_the_window_wins():
     assert timing.decide(target + 2, False) is None
 
 
-def test_slots_register_zero_acts_as_one():
-    timing = FrameTiming(64, 0, 3)
-    timing.decide(100, True)
-    assert timing.slots == 1 and timing.length == 180
+def test_slots_register_below_17_acts_as_17():
+    for register, slots in ((0, 17), (1, 17), (16, 17), (17, 17), (18, 18), (1023, 1023), (1024, 17)):
+        timing = FrameTiming(64, register, 3)
+        timing.decide(100, True)
+        assert (timing.slots, timing.length) == (slots, frame_length(slots)), register
+
+
+def test_short_frames_run_as_17_slots():
+    signal = Transmitter(slots=17, offset=0.002, phase=0.3, esn0_db=12.0, seed=6).stream(frames=6, lead_in=30)
+    reference = CarrierRecoveryModel(frame_slots=17).run(full_rate(signal.samples))
+    for register in (0, 1, 16):
+        result = CarrierRecoveryModel(frame_slots=register).run(full_rate(signal.samples))
+        assert [tuple(e) for e in result.frame_events] == [tuple(e) for e in reference.frame_events]
+        assert [e.kind for e in result.frame_events] == ["acquired"] + ["retimed"] * 5
+        assert {e.slots for e in result.frame_events} == {17}
+        assert result.outputs == reference.outputs

@@ -6,7 +6,7 @@ import random
 
 from model.carrier_recovery_model import (CORDIC_ANGLES, COSINE, HEADER_REF_RESET, LAG_WEIGHTS,
                                           SINE, PilotEstimator, cordic_angle, derotate,
-                                          header_reference, scrambling_values, wrap16)
+                                          header_reference, normalize, scrambling_values, wrap16)
 from model.transmitter import header_symbols
 
 
@@ -65,6 +65,81 @@ def test_cordic_special_inputs():
     # wide inputs, as the weighted lag sum gives
     assert abs(cordic_angle(1 << 34, 1 << 34) - 8192) <= 4
     assert wrap16(0x18000) == -32768 and wrap16(-1) == -1 and wrap16(0x7FFF) == 32767
+
+
+def _normalized_by_search(x, y):
+    # every shift from far right to far left, keeping the last that fits
+    best = None
+    for e in range(-80, 40):
+        a, b = (x << e, y << e) if e >= 0 else (x >> -e, y >> -e)
+        if -131072 <= a <= 131071 and -131072 <= b <= 131071:
+            best = (a, b)
+    return best
+
+
+def test_normalizer_against_a_search_over_shifts():
+    rng = random.Random(5)
+    vectors = [(1, 0), (-1, 0), (0, -1), (131071, 0), (131072, 5), (-131072, -131072),
+               (-131073, 0), (-262145, 3), (-3, -1), (65535, -65536), (1 << 40, -(1 << 39))]
+    for bits in range(1, 45):
+        for _ in range(200):
+            vectors.append((rng.randint(-(1 << bits), 1 << bits), rng.randint(-(1 << bits), 1 << bits)))
+    for x, y in vectors:
+        if x or y:
+            assert normalize(x, y) == _normalized_by_search(x, y), (x, y)
+    assert normalize(0, 0) == (0, 0)
+    assert normalize(1, 0) == (65536, 0)
+    assert normalize(-1, 0) == (-131072, 0)
+    assert normalize(-262145, 3) == (-65537, 0)
+    assert normalize(-3, -1) == (-98304, -32768)
+
+
+def test_normalized_angle_of_small_vectors():
+    # unscaled, a vector of magnitude 100 may be off by 500 units
+    for x in range(-60, 61):
+        for y in range(-60, 61):
+            if x or y:
+                expected = math.atan2(y, x) * 65536 / (2 * math.pi)
+                error = (cordic_angle(*normalize(x, y)) - expected + 32768) % 65536 - 32768
+                assert abs(error) <= 4, (x, y, error)
+
+
+def _pilot_input(z):
+    # with scrambling value 0, (16 (a - b), 16 (a + b)) rounds to z = (a, b)
+    a, b = z
+    return 16 * (a - b), 16 * (a + b)
+
+
+def _feed_block(estimator, points, position=0):
+    index = scrambling_values().index(0)
+    outputs = []
+    for k, z in enumerate(points):
+        x, y = _pilot_input(z)
+        outputs.append(estimator.pilot(k, index, position + k, x, y))
+        assert outputs[-1][0] == z
+    return outputs
+
+
+def test_estimator_normalizes_both_arctangent_inputs():
+    estimator = PilotEstimator(1, 1)
+    # unscaled, B = (12, 4) and W = (1272, 96) would lose 42 and 10 units
+    points = [(1, 0) if k % 9 == 0 else (0, 1) if k % 9 == 4 else (0, 0) for k in range(36)]
+    points[7] = (8, 0)
+    points[20] = (0, 0)
+    block_sum = (sum(z[0] for z in points), sum(z[1] for z in points))
+    outputs = _feed_block(estimator, points)
+    beta = outputs[-1][1]
+    theta = outputs[-1][2][1]
+    weighted = [0, 0]
+    for m, weight in enumerate(LAG_WEIGHTS, 1):
+        for k in range(m, 36):
+            (ai, aq), (bi, bq) = points[k], points[k - m]
+            weighted[0] += weight * (ai * bi + aq * bq)
+            weighted[1] += weight * (aq * bi - ai * bq)
+    assert beta == cordic_angle(*normalize(*weighted)) != cordic_angle(*weighted)
+    assert theta == cordic_angle(*normalize(*block_sum)) != cordic_angle(*block_sum)
+    assert abs(beta - math.atan2(weighted[1], weighted[0]) * 65536 / (2 * math.pi)) <= 4
+    assert abs(theta - math.atan2(block_sum[1], block_sum[0]) * 65536 / (2 * math.pi)) <= 4
 
 
 def test_lag_weights():

@@ -3,7 +3,7 @@
 import cmath
 import math
 
-from model.carrier_recovery_model import LAG_WEIGHTS, cordic_angle, frame_length
+from model.carrier_recovery_model import LAG_WEIGHTS, cordic_angle, frame_length, normalize
 
 from .scenarios import frequency_error, full_rate_run
 
@@ -42,8 +42,8 @@ def test_updates_match_the_lag_sums_of_the_pilots():
                 sums[m - 1][0] += z[k][0] * z[k - m][0] + z[k][1] * z[k - m][1]
                 sums[m - 1][1] += z[k][1] * z[k - m][0] - z[k][0] * z[k - m][1]
         if number % 3 == 0:
-            beta = cordic_angle(sum(w * s[0] for w, s in zip(LAG_WEIGHTS, sums)),
-                                sum(w * s[1] for w, s in zip(LAG_WEIGHTS, sums)))
+            beta = cordic_angle(*normalize(sum(w * s[0] for w, s in zip(LAG_WEIGHTS, sums)),
+                                           sum(w * s[1] for w, s in zip(LAG_WEIGHTS, sums))))
             frequency = (frequency + beta * 13107) & 0xFFFFFFFF
             expected.append((block[-1].edge + 22, frequency))
             sums = [[0, 0] for _ in LAG_WEIGHTS]

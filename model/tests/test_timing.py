@@ -146,11 +146,13 @@ def test_register_write_cancels_an_update_and_restarts_acquisition():
         assert blocked == []
 
 
-def test_frame_queue_holds_frames_of_twelve_slots():
-    # eight entries cover 8,846 symbols only for frames of 1,107 symbols or more
-    for slots, dropped in ((12, False), (11, True)):
-        signal, result = full_rate_run(slots, 24000 // frame_length(slots))
-        assert bool([d for d in result.dropped_events if d.queue == "frame"]) == dropped
+def test_frame_queue_holds_the_shortest_frames():
+    # 17 slots is the shortest frame, and at most six of them wait for the read side
+    signal = stream(17, 24000 // frame_length(17))
+    for register in (17, 1):
+        result = CarrierRecoveryModel(frame_slots=register).run(full_rate(signal.samples))
+        assert len(result.frame_events) == 14
+        assert result.dropped_events == []
 
 
 def test_status_and_block_phase_registers():
