@@ -41,48 +41,57 @@ module header_correlator #(
   localparam int WIDTH = 11 + LEVELS;
   localparam logic [13:0] LAST_POSITION = 14'd11807;
 
-  // differential product with the previous valid symbol, edge t + 1
+  // products with the previous valid symbol, edge t + 1
   // These registers change on the edge after sample_valid, too early for the
   // registered gate enable, so they stay on the free-running clock.
-  logic                     difference_valid;
+  logic                     product_valid;
   logic signed [9:0]        previous_i;
   logic signed [9:0]        previous_q;
-  logic signed [10:0]       difference_i;
-  logic signed [10:0]       difference_q;
+  logic signed [19:0]       product_ii;
+  logic signed [19:0]       product_qq;
+  logic signed [19:0]       product_qi;
+  logic signed [19:0]       product_iq;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       previous_i <= '0;
       previous_q <= '0;
-      difference_i <= '0;
-      difference_q <= '0;
+      product_ii <= '0;
+      product_qq <= '0;
+      product_qi <= '0;
+      product_iq <= '0;
     end else if (sample_valid) begin
       previous_i <= sample_i;
       previous_q <= sample_q;
-      difference_i <= 11'((21'(sample_i) * 21'(previous_i) + 21'(sample_q) * 21'(previous_q)) >>> 10);
-      difference_q <= 11'((21'(sample_q) * 21'(previous_i) - 21'(sample_i) * 21'(previous_q)) >>> 10);
+      product_ii <= 20'(sample_i) * 20'(previous_i);
+      product_qq <= 20'(sample_q) * 20'(previous_q);
+      product_qi <= 20'(sample_q) * 20'(previous_i);
+      product_iq <= 20'(sample_i) * 20'(previous_q);
     end
   end
 
-  // window history, edge t + 2
-  // The newest product is read from its own register, so the history holds
-  // the older TERMS - 1 products and takes the newest one a cycle later.
-  logic signed [10:0] history_i [TERMS-1];
-  logic signed [10:0] history_q [TERMS-1];
+  // differential product into the window, edge t + 2
+  logic signed [10:0] history_i [TERMS];
+  logic signed [10:0] history_q [TERMS];
+  logic signed [10:0] difference_i;
+  logic signed [10:0] difference_q;
+
+  assign difference_i = 11'((21'(product_ii) + 21'(product_qq)) >>> 10);
+  assign difference_q = 11'((21'(product_qi) - 21'(product_iq)) >>> 10);
 
   always_ff @(posedge gated_clk or negedge reset_n) begin
     if (!reset_n) begin
-      for (int k = 0; k < TERMS - 1; k++) begin
+      for (int k = 0; k < TERMS; k++) begin
         history_i[k] <= '0;
         history_q[k] <= '0;
       end
-    end else if (difference_valid) begin
-      for (int k = 0; k < TERMS - 2; k++) begin
+    end else if (product_valid) begin
+      for (int k = 0; k < TERMS - 1; k++) begin
         history_i[k] <= history_i[k + 1];
         history_q[k] <= history_q[k + 1];
       end
-      history_i[TERMS-2] <= difference_i;
-      history_q[TERMS-2] <= difference_q;
+      history_i[TERMS-1] <= difference_i;
+      history_q[TERMS-1] <= difference_q;
     end
   end
 
@@ -91,10 +100,11 @@ module header_correlator #(
 
   assign leaf_sign = LEAVES'(reference[TERMS-1:0]);
 
-  // adder tree
+  // adder tree, edges t + 3 and t + 4
   // Nodes are numbered as a heap: node 1 is the root, node k has the children
-  // 2k and 2k + 1, and leaf j is node LEAVES + j. Nodes of even height are
-  // registered, so each cycle holds at most two adder levels. Each node holds
+  // 2k and 2k + 1, and leaf j is node LEAVES + j. Nodes whose height is a
+  // multiple of three are registered, so each cycle holds at most three adder
+  // levels and a tree of up to 64 leaves ends in a register. Each node holds
   // its sum times the sign of its first term, so a node is a single adder or
   // subtracter, and only the magnitude and the CORDIC input need the sign of
   // the root.
@@ -102,12 +112,9 @@ module header_correlator #(
   logic signed [WIDTH-1:0] tree_q [1:2*LEAVES-1];
 
   for (genvar leaf = 0; leaf < LEAVES; leaf++) begin : g_leaf
-    if (leaf < TERMS - 1) begin : g_history
+    if (leaf < TERMS) begin : g_history
       assign tree_i[LEAVES+leaf] = WIDTH'(history_i[leaf]);
       assign tree_q[LEAVES+leaf] = WIDTH'(history_q[leaf]);
-    end else if (leaf == TERMS - 1) begin : g_newest
-      assign tree_i[LEAVES+leaf] = WIDTH'(difference_i);
-      assign tree_q[LEAVES+leaf] = WIDTH'(difference_q);
     end else begin : g_padding
       assign tree_i[LEAVES+leaf] = '0;
       assign tree_q[LEAVES+leaf] = '0;
@@ -142,7 +149,7 @@ module header_correlator #(
         assign sum_q = tree_q[2*node][NODE_WIDTH-1:0] + upper_q + NODE_WIDTH'(subtract);
       end
 
-      if (HEIGHT % 2 == 0) begin : g_register
+      if (HEIGHT % 3 == 0) begin : g_register
         logic signed [NODE_WIDTH-1:0] held_i;
         logic signed [NODE_WIDTH-1:0] held_q;
 
@@ -363,7 +370,7 @@ module header_correlator #(
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      difference_valid <= 1'b0;
+      product_valid <= 1'b0;
       window_valid <= 1'b0;
       tree_valid <= 1'b0;
       root_valid <= 1'b0;
@@ -371,14 +378,14 @@ module header_correlator #(
       magnitude_valid <= 1'b0;
       clock_enable <= 1'b0;
     end else begin
-      difference_valid <= sample_valid;
-      window_valid <= difference_valid;
+      product_valid <= sample_valid;
+      window_valid <= product_valid;
       tree_valid <= window_valid;
       root_valid <= tree_valid;
       absolute_valid <= root_valid;
       magnitude_valid <= absolute_valid;
       clock_enable <= sample_valid
-          | difference_valid
+          | product_valid
           | window_valid
           | tree_valid
           | root_valid

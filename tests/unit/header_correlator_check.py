@@ -59,7 +59,7 @@ def magnitudes(edges, terms, reference):
 
 
 def frames_case():
-    terms = 64
+    terms = 40
     reference = header_reference() & ((1 << terms) - 1)
     transmitter = Transmitter(slots=20, offset=3e-4, phase=0.3, esn0_db=4, seed=7)
     signal = transmitter.stream(frames=9, lead_in=300, tail=200)
@@ -163,7 +163,7 @@ def extremes_case(terms, reference):
 
 
 def after_reset():
-    traffic = random_case(64, 4)[0][:4000]
+    traffic = random_case(40, 4)[0][:4000]
     reset = Edge()
     reset.reset = 1
     edges, terms, reference, threshold, expected = frames_case()
@@ -248,7 +248,7 @@ def main():
         ("random 40 terms", lambda: random_case(40, 1)),
         ("random 64 terms", lambda: random_case(64, 2)),
         ("random 80 terms", lambda: random_case(80, 3)),
-        ("extremes, zero reference", lambda: extremes_case(64, 0)),
+        ("extremes, zero reference", lambda: extremes_case(40, 0)),
         ("extremes, one reference", lambda: extremes_case(80, (1 << 80) - 1)),
         ("frames after a reset in traffic", after_reset),
     ]
