@@ -28,15 +28,18 @@ with the input idle until nothing is left in flight.
   angle only while acquiring)
 * ``frame_events``: ``FrameEvent(edge, position, slots, kind)``, kind
   ``acquired``, ``retimed`` or ``flywheel``, edge the push edge
-* ``phase_events``: ``PhaseEvent(edge, position, phase)``, the smoothed block
-  phase pushed for the node at ``position``
-* ``block_phases``: ``BlockPhase(edge, node, theta)``, raw block phases
+* ``phase_events``: ``PhaseEvent(edge, position, phase, step)``, the smoothed
+  block phase pushed for the node at ``position`` and the signed step per symbol
+  to the next node
+* ``block_phases``: ``BlockPhase(edge, node, theta)``, raw block phases, edge
+  the one on which the phase is known
 * ``pilots``: ``Pilot(edge, position, index, z_i, z_q)``, descrambled 6-bit
   pilots, edge the sampling edge of the pilot
 * ``dropped_events``: ``DroppedEvent(edge, queue, position, value)``
 * ``lock``: ``LockChange(edge, locked)``
-* ``sample_edges``, ``nco_phase``, ``derotated``: per symbol since reset, the
-  sampling edge, the NCO phase ``P`` and the derotated ``(i, q)``
+* ``sample_edges``, ``nco_phase``, ``derotated``, ``derotated_phase``: per
+  symbol since reset, the sampling edge, the NCO phase ``P``, the derotated
+  ``(i, q)`` and ``P[31:16]``
 
 ``Result.registers(edge)`` gives NCO_FREQ, STATUS and BLOCK_PHASE after an
 edge. STATUS counts a frame start from its push edge and reports the output
@@ -44,17 +47,24 @@ running from the first out_valid.
 
 Positions are symbol counts modulo 11,808. Latencies the specification leaves
 open are fixed here: a frame event is pushed one edge after the peak decision
-that starts the frame, a phase event is pushed on edge ``t + 22`` after the last
-pilot of the following block was sampled on ``t``, and the read side takes
-events for symbol ``n`` on edge ``t + 5`` after symbol ``n + 8846`` was sampled
-on ``t``. An event is visible to the read side from the edge after its push, and
+that starts the frame, and the read side takes events for symbol ``n`` on edge
+``t + 5`` after symbol ``n + 8846`` was sampled on ``t``.
+
+The step of block ``k`` needs ``s_(k+1)``, and that needs ``theta_(k+2)`` when
+block ``k + 1`` is smoothed, so the event of block ``k`` is pushed on edge
+``t + 22`` after the last pilot of block ``k + 2`` was sampled on ``t``. When
+frame timing leaves lock on edge ``e``, the two blocks still waiting are pushed
+on edge ``e + 1``, or on the edge their phase is known if that is later: the
+older with its smoothed phase and the step to the newer, whose ``s`` is then
+``theta``, and the newer with ``theta`` and step 0. The first block after a
+loss of lock has no predecessor. An event is visible to the read side from the edge after its push, and
 a push finds its queue full if it held eight entries before that edge. A register
 write of NCO_FREQ on edge ``w`` wins over everything else on ``w``: it drops a
 peak decision made on ``w``, keeps every symbol sampled from ``w - 5`` on out of
 the estimator, and clears the lag sums, the block count and a partly received
 block. A frame started before ``w`` is still pushed. The seed clears the same
-estimator state on its own edge. Neither clears the block phase that waits for
-its following block. The CORDIC's two extra bits are headroom. The estimator
+estimator state on its own edge, but not the blocks waiting for their events.
+The CORDIC's two extra bits are headroom. The estimator
 normalizes both of its arctangent inputs to 18 bits, and the correlator's sum
 goes in unscaled.
 """
@@ -72,7 +82,6 @@ SLOT_LENGTH = 90
 PILOTS_PER_BLOCK = 36
 NODE_INDEX = 18
 QUEUE_DEPTH = 8
-STEP_SCALE = 45466
 MIN_SLOTS = 17
 NORMALIZED_LIMIT = 1 << 17
 
@@ -97,7 +106,7 @@ FrequencyWrite = namedtuple("FrequencyWrite", "edge kind value")
 DroppedWrite = namedtuple("DroppedWrite", "edge kind value reason")
 Peak = namedtuple("Peak", "edge position magnitude angle acquiring")
 FrameEvent = namedtuple("FrameEvent", "edge position slots kind")
-PhaseEvent = namedtuple("PhaseEvent", "edge position phase")
+PhaseEvent = namedtuple("PhaseEvent", "edge position phase step")
 BlockPhase = namedtuple("BlockPhase", "edge node theta")
 Pilot = namedtuple("Pilot", "edge position index z_i z_q")
 DroppedEvent = namedtuple("DroppedEvent", "edge queue position value")
@@ -365,16 +374,17 @@ class PilotEstimator:
         self.blocks = 0
         self.block = None
         self.node = 0
-        self.theta_before = None
-        self.pending = None
+        self.node_phase = 0
+        self.waiting = []
 
     def clear(self):
         self.sums = [[0, 0] for _ in LAG_WEIGHTS]
         self.blocks = 0
         self.block = None
 
-    def pilot(self, index, scrambling_index, position, x, y):
-        """Take one derotated pilot; return (z, update angle, block result)."""
+    def pilot(self, index, scrambling_index, position, x, y, phase=0):
+        """Take one derotated pilot and the top 16 bits of the NCO phase that
+        derotated it; return (z, update angle, block result)."""
         r = self.scrambling[scrambling_index]
         if r == 1:
             x, y = y, -x
@@ -392,6 +402,7 @@ class PilotEstimator:
         self.block.append((zi, zq))
         if index == NODE_INDEX:
             self.node = position
+            self.node_phase = phase
         if index != PILOTS_PER_BLOCK - 1:
             return (zi, zq), None, None
 
@@ -417,15 +428,60 @@ class PilotEstimator:
             self.blocks = 0
 
         theta = cordic_angle(*normalize(sum(z[0] for z in block), sum(z[1] for z in block)))
-        event = None
-        if self.pending is not None:
-            node, theta_k = self.pending
-            before = theta_k if self.theta_before is None else self.theta_before
-            smoothed = (theta_k + ((wrap16(before - theta_k) + wrap16(theta - theta_k)) >> 2)) & 0xFFFF
-            event = (node, smoothed)
-            self.theta_before = theta_k
-        self.pending = (self.node, theta)
-        return (zi, zq), beta, (self.node, theta, event)
+        return (zi, zq), beta, (self.node, theta, self._complete(theta))
+
+    def _complete(self, theta):
+        """Smooth the block before this one and push the event of the one before that."""
+        waiting = self.waiting
+        waiting.append(BlockNode(self.node, theta, (theta + self.node_phase) & 0xFFFF))
+        if len(waiting) >= 2:
+            before = waiting[-3] if len(waiting) == 3 else None
+            waiting[-2].smoothed = smooth(before, waiting[-2], waiting[-1])
+        if len(waiting) < 3:
+            return None
+        first = waiting.pop(0)
+        return first.node, first.smoothed, slope(first, waiting[0])
+
+    def flush(self):
+        """Events of the blocks left waiting when frame timing leaves lock."""
+        events = []
+        waiting = self.waiting
+        if waiting:
+            last = waiting[-1]
+            last.smoothed = last.theta
+            if len(waiting) == 2:
+                events.append((waiting[0].node, waiting[0].smoothed, slope(waiting[0], last)))
+            events.append((last.node, last.theta, 0))
+        self.waiting = []
+        return events
+
+
+class BlockNode:
+    def __init__(self, node, theta, carrier):
+        self.node = node
+        self.theta = theta & 0xFFFF
+        self.carrier = carrier
+        self.smoothed = None
+
+
+def smooth(before, block, after):
+    """s_k from psi at three nodes 1,476 symbols apart; theta_k elsewhere."""
+    if before is None:
+        return block.theta
+    if (block.node - before.node) % POSITION_MODULUS != PILOT_PERIOD:
+        return block.theta
+    if (after.node - block.node) % POSITION_MODULUS != PILOT_PERIOD:
+        return block.theta
+    bend = wrap16(before.carrier - 2 * block.carrier + after.carrier) >> 2
+    return (block.theta + bend) & 0xFFFF
+
+
+def slope(block, following):
+    """Phase step per symbol from one node to the next, in 2^-32 turn, truncated."""
+    distance = (following.node - block.node) % POSITION_MODULUS
+    difference = wrap16(following.smoothed - block.smoothed)
+    step = abs(difference) * 65536 // distance
+    return step if difference >= 0 else -step
 
 
 class ReadSide:
@@ -462,13 +518,9 @@ class ReadSide:
 
         phases = self.phases
         if phases and phases[0][0] < edge and phases[0][1][0] == position:
-            _, (_, phase) = phases.popleft()
+            _, (_, phase, step) = phases.popleft()
             self.phi = phase << 16
-            if phases and phases[0][0] < edge:
-                following = phases[0][1][1]
-                self.step = (wrap16(following - phase) * STEP_SCALE) >> 10
-            else:
-                self.step = 0
+            self.step = step
         else:
             self.phi = (self.phi + self.step) & MASK32
 
@@ -491,6 +543,7 @@ class Result:
         self.sample_edges = []
         self.nco_phase = []
         self.derotated = []
+        self.derotated_phase = []
         self.edges = 0
 
     def registers(self, edge):
@@ -549,6 +602,7 @@ class CarrierRecoveryModel:
         phase = 0
         frequency = 0
         count = 0
+        block_ready = 0
 
         decisions = deque()
         derotated_queue = deque()
@@ -562,6 +616,7 @@ class CarrierRecoveryModel:
         sample_edges = result.sample_edges
         nco_phase = result.nco_phase
         derotated = result.derotated
+        derotated_phase = result.derotated_phase
         outputs = result.outputs
 
         stimulus = list(stimulus)
@@ -588,6 +643,8 @@ class CarrierRecoveryModel:
                 estimator.clear()
                 if timing.locked:
                     result.lock.append(LockChange(edge, False))
+                    flush_edge = max(edge + 1, block_ready)
+                    phase_pushes.extend((flush_edge,) + event for event in estimator.flush())
                 timing.acquire()
             elif seed is not None:
                 frequency = seed
@@ -614,8 +671,9 @@ class CarrierRecoveryModel:
                 nco_phase.append(phase)
                 rotated = derotate(x, y, phase)
                 derotated.append(rotated)
+                derotated_phase.append(phase >> 16)
+                derotated_queue.append((edge + DEROTATED_LATENCY, count, rotated, phase >> 16))
                 phase = (phase + frequency) & MASK32
-                derotated_queue.append((edge + DEROTATED_LATENCY, count, rotated))
                 if count:
                     decisions.append((edge + PEAK_LATENCY, count - 1, correlator.decision(correlation, count - 1)))
                 if count >= READ_DELAY:
@@ -637,6 +695,8 @@ class CarrierRecoveryModel:
                 kind, start = started
                 if kind == "lost":
                     result.lock.append(LockChange(edge, False))
+                    flush_edge = max(edge + 1, block_ready)
+                    phase_pushes.extend((flush_edge,) + event for event in estimator.flush())
                     continue
                 if kind == "acquired":
                     result.lock.append(LockChange(edge, True))
@@ -645,22 +705,23 @@ class CarrierRecoveryModel:
 
             # frame geometry and estimator on the derotated stream
             while derotated_queue and derotated_queue[0][0] == edge:
-                _, index, (x, y) = derotated_queue.popleft()
+                _, index, (x, y), node_phase = derotated_queue.popleft()
                 pilot, _ = timing.classify(index)
                 if pilot is None:
                     continue
                 pilot_index, scrambling_index = pilot
                 sampled = edge - DEROTATED_LATENCY
                 position = index % POSITION_MODULUS
-                z, beta, block = estimator.pilot(pilot_index, scrambling_index, position, x, y)
+                z, beta, block = estimator.pilot(pilot_index, scrambling_index, position, x, y, node_phase)
                 result.pilots.append(Pilot(sampled, position, pilot_index, z[0], z[1]))
                 if beta is not None:
                     updates.append((sampled + UPDATE_LATENCY, (beta * estimator.loop_gain) & MASK32))
                 if block is not None:
                     node, theta, event = block
-                    result.block_phases.append(BlockPhase(sampled + PHASE_EVENT_LATENCY, node, theta))
+                    block_ready = sampled + PHASE_EVENT_LATENCY
+                    result.block_phases.append(BlockPhase(block_ready, node, theta))
                     if event is not None:
-                        phase_pushes.append((sampled + PHASE_EVENT_LATENCY,) + event)
+                        phase_pushes.append((block_ready,) + event)
 
             # event queues
             while frame_pushes and frame_pushes[0][0] == edge:
@@ -669,9 +730,9 @@ class CarrierRecoveryModel:
                 if not read.push(read.frames, edge, (start, slots)):
                     result.dropped_events.append(DroppedEvent(edge, "frame", start, slots))
             while phase_pushes and phase_pushes[0][0] == edge:
-                _, node, smoothed = phase_pushes.popleft()
-                result.phase_events.append(PhaseEvent(edge, node, smoothed))
-                if not read.push(read.phases, edge, (node, smoothed)):
+                _, node, smoothed, step = phase_pushes.popleft()
+                result.phase_events.append(PhaseEvent(edge, node, smoothed, step))
+                if not read.push(read.phases, edge, (node, smoothed, step)):
                     result.dropped_events.append(DroppedEvent(edge, "phase", node, smoothed))
 
             # read side and output derotator
