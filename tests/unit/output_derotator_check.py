@@ -11,48 +11,17 @@ import sys
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 sys.path.insert(0, ROOT)
 
-from model.carrier_recovery_model import (MASK32, CarrierRecoveryModel, OUTPUT_LATENCY,  # noqa: E402
-                                          POSITION_MODULUS, QUEUE_DEPTH, READ_TAKE_LATENCY, PhaseEvent,
-                                          ReadSide, derotate, frame_length, symbol_kind)
+from model.carrier_recovery_model import (CarrierRecoveryModel, OUTPUT_LATENCY,  # noqa: E402
+                                          POSITION_MODULUS, QUEUE_DEPTH, READ_TAKE_LATENCY, ReadSide,
+                                          frame_length)
 from model.transmitter import Transmitter, idle_periods, random_gaps  # noqa: E402
 
 BUILD = os.path.join(ROOT, "build", "unit", "output_derotator")
 LATENCY = OUTPUT_LATENCY - READ_TAKE_LATENCY
 STEP_LIMIT = 1 << 21
-MODEL_HAS_STEPS = "step" in PhaseEvent._fields
 
 
-class StepReadSide(ReadSide):
-    """The read side of the plan's second issue, for a model whose phase events carry no step yet.
-    A node loads its own phase and step, and the next event is not looked at."""
-
-    def take(self, edge, index, x, y):
-        position = index % POSITION_MODULUS
-
-        frames = self.frames
-        if frames and frames[0][0] < edge and frames[0][1][0] == position:
-            _, (_, slots) = frames.popleft()
-            self.slots = slots
-            self.length = frame_length(slots)
-            self.k = 0
-        if self.k < self.length:
-            slot_start, pilot, header, _ = symbol_kind(self.k, self.slots)
-            self.k += 1
-        else:
-            slot_start = pilot = header = False
-
-        phases = self.phases
-        if phases and phases[0][0] < edge and phases[0][1][0] == position:
-            _, (_, phase, self.step) = phases.popleft()
-            self.phi = phase << 16
-        else:
-            self.phi = (self.phi + self.step) & MASK32
-
-        out_i, out_q = derotate(x, y, self.phi)
-        return out_i, out_q, int(slot_start), int(pilot), int(header)
-
-
-class CountingReadSide(StepReadSide if not MODEL_HAS_STEPS else ReadSide):
+class CountingReadSide(ReadSide):
     """The model's read side, counting the corner cases that a schedule reaches."""
 
     def __init__(self, counts):
@@ -113,6 +82,8 @@ def from_model(cycles, slots):
         schedule.frames[event.edge] = (event.position, event.slots)
     for event in result.phase_events:
         schedule.phases[event.edge] = (event.position, event.phase, event.step)
+        sign = "negative" if event.step < 0 else "positive" if event.step else "zero"
+        schedule.counts["phase event with a %s step" % sign] += 1
     schedule.dropped = len(result.dropped_events)
     return schedule
 
@@ -305,9 +276,6 @@ def build():
 
 
 def run_case(name, corrupt, short_frame):
-    if not name.startswith("events") and not MODEL_HAS_STEPS:
-        print("%s: FAIL, the model's phase events carry no step" % name)
-        return False
     schedule = stimulus(name)
     expected = list(schedule.outputs)
     if corrupt:
