@@ -3,8 +3,8 @@
 Usage::
 
     model = CarrierRecoveryModel(frame_slots=360, peak_threshold=2048,
-                                 loop_gain=13107, update_blocks=4, miss_limit=3,
-                                 header_ref=HEADER_REF_RESET, correlator_terms=64,
+                                 loop_gain=3277, update_blocks=4, miss_limit=3,
+                                 header_ref=HEADER_REF_RESET, correlator_terms=40,
                                  nco_freq_writes=[(edge, value), ...])
     result = model.run(stimulus)
 
@@ -570,9 +570,9 @@ class Result:
 
 
 class CarrierRecoveryModel:
-    def __init__(self, frame_slots=360, peak_threshold=2048, loop_gain=13107,
+    def __init__(self, frame_slots=360, peak_threshold=2048, loop_gain=3277,
                  update_blocks=4, miss_limit=3, header_ref=HEADER_REF_RESET,
-                 correlator_terms=64, nco_freq_writes=()):
+                 correlator_terms=40, nco_freq_writes=()):
         if not 40 <= correlator_terms <= 80:
             raise ValueError("correlator_terms must be 40 to 80")
         self.correlator_terms = correlator_terms

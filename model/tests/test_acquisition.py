@@ -7,11 +7,12 @@ from .scenarios import full_rate_run, seed_angle, stream
 
 SLOTS = 20
 LENGTH = frame_length(SLOTS)
+TERMS = 40
 
 
 def test_clean_frame_at_zero_offset_seeds_zero():
     signal, result = full_rate_run(SLOTS, 1)
-    assert [p.position for p in result.peaks] == [30 + 64]
+    assert [p.position for p in result.peaks] == [30 + TERMS]
     assert abs(seed_angle(result)) <= 4
     signal, result = full_rate_run(SLOTS, 1, phase=0.37, seed=4)
     assert abs(seed_angle(result)) <= 4
@@ -22,12 +23,12 @@ def test_seed_error_at_offsets():
     for offset in (0.0, 0.001, -0.15):
         for seed in range(3):
             signal, result = full_rate_run(SLOTS, 1, offset=offset, phase=0.1 * seed, seed=seed)
-            assert result.peaks[0].position == 30 + 64
+            assert result.peaks[0].position == 30 + TERMS
             assert abs(seed_angle(result) - offset * 65536) <= 24, (offset, seed, seed_angle(result))
 
 
 def test_seed_error_with_noise():
-    # at 15 dB the 64 terms leave about 0.02 rad, so 250 units is over three deviations
+    # at 15 dB the 40 terms leave about 70 units rms (40 seeds), so 250 units is over three deviations
     for offset in (0.0, 0.001, -0.15):
         for seed in range(3):
             signal, result = full_rate_run(SLOTS, 1, offset=offset, phase=0.2, esn0_db=15.0, seed=seed)
@@ -76,7 +77,7 @@ def test_flywheel_over_a_missing_header():
                      enumerate(("acquired", "retimed", "flywheel", "retimed", "retimed"))]
     flywheel = result.frame_events[2]
     expected = 30 + 2 * LENGTH
-    assert flywheel.edge == result.sample_edges[expected + 64 + 3] + 7 + 1
+    assert flywheel.edge == result.sample_edges[expected + TERMS + 3] + 7 + 1
 
 
 def test_miss_limit_returns_to_acquisition_and_seeds_again():
@@ -88,7 +89,7 @@ def test_miss_limit_returns_to_acquisition_and_seeds_again():
     assert [w.kind for w in result.f_writes if w.kind == "seed"] == ["seed", "seed"]
     assert [c.locked for c in result.lock] == [True, False, True]
     lost = result.lock[1].edge
-    assert lost == result.sample_edges[30 + 3 * LENGTH + 64 + 3] + 7
+    assert lost == result.sample_edges[30 + 3 * LENGTH + TERMS + 3] + 7
 
 
 def test_window_retimes_by_two_and_ignores_three():
@@ -105,18 +106,18 @@ def test_window_retimes_by_two_and_ignores_three():
 
 
 def test_first_peak_in_the_window_wins():
-    timing = FrameTiming(64, SLOTS, 3)
-    assert timing.decide(100, True) == ("acquired", 36)
-    target = 36 + LENGTH + 64
+    timing = FrameTiming(TERMS, SLOTS, 3)
+    assert timing.decide(100, True) == ("acquired", 60)
+    target = 60 + LENGTH + TERMS
     assert timing.decide(target - 3, True) is None
-    assert timing.decide(target - 1, True) == ("retimed", 36 + LENGTH - 1)
+    assert timing.decide(target - 1, True) == ("retimed", 60 + LENGTH - 1)
     assert timing.decide(target + 1, True) is None
     assert timing.decide(target + 2, False) is None
 
 
 def test_slots_register_below_17_acts_as_17():
     for register, slots in ((0, 17), (1, 17), (16, 17), (17, 17), (18, 18), (1023, 1023), (1024, 17)):
-        timing = FrameTiming(64, register, 3)
+        timing = FrameTiming(TERMS, register, 3)
         timing.decide(100, True)
         assert (timing.slots, timing.length) == (slots, frame_length(slots)), register
 
@@ -130,3 +131,11 @@ def test_short_frames_run_as_17_slots():
         assert [e.kind for e in result.frame_events] == ["acquired"] + ["retimed"] * 5
         assert {e.slots for e in result.frame_events} == {17}
         assert result.outputs == reference.outputs
+
+
+def test_reset_values_of_gain_and_correlator_length():
+    model = CarrierRecoveryModel()
+    assert (model.correlator_terms, model.loop_gain) == (40, 3277)
+    # reference bits at and above the correlator length read 0
+    assert model.header_ref == 0x3F8F2D910F
+    assert CarrierRecoveryModel(correlator_terms=80).header_ref == 0x132415C22F3F8F2D910F

@@ -44,7 +44,7 @@ def test_updates_match_the_lag_sums_of_the_pilots():
         if number % 3 == 0:
             beta = cordic_angle(*normalize(sum(w * s[0] for w, s in zip(LAG_WEIGHTS, sums)),
                                            sum(w * s[1] for w, s in zip(LAG_WEIGHTS, sums))))
-            frequency = (frequency + beta * 13107) & 0xFFFFFFFF
+            frequency = (frequency + beta * 3277) & 0xFFFFFFFF
             expected.append((block[-1].edge + 22, frequency))
             sums = [[0, 0] for _ in LAG_WEIGHTS]
     assert [(w.edge, w.value) for w in updates] == expected
@@ -60,11 +60,10 @@ def test_update_blocks_zero_stops_updates():
 def test_loop_converges_at_8_db():
     # a quarter of the full gain averages the noise of single estimates
     for seed in (0, 2):
-        signal, result = full_rate_run(360, 2, offset=-0.15, phase=0.2, esn0_db=8.0, seed=seed,
-                                       loop_gain=3277)
+        signal, result = full_rate_run(360, 2, offset=-0.15, phase=0.2, esn0_db=8.0, seed=seed)
         seed_error = abs(frequency_error(result.f_writes[0].value, -0.15))
         errors = [abs(frequency_error(w.value, -0.15)) for w in _updates(result)]
-        assert seed_error > 1e-3
+        assert seed_error > 8e-4
         assert len(errors) == 11
         assert sum(errors[-4:]) / 4 < min(4e-4, seed_error / 3), (seed_error, errors)
 
