@@ -5,14 +5,17 @@ Usage::
     model = CarrierRecoveryModel(frame_slots=360, peak_threshold=2048,
                                  loop_gain=3277, update_blocks=4, miss_limit=3,
                                  header_ref=HEADER_REF_RESET, correlator_terms=40,
-                                 nco_freq_writes=[(edge, value), ...])
+                                 nco_freq_writes=[(edge, value), ...],
+                                 register_writes=[(edge, "loop_gain", value), ...])
     result = model.run(stimulus)
 
 ``stimulus[e]`` is the ``(valid, i, q)`` present at the input port on rising
 edge ``e``, with edge 0 the first edge after the core leaves reset. Register
 values apply from reset. ``nco_freq_writes`` lists register writes of NCO_FREQ
-as the edge on which ``F`` takes the value. The run continues past the stimulus
-with the input idle until nothing is left in flight.
+as the edge on which ``F`` takes the value. ``register_writes`` changes
+``frame_slots``, ``peak_threshold``, ``loop_gain``, ``update_blocks`` or
+``miss_limit`` from the given edge on. The run continues past the stimulus with
+the input idle until nothing is left in flight.
 
 ``run`` returns a ``Result`` whose lists hold named tuples:
 
@@ -41,14 +44,20 @@ with the input idle until nothing is left in flight.
   symbol since reset, the sampling edge, the NCO phase ``P``, the derotated
   ``(i, q)`` and ``P[31:16]``
 
-``Result.registers(edge)`` gives NCO_FREQ, STATUS and BLOCK_PHASE after an
-edge. STATUS counts a frame start from its push edge and reports the output
-running from the first out_valid.
+``Result.registers(edge)`` gives NCO_FREQ, STATUS, BLOCK_PHASE and the five
+written registers after an edge. STATUS counts a frame start from its push edge
+and reports the output running from the first out_valid.
 
 Positions are symbol counts modulo 11,808. Latencies the specification leaves
 open are fixed here: a frame event is pushed one edge after the peak decision
 that starts the frame, and the read side takes events for symbol ``n`` on edge
-``t + 5`` after symbol ``n + 8846`` was sampled on ``t``.
+``t + 5`` after symbol ``n + 8846`` was sampled on ``t``. An event is visible to
+the read side from the edge after its push, and a push finds its queue full if
+it held eight entries before that edge. FRAME_SLOTS, PEAK_THRESHOLD and
+MISS_LIMIT are read on the decision edge, UPDATE_BLOCKS on edge ``t + 5`` after
+the block's last pilot was sampled on ``t``, and LOOP_GAIN on edge ``t + 21``. A
+block count at or above UPDATE_BLOCKS gives an update, so lowering it below the
+count updates on the next block.
 
 The step of block ``k`` needs ``s_(k+1)``, and that needs ``theta_(k+2)`` when
 block ``k + 1`` is smoothed, so the event of block ``k`` is pushed on edge
@@ -57,18 +66,19 @@ frame timing leaves lock on edge ``e``, the two blocks still waiting are pushed
 on edge ``e + 1``, or on the edge their phase is known if that is later: the
 older with its smoothed phase and the step to the newer, whose ``s`` is then
 ``theta``, and the newer with ``theta`` and step 0. The first block after a
-loss of lock has no predecessor. An event is visible to the read side from the edge after its push, and
-a push finds its queue full if it held eight entries before that edge. A register
-write of NCO_FREQ on edge ``w`` wins over everything else on ``w``: it drops a
-peak decision made on ``w``, keeps every symbol sampled from ``w - 5`` on out of
-the estimator, and clears the lag sums, the block count and a partly received
-block. A frame started before ``w`` is still pushed. The seed clears the same
-estimator state on its own edge, but not the blocks waiting for their events.
-The CORDIC's two extra bits are headroom. The estimator
-normalizes both of its arctangent inputs to 18 bits, and the correlator's sum
-goes in unscaled.
+loss of lock has no predecessor.
+
+A register write of NCO_FREQ on edge ``w`` wins over everything else on ``w``:
+it drops a peak decision made on ``w``, keeps every symbol sampled from
+``w - 5`` on out of the estimator, and clears the lag sums, the block count and
+a partly received block. A frame started before ``w`` is still pushed. The seed
+clears the same estimator state on its own edge, but not the blocks waiting for
+their events. The CORDIC's two extra bits are headroom. The estimator normalizes
+both of its arctangent inputs to 18 bits, and the correlator's sum goes in
+unscaled.
 """
 
+import bisect
 import math
 import operator
 from collections import deque, namedtuple
@@ -420,10 +430,11 @@ class PilotEstimator:
         self.blocks += 1
 
         beta = None
-        if self.update_blocks and self.blocks >= self.update_blocks:
-            weighted_i = sum(w * s[0] for w, s in zip(LAG_WEIGHTS, self.sums))
-            weighted_q = sum(w * s[1] for w, s in zip(LAG_WEIGHTS, self.sums))
-            beta = cordic_angle(*normalize(weighted_i, weighted_q))
+        if self.blocks >= self.update_blocks:
+            if self.update_blocks:
+                weighted_i = sum(w * s[0] for w, s in zip(LAG_WEIGHTS, self.sums))
+                weighted_q = sum(w * s[1] for w, s in zip(LAG_WEIGHTS, self.sums))
+                beta = cordic_angle(*normalize(weighted_i, weighted_q))
             self.sums = [[0, 0] for _ in LAG_WEIGHTS]
             self.blocks = 0
 
@@ -529,7 +540,8 @@ class ReadSide:
 
 
 class Result:
-    def __init__(self):
+    def __init__(self, settings=None):
+        self.settings = settings or {}
         self.outputs = []
         self.f_writes = []
         self.f_dropped = []
@@ -547,7 +559,8 @@ class Result:
         self.edges = 0
 
     def registers(self, edge):
-        """NCO_FREQ, STATUS and BLOCK_PHASE as they stand after edge."""
+        """NCO_FREQ, STATUS, BLOCK_PHASE and the written registers as they stand
+        after edge."""
         frequency = 0
         for write in self.f_writes:
             if write.edge > edge:
@@ -566,13 +579,37 @@ class Result:
                 break
             block_phase = event.phase
         status = locked | (running << 1) | ((starts & 0xFFFF) << 16)
-        return {"NCO_FREQ": frequency, "STATUS": status, "BLOCK_PHASE": block_phase}
+        values = {"NCO_FREQ": frequency, "STATUS": status, "BLOCK_PHASE": block_phase}
+        for name, history in self.settings.items():
+            values[REGISTER_NAMES[name]] = setting_at(history, edge)
+        return values
+
+
+REGISTER_MASKS = {
+    "frame_slots": 0x3FF,
+    "peak_threshold": 0x3FFFF,
+    "loop_gain": 0xFFFF,
+    "update_blocks": 0xF,
+    "miss_limit": 0xF,
+}
+REGISTER_NAMES = {
+    "frame_slots": "FRAME_SLOTS",
+    "peak_threshold": "PEAK_THRESHOLD",
+    "loop_gain": "LOOP_GAIN",
+    "update_blocks": "UPDATE_BLOCKS",
+    "miss_limit": "MISS_LIMIT",
+}
+
+
+def setting_at(history, edge):
+    """Value of a register on an edge, from its (edge, value) writes in order."""
+    return history[bisect.bisect_right(history, (edge, MASK32)) - 1][1]
 
 
 class CarrierRecoveryModel:
     def __init__(self, frame_slots=360, peak_threshold=2048, loop_gain=3277,
                  update_blocks=4, miss_limit=3, header_ref=HEADER_REF_RESET,
-                 correlator_terms=40, nco_freq_writes=()):
+                 correlator_terms=40, nco_freq_writes=(), register_writes=()):
         if not 40 <= correlator_terms <= 80:
             raise ValueError("correlator_terms must be 40 to 80")
         self.correlator_terms = correlator_terms
@@ -588,16 +625,28 @@ class CarrierRecoveryModel:
                 raise ValueError("two NCO_FREQ writes on edge %d" % edge)
             writes[int(edge)] = value & MASK32
         self.nco_freq_writes = writes
+        self.settings = {name: [(-1, getattr(self, name))] for name in REGISTER_MASKS}
+        for edge, name, value in sorted(register_writes, key=lambda write: write[0]):
+            if name not in REGISTER_MASKS:
+                raise ValueError("no register %r in the model's schedule" % name)
+            if edge <= self.settings[name][-1][0]:
+                raise ValueError("two %s writes on edge %d" % (name, edge))
+            self.settings[name].append((int(edge), value & REGISTER_MASKS[name]))
 
     def run(self, stimulus):
-        result = Result()
+        result = Result(self.settings)
         terms = self.correlator_terms
         correlator = HeaderCorrelator(terms, self.header_ref, self.peak_threshold)
         timing = FrameTiming(terms, self.frame_slots, self.miss_limit)
         estimator = PilotEstimator(self.loop_gain, self.update_blocks)
         read = ReadSide()
         register_writes = self.nco_freq_writes
-        last_write = max(register_writes) if register_writes else -1
+        settings = self.settings
+        setting_edges = {}
+        for name, history in settings.items():
+            for write_edge, value in history[1:]:
+                setting_edges.setdefault(write_edge, []).append((name, value))
+        last_write = max(list(register_writes) + list(setting_edges) + [-1])
 
         phase = 0
         frequency = 0
@@ -624,6 +673,17 @@ class CarrierRecoveryModel:
         correlation = correlator.correlate([(x, y) for valid, x, y in stimulus if valid])
         edge = 0
         while edge < length or edge <= last_write or any(pending):
+            # register writes other than NCO_FREQ
+            for name, value in setting_edges.get(edge, ()):
+                if name == "frame_slots":
+                    timing.slots_register = value
+                elif name == "peak_threshold":
+                    correlator.threshold = value
+                elif name == "miss_limit":
+                    timing.miss_limit = value
+                elif name == "update_blocks":
+                    estimator.update_blocks = value
+
             # frequency writers
             register = register_writes.get(edge)
             seed = seeds.popleft()[1] if seeds and seeds[0][0] == edge else None
@@ -675,16 +735,17 @@ class CarrierRecoveryModel:
                 derotated_queue.append((edge + DEROTATED_LATENCY, count, rotated, phase >> 16))
                 phase = (phase + frequency) & MASK32
                 if count:
-                    decisions.append((edge + PEAK_LATENCY, count - 1, correlator.decision(correlation, count - 1)))
+                    decisions.append((edge + PEAK_LATENCY, count - 1))
                 if count >= READ_DELAY:
                     reads.append((edge + READ_TAKE_LATENCY, count - READ_DELAY))
                 count += 1
 
             # peak decisions and frame timing
             while decisions and decisions[0][0] == edge:
-                _, index, (peak, magnitude, a, b) = decisions.popleft()
+                _, index = decisions.popleft()
                 if register is not None:
                     continue
+                peak, magnitude, a, b = correlator.decision(correlation, index)
                 acquiring = not timing.locked
                 if peak:
                     angle = cordic_angle(a, b)
@@ -715,7 +776,8 @@ class CarrierRecoveryModel:
                 z, beta, block = estimator.pilot(pilot_index, scrambling_index, position, x, y, node_phase)
                 result.pilots.append(Pilot(sampled, position, pilot_index, z[0], z[1]))
                 if beta is not None:
-                    updates.append((sampled + UPDATE_LATENCY, (beta * estimator.loop_gain) & MASK32))
+                    land = sampled + UPDATE_LATENCY
+                    updates.append((land, (beta * setting_at(settings["loop_gain"], land - 1)) & MASK32))
                 if block is not None:
                     node, theta, event = block
                     block_ready = sampled + PHASE_EVENT_LATENCY

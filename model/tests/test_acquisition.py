@@ -139,3 +139,24 @@ def test_reset_values_of_gain_and_correlator_length():
     # reference bits at and above the correlator length read 0
     assert model.header_ref == 0x3F8F2D910F
     assert CarrierRecoveryModel(correlator_terms=80).header_ref == 0x132415C22F3F8F2D910F
+
+
+def test_slots_register_reads_back_what_was_written():
+    signal = Transmitter(slots=17, offset=0.002, phase=0.3, esn0_db=12.0, seed=6).stream(frames=4, lead_in=30)
+    reference = CarrierRecoveryModel(frame_slots=17).run(full_rate(signal.samples))
+    write_edge = 30 + LENGTH
+    model = CarrierRecoveryModel(frame_slots=17, register_writes=[(write_edge, "frame_slots", 5)])
+    result = model.run(full_rate(signal.samples))
+    assert result.registers(write_edge - 1)["FRAME_SLOTS"] == 17
+    assert result.registers(write_edge)["FRAME_SLOTS"] == 5
+    assert result.frame_events == reference.frame_events
+
+
+def test_peak_threshold_is_read_at_the_decision():
+    signal = stream(SLOTS, 3)
+    decision = 30 + LENGTH + TERMS + 1 + 7
+    for write_edge, position in ((decision, 30 + LENGTH), (decision + 1, 30 + 2 * LENGTH)):
+        model = CarrierRecoveryModel(frame_slots=SLOTS, peak_threshold=0x3FFFF,
+                                     register_writes=[(write_edge, "peak_threshold", 2048)])
+        result = model.run(full_rate(signal.samples))
+        assert [(e.position, e.kind) for e in result.frame_events][:1] == [(position, "acquired")]

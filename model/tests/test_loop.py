@@ -3,9 +3,11 @@
 import cmath
 import math
 
-from model.carrier_recovery_model import LAG_WEIGHTS, cordic_angle, frame_length, normalize
+from model.carrier_recovery_model import (LAG_WEIGHTS, CarrierRecoveryModel, cordic_angle,
+                                          frame_length, normalize)
+from model.transmitter import full_rate
 
-from .scenarios import frequency_error, full_rate_run
+from .scenarios import frequency_error, full_rate_run, stream
 
 LENGTH = frame_length(360)
 
@@ -55,6 +57,74 @@ def test_update_blocks_zero_stops_updates():
     signal, result = full_rate_run(20, 6, offset=0.001, update_blocks=0)
     assert [w.kind for w in result.f_writes] == ["seed"]
     assert len(result.pilots) == 6 * 36
+
+
+def _blocks(result):
+    return [result.pilots[n:n + 36] for n in range(0, len(result.pilots), 36)]
+
+
+def _update_angle(blocks):
+    """Angle of the weighted lag sums over the given blocks of pilots."""
+    weighted = [0, 0]
+    for block in blocks:
+        z = [(p.z_i, p.z_q) for p in block]
+        for m, weight in enumerate(LAG_WEIGHTS, 1):
+            for k in range(m, 36):
+                weighted[0] += weight * (z[k][0] * z[k - m][0] + z[k][1] * z[k - m][1])
+                weighted[1] += weight * (z[k][1] * z[k - m][0] - z[k][0] * z[k - m][1])
+    return cordic_angle(*normalize(*weighted))
+
+
+def _run_with_writes(signal, writes, **registers):
+    model = CarrierRecoveryModel(frame_slots=20, register_writes=writes, **registers)
+    return model.run(full_rate(signal.samples))
+
+
+LOOP_SETTINGS = dict(offset=0.002, phase=0.4, esn0_db=10.0, seed=3)
+
+
+def test_update_blocks_zero_restarts_the_sums_at_every_block():
+    signal = stream(20, 8, **LOOP_SETTINGS)
+    reference = _run_with_writes(signal, [], update_blocks=0)
+    ends = [block[-1].edge for block in _blocks(reference)]
+    result = _run_with_writes(signal, [(ends[2] + 100, "update_blocks", 2)], update_blocks=0)
+    blocks = _blocks(result)
+    updates = _updates(result)
+    assert [w.edge for w in updates] == [ends[4] + 22, ends[6] + 22]
+    for update, first in zip(updates, (3, 5)):
+        before = result.registers(update.edge - 1)["NCO_FREQ"]
+        beta = _update_angle(blocks[first:first + 2])
+        assert update.value == (before + beta * 3277) & 0xFFFFFFFF
+    # sums kept from reset would have given another angle
+    assert _update_angle(blocks[:5]) != _update_angle(blocks[3:5])
+
+
+def test_update_blocks_is_read_when_a_block_completes():
+    signal = stream(20, 8, **LOOP_SETTINGS)
+    reference = _run_with_writes(signal, [])
+    ends = [block[-1].edge for block in _blocks(reference)]
+    # blocks complete on edge t + 5, and a count above UPDATE_BLOCKS updates at once
+    for write_edge, last in ((ends[1] + 5, 1), (ends[1] + 6, 2)):
+        result = _run_with_writes(signal, [(write_edge, "update_blocks", 1)])
+        update = _updates(result)[0]
+        assert update.edge == ends[last] + 22
+        before = result.registers(update.edge - 1)["NCO_FREQ"]
+        beta = _update_angle(_blocks(result)[:last + 1])
+        assert update.value == (before + beta * 3277) & 0xFFFFFFFF
+
+
+def test_loop_gain_is_read_when_the_increment_is_formed():
+    signal = stream(20, 8, **LOOP_SETTINGS)
+    reference = _run_with_writes(signal, [], update_blocks=1)
+    land = _updates(reference)[1].edge
+    for write_edge, gain in ((land - 1, 13107), (land, 3277)):
+        result = _run_with_writes(signal, [(write_edge, "loop_gain", 13107)], update_blocks=1)
+        update = _updates(result)[1]
+        before = result.registers(update.edge - 1)["NCO_FREQ"]
+        beta = _update_angle(_blocks(result)[1:2])
+        assert update.value == (before + beta * gain) & 0xFFFFFFFF
+        assert result.registers(write_edge - 1)["LOOP_GAIN"] == 3277
+        assert result.registers(write_edge)["LOOP_GAIN"] == 13107
 
 
 def test_loop_converges_at_8_db():

@@ -157,7 +157,9 @@ def test_frame_queue_holds_the_shortest_frames():
 
 def test_status_and_block_phase_registers():
     signal, result = full_rate_run(SLOTS, 6, **SETTINGS)
-    assert result.registers(0) == {"NCO_FREQ": 0, "STATUS": 0, "BLOCK_PHASE": 0}
+    assert result.registers(0) == {"NCO_FREQ": 0, "STATUS": 0, "BLOCK_PHASE": 0, "FRAME_SLOTS": SLOTS,
+                                   "PEAK_THRESHOLD": 2048, "LOOP_GAIN": 3277, "UPDATE_BLOCKS": 4,
+                                   "MISS_LIMIT": 3}
     seed = result.f_writes[0]
     assert result.registers(seed.edge)["NCO_FREQ"] == seed.value
     last = result.registers(result.edges)
