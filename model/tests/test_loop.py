@@ -165,8 +165,8 @@ def test_output_follows_the_constellation_after_lock():
         signal, result = full_rate_run(360, 3, offset=offset, phase=0.2, seed=7)
         errors = _phase_errors(signal, result, 0, LENGTH - 1)
         assert len(errors) == 2 * LENGTH - 8846
-        assert max(e[0] for e in errors) < 0.1
-        assert math.sqrt(sum(e[1] ** 2 for e in errors) / len(errors)) < 0.1
+        assert max(e[0] for e in errors) < 0.01
+        assert math.sqrt(sum(e[1] ** 2 for e in errors) / len(errors)) < 0.03
 
 
 def test_output_between_nodes_without_updates():
@@ -176,3 +176,54 @@ def test_output_between_nodes_without_updates():
     errors = _phase_errors(signal, result, 90 + 1476 + 1458, 90 + 20 * 1476 + 1458)
     assert max(e[0] for e in errors) < 0.01
     assert max(e[1] for e in errors) < 0.05
+
+
+def _node_indices(signal):
+    nodes = []
+    run = 0
+    for n, kind in enumerate(signal.kinds):
+        if kind == "pilot":
+            if run == 18:
+                nodes.append(n)
+            run += 1
+        else:
+            run = 0
+    return nodes
+
+
+def _errors_by_span(signal, result):
+    """Worst output phase error, in turns, between nodes spanning a header, an
+    update or neither (a span beside one with an update counts as an update span)."""
+    nodes = _node_indices(signal)
+    edges = result.sample_edges
+    firsts = [next(n for n, e in enumerate(edges) if e > w.edge) for w in _updates(result)]
+    spans = list(zip(nodes[1:], nodes[2:]))
+    updated = [any(a < n <= b for n in firsts) for a, b in spans]
+    outputs = {out.index: out for out in result.outputs}
+    worst = {"header": [], "update": [], "other": []}
+    for k, (a, b) in enumerate(spans):
+        if b - 1 not in outputs:
+            break
+        if any(a < h < b for h in signal.frame_starts):
+            kind = "header"
+        elif any(updated[max(k - 1, 0):k + 2]):
+            kind = "update"
+        else:
+            kind = "other"
+        for n in range(a, b):
+            received = complex(outputs[n].i, outputs[n].q)
+            worst[kind].append(abs(cmath.phase(received / signal.clean[n])) / (2 * math.pi))
+    return {kind: (max(errors), len(errors)) for kind, errors in worst.items() if errors}
+
+
+def test_output_phase_across_headers_and_updates():
+    # A clean stream leaves the table and rounding, under 0.008 turn. Interpolating
+    # at 1,476 symbols across headers and smoothing the residual through updates
+    # gave 0.02 to 0.08 turn on these streams.
+    cases = ((33, 10, dict(offset=0.0123, phase=0.31, seed=11), {}),
+             (50, 8, dict(offset=0.0003, phase=0.45, seed=5), dict(update_blocks=1)))
+    for slots, frames, channel, registers in cases:
+        signal, result = full_rate_run(slots, frames, **channel, **registers)
+        worst = _errors_by_span(signal, result)
+        assert worst["header"][1] > 8000 and worst["update"][1] > 8000, worst
+        assert max(error for error, _ in worst.values()) < 0.01, worst
