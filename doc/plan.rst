@@ -183,7 +183,8 @@ vector of magnitude ``|v|``. The estimator therefore normalizes both of its
 arctangent inputs to 18 bits first: ``x`` and ``y`` are multiplied by ``2^e``,
 with ``e`` the largest integer (negative for a right shift, which is arithmetic)
 for which both results lie in -131072..131071. The zero vector is left as it is.
-This also keeps its CORDIC at 18 bits, so three iterations fit in a cycle. The
+This also keeps its CORDIC narrow (18-bit inputs carried in 20 bits), so three
+iterations fit in a cycle. The
 correlator's sum is already at least 2,048 at a peak and goes in unscaled.
 
 Frame timing
@@ -239,7 +240,8 @@ full correction ``beta / (pi (M + 1))`` for ``M = 9``. One block's estimate is
 too noisy for that at low SNR, so the reset gain is 3,277, a quarter of it, which
 averages over about four updates. ``UPDATE_BLOCKS = 0`` stops the updates, and the
 sums then restart at every block. ``LOOP_GAIN`` is read when the increment is
-formed and ``UPDATE_BLOCKS`` when a block completes. The update lands on edge ``t + 22`` after the last pilot of the
+formed and ``UPDATE_BLOCKS`` when a block completes, so lowering it below the
+blocks already summed gives an update at the next block. The update lands on edge ``t + 22`` after the last pilot of the
 block was sampled on edge ``t``, within the 28 cycles that the loop allows.
 
 For each block it also sums ``B = sum z_k``, normalizes it and takes its angle
@@ -257,17 +259,19 @@ modulo one turn unwraps the phases. The smoothing applies only where both
 neighbours lie exactly 1,476 symbols away (``c_k - c_(k-1) = c_(k+1) - c_k = 1476``
 modulo 11,808), so never across a header. Elsewhere ``s_k = theta_k``.
 
-When ``theta_(k+1)`` is known, the estimator pushes the phase event ``(c_k, s_k,
-step_k)`` with the node position ``c_k`` and the slope to the next node,
+The estimator pushes the phase event ``(c_k, s_k, step_k)`` with the node position
+``c_k`` and the slope to the next node,
 
 ``step_k = trunc(wrap(s_(k+1) - s_k) x 65536 / D)``, with ``D = (c_(k+1) - c_k) mod 11808``
 
 in 2^-32 turn per symbol, the division truncating toward zero. Within a frame
-``D`` is 1,476, and across a header it is longer. When frame timing leaves the
-locked state, the block still waiting for its successor is pushed at once with
-``s_k = theta_k`` and ``step_k = 0``. Each phase event is pushed within 64 cycles
-after the last pilot of the next block is sampled, or of its own block on a loss
-of lock.
+``D`` is 1,476, and across a header it is longer. The step needs ``s_(k+1)``, whose
+smoothing needs ``theta_(k+2)``, so the event of block ``k`` is pushed 22 cycles
+after the last pilot of block ``k + 2`` is sampled, at most about 4,500 symbols
+after its node and well ahead of the read side. When frame timing leaves the
+locked state, two blocks are waiting. On the next edge, or as soon as its phase
+is ready, the older is pushed with its smoothed phase and a step toward the newer's
+unsmoothed phase, and then the newer with ``s = theta`` and step 0.
 
 Slot buffer
 -----------
