@@ -3,7 +3,7 @@
 // slot buffer and the read side.
 
 module carrier_recovery #(
-    parameter int CORRELATOR_TERMS = 64
+    parameter int CORRELATOR_TERMS = 40
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -128,6 +128,7 @@ module carrier_recovery #(
     logic              derotated_valid;
     logic signed [9:0] derotated_i;
     logic signed [9:0] derotated_q;
+    logic [15:0]       derotated_phase;
     logic [31:0]       frequency;
     logic              peak_valid;
     logic [13:0]       peak_position;
@@ -150,6 +151,7 @@ module carrier_recovery #(
     logic        phase_event_valid;
     logic [13:0] phase_event_position;
     logic [15:0] phase_event_phase;
+    logic [21:0] phase_event_step;
     logic [15:0] block_phase;
 
     // Read side
@@ -175,6 +177,7 @@ module carrier_recovery #(
         .derotated_valid  (derotated_valid),
         .derotated_i      (derotated_i),
         .derotated_q      (derotated_q),
+        .derotated_phase  (derotated_phase),
         .frequency        (frequency),
         .clock_enable     (derotator_clock_enable)
     );
@@ -233,17 +236,20 @@ module carrier_recovery #(
         .derotated_valid      (derotated_valid),
         .derotated_i          (derotated_i),
         .derotated_q          (derotated_q),
+        .derotated_phase      (derotated_phase),
         .pilot_valid          (pilot_valid),
         .pilot_index          (pilot_index),
         .data_start           (data_start),
         .loop_gain            (loop_gain),
         .update_blocks        (update_blocks),
         .clear                (estimator_clear),
+        .locked               (locked),
         .update_valid         (update_valid),
         .update_increment     (update_increment),
         .phase_event_valid    (phase_event_valid),
         .phase_event_position (phase_event_position),
         .phase_event_phase    (phase_event_phase),
+        .phase_event_step     (phase_event_step),
         .block_phase          (block_phase),
         .clock_enable         (estimator_clock_enable)
     );
@@ -278,6 +284,7 @@ module carrier_recovery #(
         .phase_event_valid    (phase_event_valid),
         .phase_event_position (phase_event_position),
         .phase_event_phase    (phase_event_phase),
+        .phase_event_step     (phase_event_step),
         .out_valid            (out_valid),
         .out_i                (out_i),
         .out_q                (out_q),

@@ -4,7 +4,10 @@
 // and the frequency sum. The weighted sum of the nine lag sums is taken in the
 // equivalent order sum z_k conj(Y_k), with Y_k = sum w_m z_(k-m) kept from the
 // earlier pilots of the block, which is one complex product a pilot and the same
-// integer. One CORDIC takes the frequency sum and, an edge later, the phase sum.
+// integer. One CORDIC takes the frequency sum and, two edges earlier, the phase
+// sum, each normalized to 18 bits. A block's event carries the step to the next
+// node, which needs that node's smoothed phase and so the node after it, so two
+// blocks wait for their events.
 
 module pilot_estimator (
     input               clk,
@@ -13,17 +16,20 @@ module pilot_estimator (
     input               derotated_valid,
     input  signed [9:0] derotated_i,
     input  signed [9:0] derotated_q,
+    input        [15:0] derotated_phase,
     input               pilot_valid,
     input        [5:0]  pilot_index,
     input               data_start,
     input        [15:0] loop_gain,
     input        [3:0]  update_blocks,
     input               clear,
+    input               locked,
     output logic        update_valid,
     output logic [31:0] update_increment,
     output logic        phase_event_valid,
     output logic [13:0] phase_event_position,
     output logic [15:0] phase_event_phase,
+    output logic [21:0] phase_event_step,
     output logic [15:0] block_phase,
     output logic        clock_enable
 );
@@ -32,8 +38,11 @@ module pilot_estimator (
     localparam logic [13:0] LAST_POSITION = 14'(POSITIONS - 1);
     localparam logic [5:0] LAST_PILOT = 6'd35;
     localparam logic [5:0] NODE_PILOT = 6'd18;
+    localparam int PILOT_PERIOD = 1476;
     localparam int LAGS = 9;
     localparam int SUM_WIDTH = 30;
+    localparam int CORDIC_WIDTH = 18;
+    localparam int SHIFT_WIDTH = $clog2(SUM_WIDTH);
 
     // Scrambling code 0. The second pair starts 131,072 steps ahead of the first.
     localparam logic [17:0] X_START = 18'h00001;
@@ -59,11 +68,13 @@ module pilot_estimator (
     logic              symbol_valid;
     logic signed [9:0] symbol_i;
     logic signed [9:0] symbol_q;
+    logic [15:0]       symbol_phase;
     logic [13:0]       symbol_position;
 
     always_ff @(posedge clk) begin
         symbol_i <= derotated_i;
         symbol_q <= derotated_q;
+        symbol_phase <= derotated_phase;
     end
 
     always_ff @(posedge clk or negedge reset_n) begin
@@ -141,6 +152,7 @@ module pilot_estimator (
     logic              first_b;
     logic              last_b;
     logic [13:0]       node_position;
+    logic [15:0]       node_phase;
 
     always_ff @(posedge gated_clk) begin
         pilot_i_b <= symbol_i;
@@ -150,6 +162,7 @@ module pilot_estimator (
         last_b <= last_pilot;
         if (member && pilot_index == NODE_PILOT) begin
             node_position <= symbol_position;
+            node_phase <= symbol_phase;
         end
     end
 
@@ -308,11 +321,10 @@ module pilot_estimator (
     // sequence flags
     // The frequency update is killed by a clear at every stage. The block phase is
     // not, because its block was complete before F changed.
-    logic        update_start;
-    logic [8:0]  update_sequence;
-    logic        phase_start;
-    logic [11:0] phase_sequence;
-    logic        event_live;
+    logic       update_start;
+    logic [8:0] update_sequence;
+    logic       phase_start;
+    logic [6:0] phase_sequence;
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -327,7 +339,6 @@ module pilot_estimator (
             update_valid <= 1'b0;
             phase_start <= 1'b0;
             phase_sequence <= '0;
-            phase_event_valid <= 1'b0;
         end else begin
             pilot_b <= member;
             counted_b <= counted;
@@ -339,31 +350,51 @@ module pilot_estimator (
             update_sequence <= {update_sequence[7:0], update_start} & ~{9{clear}};
             update_valid <= update_sequence[8] && !clear;
             phase_start <= pilot_c && last_c;
-            phase_sequence <= {phase_sequence[10:0], phase_start};
-            phase_event_valid <= phase_sequence[11] && event_live;
+            phase_sequence <= {phase_sequence[5:0], phase_start};
         end
     end
 
     // CORDIC, frequency sum in on edge t + 12 and the phase sum on t + 10
     // The phase sum goes in on the first edge after it is complete, because the
-    // next block may start on the following symbol and overwrite it.
-    logic signed [SUM_WIDTH-1:0] cordic_x;
-    logic signed [SUM_WIDTH-1:0] cordic_y;
-    logic [15:0]                 angle;
-    logic                        cordic_valid;
+    // next block may start on the following symbol and overwrite it. Either sum
+    // is normalized to 18 bits in the cycle that loads it: shifted left so far
+    // that one of x and y just fits, or right until both fit. The shift is the
+    // width of the wider of the two, less one.
+    logic signed [SUM_WIDTH-1:0]             source_x;
+    logic signed [SUM_WIDTH-1:0]             source_y;
+    logic        [SUM_WIDTH-2:0]             sign_change;
+    logic        [SHIFT_WIDTH-1:0]           shift;
+    logic signed [SUM_WIDTH+CORDIC_WIDTH-2:0] extended_x;
+    logic signed [SUM_WIDTH+CORDIC_WIDTH-2:0] extended_y;
+    logic signed [CORDIC_WIDTH-1:0]          cordic_x;
+    logic signed [CORDIC_WIDTH-1:0]          cordic_y;
+    logic        [15:0]                      angle;
+    logic                                    cordic_valid;
 
-    always_ff @(posedge gated_clk) begin
-        if (update_start) begin
-            cordic_x <= total_i;
-            cordic_y <= total_q;
-        end else begin
-            cordic_x <= SUM_WIDTH'(phase_sum_i);
-            cordic_y <= SUM_WIDTH'(phase_sum_q);
+    assign source_x = update_start ? total_i : SUM_WIDTH'(phase_sum_i);
+    assign source_y = update_start ? total_q : SUM_WIDTH'(phase_sum_q);
+    assign sign_change = (source_x[SUM_WIDTH-2:0] ^ source_x[SUM_WIDTH-1:1])
+        | (source_y[SUM_WIDTH-2:0] ^ source_y[SUM_WIDTH-1:1]);
+
+    always_comb begin
+        shift = '0;
+        for (int k = 0; k < SUM_WIDTH - 1; k++) begin
+            if (sign_change[k]) begin
+                shift = SHIFT_WIDTH'(k + 1);
+            end
         end
     end
 
+    assign extended_x = {source_x, (CORDIC_WIDTH-1)'(0)};
+    assign extended_y = {source_y, (CORDIC_WIDTH-1)'(0)};
+
+    always_ff @(posedge gated_clk) begin
+        cordic_x <= CORDIC_WIDTH'(extended_x >>> shift);
+        cordic_y <= CORDIC_WIDTH'(extended_y >>> shift);
+    end
+
     cordic_vectoring #(
-        .WIDTH(SUM_WIDTH)
+        .WIDTH(CORDIC_WIDTH)
     ) u_cordic_vectoring (
         .clk(gated_clk),
         .input_valid(update_sequence[0]),
@@ -386,60 +417,217 @@ module pilot_estimator (
         update_increment <= 32'($signed(angle_arrived) * $signed({1'b0, loop_gain}));
     end
 
-    // block phase smoothing, edges t + 17 to t + 22
-    // The pending block waits for the next block's phase, and it is replaced
-    // when its own event leaves. The first block after reset stands in for its
-    // own predecessor.
-    logic               phase_valid;
-    logic               before_valid;
-    logic [15:0]        pending_phase;
-    logic [13:0]        pending_node;
-    logic [15:0]        before_phase;
-    logic [15:0]        next_phase;
-    logic signed [15:0] step_before;
-    logic signed [15:0] step_after;
-    logic signed [16:0] step_sum;
-    logic [15:0]        smoothed_phase;
+    // waiting blocks
+    // A block's event needs the smoothed phase of the next block, and that needs
+    // the block after next, so two blocks wait here: the older with its
+    // smoothed phase, the newer with its raw phase. psi is the phase plus the
+    // carrier phase at the node.
+    logic        older_valid;
+    logic [13:0] older_node;
+    logic [15:0] older_psi;
+    logic [15:0] older_smoothed;
+    logic        newer_valid;
+    logic        newer_spaced;
+    logic [13:0] newer_node;
+    logic [15:0] newer_theta;
+    logic [15:0] newer_psi;
 
-    assign step_before = (before_valid ? before_phase : pending_phase) - pending_phase;
-    assign step_after = angle - pending_phase;
-    assign smoothed_phase = pending_phase + 16'(step_sum >>> 2);
+    // block arrival, edge t + 17
+    logic [15:0] arrived_theta;
+    logic [15:0] arrived_psi;
+    logic [13:0] arrived_node;
+    logic        arrived_spaced;
+    logic [1:0]  arrival;
 
-    always_ff @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            phase_valid <= 1'b0;
-            before_valid <= 1'b0;
-            event_live <= 1'b0;
-        end else begin
-            if (phase_sequence[6]) begin
-                event_live <= phase_valid;
-            end
-            if (phase_sequence[11]) begin
-                phase_valid <= 1'b1;
-                before_valid <= phase_valid;
+    always_ff @(posedge gated_clk) begin
+        if (phase_sequence[6]) begin
+            arrived_theta <= angle;
+            arrived_psi <= angle + node_phase;
+            arrived_node <= node_position;
+            arrived_spaced <= node_distance(node_position, newer_node) == 14'(PILOT_PERIOD);
+        end
+    end
+
+    function automatic logic [13:0] node_distance(input logic [13:0] later, input logic [13:0] earlier);
+        logic [14:0] difference;
+        difference = {1'b0, later} - {1'b0, earlier};
+        node_distance = difference[14] ? 14'(difference + 15'(POSITIONS)) : difference[13:0];
+    endfunction
+
+    // smoothing of the newer block, edge t + 18
+    // Only a block with both neighbours one pilot period away is smoothed.
+    logic [13:0] bend;
+    logic [15:0] smoothed;
+
+    assign bend = 14'((older_psi - {newer_psi[14:0], 1'b0} + arrived_psi) >> 2);
+
+    always_ff @(posedge gated_clk) begin
+        if (arrival[0]) begin
+            if (older_valid && newer_spaced && arrived_spaced) begin
+                smoothed <= newer_theta + {{2{bend[13]}}, bend};
+            end else begin
+                smoothed <= newer_theta;
             end
         end
     end
 
+    // event start, edge t + 19 or after a loss of lock
+    // The older block's event goes to the divider, with the step to the newer
+    // block. On a loss of lock the newer block stands unsmoothed, and it is then
+    // pushed itself with step 0.
+    logic        flush_pending;
+    logic        flush_go;
+    logic        flush_start;
+    logic        then_newer;
+    logic        event_start;
+    logic        locked_before;
+    logic        busy;
+    logic [15:0] difference;
+    logic [15:0] magnitude;
+
+    assign event_start = (arrival[1] || flush_start) && older_valid;
+    assign difference = (flush_start ? newer_theta : smoothed) - older_smoothed;
+    assign magnitude = difference[15] ? -difference : difference;
+
     always_ff @(posedge gated_clk) begin
-        if (phase_sequence[6]) begin
-            next_phase <= angle;
-            step_sum <= 17'(step_before) + 17'(step_after);
+        if (arrival[1]) begin
+            older_node <= newer_node;
+            older_psi <= newer_psi;
+            older_smoothed <= smoothed;
+            newer_node <= arrived_node;
+            newer_theta <= arrived_theta;
+            newer_psi <= arrived_psi;
         end
-        if (phase_sequence[11]) begin
-            phase_event_phase <= smoothed_phase;
-            phase_event_position <= pending_node;
-            pending_phase <= next_phase;
-            pending_node <= node_position;
-            before_phase <= pending_phase;
+    end
+
+    // divider, edges t + 20 to t + 30
+    // The step is |difference| x 65536 / D, truncated, with the sign of the
+    // difference, two quotient bits a cycle. The division starts with the top
+    // ten bits of the dividend as its remainder, which is exact for D above 512.
+    // A quotient of 22 bits or more is held at the largest step. Nodes within a
+    // lock are at least 1,476 apart, which keeps every real step below that.
+    localparam int QUOTIENT_WIDTH = 22;
+    localparam int DIVIDE_CYCLES = QUOTIENT_WIDTH / 2;
+
+    logic [3:0]                divide_count;
+    logic                      push_divided;
+    logic                      push_newer;
+    logic [13:0]               event_node;
+    logic [15:0]               event_phase;
+    logic                      event_negative;
+    logic                      event_overflow;
+    logic [13:0]               divisor;
+    logic [13:0]               remainder;
+    logic [QUOTIENT_WIDTH-1:0] quotient;
+    logic [14:0]               trial_high;
+    logic [13:0]               remainder_high;
+    logic [14:0]               trial_low;
+    logic [13:0]               distance;
+    logic [20:0]               step_magnitude;
+
+    assign distance = node_distance(newer_node, older_node);
+    assign trial_high = {remainder, quotient[QUOTIENT_WIDTH-1]} - {1'b0, divisor};
+    assign remainder_high = trial_high[14] ? {remainder[12:0], quotient[QUOTIENT_WIDTH-1]} : trial_high[13:0];
+    assign trial_low = {remainder_high, quotient[QUOTIENT_WIDTH-2]} - {1'b0, divisor};
+    assign step_magnitude = event_overflow ? '1 : quotient[20:0];
+
+    always_ff @(posedge gated_clk) begin
+        if (event_start) begin
+            event_node <= older_node;
+            event_phase <= older_smoothed;
+            event_negative <= difference[15];
+            event_overflow <= 14'(magnitude[15:5]) >= distance;
+            divisor <= distance;
+            remainder <= 14'(magnitude[15:6]);
+            quotient <= {magnitude[5:0], 16'd0};
+        end else if (divide_count != 4'd0) begin
+            remainder <= trial_low[14] ? {remainder_high[12:0], quotient[QUOTIENT_WIDTH-2]} : trial_low[13:0];
+            quotient <= {quotient[QUOTIENT_WIDTH-3:0], !trial_high[14], !trial_low[14]};
+        end
+    end
+
+    // phase event
+    always_ff @(posedge gated_clk) begin
+        if (push_divided) begin
+            phase_event_position <= event_node;
+            phase_event_phase <= event_phase;
+            phase_event_step <= event_negative ? -22'(step_magnitude) : 22'(step_magnitude);
+        end else if (push_newer) begin
+            phase_event_position <= newer_node;
+            phase_event_phase <= newer_theta;
+            phase_event_step <= '0;
         end
     end
 
     always_ff @(posedge gated_clk or negedge reset_n) begin
         if (!reset_n) begin
             block_phase <= '0;
-        end else if (phase_sequence[11] && event_live) begin
-            block_phase <= smoothed_phase;
+        end else if (push_divided) begin
+            block_phase <= event_phase;
+        end else if (push_newer) begin
+            block_phase <= newer_theta;
+        end
+    end
+
+    // event control
+    // A loss of lock waits until every block whose last pilot was counted has
+    // reached the waiting pair and the divider is free.
+    assign busy = pilot_valid
+        || pilot_b
+        || pilot_c
+        || phase_start
+        || (|phase_sequence)
+        || (|arrival)
+        || (divide_count != 4'd0)
+        || push_divided
+        || push_newer
+        || flush_start;
+    assign flush_go = flush_pending && !busy;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            arrival <= '0;
+            locked_before <= 1'b0;
+            flush_pending <= 1'b0;
+            flush_start <= 1'b0;
+            then_newer <= 1'b0;
+            older_valid <= 1'b0;
+            newer_valid <= 1'b0;
+            newer_spaced <= 1'b0;
+            divide_count <= '0;
+            push_divided <= 1'b0;
+            push_newer <= 1'b0;
+            phase_event_valid <= 1'b0;
+        end else begin
+            arrival <= {arrival[0], phase_sequence[6]};
+            locked_before <= locked;
+            flush_pending <= (locked_before && !locked) || (flush_pending && !flush_go);
+            flush_start <= flush_go;
+
+            if (flush_start) begin
+                older_valid <= 1'b0;
+                newer_valid <= 1'b0;
+            end else if (arrival[1]) begin
+                older_valid <= newer_valid;
+                newer_valid <= 1'b1;
+                newer_spaced <= arrived_spaced;
+            end
+
+            if (event_start) begin
+                divide_count <= 4'(DIVIDE_CYCLES);
+            end else if (divide_count != 4'd0) begin
+                divide_count <= divide_count - 4'd1;
+            end
+
+            if (flush_start) begin
+                then_newer <= older_valid;
+            end else if (push_newer) begin
+                then_newer <= 1'b0;
+            end
+
+            push_divided <= divide_count == 4'd1;
+            push_newer <= (push_divided && then_newer) || (flush_start && newer_valid && !older_valid);
+            phase_event_valid <= push_divided || push_newer;
         end
     end
 
@@ -458,7 +646,12 @@ module pilot_estimator (
                 || update_start
                 || (|update_sequence)
                 || phase_start
-                || (|phase_sequence);
+                || (|phase_sequence)
+                || (|arrival)
+                || (divide_count != 4'd0)
+                || push_divided
+                || flush_go
+                || flush_start;
         end
     end
 
@@ -467,5 +660,9 @@ module pilot_estimator (
     assert property (@(posedge clk) update_start |-> $past(counted && last_pilot, 5));
     assert property (@(posedge clk) update_valid |-> $past(update_start, 10));
     assert property (@(posedge clk) update_sequence[6] |-> cordic_valid);
+
+    // Blocks are at least 36 cycles apart, so a division ends before the next
+    // one starts.
+    assert property (@(posedge clk) event_start |-> divide_count == 4'd0 && !push_divided);
 
 endmodule

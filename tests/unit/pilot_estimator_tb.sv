@@ -7,12 +7,14 @@ module pilot_estimator_tb;
     logic              derotated_valid = 1'b0;
     logic signed [9:0] derotated_i = '0;
     logic signed [9:0] derotated_q = '0;
+    logic [15:0]       derotated_phase = '0;
     logic              pilot_valid = 1'b0;
     logic [5:0]        pilot_index = '0;
     logic              data_start = 1'b0;
-    logic [15:0]       loop_gain = 16'd13107;
+    logic [15:0]       loop_gain = 16'd3277;
     logic [3:0]        update_blocks = 4'd4;
     logic              clear = 1'b0;
+    logic              locked = 1'b0;
     logic              other_enable = 1'b0;
 
     logic              update_valid;
@@ -20,6 +22,7 @@ module pilot_estimator_tb;
     logic              phase_event_valid;
     logic [13:0]       phase_event_position;
     logic [15:0]       phase_event_phase;
+    logic [21:0]       phase_event_step;
     logic [15:0]       block_phase;
     logic              clock_enable;
 
@@ -42,17 +45,20 @@ module pilot_estimator_tb;
         .derotated_valid(derotated_valid),
         .derotated_i(derotated_i),
         .derotated_q(derotated_q),
+        .derotated_phase(derotated_phase),
         .pilot_valid(pilot_valid),
         .pilot_index(pilot_index),
         .data_start(data_start),
         .loop_gain(loop_gain),
         .update_blocks(update_blocks),
         .clear(clear),
+        .locked(locked),
         .update_valid(update_valid),
         .update_increment(update_increment),
         .phase_event_valid(phase_event_valid),
         .phase_event_position(phase_event_position),
         .phase_event_phase(phase_event_phase),
+        .phase_event_step(phase_event_step),
         .block_phase(block_phase),
         .clock_enable(clock_enable)
     );
@@ -65,31 +71,34 @@ module pilot_estimator_tb;
     bit done = 1'b0;
     logic [15:0] last_block_phase = '0;
     logic [1:0]  pilot_delay = '0;
-    logic [31:0] word [0:9];
+    logic [31:0] word [0:11];
 
     // one line per edge, the values registered on it
     always @(posedge clk) begin
         if (reset_n) begin
             edge_index <= edge_index + 1;
-            fields = $fscanf(stimulus, "%h %h %h %h %h %h %h %h %h %h\n",
-                             word[0], word[1], word[2], word[3], word[4],
-                             word[5], word[6], word[7], word[8], word[9]);
-            if (fields != 10) begin
-                for (int k = 0; k < 10; k++) word[k] = '0;
-                word[6] = 32'd13107;
-                word[7] = 32'd4;
+            fields = $fscanf(stimulus, "%h %h %h %h %h %h %h %h %h %h %h %h\n",
+                             word[0], word[1], word[2], word[3], word[4], word[5],
+                             word[6], word[7], word[8], word[9], word[10], word[11]);
+            if (fields != 12) begin
+                for (int k = 0; k < 12; k++) word[k] = '0;
+                word[7] = 32'd3277;
+                word[8] = 32'd4;
+                word[10] = 32'(locked);
                 done = 1'b1;
             end
             derotated_valid <= word[0][0];
             derotated_i <= word[1][9:0];
             derotated_q <= word[2][9:0];
-            pilot_valid <= word[3][0];
-            pilot_index <= word[4][5:0];
-            data_start <= word[5][0];
-            loop_gain <= word[6][15:0];
-            update_blocks <= word[7][3:0];
-            clear <= word[8][0];
-            other_enable <= word[9][0];
+            derotated_phase <= word[3][15:0];
+            pilot_valid <= word[4][0];
+            pilot_index <= word[5][5:0];
+            data_start <= word[6][0];
+            loop_gain <= word[7][15:0];
+            update_blocks <= word[8][3:0];
+            clear <= word[9][0];
+            locked <= word[10][0];
+            other_enable <= word[11][0];
             pilot_delay <= {pilot_delay[0], pilot_valid};
         end
     end
@@ -101,7 +110,8 @@ module pilot_estimator_tb;
                 $display("U %0d %08x", edge_index, update_increment);
             end
             if (phase_event_valid) begin
-                $display("V %0d %0d %04x", edge_index, phase_event_position, phase_event_phase);
+                $display("V %0d %0d %04x %0d", edge_index, phase_event_position, phase_event_phase,
+                         $signed(phase_event_step));
             end
             if (block_phase != last_block_phase) begin
                 $display("B %0d %04x", edge_index, block_phase);
@@ -130,7 +140,7 @@ module pilot_estimator_tb;
         #1 reset_n = 1'b1;
         wait (done);
         tail = 0;
-        while (tail < 40) begin
+        while (tail < 200) begin
             @(posedge clk);
             tail++;
         end
