@@ -7,7 +7,7 @@
 // new header, past the symbols that have already gone by.
 
 module frame_timing #(
-    parameter int CORRELATOR_TERMS = 64
+    parameter int CORRELATOR_TERMS = 40
 ) (
     input               clk,
     input               gated_clk,
@@ -39,6 +39,7 @@ module frame_timing #(
     localparam logic [10:0] LAST_PERIOD = 11'(PILOT_PERIOD - 1);
     localparam logic [10:0] FIRST_PILOT = 11'(DATA_LENGTH);
     localparam logic [16:0] TERMS = 17'(CORRELATOR_TERMS);
+    localparam logic [9:0] LEAST_SLOTS = 10'd17;
 
     // decision strobe
     // The first derotated symbol after reset follows no decided symbol.
@@ -143,7 +144,8 @@ module frame_timing #(
 
     // captured slot count and geometry
     // The geometry is ready two edges after the start, long before the body of
-    // the frame or the next window.
+    // the frame or the next window. Fewer than 17 slots would leave the frame
+    // without a pilot block, so such a count is taken as 17.
     logic [9:0]  slots_minus_one;
     logic [5:0]  pilot_blocks;
     logic [4:0]  last_slots;
@@ -161,7 +163,7 @@ module frame_timing #(
             frame_count <= '0;
         end else if (frame_start) begin
             frame_event_position <= start_position[14] ? 14'(start_position + 15'(POSITIONS)) : start_position[13:0];
-            frame_event_slots <= (frame_slots == 10'd0) ? 10'd1 : frame_slots;
+            frame_event_slots <= (frame_slots < LEAST_SLOTS) ? LEAST_SLOTS : frame_slots;
             frame_count <= frame_count + 16'd1;
         end
     end

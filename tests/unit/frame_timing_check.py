@@ -24,7 +24,7 @@ from model.carrier_recovery_model import (POSITION_MODULUS, CarrierRecoveryModel
                                           FrameTiming, frame_length, effective_slots)
 from model.transmitter import Transmitter, random_gaps  # noqa: E402
 
-TERMS = 64
+TERMS = 40
 DEROTATED_LATENCY = 5
 DECISION_DELAY = 2
 
