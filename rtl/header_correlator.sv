@@ -5,7 +5,7 @@
 // the peak's sum from the vectoring CORDIC.
 
 module header_correlator #(
-  parameter int CORRELATOR_TERMS = 64
+  parameter int CORRELATOR_TERMS = 40
 ) (
   input  logic               clk,
   input  logic               gated_clk,

@@ -7,7 +7,7 @@
 // qualifies the read data on the way back.
 
 module register_port #(
-    parameter int CORRELATOR_TERMS = 64
+    parameter int CORRELATOR_TERMS = 40
 ) (
     input  logic        reg_clk,
     input  logic        reg_reset_n,
@@ -203,7 +203,7 @@ module register_port #(
         if (!reset_n) begin
             frame_slots <= 10'd360;
             peak_threshold <= 18'd2048;
-            loop_gain <= 16'd13107;
+            loop_gain <= 16'd3277;
             update_blocks <= 4'd4;
             miss_limit <= 4'd3;
             reference_bits <= REFERENCE_RESET[CORRELATOR_TERMS-1:0];

@@ -21,13 +21,13 @@ runs=(
 )
 
 status=0
-for terms in 64 40 80; do
+for terms in 40 64 80; do
     build=$work/terms_$terms
     verilator --binary --timing -j 2 -Wno-fatal -Wno-ZERODLY -Wno-SYMRSVDWORD \
         --top-module register_port_tb -GCORRELATOR_TERMS=$terms -Mdir "$build" \
         "${sources[@]}" > "$build.build.log" 2>&1
     for plusargs in "${runs[@]}"; do
-        if [ "$terms" != 64 ] && [ "$plusargs" != "${runs[0]}" ]; then
+        if [ "$terms" != 40 ] && [ "$plusargs" != "${runs[0]}" ]; then
             continue
         fi
         log=$build/run_$(echo "$plusargs" | tr -d '+' | tr ' =' '_,').log

@@ -2,7 +2,7 @@
 `timescale 1ns / 1ps
 
 module register_port_tb #(
-    parameter int CORRELATOR_TERMS = 64
+    parameter int CORRELATOR_TERMS = 40
 );
 
 
@@ -164,7 +164,7 @@ module register_port_tb #(
         model[ID] = 32'h4352_0001;
         model[FRAME_SLOTS] = 360;
         model[PEAK_THRESHOLD] = 2048;
-        model[LOOP_GAIN] = 13107;
+        model[LOOP_GAIN] = 3277;
         model[UPDATE_BLOCKS] = 4;
         model[MISS_LIMIT] = 3;
         model[HEADER_REF0] = 32'h8F2D_910F & reference_mask(0);
