@@ -2,9 +2,9 @@
 """Compare cordic_vectoring with the model's arctangent.
 
 Every vector at widths 8 and 10, and corner and random vectors at the widths the
-design uses (12 for the block phase, 18 for the correlator, 30 for the frequency
-sum) and at the default of 32. The narrowed y widths rest on a bound that the
-exhaustive widths check in full.
+design uses (17 for the correlator at 40 and 64 terms, 18 for the correlator at
+80 terms and for the estimator's normalized sums) and at the default of 32. The
+narrowed y widths rest on a bound that the exhaustive widths check in full.
 """
 import os
 import random
@@ -105,7 +105,7 @@ def main():
     if any(reference_angle(x, y) != model(x, y) % 65536 for x, y in vectors(12, 3, 3000)):
         print("the model's arctangent differs from the plan's iteration")
         return 1
-    runs = ((8, None), (10, None), (12, 20000), (18, 30000), (30, 60000), (32, 30000))
+    runs = ((8, None), (10, None), (17, 30000), (18, 60000), (32, 30000))
     results = [run_width(width, count, model) for width, count in runs]
     passed = sum(results)
     print("%d passed, %d failed" % (passed, len(results) - passed))
