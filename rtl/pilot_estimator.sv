@@ -503,9 +503,10 @@ module pilot_estimator (
     // divider, edges t + 20 to t + 30
     // The step is |difference| x 65536 / D, truncated, with the sign of the
     // difference, two quotient bits a cycle. The division starts with the top
-    // ten bits of the dividend as its remainder, which is exact for D above 512.
-    // A quotient of 22 bits or more is held at the largest step. Nodes within a
-    // lock are at least 1,476 apart, which keeps every real step below that.
+    // ten bits of the dividend as its remainder. Where the first trial
+    // subtraction already succeeds, the quotient has 22 bits or more, and the
+    // step is held at its largest value. Nodes within a lock are at least 1,476
+    // apart, which keeps every real step below that.
     localparam int QUOTIENT_WIDTH = 22;
     localparam int DIVIDE_CYCLES = QUOTIENT_WIDTH / 2;
 
@@ -536,11 +537,13 @@ module pilot_estimator (
             event_node <= older_node;
             event_phase <= older_smoothed;
             event_negative <= difference[15];
-            event_overflow <= 14'(magnitude[15:5]) >= distance;
             divisor <= distance;
             remainder <= 14'(magnitude[15:6]);
             quotient <= {magnitude[5:0], 16'd0};
         end else if (divide_count != 4'd0) begin
+            if (divide_count == 4'(DIVIDE_CYCLES)) begin
+                event_overflow <= !trial_high[14];
+            end
             remainder <= trial_low[14] ? {remainder_high[12:0], quotient[QUOTIENT_WIDTH-2]} : trial_low[13:0];
             quotient <= {quotient[QUOTIENT_WIDTH-3:0], !trial_high[14], !trial_low[14]};
         end
