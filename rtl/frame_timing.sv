@@ -203,7 +203,7 @@ module frame_timing #(
         end else begin
             pilot_valid <= 1'b0;
             data_start <= 1'b0;
-            if (acquire || lost) begin
+            if (lost) begin
                 active <= 1'b0;
             end else if (frame_start) begin
                 active <= 1'b1;
@@ -231,6 +231,11 @@ module frame_timing #(
                         period_offset <= period_offset + 11'd1;
                     end
                 end
+            end
+            // A register write of the frequency leaves the symbol derotated
+            // before it in its frame, so the stream stops after that symbol.
+            if (acquire) begin
+                active <= 1'b0;
             end
         end
     end

@@ -169,6 +169,13 @@ def synthetic_case(seed, symbols, slot_choices, gap, long_frames=False):
     if not long_frames:
         for _ in range(3):
             write_edges.add(rng.randint(1000, edge))
+        # one write on the edge that flags the last pilot of a block, which
+        # still belongs to its frame
+        first = min(write_edges)
+        before = reference(lines, decisions, derotated_edges, peaks, set())
+        last_pilots = [item[1] for item in before if item[0] == "P" and item[2] == 35 and item[1] < first]
+        if last_pilots:
+            write_edges.add(rng.choice(last_pilots))
     for w in write_edges:
         lines[w - 1].acquire = 1
     apply_peaks(lines, decisions, peaks, write_edges)
