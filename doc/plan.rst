@@ -266,11 +266,13 @@ The estimator pushes the phase event ``(c_k, s_k, step_k)`` with the node positi
 
 in 2^-32 turn per symbol, the division truncating toward zero. Within a frame
 ``D`` is 1,476, and across a header it is longer. The step needs ``s_(k+1)``, whose
-smoothing needs ``theta_(k+2)``, so the event of block ``k`` is pushed 22 cycles
+smoothing needs ``theta_(k+2)``, so the event of block ``k`` is pushed within 64 cycles
 after the last pilot of block ``k + 2`` is sampled, at most about 4,500 symbols
-after its node and well ahead of the read side. When frame timing leaves the
-locked state, two blocks are waiting. On the next edge, or as soon as its phase
-is ready, the older is pushed with its smoothed phase and a step toward the newer's
+after its node and well ahead of the read side. A step that would not fit in 22
+bits (only for nodes closer than a pilot period, which lock never gives) is held
+at the largest value of its sign. When frame timing leaves the
+locked state, two blocks are waiting. Within 64 cycles of the loss, or of the
+last pilot of the newer block if that comes later, the older is pushed with its smoothed phase and a step toward the newer's
 unsmoothed phase, and then the newer with ``s = theta`` and step 0.
 
 Slot buffer

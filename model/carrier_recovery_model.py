@@ -487,11 +487,19 @@ def smooth(before, block, after):
     return (block.theta + bend) & 0xFFFF
 
 
+STEP_LIMIT = (1 << 21) - 1
+
+
 def slope(block, following):
     """Phase step per symbol from one node to the next, in 2^-32 turn, truncated."""
     distance = (following.node - block.node) % POSITION_MODULUS
     difference = wrap16(following.smoothed - block.smoothed)
-    step = abs(difference) * 65536 // distance
+    # The step port is 22 bits, so a node pair closer than a pilot period
+    # (never seen while locked) saturates, as the RTL does.
+    if distance == 0:
+        step = STEP_LIMIT
+    else:
+        step = min(abs(difference) * 65536 // distance, STEP_LIMIT)
     return step if difference >= 0 else -step
 
 
