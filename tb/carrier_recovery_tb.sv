@@ -4,7 +4,7 @@
 module carrier_recovery_tb;
 
     localparam int SYMBOL_DEPTH = 32768;
-    localparam int CONTROL_DEPTH = 4096;
+    localparam int CONTROL_DEPTH = 16384;
     localparam int READ_DELAY = 8846;
     localparam int OUTPUT_DELAY = 10;
     localparam int ACK_LIMIT = 40;
@@ -123,8 +123,9 @@ module carrier_recovery_tb;
         end
     end
 
-    // The register clock starts off a picosecond grid that the core clock edges
-    // never meet, so no bench event shares a time step with a core clock edge.
+    // The register clock and the bench's asynchronous events sit on a
+    // picosecond grid that the core clock edges never meet at 8.695 ns, so no
+    // reset or register port event shares a time step with a core clock edge.
     initial begin
         reg_clk = 1'b0;
         #3.101;
@@ -166,7 +167,6 @@ module carrier_recovery_tb;
     int sample_edge [0:SYMBOL_DEPTH];
     bit due_valid [0:15];
     int due_index [0:15];
-    int last_due;
 
     always @(posedge clk) begin
         int slot;
@@ -493,9 +493,8 @@ module carrier_recovery_tb;
         endcase
     endtask
 
-    // Plays the loaded segment up to symbol `stop` (all of it when negative),
-    // or until a reset aborts it.
-    task automatic play(input int stop);
+    // Plays the loaded segment to its end, or until a reset aborts it.
+    task automatic play();
         int entry;
         logic [135:0] word;
         play_symbol = 0;
@@ -505,7 +504,7 @@ module carrier_recovery_tb;
             if (entry <= control_count && int'(word[135:112]) <= play_symbol) begin
                 operate(word);
                 entry = entry + 1;
-            end else if (play_symbol < symbol_count && (stop < 0 || play_symbol < stop)) begin
+            end else if (play_symbol < symbol_count) begin
                 drive(1'b1, symbols[play_symbol + 1]);
                 play_symbol = play_symbol + 1;
             end else begin
@@ -545,13 +544,20 @@ module carrier_recovery_tb;
         release_core_reset();
     endtask
 
+    // A segment normally starts after a core reset of its own. One that follows
+    // a reset in traffic starts without, so that state the reset missed shows.
     task automatic start_segment(input string name);
         core_reset();
+        begin_segment(name);
+    endtask
+
+    task automatic begin_segment(input string name);
         load_segment(name);
         clear_input_side();
         out_count = 0;
         abort_play = 1'b0;
         play_started = 1'b0;
+        play_symbol = 0;
         latency_tag = -1;
         window_start = -1;
         window_end = -1;
@@ -566,9 +572,28 @@ module carrier_recovery_tb;
         $display("segment %s: %0d symbols in, %0d outputs compared", segment, sample_count, out_count);
     endtask
 
+    // Core reset `delay` cycles after symbol `symbol` is driven. A long reset
+    // takes symbols that the core must drop; a short one is a few ns wide.
+    task automatic reset_in_traffic(input int symbol, input int delay, input bit short_pulse);
+        wait (play_symbol > symbol || failed);
+        repeat (delay) @(negedge clk);
+        #1.002;
+        assert_core_reset();
+        if (short_pulse) begin
+            #6.001;
+        end else begin
+            drop_symbols(12);
+            repeat (4) @(negedge clk);
+            #1.002;
+        end
+        rst_n = 1'b1;
+        repeat (8) @(negedge clk);
+        ack_may_fall = 1'b0;
+    endtask
+
     task automatic run_segment(input string name);
         start_segment(name);
-        play(-1);
+        play();
         finish_segment();
     endtask
 
@@ -811,37 +836,74 @@ module carrier_recovery_tb;
         run_segment("acquire_small");
         run_segment("acquire_high");
         run_segment("acquire_collision");
+        run_segment("acquire_inverted");
+        run_segment("acquire_threshold");
+        run_segment("acquire_strong");
+        run_segment("partial_header");
         run_segment("acquire_large");
     endtask
 
     task automatic run_registers();
         register_map();
         run_segment("registers");
+        run_segment("short_frames");
     endtask
 
     task automatic run_core_reset();
-        // mid traffic, with the read side running
+        // mid traffic at the two handshake points, the second with the read
+        // side running
         start_segment("core_reset");
         fork
-            play(-1);
+            play();
         join_none
-        wait (play_symbol >= 9300 || failed);
+        wait (play_symbol >= 5000 || failed);
+        write_register(LOOP_GAIN, 32'h0000_2222);
+        core_reset_in_access(1, 1'b0, LOOP_GAIN, 32'd0, 32'h0000_2222, 32'd13107, 1'b1);
+
+        start_segment("core_reset");
+        fork
+            play();
+        join_none
+        wait (play_symbol >= 10012 || failed);
         core_reset_in_access(0, 1'b1, LOOP_GAIN, 32'h0000_4321, 32'd0, 32'd0, 1'b1);
         expect_register(LOOP_GAIN, 32'h0000_4321, 32'h0000_4321);
         expect_register(FRAME_SLOTS, 32'd360, 32'd360);
         expect_register(STATUS, 32'd0, 32'd0);
 
-        // mid traffic, before the read side starts
+        // Reset with most of a header in the correlator (frame 2 starts at
+        // symbol 3329), then a stream that starts inside a header, whose peak
+        // comes before the window has filled: stale products would move it.
         start_segment("core_reset");
         fork
-            play(-1);
+            play();
         join_none
-        wait (play_symbol >= 4000 || failed);
-        write_register(LOOP_GAIN, 32'h0000_2222);
-        core_reset_in_access(1, 1'b0, LOOP_GAIN, 32'd0, 32'h0000_2222, 32'd13107, 1'b1);
+        reset_in_traffic(3329 + 50, 0, 1'b0);
+        begin_segment("partial_header");
+        play();
+        finish_segment();
 
-        // the whole stream after the resets
-        run_segment("core_reset");
+        // A reset pulse of a few ns while the estimator works on the block of
+        // frame 3 (last pilot at symbol 6550), then the whole stream again.
+        start_segment("core_reset");
+        fork
+            play();
+        join_none
+        reset_in_traffic(17 + 3 * 1656 + 1565, 12, 1'b1);
+        begin_segment("core_reset");
+        play();
+        finish_segment();
+
+        // A reset pulse in the cycle of a peak decision: the symbol after the
+        // peak of frame 4 (symbol 6706) is sampled on the edge after it is
+        // driven, and the decision follows seven edges later.
+        start_segment("core_reset");
+        fork
+            play();
+        join_none
+        reset_in_traffic(17 + 4 * 1656 + 64 + 1, 8, 1'b1);
+        begin_segment("core_reset");
+        play();
+        finish_segment();
 
         // without traffic: the other access kinds and the first access after a reset
         write_register(LOOP_GAIN, 32'h0000_5151);
@@ -860,7 +922,7 @@ module carrier_recovery_tb;
         logic [31:0] value;
         start_segment("port_reset");
         fork
-            play(-1);
+            play();
         join_none
         wait (play_started || failed);
         while (port_busy) @(negedge reg_clk);
