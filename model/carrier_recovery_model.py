@@ -3,16 +3,19 @@
 Usage::
 
     model = CarrierRecoveryModel(frame_slots=360, peak_threshold=2048,
-                                 loop_gain=13107, update_blocks=4, miss_limit=3,
-                                 header_ref=HEADER_REF_RESET, correlator_terms=64,
-                                 nco_freq_writes=[(edge, value), ...])
+                                 loop_gain=3277, update_blocks=4, miss_limit=3,
+                                 header_ref=HEADER_REF_RESET, correlator_terms=40,
+                                 nco_freq_writes=[(edge, value), ...],
+                                 register_writes=[(edge, "loop_gain", value), ...])
     result = model.run(stimulus)
 
 ``stimulus[e]`` is the ``(valid, i, q)`` present at the input port on rising
 edge ``e``, with edge 0 the first edge after the core leaves reset. Register
 values apply from reset. ``nco_freq_writes`` lists register writes of NCO_FREQ
-as the edge on which ``F`` takes the value. The run continues past the stimulus
-with the input idle until nothing is left in flight.
+as the edge on which ``F`` takes the value. ``register_writes`` changes
+``frame_slots``, ``peak_threshold``, ``loop_gain``, ``update_blocks`` or
+``miss_limit`` from the given edge on. The run continues past the stimulus with
+the input idle until nothing is left in flight.
 
 ``run`` returns a ``Result`` whose lists hold named tuples:
 
@@ -28,36 +31,54 @@ with the input idle until nothing is left in flight.
   angle only while acquiring)
 * ``frame_events``: ``FrameEvent(edge, position, slots, kind)``, kind
   ``acquired``, ``retimed`` or ``flywheel``, edge the push edge
-* ``phase_events``: ``PhaseEvent(edge, position, phase)``, the smoothed block
-  phase pushed for the node at ``position``
-* ``block_phases``: ``BlockPhase(edge, node, theta)``, raw block phases
+* ``phase_events``: ``PhaseEvent(edge, position, phase, step)``, the smoothed
+  block phase pushed for the node at ``position`` and the signed step per symbol
+  to the next node
+* ``block_phases``: ``BlockPhase(edge, node, theta)``, raw block phases, edge
+  the one on which the phase is known
 * ``pilots``: ``Pilot(edge, position, index, z_i, z_q)``, descrambled 6-bit
   pilots, edge the sampling edge of the pilot
 * ``dropped_events``: ``DroppedEvent(edge, queue, position, value)``
 * ``lock``: ``LockChange(edge, locked)``
-* ``sample_edges``, ``nco_phase``, ``derotated``: per symbol since reset, the
-  sampling edge, the NCO phase ``P`` and the derotated ``(i, q)``
+* ``sample_edges``, ``nco_phase``, ``derotated``, ``derotated_phase``: per
+  symbol since reset, the sampling edge, the NCO phase ``P``, the derotated
+  ``(i, q)`` and ``P[31:16]``
 
-``Result.registers(edge)`` gives NCO_FREQ, STATUS and BLOCK_PHASE after an
-edge. STATUS counts a frame start from its push edge and reports the output
-running from the first out_valid.
+``Result.registers(edge)`` gives NCO_FREQ, STATUS, BLOCK_PHASE and the five
+written registers after an edge. STATUS counts a frame start from its push edge
+and reports the output running from the first out_valid.
 
 Positions are symbol counts modulo 11,808. Latencies the specification leaves
 open are fixed here: a frame event is pushed one edge after the peak decision
-that starts the frame, a phase event is pushed on edge ``t + 22`` after the last
-pilot of the following block was sampled on ``t``, and the read side takes
-events for symbol ``n`` on edge ``t + 5`` after symbol ``n + 8846`` was sampled
-on ``t``. An event is visible to the read side from the edge after its push, and
-a push finds its queue full if it held eight entries before that edge. A register
-write of NCO_FREQ on edge ``w`` wins over everything else on ``w``: it drops a
-peak decision made on ``w``, keeps every symbol sampled from ``w - 5`` on out of
-the estimator, and clears the lag sums, the block count and a partly received
-block. A frame started before ``w`` is still pushed. The seed clears the same
-estimator state on its own edge. Neither clears the block phase that waits for
-its following block. The CORDIC's two extra bits are taken as
-headroom, so the model shifts the unscaled inputs.
+that starts the frame, and the read side takes events for symbol ``n`` on edge
+``t + 5`` after symbol ``n + 8846`` was sampled on ``t``. An event is visible to
+the read side from the edge after its push, and a push finds its queue full if
+it held eight entries before that edge. FRAME_SLOTS, PEAK_THRESHOLD and
+MISS_LIMIT are read on the decision edge, UPDATE_BLOCKS on edge ``t + 5`` after
+the block's last pilot was sampled on ``t``, and LOOP_GAIN on edge ``t + 21``. A
+block count at or above UPDATE_BLOCKS gives an update, so lowering it below the
+count updates on the next block.
+
+The step of block ``k`` needs ``s_(k+1)``, and that needs ``theta_(k+2)`` when
+block ``k + 1`` is smoothed, so the event of block ``k`` is pushed on edge
+``t + 22`` after the last pilot of block ``k + 2`` was sampled on ``t``. When
+frame timing leaves lock on edge ``e``, the two blocks still waiting are pushed
+on edge ``e + 1``, or on the edge their phase is known if that is later: the
+older with its smoothed phase and the step to the newer, whose ``s`` is then
+``theta``, and the newer with ``theta`` and step 0. The first block after a
+loss of lock has no predecessor.
+
+A register write of NCO_FREQ on edge ``w`` wins over everything else on ``w``:
+it drops a peak decision made on ``w``, keeps every symbol sampled from
+``w - 5`` on out of the estimator, and clears the lag sums, the block count and
+a partly received block. A frame started before ``w`` is still pushed. The seed
+clears the same estimator state on its own edge, but not the blocks waiting for
+their events. The CORDIC's two extra bits are headroom. The estimator normalizes
+both of its arctangent inputs to 18 bits, and the correlator's sum goes in
+unscaled.
 """
 
+import bisect
 import math
 import operator
 from collections import deque, namedtuple
@@ -71,7 +92,8 @@ SLOT_LENGTH = 90
 PILOTS_PER_BLOCK = 36
 NODE_INDEX = 18
 QUEUE_DEPTH = 8
-STEP_SCALE = 45466
+MIN_SLOTS = 17
+NORMALIZED_LIMIT = 1 << 17
 
 HEADER_REF_RESET = 0x132415C22F3F8F2D910F
 START_OF_FRAME = 0x18D2E82
@@ -94,7 +116,7 @@ FrequencyWrite = namedtuple("FrequencyWrite", "edge kind value")
 DroppedWrite = namedtuple("DroppedWrite", "edge kind value reason")
 Peak = namedtuple("Peak", "edge position magnitude angle acquiring")
 FrameEvent = namedtuple("FrameEvent", "edge position slots kind")
-PhaseEvent = namedtuple("PhaseEvent", "edge position phase")
+PhaseEvent = namedtuple("PhaseEvent", "edge position phase step")
 BlockPhase = namedtuple("BlockPhase", "edge node theta")
 Pilot = namedtuple("Pilot", "edge position index z_i z_q")
 DroppedEvent = namedtuple("DroppedEvent", "edge queue position value")
@@ -151,6 +173,24 @@ def derotate(x, y, phase):
 def wrap16(value):
     value &= 0xFFFF
     return value - 0x10000 if value & 0x8000 else value
+
+
+def normalize(x, y):
+    """Scale (x, y) by the largest power of two that keeps both within 18 bits."""
+    if x == 0 and y == 0:
+        return x, y
+    shift = 0
+    while _fits(x << (shift + 1), y << (shift + 1)):
+        shift += 1
+    if shift:
+        return x << shift, y << shift
+    while not _fits(x >> shift, y >> shift):
+        shift += 1
+    return x >> shift, y >> shift
+
+
+def _fits(x, y):
+    return -NORMALIZED_LIMIT <= x < NORMALIZED_LIMIT and -NORMALIZED_LIMIT <= y < NORMALIZED_LIMIT
 
 
 def cordic_angle(x, y):
@@ -226,8 +266,7 @@ def symbol_kind(k, slots):
 
 
 def effective_slots(register):
-    slots = register & 0x3FF
-    return slots if slots else 1
+    return max(register & 0x3FF, MIN_SLOTS)
 
 
 # units
@@ -345,16 +384,17 @@ class PilotEstimator:
         self.blocks = 0
         self.block = None
         self.node = 0
-        self.theta_before = None
-        self.pending = None
+        self.node_phase = 0
+        self.waiting = []
 
     def clear(self):
         self.sums = [[0, 0] for _ in LAG_WEIGHTS]
         self.blocks = 0
         self.block = None
 
-    def pilot(self, index, scrambling_index, position, x, y):
-        """Take one derotated pilot; return (z, increment, block result)."""
+    def pilot(self, index, scrambling_index, position, x, y, phase=0):
+        """Take one derotated pilot and the top 16 bits of the NCO phase that
+        derotated it; return (z, update angle, block result)."""
         r = self.scrambling[scrambling_index]
         if r == 1:
             x, y = y, -x
@@ -372,6 +412,7 @@ class PilotEstimator:
         self.block.append((zi, zq))
         if index == NODE_INDEX:
             self.node = position
+            self.node_phase = phase
         if index != PILOTS_PER_BLOCK - 1:
             return (zi, zq), None, None
 
@@ -388,25 +429,78 @@ class PilotEstimator:
             self.sums[m - 1][1] += imag
         self.blocks += 1
 
-        increment = None
-        if self.update_blocks and self.blocks >= self.update_blocks:
-            weighted_i = sum(w * s[0] for w, s in zip(LAG_WEIGHTS, self.sums))
-            weighted_q = sum(w * s[1] for w, s in zip(LAG_WEIGHTS, self.sums))
-            beta = cordic_angle(weighted_i, weighted_q)
-            increment = (beta * self.loop_gain) & MASK32
+        beta = None
+        if self.blocks >= self.update_blocks:
+            if self.update_blocks:
+                weighted_i = sum(w * s[0] for w, s in zip(LAG_WEIGHTS, self.sums))
+                weighted_q = sum(w * s[1] for w, s in zip(LAG_WEIGHTS, self.sums))
+                beta = cordic_angle(*normalize(weighted_i, weighted_q))
             self.sums = [[0, 0] for _ in LAG_WEIGHTS]
             self.blocks = 0
 
-        theta = cordic_angle(sum(z[0] for z in block), sum(z[1] for z in block))
-        event = None
-        if self.pending is not None:
-            node, theta_k = self.pending
-            before = theta_k if self.theta_before is None else self.theta_before
-            smoothed = (theta_k + ((wrap16(before - theta_k) + wrap16(theta - theta_k)) >> 2)) & 0xFFFF
-            event = (node, smoothed)
-            self.theta_before = theta_k
-        self.pending = (self.node, theta)
-        return (zi, zq), increment, (self.node, theta, event)
+        theta = cordic_angle(*normalize(sum(z[0] for z in block), sum(z[1] for z in block)))
+        return (zi, zq), beta, (self.node, theta, self._complete(theta))
+
+    def _complete(self, theta):
+        """Smooth the block before this one and push the event of the one before that."""
+        waiting = self.waiting
+        waiting.append(BlockNode(self.node, theta, (theta + self.node_phase) & 0xFFFF))
+        if len(waiting) >= 2:
+            before = waiting[-3] if len(waiting) == 3 else None
+            waiting[-2].smoothed = smooth(before, waiting[-2], waiting[-1])
+        if len(waiting) < 3:
+            return None
+        first = waiting.pop(0)
+        return first.node, first.smoothed, slope(first, waiting[0])
+
+    def flush(self):
+        """Events of the blocks left waiting when frame timing leaves lock."""
+        events = []
+        waiting = self.waiting
+        if waiting:
+            last = waiting[-1]
+            last.smoothed = last.theta
+            if len(waiting) == 2:
+                events.append((waiting[0].node, waiting[0].smoothed, slope(waiting[0], last)))
+            events.append((last.node, last.theta, 0))
+        self.waiting = []
+        return events
+
+
+class BlockNode:
+    def __init__(self, node, theta, carrier):
+        self.node = node
+        self.theta = theta & 0xFFFF
+        self.carrier = carrier
+        self.smoothed = None
+
+
+def smooth(before, block, after):
+    """s_k from psi at three nodes 1,476 symbols apart; theta_k elsewhere."""
+    if before is None:
+        return block.theta
+    if (block.node - before.node) % POSITION_MODULUS != PILOT_PERIOD:
+        return block.theta
+    if (after.node - block.node) % POSITION_MODULUS != PILOT_PERIOD:
+        return block.theta
+    bend = wrap16(before.carrier - 2 * block.carrier + after.carrier) >> 2
+    return (block.theta + bend) & 0xFFFF
+
+
+STEP_LIMIT = (1 << 21) - 1
+
+
+def slope(block, following):
+    """Phase step per symbol from one node to the next, in 2^-32 turn, truncated."""
+    distance = (following.node - block.node) % POSITION_MODULUS
+    difference = wrap16(following.smoothed - block.smoothed)
+    # The step port is 22 bits, so a node pair closer than a pilot period
+    # (never seen while locked) saturates, as the RTL does.
+    if distance == 0:
+        step = STEP_LIMIT
+    else:
+        step = min(abs(difference) * 65536 // distance, STEP_LIMIT)
+    return step if difference >= 0 else -step
 
 
 class ReadSide:
@@ -443,13 +537,9 @@ class ReadSide:
 
         phases = self.phases
         if phases and phases[0][0] < edge and phases[0][1][0] == position:
-            _, (_, phase) = phases.popleft()
+            _, (_, phase, step) = phases.popleft()
             self.phi = phase << 16
-            if phases and phases[0][0] < edge:
-                following = phases[0][1][1]
-                self.step = (wrap16(following - phase) * STEP_SCALE) >> 10
-            else:
-                self.step = 0
+            self.step = step
         else:
             self.phi = (self.phi + self.step) & MASK32
 
@@ -458,7 +548,8 @@ class ReadSide:
 
 
 class Result:
-    def __init__(self):
+    def __init__(self, settings=None):
+        self.settings = settings or {}
         self.outputs = []
         self.f_writes = []
         self.f_dropped = []
@@ -472,10 +563,12 @@ class Result:
         self.sample_edges = []
         self.nco_phase = []
         self.derotated = []
+        self.derotated_phase = []
         self.edges = 0
 
     def registers(self, edge):
-        """NCO_FREQ, STATUS and BLOCK_PHASE as they stand after edge."""
+        """NCO_FREQ, STATUS, BLOCK_PHASE and the written registers as they stand
+        after edge."""
         frequency = 0
         for write in self.f_writes:
             if write.edge > edge:
@@ -494,13 +587,37 @@ class Result:
                 break
             block_phase = event.phase
         status = locked | (running << 1) | ((starts & 0xFFFF) << 16)
-        return {"NCO_FREQ": frequency, "STATUS": status, "BLOCK_PHASE": block_phase}
+        values = {"NCO_FREQ": frequency, "STATUS": status, "BLOCK_PHASE": block_phase}
+        for name, history in self.settings.items():
+            values[REGISTER_NAMES[name]] = setting_at(history, edge)
+        return values
+
+
+REGISTER_MASKS = {
+    "frame_slots": 0x3FF,
+    "peak_threshold": 0x3FFFF,
+    "loop_gain": 0xFFFF,
+    "update_blocks": 0xF,
+    "miss_limit": 0xF,
+}
+REGISTER_NAMES = {
+    "frame_slots": "FRAME_SLOTS",
+    "peak_threshold": "PEAK_THRESHOLD",
+    "loop_gain": "LOOP_GAIN",
+    "update_blocks": "UPDATE_BLOCKS",
+    "miss_limit": "MISS_LIMIT",
+}
+
+
+def setting_at(history, edge):
+    """Value of a register on an edge, from its (edge, value) writes in order."""
+    return history[bisect.bisect_right(history, (edge, MASK32)) - 1][1]
 
 
 class CarrierRecoveryModel:
-    def __init__(self, frame_slots=360, peak_threshold=2048, loop_gain=13107,
+    def __init__(self, frame_slots=360, peak_threshold=2048, loop_gain=3277,
                  update_blocks=4, miss_limit=3, header_ref=HEADER_REF_RESET,
-                 correlator_terms=64, nco_freq_writes=()):
+                 correlator_terms=40, nco_freq_writes=(), register_writes=()):
         if not 40 <= correlator_terms <= 80:
             raise ValueError("correlator_terms must be 40 to 80")
         self.correlator_terms = correlator_terms
@@ -516,20 +633,33 @@ class CarrierRecoveryModel:
                 raise ValueError("two NCO_FREQ writes on edge %d" % edge)
             writes[int(edge)] = value & MASK32
         self.nco_freq_writes = writes
+        self.settings = {name: [(-1, getattr(self, name))] for name in REGISTER_MASKS}
+        for edge, name, value in sorted(register_writes, key=lambda write: write[0]):
+            if name not in REGISTER_MASKS:
+                raise ValueError("no register %r in the model's schedule" % name)
+            if edge <= self.settings[name][-1][0]:
+                raise ValueError("two %s writes on edge %d" % (name, edge))
+            self.settings[name].append((int(edge), value & REGISTER_MASKS[name]))
 
     def run(self, stimulus):
-        result = Result()
+        result = Result(self.settings)
         terms = self.correlator_terms
         correlator = HeaderCorrelator(terms, self.header_ref, self.peak_threshold)
         timing = FrameTiming(terms, self.frame_slots, self.miss_limit)
         estimator = PilotEstimator(self.loop_gain, self.update_blocks)
         read = ReadSide()
         register_writes = self.nco_freq_writes
-        last_write = max(register_writes) if register_writes else -1
+        settings = self.settings
+        setting_edges = {}
+        for name, history in settings.items():
+            for write_edge, value in history[1:]:
+                setting_edges.setdefault(write_edge, []).append((name, value))
+        last_write = max(list(register_writes) + list(setting_edges) + [-1])
 
         phase = 0
         frequency = 0
         count = 0
+        block_ready = 0
 
         decisions = deque()
         derotated_queue = deque()
@@ -543,6 +673,7 @@ class CarrierRecoveryModel:
         sample_edges = result.sample_edges
         nco_phase = result.nco_phase
         derotated = result.derotated
+        derotated_phase = result.derotated_phase
         outputs = result.outputs
 
         stimulus = list(stimulus)
@@ -550,6 +681,17 @@ class CarrierRecoveryModel:
         correlation = correlator.correlate([(x, y) for valid, x, y in stimulus if valid])
         edge = 0
         while edge < length or edge <= last_write or any(pending):
+            # register writes other than NCO_FREQ
+            for name, value in setting_edges.get(edge, ()):
+                if name == "frame_slots":
+                    timing.slots_register = value
+                elif name == "peak_threshold":
+                    correlator.threshold = value
+                elif name == "miss_limit":
+                    timing.miss_limit = value
+                elif name == "update_blocks":
+                    estimator.update_blocks = value
+
             # frequency writers
             register = register_writes.get(edge)
             seed = seeds.popleft()[1] if seeds and seeds[0][0] == edge else None
@@ -569,6 +711,8 @@ class CarrierRecoveryModel:
                 estimator.clear()
                 if timing.locked:
                     result.lock.append(LockChange(edge, False))
+                    flush_edge = max(edge + 1, block_ready)
+                    phase_pushes.extend((flush_edge,) + event for event in estimator.flush())
                 timing.acquire()
             elif seed is not None:
                 frequency = seed
@@ -595,19 +739,21 @@ class CarrierRecoveryModel:
                 nco_phase.append(phase)
                 rotated = derotate(x, y, phase)
                 derotated.append(rotated)
+                derotated_phase.append(phase >> 16)
+                derotated_queue.append((edge + DEROTATED_LATENCY, count, rotated, phase >> 16))
                 phase = (phase + frequency) & MASK32
-                derotated_queue.append((edge + DEROTATED_LATENCY, count, rotated))
                 if count:
-                    decisions.append((edge + PEAK_LATENCY, count - 1, correlator.decision(correlation, count - 1)))
+                    decisions.append((edge + PEAK_LATENCY, count - 1))
                 if count >= READ_DELAY:
                     reads.append((edge + READ_TAKE_LATENCY, count - READ_DELAY))
                 count += 1
 
             # peak decisions and frame timing
             while decisions and decisions[0][0] == edge:
-                _, index, (peak, magnitude, a, b) = decisions.popleft()
+                _, index = decisions.popleft()
                 if register is not None:
                     continue
+                peak, magnitude, a, b = correlator.decision(correlation, index)
                 acquiring = not timing.locked
                 if peak:
                     angle = cordic_angle(a, b)
@@ -618,6 +764,8 @@ class CarrierRecoveryModel:
                 kind, start = started
                 if kind == "lost":
                     result.lock.append(LockChange(edge, False))
+                    flush_edge = max(edge + 1, block_ready)
+                    phase_pushes.extend((flush_edge,) + event for event in estimator.flush())
                     continue
                 if kind == "acquired":
                     result.lock.append(LockChange(edge, True))
@@ -626,22 +774,24 @@ class CarrierRecoveryModel:
 
             # frame geometry and estimator on the derotated stream
             while derotated_queue and derotated_queue[0][0] == edge:
-                _, index, (x, y) = derotated_queue.popleft()
+                _, index, (x, y), node_phase = derotated_queue.popleft()
                 pilot, _ = timing.classify(index)
                 if pilot is None:
                     continue
                 pilot_index, scrambling_index = pilot
                 sampled = edge - DEROTATED_LATENCY
                 position = index % POSITION_MODULUS
-                z, increment, block = estimator.pilot(pilot_index, scrambling_index, position, x, y)
+                z, beta, block = estimator.pilot(pilot_index, scrambling_index, position, x, y, node_phase)
                 result.pilots.append(Pilot(sampled, position, pilot_index, z[0], z[1]))
-                if increment is not None:
-                    updates.append((sampled + UPDATE_LATENCY, increment))
+                if beta is not None:
+                    land = sampled + UPDATE_LATENCY
+                    updates.append((land, (beta * setting_at(settings["loop_gain"], land - 1)) & MASK32))
                 if block is not None:
                     node, theta, event = block
-                    result.block_phases.append(BlockPhase(sampled + PHASE_EVENT_LATENCY, node, theta))
+                    block_ready = sampled + PHASE_EVENT_LATENCY
+                    result.block_phases.append(BlockPhase(block_ready, node, theta))
                     if event is not None:
-                        phase_pushes.append((sampled + PHASE_EVENT_LATENCY,) + event)
+                        phase_pushes.append((block_ready,) + event)
 
             # event queues
             while frame_pushes and frame_pushes[0][0] == edge:
@@ -650,9 +800,9 @@ class CarrierRecoveryModel:
                 if not read.push(read.frames, edge, (start, slots)):
                     result.dropped_events.append(DroppedEvent(edge, "frame", start, slots))
             while phase_pushes and phase_pushes[0][0] == edge:
-                _, node, smoothed = phase_pushes.popleft()
-                result.phase_events.append(PhaseEvent(edge, node, smoothed))
-                if not read.push(read.phases, edge, (node, smoothed)):
+                _, node, smoothed, step = phase_pushes.popleft()
+                result.phase_events.append(PhaseEvent(edge, node, smoothed, step))
+                if not read.push(read.phases, edge, (node, smoothed, step)):
                     result.dropped_events.append(DroppedEvent(edge, "phase", node, smoothed))
 
             # read side and output derotator

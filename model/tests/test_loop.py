@@ -3,9 +3,11 @@
 import cmath
 import math
 
-from model.carrier_recovery_model import LAG_WEIGHTS, cordic_angle, frame_length
+from model.carrier_recovery_model import (LAG_WEIGHTS, CarrierRecoveryModel, cordic_angle,
+                                          frame_length, normalize)
+from model.transmitter import full_rate
 
-from .scenarios import frequency_error, full_rate_run
+from .scenarios import frequency_error, full_rate_run, stream
 
 LENGTH = frame_length(360)
 
@@ -42,9 +44,9 @@ def test_updates_match_the_lag_sums_of_the_pilots():
                 sums[m - 1][0] += z[k][0] * z[k - m][0] + z[k][1] * z[k - m][1]
                 sums[m - 1][1] += z[k][1] * z[k - m][0] - z[k][0] * z[k - m][1]
         if number % 3 == 0:
-            beta = cordic_angle(sum(w * s[0] for w, s in zip(LAG_WEIGHTS, sums)),
-                                sum(w * s[1] for w, s in zip(LAG_WEIGHTS, sums)))
-            frequency = (frequency + beta * 13107) & 0xFFFFFFFF
+            beta = cordic_angle(*normalize(sum(w * s[0] for w, s in zip(LAG_WEIGHTS, sums)),
+                                           sum(w * s[1] for w, s in zip(LAG_WEIGHTS, sums))))
+            frequency = (frequency + beta * 3277) & 0xFFFFFFFF
             expected.append((block[-1].edge + 22, frequency))
             sums = [[0, 0] for _ in LAG_WEIGHTS]
     assert [(w.edge, w.value) for w in updates] == expected
@@ -57,14 +59,81 @@ def test_update_blocks_zero_stops_updates():
     assert len(result.pilots) == 6 * 36
 
 
+def _blocks(result):
+    return [result.pilots[n:n + 36] for n in range(0, len(result.pilots), 36)]
+
+
+def _update_angle(blocks):
+    """Angle of the weighted lag sums over the given blocks of pilots."""
+    weighted = [0, 0]
+    for block in blocks:
+        z = [(p.z_i, p.z_q) for p in block]
+        for m, weight in enumerate(LAG_WEIGHTS, 1):
+            for k in range(m, 36):
+                weighted[0] += weight * (z[k][0] * z[k - m][0] + z[k][1] * z[k - m][1])
+                weighted[1] += weight * (z[k][1] * z[k - m][0] - z[k][0] * z[k - m][1])
+    return cordic_angle(*normalize(*weighted))
+
+
+def _run_with_writes(signal, writes, **registers):
+    model = CarrierRecoveryModel(frame_slots=20, register_writes=writes, **registers)
+    return model.run(full_rate(signal.samples))
+
+
+LOOP_SETTINGS = dict(offset=0.002, phase=0.4, esn0_db=10.0, seed=3)
+
+
+def test_update_blocks_zero_restarts_the_sums_at_every_block():
+    signal = stream(20, 8, **LOOP_SETTINGS)
+    reference = _run_with_writes(signal, [], update_blocks=0)
+    ends = [block[-1].edge for block in _blocks(reference)]
+    result = _run_with_writes(signal, [(ends[2] + 100, "update_blocks", 2)], update_blocks=0)
+    blocks = _blocks(result)
+    updates = _updates(result)
+    assert [w.edge for w in updates] == [ends[4] + 22, ends[6] + 22]
+    for update, first in zip(updates, (3, 5)):
+        before = result.registers(update.edge - 1)["NCO_FREQ"]
+        beta = _update_angle(blocks[first:first + 2])
+        assert update.value == (before + beta * 3277) & 0xFFFFFFFF
+    # sums kept from reset would have given another angle
+    assert _update_angle(blocks[:5]) != _update_angle(blocks[3:5])
+
+
+def test_update_blocks_is_read_when_a_block_completes():
+    signal = stream(20, 8, **LOOP_SETTINGS)
+    reference = _run_with_writes(signal, [])
+    ends = [block[-1].edge for block in _blocks(reference)]
+    # blocks complete on edge t + 5, and a count above UPDATE_BLOCKS updates at once
+    for write_edge, last in ((ends[1] + 5, 1), (ends[1] + 6, 2)):
+        result = _run_with_writes(signal, [(write_edge, "update_blocks", 1)])
+        update = _updates(result)[0]
+        assert update.edge == ends[last] + 22
+        before = result.registers(update.edge - 1)["NCO_FREQ"]
+        beta = _update_angle(_blocks(result)[:last + 1])
+        assert update.value == (before + beta * 3277) & 0xFFFFFFFF
+
+
+def test_loop_gain_is_read_when_the_increment_is_formed():
+    signal = stream(20, 8, **LOOP_SETTINGS)
+    reference = _run_with_writes(signal, [], update_blocks=1)
+    land = _updates(reference)[1].edge
+    for write_edge, gain in ((land - 1, 13107), (land, 3277)):
+        result = _run_with_writes(signal, [(write_edge, "loop_gain", 13107)], update_blocks=1)
+        update = _updates(result)[1]
+        before = result.registers(update.edge - 1)["NCO_FREQ"]
+        beta = _update_angle(_blocks(result)[1:2])
+        assert update.value == (before + beta * gain) & 0xFFFFFFFF
+        assert result.registers(write_edge - 1)["LOOP_GAIN"] == 3277
+        assert result.registers(write_edge)["LOOP_GAIN"] == 13107
+
+
 def test_loop_converges_at_8_db():
     # a quarter of the full gain averages the noise of single estimates
     for seed in (0, 2):
-        signal, result = full_rate_run(360, 2, offset=-0.15, phase=0.2, esn0_db=8.0, seed=seed,
-                                       loop_gain=3277)
+        signal, result = full_rate_run(360, 2, offset=-0.15, phase=0.2, esn0_db=8.0, seed=seed)
         seed_error = abs(frequency_error(result.f_writes[0].value, -0.15))
         errors = [abs(frequency_error(w.value, -0.15)) for w in _updates(result)]
-        assert seed_error > 1e-3
+        assert seed_error > 8e-4
         assert len(errors) == 11
         assert sum(errors[-4:]) / 4 < min(4e-4, seed_error / 3), (seed_error, errors)
 
@@ -96,8 +165,8 @@ def test_output_follows_the_constellation_after_lock():
         signal, result = full_rate_run(360, 3, offset=offset, phase=0.2, seed=7)
         errors = _phase_errors(signal, result, 0, LENGTH - 1)
         assert len(errors) == 2 * LENGTH - 8846
-        assert max(e[0] for e in errors) < 0.1
-        assert math.sqrt(sum(e[1] ** 2 for e in errors) / len(errors)) < 0.1
+        assert max(e[0] for e in errors) < 0.01
+        assert math.sqrt(sum(e[1] ** 2 for e in errors) / len(errors)) < 0.03
 
 
 def test_output_between_nodes_without_updates():
@@ -107,3 +176,54 @@ def test_output_between_nodes_without_updates():
     errors = _phase_errors(signal, result, 90 + 1476 + 1458, 90 + 20 * 1476 + 1458)
     assert max(e[0] for e in errors) < 0.01
     assert max(e[1] for e in errors) < 0.05
+
+
+def _node_indices(signal):
+    nodes = []
+    run = 0
+    for n, kind in enumerate(signal.kinds):
+        if kind == "pilot":
+            if run == 18:
+                nodes.append(n)
+            run += 1
+        else:
+            run = 0
+    return nodes
+
+
+def _errors_by_span(signal, result):
+    """Worst output phase error, in turns, between nodes spanning a header, an
+    update or neither (a span beside one with an update counts as an update span)."""
+    nodes = _node_indices(signal)
+    edges = result.sample_edges
+    firsts = [next(n for n, e in enumerate(edges) if e > w.edge) for w in _updates(result)]
+    spans = list(zip(nodes[1:], nodes[2:]))
+    updated = [any(a < n <= b for n in firsts) for a, b in spans]
+    outputs = {out.index: out for out in result.outputs}
+    worst = {"header": [], "update": [], "other": []}
+    for k, (a, b) in enumerate(spans):
+        if b - 1 not in outputs:
+            break
+        if any(a < h < b for h in signal.frame_starts):
+            kind = "header"
+        elif any(updated[max(k - 1, 0):k + 2]):
+            kind = "update"
+        else:
+            kind = "other"
+        for n in range(a, b):
+            received = complex(outputs[n].i, outputs[n].q)
+            worst[kind].append(abs(cmath.phase(received / signal.clean[n])) / (2 * math.pi))
+    return {kind: (max(errors), len(errors)) for kind, errors in worst.items() if errors}
+
+
+def test_output_phase_across_headers_and_updates():
+    # A clean stream leaves the table and rounding, under 0.008 turn. Interpolating
+    # at 1,476 symbols across headers and smoothing the residual through updates
+    # gave 0.02 to 0.08 turn on these streams.
+    cases = ((33, 10, dict(offset=0.0123, phase=0.31, seed=11), {}),
+             (50, 8, dict(offset=0.0003, phase=0.45, seed=5), dict(update_blocks=1)))
+    for slots, frames, channel, registers in cases:
+        signal, result = full_rate_run(slots, frames, **channel, **registers)
+        worst = _errors_by_span(signal, result)
+        assert worst["header"][1] > 8000 and worst["update"][1] > 8000, worst
+        assert max(error for error, _ in worst.values()) < 0.01, worst

@@ -146,16 +146,20 @@ def test_register_write_cancels_an_update_and_restarts_acquisition():
         assert blocked == []
 
 
-def test_frame_queue_holds_frames_of_twelve_slots():
-    # eight entries cover 8,846 symbols only for frames of 1,107 symbols or more
-    for slots, dropped in ((12, False), (11, True)):
-        signal, result = full_rate_run(slots, 24000 // frame_length(slots))
-        assert bool([d for d in result.dropped_events if d.queue == "frame"]) == dropped
+def test_frame_queue_holds_the_shortest_frames():
+    # 17 slots is the shortest frame, and at most six of them wait for the read side
+    signal = stream(17, 24000 // frame_length(17))
+    for register in (17, 1):
+        result = CarrierRecoveryModel(frame_slots=register).run(full_rate(signal.samples))
+        assert len(result.frame_events) == 14
+        assert result.dropped_events == []
 
 
 def test_status_and_block_phase_registers():
     signal, result = full_rate_run(SLOTS, 6, **SETTINGS)
-    assert result.registers(0) == {"NCO_FREQ": 0, "STATUS": 0, "BLOCK_PHASE": 0}
+    assert result.registers(0) == {"NCO_FREQ": 0, "STATUS": 0, "BLOCK_PHASE": 0, "FRAME_SLOTS": SLOTS,
+                                   "PEAK_THRESHOLD": 2048, "LOOP_GAIN": 3277, "UPDATE_BLOCKS": 4,
+                                   "MISS_LIMIT": 3}
     seed = result.f_writes[0]
     assert result.registers(seed.edge)["NCO_FREQ"] == seed.value
     last = result.registers(result.edges)
