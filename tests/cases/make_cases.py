@@ -3,7 +3,6 @@
 
 import argparse
 import cmath
-import contextlib
 import inspect
 import math
 import os
@@ -104,33 +103,6 @@ def last_pilot(frame_start, slots, block):
     return frame_start + crm.HEADER_LENGTH + block * crm.PILOT_PERIOD + 1475
 
 
-# frame slot writes in traffic
-
-@contextlib.contextmanager
-def frame_slot_schedule(changes):
-    """Let the model's frame timing see FRAME_SLOTS change at given symbols.
-
-    The model takes its registers as constant, so frame timing is swapped for
-    one that reads the register from a schedule of (symbol index, value).
-    """
-    original = crm.FrameTiming
-
-    class ScheduledFrameTiming(original):
-        def decide(self, index, peak):
-            value = self.slots_register
-            for start, written in changes:
-                if index >= start:
-                    value = written
-            self.slots_register = value
-            return original.decide(self, index, peak)
-
-    crm.FrameTiming = ScheduledFrameTiming
-    try:
-        yield
-    finally:
-        crm.FrameTiming = original
-
-
 # segments
 
 class Segment:
@@ -143,7 +115,7 @@ class Segment:
         self.symbols = []
         self.operations = []
         self.nco_writes = []
-        self.slot_changes = []
+        self.register_writes = []
         self.resolvers = []
         self.result = None
         for address, value in sorted(self.registers.items()):
@@ -185,13 +157,13 @@ class Segment:
     def mark(self, kind, value=0):
         self.operation(OP_MARK, kind, value)
 
-    def write(self, address, value, land=None):
-        """A register write issued now; NCO_FREQ lands `land` cycles later in the model."""
+    def write(self, address, value, land=10):
+        """A register write issued now, which the model applies `land` cycles later."""
         self.operation(OP_WRITE, address, to_unsigned(value, 32))
         if address == NCO_FREQ:
-            self.nco_writes.append((self.edge + (10 if land is None else land), to_unsigned(value, 32)))
-        elif address == FRAME_SLOTS:
-            self.slot_changes.append((len(self.symbols), value))
+            self.nco_writes.append((self.edge + land, to_unsigned(value, 32)))
+        else:
+            self.register_writes.append((self.edge + land, MODEL_ARGUMENT[address], value))
 
     def read(self, address, expect):
         """A register read issued now; `expect(result, edge)` gives the value at an
@@ -214,10 +186,10 @@ class Segment:
             arguments["header_ref"] = high << 32 | low
         writes = self.nco_writes if nco_writes is None else nco_writes
         arguments["nco_freq_writes"] = writes
+        arguments["register_writes"] = self.register_writes
         if self.registers.get(NCO_FREQ):
             raise ValueError("set NCO_FREQ in traffic with write()")
-        with frame_slot_schedule(self.slot_changes):
-            return crm.CarrierRecoveryModel(**arguments).run(self.cycles)
+        return crm.CarrierRecoveryModel(**arguments).run(self.cycles)
 
     def simulate(self):
         self.result = self.run()
@@ -584,12 +556,13 @@ def frequency_loop():
 
 
 def registers():
-    """FRAME_SLOTS written in the middle of frames. The frame after the third
-    write loses its header, so a flywheeled frame takes the new count."""
+    """Registers written in the middle of frames. The frame after the third slot
+    count write loses its header, so a flywheeled frame takes the new count, and
+    counts below 17 act as 17."""
     segment = Segment("registers", {FRAME_SLOTS: 17})
     source = tx.Transmitter(seed=61)
     lead = 71
-    counts = [17, 33, 17, 49]
+    counts = [17, 33, 17, 49, 17, 17, 17]
     units = source.filler(lead)
     body, starts = frames(source, counts)
     lost = starts[3]
@@ -597,13 +570,26 @@ def registers():
     units += body
     units += source.filler(crm.READ_DELAY - 800)
     samples = channel(units, lambda n: 0.0151, phase=0.9, esn0_db=9.0, seed=62)
-    changes = ((0, 700, 33), (1, 1600, 17), (2, 900, 49), (3, 2000, 17))
+    writes = (
+        (0, 700, FRAME_SLOTS, 33),
+        (1, 300, UPDATE_BLOCKS, 1),
+        (1, 1600, FRAME_SLOTS, 17),
+        (2, 300, LOOP_GAIN, 9000),
+        (2, 900, FRAME_SLOTS, 49),
+        (3, 2000, FRAME_SLOTS, 5),
+        (4, 700, FRAME_SLOTS, 0),
+        (5, 700, FRAME_SLOTS, 17),
+    )
     position = 0
-    for frame, offset, value in changes:
+    for frame, offset, address, value in writes:
         index = lead + starts[frame] + offset
         segment.send(samples[position:index])
         position = index
-        segment.write(FRAME_SLOTS, value)
+        segment.write(address, value)
+        if value < 17 and address == FRAME_SLOTS:
+            segment.send(samples[position:position + READ_WINDOW])
+            position += READ_WINDOW
+            segment.read_value(FRAME_SLOTS, value)
     segment.send(samples[position:])
     settle(segment)
     read_state(segment)
@@ -671,8 +657,8 @@ def check(segment, result):
         return
     assert kinds and kinds[0] == "acquired", (segment.name, kinds)
     if segment.name == "registers":
-        assert [(e.kind[0], e.slots) for e in result.frame_events][:5] == [
-            ("a", 17), ("r", 33), ("r", 17), ("f", 49), ("f", 17)], result.frame_events
+        assert [(e.kind[0], e.slots) for e in result.frame_events][:7] == [
+            ("a", 17), ("r", 33), ("r", 17), ("f", 49), ("r", 17), ("r", 17), ("r", 17)], result.frame_events
     if segment.name == "gaps":
         assert "".join(kind[0] for kind in kinds) == "afarrr", kinds
     seeds = [w for w in result.f_writes if w.kind == "seed"]
