@@ -413,7 +413,9 @@ foreach corner $corners {
 }
 puts $stream [format "latest clock arrival at %s: %.3f ns (limit %.1f)" $slow $worst_late $insertion_delay_limit]
 puts $stream "delay stages: $stage, buffers [llength $delay_buffers]; clock nets split for fanout: $split"
-with_output_to_variable skew {report_clock_skew}
+utl::redirectStringBegin
+report_clock_skew
+set skew [utl::redirectStringEnd]
 puts $stream "\nSkew between registers on a common path, clock gates included\n$skew"
 close $stream
 

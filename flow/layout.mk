@@ -12,16 +12,18 @@ IMAGE_CONVERT ?= convert
 PYTHON ?= python3
 
 LAYOUT_STAGES := floorplan pins scan_swap grid global_place scan_stitch detail_place \
-  clock_tree
+  clock_tree global_route detail_route
 
 # Options that only some routers take, passed to the flow scripts.
 LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 
-.PHONY: layout-floorplan place clock-tree placement-picture check-floorplan check-floorplan-cases check-layout-cases
+.PHONY: layout-floorplan place clock-tree route layout layout-picture placement-picture check-floorplan check-floorplan-cases check-layout-cases
 
 layout-floorplan: $(LAYOUT_DIR)/grid.odb
 place: $(LAYOUT_DIR)/detail_place.odb
 clock-tree: $(LAYOUT_DIR)/clock_tree.odb
+route: $(LAYOUT_DIR)/detail_route.odb
+layout: $(LAYOUT_DIR)/final.gds
 
 $(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_NETLIST)
 $(LAYOUT_DIR)/pins.odb: $(LAYOUT_DIR)/floorplan.odb
@@ -31,6 +33,8 @@ $(LAYOUT_DIR)/global_place.odb: $(LAYOUT_DIR)/grid.odb $(LAYOUT_SDC) $(LAYOUT_CE
 $(LAYOUT_DIR)/scan_stitch.odb: $(LAYOUT_DIR)/global_place.odb $(LAYOUT_SDC)
 $(LAYOUT_DIR)/detail_place.odb: $(LAYOUT_DIR)/scan_stitch.odb $(LAYOUT_SDC) $(LAYOUT_CELLS)
 $(LAYOUT_DIR)/clock_tree.odb: $(LAYOUT_DIR)/detail_place.odb $(LAYOUT_SDC) $(LAYOUT_CELLS) $(LAYOUT_HOOKS)
+$(LAYOUT_DIR)/global_route.odb: $(LAYOUT_DIR)/clock_tree.odb $(LAYOUT_SDC) $(LAYOUT_CELLS)
+$(LAYOUT_DIR)/detail_route.odb: $(LAYOUT_DIR)/global_route.odb $(LAYOUT_SDC)
 
 $(LAYOUT_STAGES:%=$(LAYOUT_DIR)/%.odb): $(LAYOUT_DIR)/%.odb: flow/%.tcl flow/settings.tcl
 	@mkdir -p $(LAYOUT_DIR)/logs
@@ -38,6 +42,24 @@ $(LAYOUT_STAGES:%=$(LAYOUT_DIR)/%.odb): $(LAYOUT_DIR)/%.odb: flow/%.tcl flow/set
 	  -log $(LAYOUT_DIR)/logs/$*.log flow/$*.tcl
 
 $(LAYOUT_DIR)/detail_place.def $(LAYOUT_DIR)/detail_place.v: $(LAYOUT_DIR)/detail_place.odb ;
+
+# ECO on the routed design, which writes the final database and netlist
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/detail_route.odb flow/eco.tcl flow/settings.tcl $(LAYOUT_SDC) $(LAYOUT_CELLS)
+	LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) -no_init -threads $(LAYOUT_THREADS) -exit \
+	  -log $(LAYOUT_DIR)/logs/eco.log flow/eco.tcl
+
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb ;
+
+# GDS from the final DEF and the kit's layouts
+LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+LAYOUT_LEFS := $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(LAYOUT_PLATFORM)/lef/$(MEMORY).lef
+LAYOUT_GDS := $(STDCELL_KIT)/gds/sg13g2_stdcell.gds $(SRAM_KIT)/gds/$(MEMORY).gds
+PYTHON_KLAYOUT ?= $(PYTHON_EXE)
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
+	$(PYTHON_KLAYOUT) flow/gds.py --def $< --map $(LAYOUT_PLATFORM)/sg13g2.map \
+	  $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) $(foreach gds,$(LAYOUT_GDS),--gds $(gds)) --out $@
 
 # placement picture
 placement-picture: doc/placement.png

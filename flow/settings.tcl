@@ -84,7 +84,7 @@ set rebuffer_chain_limit 6
 # global route
 # Metal1 serves the cells' pins only. The adjustments leave Metal2, which the
 # cells' pins crowd, the most room.
-set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set route_setup_limit -0.15
@@ -197,7 +197,7 @@ proc check_layout {stage legal} {
       continue
     }
     set name [string trim $line]
-    if {$name eq ""} {
+    if {$name eq "" || [regexp {^\[(INFO|WARNING) } $name]} {
       continue
     }
     if {[string match "*missing set_input_delay" $group] && $name in $::asynchronous_inputs} {
@@ -353,4 +353,20 @@ proc remove_rebuffer_chains {limit} {
     remove_buffers {*}$names
   }
   return [llength $names]
+}
+
+# Markers in a report of the router's (congestion or DRC), one for each
+# "violation type" line. A missing report means none only where the router
+# writes it for markers alone.
+proc count_markers {report {missing_means_none 0}} {
+  if {![file exists $report]} {
+    if {$missing_means_none} {
+      return 0
+    }
+    error "no report $report"
+  }
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  return [regexp -all -line {^\s*violation type:} $text]
 }

@@ -1,0 +1,92 @@
+# ECO on the routed design: repair on extracted parasitics, route the
+# changed nets, fill again and write the final database
+
+source flow/settings.tcl
+read_views $corners
+read_db $build/detail_route.odb
+set ::clock_tree_built 1
+read_timing
+read_dont_use
+
+set block [ord::get_db_block]
+set reports $build/reports
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+lassign [split $signal_layers -] bottom_layer top_layer
+
+proc extract {name} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $::build/$name.spef
+  read_spef $::build/$name.spef
+}
+
+# Pins and places of every net's cells, to find the nets that repair changes.
+proc net_shapes {} {
+  set found [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+
+extract eco_before
+report_stage_timing eco_before
+
+# repair
+remove_fillers
+set before [net_shapes]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+remove_rebuffer_chains $rebuffer_chain_limit
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+
+# The wires of every net whose pins changed or moved go, so that the router
+# draws them again from the new guides.
+set changed 0
+dict for {name pins} [net_shapes] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+puts "nets changed by the ECO: $changed"
+global_route -end_incremental
+
+# route and fill
+filler_placement $filler_cells
+global_connect
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+set drc [count_markers $reports/eco_drc.rpt]
+set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+
+check_layout eco 1
+save_stage final
+write_verilog $build/final.v
+
+extract final
+report_stage_timing final
+
+set stream [open $reports/eco.rpt w]
+puts $stream "nets changed: $changed"
+puts $stream "router DRC markers: $drc"
+puts $stream "antenna violations: $antennas"
+close $stream
+puts "eco: $changed nets changed, $drc DRC markers, $antennas antenna violations"
+if {$drc || $antennas} {
+  error "eco: $drc DRC markers and $antennas antenna violations left"
+}

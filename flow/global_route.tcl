@@ -1,0 +1,83 @@
+# Global route, timing repair on the routes and antenna repair
+
+source flow/settings.tcl
+read_views $corners
+read_db $build/clock_tree.odb
+set ::clock_tree_built 1
+read_timing
+read_dont_use
+
+set block [ord::get_db_block]
+set reports $build/reports
+
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The router writes the congestion report only for gcells over their
+# capacity. A report or stored markers left over from an earlier route would
+# be written again as this one's, so both go first.
+proc route_overflow {stage args} {
+  set report $::build/reports/${stage}_congestion.rpt
+  file delete $report
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+  global_route -congestion_report_file $report -allow_congestion {*}$args
+  return [count_markers $report 1]
+}
+
+set overflow [route_overflow global_route_first]
+puts "gcells over capacity after the first route: $overflow"
+estimate_parasitics -global_routing
+report_stage_timing global_route_first
+
+# timing repair on the routes
+# The second round mends what the first round's routes, taken afresh, move.
+# Its routes are the stage's, and their overflow is the one that counts.
+proc repair_on_routes {stage} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $::setup_margin
+  remove_rebuffer_chains $::rebuffer_chain_limit
+  repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
+  detailed_placement
+  set overflow [route_overflow $stage -end_incremental]
+  global_connect
+  return $overflow
+}
+
+set overflow [repair_on_routes global_route_repaired]
+puts "gcells over capacity after the first repair: $overflow"
+set overflow [route_overflow global_route_rerouted]
+puts "gcells over capacity, routed afresh: $overflow"
+estimate_parasitics -global_routing
+report_stage_timing global_route_rerouted
+set overflow [repair_on_routes global_route]
+puts "gcells over capacity after the second repair: $overflow"
+
+# antennas
+# Diodes go beside the gates of nets whose wires break the ratio by the
+# margin, and the router updates their routes.
+repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+global_connect
+set antennas [check_antennas -report_file $reports/global_route_antennas.rpt]
+puts "antenna violations on the global routes: $antennas"
+
+check_layout global_route 1
+save_stage global_route
+
+estimate_parasitics -global_routing
+report_stage_timing global_route
+
+# A stage whose routes overflow, or whose setup misses by more than the
+# limit, is not worth a detailed route.
+set setup_slack [worst_slack -max]
+if {$overflow} {
+  error "global route: $overflow gcells over capacity, listed in $reports/global_route_congestion.rpt"
+}
+if {$setup_slack < $route_setup_limit} {
+  error [format "global route: setup slack %.3f ns, under the limit of %.3f ns" $setup_slack $route_setup_limit]
+}
