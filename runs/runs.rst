@@ -40,3 +40,13 @@ help.
      - not run
      - 54,736
      - 799,691 (scan netlist)
+   * - 03 second issue, placement
+     - 0eb1fea
+     - detailed placement
+     - +1.124
+     - 0
+     - -0.635 (SRAM inputs, ideal clocks)
+     - 0 (trial global route)
+     - not run
+     - 42,089
+     - 614,290 (before scan)
