@@ -115,7 +115,7 @@ foreach inst $gates item [lrange $rows 0 [expr {[llength $gates] - 1}]] {
 # again. test_mode is released as in placement repair.
 estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -slew_margin $::design_margin -cap_margin $::design_margin
 set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 

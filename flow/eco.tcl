@@ -44,10 +44,10 @@ report_stage_timing eco_before
 remove_fillers
 set before [net_shapes]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::design_margin -cap_margin $::design_margin
 repair_timing -setup -setup_margin $setup_margin
 remove_rebuffer_chains $rebuffer_chain_limit
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 
 # The wires of every net whose pins changed or moved go, so that the router
@@ -76,13 +76,33 @@ set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
 
 check_layout eco 1
 save_stage final
-write_verilog $build/final.v
+write_verilog -remove_cells $filler_cells $build/final.v
 
 extract final
 report_stage_timing final
 
+# hold cells of every stage, by the repair's own names
+set dbu [$block getDefUnits]
+set cell_area 0.0
+set hold_area 0.0
+set hold_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match $hold_pattern [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_cells
+  }
+}
+
 set stream [open $reports/eco.rpt w]
 puts $stream "nets changed: $changed"
+puts $stream [format "hold cells in the final design: %d, %.0f um2, %.2f %% of the standard cell area (%.0f um2)" \
+  $hold_cells $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area]
 puts $stream "router DRC markers: $drc"
 puts $stream "antenna violations: $antennas"
 close $stream

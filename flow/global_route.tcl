@@ -39,7 +39,7 @@ report_stage_timing global_route_first
 # Its routes are the stage's, and their overflow is the one that counts.
 proc repair_on_routes {stage} {
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $::design_margin -cap_margin $::design_margin
   repair_timing -setup -setup_margin $::setup_margin
   remove_rebuffer_chains $::rebuffer_chain_limit
   repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent

@@ -76,7 +76,15 @@ set clock_delay_buffer sg13g2_buf_2
 set clock_delay_stages_max 12
 set insertion_delay_limit 2.7
 set setup_margin 0.05
+# Sign-off extracts the slow corner with about a tenth more RC than the
+# flow's nominal rules, so slew and load repair keep a fifth of each limit in
+# hand.
+set design_margin 20
 set hold_margin 0.1
+# On the routed design only ends short of a smaller margin are repaired. The
+# full margin there pads hundreds of ends that already meet hold.
+set eco_hold_margin 0.05
+set hold_pattern hold*
 set hold_buffer_percent 10
 set rebuffer_pattern rebuffer*
 set rebuffer_chain_limit 6
