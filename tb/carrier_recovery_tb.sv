@@ -1036,7 +1036,7 @@ module carrier_recovery_tb;
             "tracking": run_segment("tracking");
             "gaps": run_segment("gaps");
             "idle": run_segment("idle");
-            "frequency_loop": run_segment("frequency_loop");
+            "loop": run_segment("frequency_loop");
             "registers": run_registers();
             "core_reset": run_core_reset();
             "port_reset": run_port_reset();

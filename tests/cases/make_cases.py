@@ -258,11 +258,13 @@ def settle(segment):
 # the runs' segments
 
 def workload():
-    """Full rate over eight frames of 33 slots, with the register port reading the NCO."""
-    segment = Segment("workload", {FRAME_SLOTS: 33})
+    """Full rate over four frames of 65 slots, so that the middle blocks of each
+    frame are smoothed, with the register port reading the NCO and the block
+    phase."""
+    segment = Segment("workload", {FRAME_SLOTS: 65})
     source = tx.Transmitter(seed=11)
     units = source.filler(37)
-    body, starts = frames(source, [33] * 8)
+    body, starts = frames(source, [65] * 4)
     units += body
     samples = channel(units, lambda n: 0.0123, phase=0.31, esn0_db=6.0, seed=12)
 
@@ -271,10 +273,13 @@ def workload():
     total = len(samples)
     segment.mark(MARK_WINDOW_END, total - crm.READ_DELAY - 1)
     position = 0
-    for target in range(2500, total, 2100):
+    for number, target in enumerate(range(2500, total, 1050)):
         segment.send(samples[position:target])
         position = target
-        segment.read(NCO_FREQ, frequency_at)
+        if number % 2:
+            segment.read(BLOCK_PHASE, block_phase_at)
+        else:
+            segment.read(NCO_FREQ, frequency_at)
     segment.send(samples[position:])
     settle(segment)
     read_state(segment)
