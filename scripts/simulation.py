@@ -3,6 +3,7 @@
 import json
 import os
 import re
+import shutil
 import subprocess
 from pathlib import Path
 
@@ -130,8 +131,19 @@ def run(file_list, top, log, plusargs=(), netlist=False, activity=None):
     with open(log, 'w') as stream:
         result = subprocess.run(command, cwd=ROOT, stdout=stream, stderr=subprocess.STDOUT, env=environment)
     # make reports the simulator's own status in its last line.
-    found = re.search(r'make: \*\*\* \[[^]]*checks-sim\] Error (\d+)\s*$', Path(log).read_text(errors='replace'))
+    found = re.search(r'make(?:\[\d+\])?: \*\*\* \[[^]]*checks-sim\] Error (\d+)\s*$',
+                      Path(log).read_text(errors='replace'))
     return int(found.group(1)) if result.returncode and found else result.returncode
+
+
+def snapshot(paths, folder):
+    """Copies of layout files, taken together, and an error if any changed meanwhile."""
+    folder.mkdir(parents=True, exist_ok=True)
+    stamps = [path.stat().st_mtime_ns for path in paths]
+    copies = [Path(shutil.copyfile(path, folder / path.name)) for path in paths]
+    if stamps != [path.stat().st_mtime_ns for path in paths]:
+        raise SimulationError(f'{" ".join(str(path) for path in paths)} changed while they were copied')
+    return copies
 
 
 def lines(log):
