@@ -28,6 +28,7 @@ endif
 
 include tools/tools.mk
 include flow/layout.mk
+include checks.mk
 
 .PHONY: help cells synth check-cells check-cells-fault equiv equiv-fault ci FORCE
 
