@@ -1,10 +1,6 @@
 #!/usr/bin/env bash
-# Top-level testbench: build once, then every run, in Verilator or in the team's simulator
-#
-#   scripts/run_bench.sh [--simulator] [RUN ...]
-#
-# A RUN is a plusargs string such as "+test=gaps". Without any, the runs are
-# the bench plusargs of design.json. Logs go to build/bench/.
+# Top-level testbench runs in Verilator, or in the team's simulator with --simulator
+# usage: scripts/run_bench.sh [--simulator] [+test=NAME ...], by default the runs of design.json
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
