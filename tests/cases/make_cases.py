@@ -22,7 +22,6 @@ COMMAND = "python3 tests/cases/make_cases.py"
 TERMS = inspect.signature(crm.CarrierRecoveryModel).parameters["correlator_terms"].default
 
 # register map
-ID = 0x00
 STATUS = 0x01
 NCO_FREQ = 0x02
 FRAME_SLOTS = 0x03
