@@ -38,3 +38,5 @@ reason = "scan flops are swapped in and chained after the floorplan and the firs
 
 [power]
 workload = "test=workload"
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
