@@ -25,10 +25,7 @@ set antennas [check_antennas -report_file $reports/detail_route_antennas.rpt]
 check_layout detail_route 1
 save_stage detail_route
 
-# timing on extracted parasitics, after the database is saved
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build/detail_route.spef
-read_spef $build/detail_route.spef
+read_routed_parasitics detail_route
 report_stage_timing detail_route
 
 set stream [open $reports/detail_route.rpt w]

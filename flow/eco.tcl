@@ -13,12 +13,6 @@ set reports $build/reports
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 lassign [split $signal_layers -] bottom_layer top_layer
 
-proc extract {name} {
-  extract_parasitics -ext_model_file $::extraction_rules
-  write_spef $::build/$name.spef
-  read_spef $::build/$name.spef
-}
-
 # Pins and places of every net's cells, to find the nets that repair changes.
 proc net_shapes {} {
   set found [dict create]
@@ -37,7 +31,9 @@ proc net_shapes {} {
   return $found
 }
 
-extract eco_before
+foreach corner $corners {
+  read_spef -corner $corner $build/detail_route_$corner.spef
+}
 report_stage_timing eco_before
 
 # repair
@@ -78,7 +74,7 @@ check_layout eco 1
 save_stage final
 write_verilog -remove_cells $filler_cells $build/final.v
 
-extract final
+read_routed_parasitics final
 report_stage_timing final
 
 # hold cells of every stage, by the repair's own names

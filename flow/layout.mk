@@ -14,8 +14,11 @@ PYTHON ?= python3
 LAYOUT_STAGES := floorplan pins scan_swap grid global_place scan_stitch detail_place \
   clock_tree global_route detail_route
 
-# Options that only some routers take, passed to the flow scripts.
+# Options that only some routers take, passed to the flow scripts, and the
+# program that extracts routed parasitics as sign-off does.
 LAYOUT_HOOKS ?= tools/layout_hooks.tcl
+LAYOUT_ENV = LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+  LAYOUT_EXTRACTOR="$(OPENROAD) -no_init -threads $(LAYOUT_THREADS) -exit"
 
 .PHONY: layout-floorplan place clock-tree route layout layout-picture placement-picture check-floorplan check-floorplan-cases check-layout-cases
 
@@ -34,18 +37,18 @@ $(LAYOUT_DIR)/scan_stitch.odb: $(LAYOUT_DIR)/global_place.odb $(LAYOUT_SDC)
 $(LAYOUT_DIR)/detail_place.odb: $(LAYOUT_DIR)/scan_stitch.odb $(LAYOUT_SDC) $(LAYOUT_CELLS)
 $(LAYOUT_DIR)/clock_tree.odb: $(LAYOUT_DIR)/detail_place.odb $(LAYOUT_SDC) $(LAYOUT_CELLS) $(LAYOUT_HOOKS)
 $(LAYOUT_DIR)/global_route.odb: $(LAYOUT_DIR)/clock_tree.odb $(LAYOUT_SDC) $(LAYOUT_CELLS)
-$(LAYOUT_DIR)/detail_route.odb: $(LAYOUT_DIR)/global_route.odb $(LAYOUT_SDC)
+$(LAYOUT_DIR)/detail_route.odb: $(LAYOUT_DIR)/global_route.odb $(LAYOUT_SDC) flow/extract.tcl
 
 $(LAYOUT_STAGES:%=$(LAYOUT_DIR)/%.odb): $(LAYOUT_DIR)/%.odb: flow/%.tcl flow/settings.tcl
 	@mkdir -p $(LAYOUT_DIR)/logs
-	LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) -no_init -threads $(LAYOUT_THREADS) -exit \
+	$(LAYOUT_ENV) $(LAYOUT) -no_init -threads $(LAYOUT_THREADS) -exit \
 	  -log $(LAYOUT_DIR)/logs/$*.log flow/$*.tcl
 
 $(LAYOUT_DIR)/detail_place.def $(LAYOUT_DIR)/detail_place.v: $(LAYOUT_DIR)/detail_place.odb ;
 
 # ECO on the routed design, which writes the final database and netlist
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/detail_route.odb flow/eco.tcl flow/settings.tcl $(LAYOUT_SDC) $(LAYOUT_CELLS)
-	LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) -no_init -threads $(LAYOUT_THREADS) -exit \
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/detail_route.odb flow/eco.tcl flow/extract.tcl flow/settings.tcl $(LAYOUT_SDC) $(LAYOUT_CELLS)
+	$(LAYOUT_ENV) $(LAYOUT) -no_init -threads $(LAYOUT_THREADS) -exit \
 	  -log $(LAYOUT_DIR)/logs/eco.log flow/eco.tcl
 
 $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb ;

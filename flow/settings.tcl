@@ -39,6 +39,7 @@ set corners [dict keys $corner_libs]
 set sram_gds $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$sram_master.gds
 set cell_gds $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set rc_scale [dict create slow_1p08V_125C 1.12 fast_1p32V_m40C 0.88]
 
 # floorplan
 set core_utilization 0.53
@@ -81,9 +82,10 @@ set setup_margin 0.05
 # hand.
 set design_margin 20
 set hold_margin 0.1
-# On the routed design only ends short of a smaller margin are repaired. The
-# full margin there pads hundreds of ends that already meet hold.
-set eco_hold_margin 0.05
+# The routed design is timed on sign-off's own extraction, so the ECO needs
+# only a small hold margin. The full one there padded hundreds of ends that
+# already met hold.
+set eco_hold_margin 0.02
 set hold_pattern hold*
 set hold_buffer_percent 10
 set rebuffer_pattern rebuffer*
@@ -377,4 +379,26 @@ proc count_markers {report {missing_means_none 0}} {
   set text [read $stream]
   close $stream
   return [regexp -all -line {^\s*violation type:} $text]
+}
+
+# Routed parasitics come from OpenROAD's extraction with the kit's rules
+# (LAYOUT_EXTRACTOR runs flow/extract.tcl on the stage's DEF), the extraction
+# that sign-off runs. The router's own reads about half the wire resistance,
+# which hid 0.1 ns of hold at the SRAM inputs.
+proc read_routed_parasitics {stage} {
+  if {![info exists ::env(LAYOUT_EXTRACTOR)] || $::env(LAYOUT_EXTRACTOR) eq ""} {
+    error "LAYOUT_EXTRACTOR names no program for the extraction"
+  }
+  set ::env(EXTRACT_DEF) $::build/$stage.def
+  set ::env(EXTRACT_STEM) $::build/$stage
+  foreach corner $::corners {
+    file delete $::build/${stage}_$corner.spef
+  }
+  exec {*}$::env(LAYOUT_EXTRACTOR) flow/extract.tcl > $::build/logs/${stage}_extract.log 2>@1
+  foreach corner $::corners {
+    if {![file exists $::build/${stage}_$corner.spef]} {
+      error "extraction wrote no parasitics for $corner, see $::build/logs/${stage}_extract.log"
+    }
+    read_spef -corner $corner $::build/${stage}_$corner.spef
+  }
 }
