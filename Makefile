@@ -127,7 +127,7 @@ equiv-fault: $(SYNTH_DIR)/$(TOP).v
 # The steps run in the order listed, so never with -j. A plain make stops at
 # the first that fails, and make -k runs the others too.
 SIGNOFF_CONFIG := signoff/carrier_recovery.toml
-SIGNOFF_CORES := 4
+SIGNOFF_CORES := 8
 PLACED_DEF := $(LAYOUT_DIR)/detail_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/detail_place.v
 CI_STEPS := ci-model ci-function ci-synth ci-place ci-placed-cells ci-placed-equiv ci-equiv-fault ci-early ci-layout-checks
@@ -141,7 +141,7 @@ ci-model:
 	python3 -m pytest model/tests -q
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
 
 ci-synth:
 	$(MAKE) --no-print-directory cells synth check-cells check-cells-fault
