@@ -50,3 +50,13 @@ help.
      - not run
      - 42,089
      - 614,290 (before scan)
+   * - 04 routed layout
+     - 0eb1fea, 0897643
+     - ECO and GDS
+     - +1.490 (sign-off)
+     - 0
+     - +0.305 (sign-off; +0.087 at the fast corner)
+     - 0
+     - 0
+     - 49,098
+     - 755,928
