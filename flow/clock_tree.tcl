@@ -41,19 +41,18 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# Midpoint of the early and late arrival of the rising clock edge.
-proc clock_arrival {pin clock corner} {
+# Early and late arrival of the rising clock edge, and their midpoint.
+proc clock_edge {pin clock corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     error "no rising $clock edge at [get_full_name $pin] ($corner)"
   }
-  return [expr {($early + $late) / 2.0}]
+  return [list $early $late]
 }
 
-proc late_arrival {pin clock corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
-  regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late
-  return $late
+proc clock_arrival {pin clock corner} {
+  lassign [clock_edge $pin $clock $corner] early late
+  return [expr {($early + $late) / 2.0}]
 }
 
 proc mean {values} {
@@ -399,7 +398,7 @@ foreach clock {clk reg_clk} {
         $clock $corner $group [llength $pins] $least [mean $times] $most [expr {$most - $least}]]
       if {$corner eq $slow} {
         foreach pin $pins {
-          set worst_late [expr {max($worst_late, [late_arrival $pin $clock $corner])}]
+          set worst_late [expr {max($worst_late, [lindex [clock_edge $pin $clock $corner] 1])}]
         }
       }
     }
