@@ -36,9 +36,9 @@ set fast_libs [list \
   $sram_libs/${sram_master}_fast_1p32V_m55C.lib]
 set corner_libs [dict create slow_1p08V_125C $slow_libs fast_1p32V_m40C $fast_libs]
 set corners [dict keys $corner_libs]
-set sram_gds $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$sram_master.gds
-set cell_gds $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# Each corner's wire capacitance is the nominal extraction's scaled by its
+# factor, as at sign-off.
 set rc_scale [dict create slow_1p08V_125C 1.12 fast_1p32V_m40C 0.88]
 
 # floorplan
@@ -60,12 +60,12 @@ set placement_adjustment 0.3
 set place_density 0.65
 
 # clock tree
-# The skew bound keeps the tree builder from trading skew for slack, which
-# would undo the balance that the SRAM lead is measured against.
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set buffer_pattern sg13g2_buf_*
 set clock_cluster_size 8
 set clock_max_fanout 8
+# The skew bound keeps the tree builder from trading skew for slack, which
+# would undo the balance that the SRAM lead is measured against.
 set clock_max_skew 0.15
 set clock_trunk_layers Metal4-Metal5
 set clock_trunk_rule {Metal4:Metal5 *2}
@@ -77,9 +77,9 @@ set clock_delay_buffer sg13g2_buf_2
 set clock_delay_stages_max 12
 set insertion_delay_limit 2.7
 set setup_margin 0.05
-# Sign-off extracts the slow corner with about a tenth more RC than the
-# flow's nominal rules, so slew and load repair keep a fifth of each limit in
-# hand.
+# Sign-off reads the slow corner with 12% more wire capacitance than the
+# nominal extraction, and estimates fall short of both, so slew and load
+# repair keep a fifth of each limit in hand.
 set design_margin 20
 set hold_margin 0.1
 # The routed design is timed on sign-off's own extraction, so the ECO needs
@@ -92,8 +92,8 @@ set rebuffer_pattern rebuffer*
 set rebuffer_chain_limit 6
 
 # global route
-# Metal1 serves the cells' pins only. The adjustments leave Metal2, which the
-# cells' pins crowd, the most room.
+# Metal1 serves the cells' pins only. The adjustments hold back most on
+# Metal2, which the cells' pins crowd.
 set route_layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
