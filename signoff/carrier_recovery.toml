@@ -40,3 +40,46 @@ reason = "scan flops are swapped in and chained after the floorplan and the firs
 workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
+
+# clock-domain crossings, all inside the register port
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through the two-stage reset synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset_sync.first_stage", "u_reg_reset_sync.second_stage"]
+modes = ["func"]
+reason = "register port reset pin, asserted asynchronously and released through the two-stage reset synchronizer on reg_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_register_port.core_active"]
+reason = "core-in-reset level into the front end; its synchronizer clears the acknowledge synchronizer and holds reg_ack low while the core is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request"]
+reason = "request level from the front end into the core, a four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.acknowledge"]
+gated_by = ["u_register_port.u_core_running_sync.second_stage"]
+reason = "acknowledge level from the core into the front end, cleared while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.capture_write", "u_register_port.capture_address", "u_register_port.capture_data"]
+to = ["u_register_port.core_write", "u_register_port.core_address", "u_register_port.core_data"]
+reason = "held by the handshake from the request until the acknowledge is seen low, taken on the synchronized request's rising edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.read_data"]
+to = ["u_register_port.reg_rdata"]
+reason = "held by the core while its acknowledge is high, taken when the synchronized acknowledge completes the access"
