@@ -855,6 +855,11 @@ module carrier_recovery_tb;
         run_segment("acquire_large");
     endtask
 
+    task automatic run_tracking();
+        run_segment("tracking");
+        run_segment("whole_periods");
+    endtask
+
     task automatic run_registers();
         register_map();
         run_segment("registers");
@@ -1033,7 +1038,7 @@ module carrier_recovery_tb;
         case (test)
             "workload": run_workload();
             "acquisition": run_acquisition();
-            "tracking": run_segment("tracking");
+            "tracking": run_tracking();
             "gaps": run_segment("gaps");
             "idle": run_segment("idle");
             "loop": run_segment("frequency_loop");

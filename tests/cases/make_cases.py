@@ -412,6 +412,30 @@ def tracking():
     return segment
 
 
+def whole_periods():
+    """Frames of 32 slots, whose last pilot period holds 16 whole slots, so each
+    frame ends where a pilot block would start if another slot followed, and
+    the next header comes at once. With an update after every block, a header
+    taken for pilots would move the frequency word."""
+    segment = Segment("whole_periods", {FRAME_SLOTS: 32, UPDATE_BLOCKS: 1})
+    source = tx.Transmitter(seed=25)
+    lead = 23
+    units = source.filler(lead)
+    body, starts = frames(source, [32] * 4)
+    units += body
+    samples = channel(units, lambda n: 0.0057, phase=0.45, esn0_db=9.0, seed=26)
+    position = 0
+    for start in starts[1:]:
+        target = lead + start + crm.HEADER_LENGTH + 200
+        segment.send(samples[position:target])
+        position = target
+        segment.read(NCO_FREQ, frequency_at)
+    segment.send(samples[position:])
+    settle(segment)
+    read_state(segment)
+    return segment
+
+
 def gaps():
     """Random gaps until the write side has passed every bank with the read side
     running. Two headers are lost, so frame timing flywheels once and then
@@ -637,6 +661,7 @@ SEGMENTS = {
     "partial_header": partial_header,
     "full_scale": full_scale,
     "tracking": tracking,
+    "whole_periods": whole_periods,
     "gaps": gaps,
     "idle": idle,
     "frequency_loop": frequency_loop,
@@ -663,6 +688,10 @@ def check(segment, result):
     if segment.name == "registers":
         assert [(e.kind[0], e.slots) for e in result.frame_events][:7] == [
             ("a", 17), ("r", 33), ("r", 17), ("f", 49), ("r", 17), ("r", 17), ("r", 17)], result.frame_events
+    if segment.name == "whole_periods":
+        # one block per frame, and every header after the first found in its window
+        assert kinds == ["acquired", "retimed", "retimed", "retimed"], kinds
+        assert len(result.pilots) == 4 * crm.PILOTS_PER_BLOCK, len(result.pilots)
     if segment.name == "gaps":
         assert "".join(kind[0] for kind in kinds) == "afarrr", kinds
     seeds = [w for w in result.f_writes if w.kind == "seed"]
