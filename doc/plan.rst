@@ -152,7 +152,11 @@ times ``1 - 2y``). Bit ``k`` of the 80-bit reference is then bit ``k`` of
 
 Symbol ``n`` is a peak when ``m_n >= PEAK_THRESHOLD``, ``m_n > m_(n-1)`` and
 ``m_n >= m_(n+1)``, where the neighbours are the previous and next valid symbols
-(``m`` is zero before the first symbol after reset).
+(``m`` is zero before the first symbol after reset). Counting valid symbols from
+0 after reset, only a symbol ``n >= N`` can be a peak, so that its window holds no
+product from before the reset and the frame it starts lies wholly after it. A
+stream that starts inside a header is then found at the next header, and no
+frame event names a position before the first symbol.
 The decision is made when the next valid symbol has been sampled, on edge ``t +
 7`` after that symbol's sampling edge ``t``. For every peak decided while frame
 timing is in acquisition, the angle ``alpha = atan2(B, A)`` is computed with the
