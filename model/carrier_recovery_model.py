@@ -308,11 +308,14 @@ class HeaderCorrelator:
         return result
 
     def decision(self, correlation, index):
-        """Peak decision on symbol index, made once index + 1 is sampled."""
+        """Peak decision on symbol index, made once index + 1 is sampled. A symbol
+        before the correlator's length is never a peak, because its window
+        still holds a product from before the first symbol."""
         magnitude, a, b = correlation[index]
         before = correlation[index - 1][0] if index else 0
         after = correlation[index + 1][0]
-        peak = magnitude >= self.threshold and magnitude > before and magnitude >= after
+        peak = (index >= self.terms and magnitude >= self.threshold
+                and magnitude > before and magnitude >= after)
         return peak, magnitude, a, b
 
 

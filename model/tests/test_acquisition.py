@@ -1,6 +1,7 @@
 """Header correlator, seeds and frame timing."""
 
-from model.carrier_recovery_model import (CarrierRecoveryModel, FrameTiming, frame_length)
+from model.carrier_recovery_model import (POSITION_MODULUS, CarrierRecoveryModel, FrameTiming,
+                                          frame_length, symbol_kind)
 from model.transmitter import Transmitter, full_rate
 
 from .scenarios import full_rate_run, seed_angle, stream
@@ -160,3 +161,35 @@ def test_peak_threshold_is_read_at_the_decision():
                                      register_writes=[(write_edge, "peak_threshold", 2048)])
         result = model.run(full_rate(signal.samples))
         assert [(e.position, e.kind) for e in result.frame_events][:1] == [(position, "acquired")]
+
+
+def _unwrapped_start(result, event):
+    """Stream index of a frame event's start, from the symbols sampled by its push."""
+    sampled = sum(1 for edge in result.sample_edges if edge <= event.edge)
+    return sampled - (sampled - event.position) % POSITION_MODULUS
+
+
+def test_stream_starting_inside_a_header_locks_at_the_next_one():
+    # A stream cut 1 to 89 symbols into a header has no peak there, as its
+    # window would reach back before symbol 0. Cut at 0, the header is whole.
+    signal = Transmitter(slots=SLOTS, offset=0.001, phase=0.2, esn0_db=15.0, seed=9).stream(frames=8)
+    for cut in (0, 1, 7, 45, 89):
+        result = CarrierRecoveryModel(frame_slots=SLOTS).run(full_rate(signal.samples[cut:]))
+        first = 0 if cut == 0 else LENGTH - cut
+        starts = [_unwrapped_start(result, event) for event in result.frame_events]
+        assert starts == [first + n * LENGTH for n in range(len(starts))], (cut, starts)
+        assert [event.kind for event in result.frame_events] == ["acquired"] + ["retimed"] * (len(starts) - 1)
+        assert [peak.position for peak in result.peaks] == [(start + TERMS) % POSITION_MODULUS for start in starts]
+        assert [change.locked for change in result.lock] == [True]
+        assert [write.kind for write in result.f_writes].count("seed") == 1
+
+        # flags clear up to the first whole header and in step with the frames after it
+        flags = [(o.slot_start, o.pilot, o.header) for o in result.outputs]
+        assert len(flags) > first + 2 * LENGTH
+        for index, flag in enumerate(flags):
+            if index < first:
+                expected = (0, 0, 0)
+            else:
+                slot_start, pilot, header, _ = symbol_kind((index + cut) % LENGTH, SLOTS)
+                expected = (int(slot_start), int(pilot), int(header))
+            assert flag == expected, (cut, index, flag, expected)
