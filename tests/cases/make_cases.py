@@ -2,6 +2,7 @@
 """Stimulus and expected outputs of the top-level testbench, from the reference model."""
 
 import argparse
+import bisect
 import cmath
 import inspect
 import math
@@ -368,22 +369,30 @@ def full_scale():
     return segment
 
 
+PARTIAL_CUT = 7
+
+
 def partial_header():
-    """A stream that starts 7 symbols into a header. The peak comes early, with
-    part of the window still empty, and the frame it starts lies before symbol
-    0, so its event waits at the head of the queue."""
-    segment = Segment("partial_header", {FRAME_SLOTS: 17})
+    """A stream that starts 7 symbols into a header. That header gives no peak,
+    as its window would reach back before symbol 0, so the first read finds the
+    block still acquiring, and frame timing locks at the next header."""
+    # The threshold lies above the 2,069 that data reaches before the second
+    # header and below the cut header's 33 products, so a design that still
+    # took the cut header would lock on it.
+    segment = Segment("partial_header", {FRAME_SLOTS: 17, PEAK_THRESHOLD: 2400})
     source = tx.Transmitter(seed=95)
     body, _ = frames(source, [17] * 7)
-    units = body[7:]
+    units = body[PARTIAL_CUT:]
     samples = channel(units, lambda n: 0.0129, phase=0.66, esn0_db=15.0, seed=96, amplitude=300.0)
-    segment.send(samples[:150])
-    segment.idle(60)
-    segment.read(NCO_FREQ, frequency_at)
-    segment.idle(READ_WINDOW)
-    segment.read(STATUS, status_at)
-    segment.idle(READ_WINDOW)
-    segment.send(samples[150:])
+    locked = crm.frame_length(17) - PARTIAL_CUT + crm.HEADER_LENGTH
+    for split in (150, locked):
+        segment.send(samples[len(segment.symbols):split])
+        segment.idle(60)
+        segment.read(NCO_FREQ, frequency_at)
+        segment.idle(READ_WINDOW)
+        segment.read(STATUS, status_at)
+        segment.idle(READ_WINDOW)
+    segment.send(samples[locked:])
     settle(segment)
     read_state(segment)
     return segment
@@ -676,11 +685,20 @@ def signed32(value):
     return value - (1 << 32) if value & 0x80000000 else value
 
 
+def stream_index(result, edge, position):
+    """Symbol number of a position that lies less than one buffer ring before
+    the symbols sampled by an edge."""
+    sampled = bisect.bisect_right(result.sample_edges, edge)
+    return sampled - (sampled - position) % crm.POSITION_MODULUS
+
+
 def check(segment, result):
     """Sanity of each case: lock where it is expected, no dropped events, and
     checks that would see the faults they are meant for."""
     assert not result.dropped_events, (segment.name, result.dropped_events[:3])
     kinds = [event.kind for event in result.frame_events]
+    starts = [stream_index(result, event.edge, event.position) for event in result.frame_events]
+    assert all(start >= 0 for start in starts), (segment.name, starts[:3])
     if segment.name == "acquire_threshold":
         assert not kinds and not result.f_writes, kinds
         return
@@ -694,6 +712,22 @@ def check(segment, result):
         assert len(result.pilots) == 4 * crm.PILOTS_PER_BLOCK, len(result.pilots)
     if segment.name == "gaps":
         assert "".join(kind[0] for kind in kinds) == "afarrr", kinds
+    if segment.name == "partial_header":
+        # no peak from the cut header, a lock at the next one and flags in step from there
+        length = crm.frame_length(17)
+        first = length - PARTIAL_CUT
+        peaks = [stream_index(result, peak.edge, peak.position) for peak in result.peaks]
+        assert peaks and min(peaks) == first + TERMS, peaks[:3]
+        assert starts == [first + n * length for n in range(len(starts))], starts
+        assert "".join(kind[0] for kind in kinds) == "a" + "r" * (len(kinds) - 1), kinds
+        assert [change.locked for change in result.lock] == [True], result.lock
+        assert len(result.outputs) > first + crm.HEADER_LENGTH
+        for out in result.outputs:
+            flags = (0, 0, 0)
+            if out.index >= first:
+                slot_start, pilot, header, _ = crm.symbol_kind((out.index - first) % length, 17)
+                flags = (int(slot_start), int(pilot), int(header))
+            assert (out.slot_start, out.pilot, out.header) == flags, (out, flags)
     seeds = [w for w in result.f_writes if w.kind == "seed"]
     if segment.name.startswith("acquire") and segment.name != "acquire_collision":
         # a seed a quarter turn off would read far from the carrier
