@@ -888,8 +888,8 @@ module carrier_recovery_tb;
 
         // Reset with three quarters of a header's products in the correlator
         // (frame 2 starts at symbol 3329), then a stream that starts inside a
-        // header, whose peak comes before the window has filled: stale
-        // products would move it.
+        // header, which must give no peak before the next header: a symbol
+        // count left from before the reset would let the cut header through.
         start_segment("core_reset");
         fork
             play();
