@@ -241,10 +241,12 @@ module header_correlator #(
   logic                    candidate_negative_a;
   logic                    candidate_negative_b;
   logic       [13:0]       candidate_position;
+  logic                    window_filled;
   logic                    peak;
   logic                    seed_start;
 
   assign peak = magnitude_valid
+      && window_filled
       && candidate_rising
       && (18'(candidate_magnitude) >= threshold)
       && (candidate_magnitude >= magnitude);
@@ -280,6 +282,18 @@ module header_correlator #(
   end
 
   assign candidate_position = (magnitude_count == 14'd0) ? LAST_POSITION : magnitude_count - 14'd1;
+
+  // full window after reset
+  // The flag is set as symbol TERMS (counted from 0) becomes the candidate.
+  // An earlier symbol is never a peak, because its window is partly the reset
+  // history and the frame it would start lies before the first symbol.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      window_filled <= 1'b0;
+    end else if (magnitude_valid && magnitude_count == 14'(TERMS)) begin
+      window_filled <= 1'b1;
+    end
+  end
 
   // peak decision, edge t + 7
   // A register write of the frequency on the decision edge drops the decision,
