@@ -11,6 +11,12 @@
   and 80 terms.
 * extremes: constant full-scale symbols against an all-zero and an all-one
   reference, which give the largest sums.
+* start inside a header: the frames stream entered 6 symbols into its first
+  header, whose peak would name a frame start before the first symbol. The
+  first peak must be the second header's.
+
+In every case no peak may be decided before symbol CORRELATOR_TERMS, counted
+from 0 after reset, which is checked apart from the model.
 
 Each stimulus runs once with the gate opened by the unit alone and once with
 another unit of the branch opening it at random. The frames stimulus runs once
@@ -58,12 +64,18 @@ def magnitudes(edges, terms, reference):
     return [(index + MAGNITUDE_LATENCY, value[0]) for (index, _), value in zip(sampled, correlation)]
 
 
-def frames_case():
+def earliest_decision(edges, terms):
+    """Edge deciding symbol terms, the first one that can be a peak."""
+    sampled = [index for index, edge in enumerate(edges) if edge.valid]
+    return sampled[terms + 1] + PEAK_LATENCY
+
+
+def frames_case(skip=0):
     terms = 40
     reference = header_reference() & ((1 << terms) - 1)
     transmitter = Transmitter(slots=20, offset=3e-4, phase=0.3, esn0_db=4, seed=7)
-    signal = transmitter.stream(frames=9, lead_in=300, tail=200)
-    stimulus = random_gaps(signal.samples, 0.15, seed=8)
+    signal = transmitter.stream(frames=9, lead_in=0 if skip else 300, tail=200)
+    stimulus = random_gaps(signal.samples[skip:], 0.15, seed=8)
 
     first = CarrierRecoveryModel(frame_slots=20, correlator_terms=terms).run(stimulus)
     decided = [peak.edge for peak in first.peaks]
@@ -85,7 +97,10 @@ def frames_case():
     seeds = [(write.edge - 1, write.value) for write in result.f_writes if write.kind == "seed"]
     seeds += [(drop.edge - 1, drop.value) for drop in result.f_dropped
               if drop.kind == "seed" and drop.edge in write_edges]
-    expected = {"M": magnitudes(edges, terms, reference), "P": peaks, "S": sorted(seeds)}
+    expected = {"M": magnitudes(edges, terms, reference), "P": peaks, "S": sorted(seeds),
+                "earliest": earliest_decision(edges, terms)}
+    if skip:
+        expected["first"] = signal.frame_starts[1] - skip + terms
     return edges, terms, reference, 2048, expected
 
 
@@ -136,7 +151,8 @@ def random_case(terms, seed):
     edges += [Edge() for _ in range(60)]
     threshold = 600
     peaks, seeds = decisions(edges, terms, reference, threshold)
-    expected = {"M": magnitudes(edges, terms, reference), "P": peaks, "S": seeds}
+    expected = {"M": magnitudes(edges, terms, reference), "P": peaks, "S": seeds,
+                "earliest": earliest_decision(edges, terms)}
     return edges, terms, reference, threshold, expected
 
 
@@ -158,7 +174,8 @@ def extremes_case(terms, reference):
     edges += [Edge() for _ in range(60)]
     threshold = 0
     peaks, seeds = decisions(edges, terms, reference, threshold)
-    expected = {"M": magnitudes(edges, terms, reference), "P": peaks, "S": seeds}
+    expected = {"M": magnitudes(edges, terms, reference), "P": peaks, "S": seeds,
+                "earliest": earliest_decision(edges, terms)}
     return edges, terms, reference, threshold, expected
 
 
@@ -199,6 +216,15 @@ def compare(name, output, expected):
             print(name, line)
             return False
     good = ended
+    early = [edge for edge, _ in seen["P"] if edge < expected["earliest"]]
+    if early:
+        good = False
+        print("%s: %d peaks decided before the window was full, the first on edge %d" % (
+            name, len(early), early[0]))
+    first = [position for _, position in seen["P"][:1]]
+    if "first" in expected and first != [expected["first"]]:
+        good = False
+        print("%s: first peak on symbol %s, expected %d" % (name, first, expected["first"]))
     labels = {"M": "magnitude", "P": "peak", "S": "seed"}
     for key, label in labels.items():
         if seen[key] != expected[key]:
@@ -251,6 +277,7 @@ def main():
         ("extremes, zero reference", lambda: extremes_case(40, 0)),
         ("extremes, one reference", lambda: extremes_case(80, (1 << 80) - 1)),
         ("frames after a reset in traffic", after_reset),
+        ("start inside a header", lambda: frames_case(skip=6)),
     ]
     binaries = {}
     passed = failed = 0
