@@ -26,7 +26,8 @@ covers the finding, and its state.
      - high
      - The correlation sum is turned by -90 degrees before the arctangent, in
        RTL and model alike.
-     - ``acquisition``: seeds at offsets 0, +0.001 and -0.15 against the model
+     - ``acquisition``: seeds at offsets 0, +0.001, -0.15 and +0.31 against the
+       model, passing
    * - R2
      - Every header peak re-seeded the NCO. A 64-term estimate is off by about
        0.0065 of the symbol rate at 10 dB, which drifts 60 rad over a pilot
@@ -34,8 +35,8 @@ covers the finding, and its state.
      - high
      - Seed only in acquisition. Once locked, peaks only retime frames. A seed
        clears the lag sums.
-     - ``tracking``: after lock the frequency word changes only by estimator
-       updates
+     - ``tracking``: over seven locked frames the frequency word, read after
+       every update, changes only by estimator updates, passing
    * - R3
      - With the symbol path stalling on ``in_valid``, a gap after the last pilot
        stretched the frequency loop past 28 cycles (33 with a 10-cycle gap), and
@@ -45,24 +46,26 @@ covers the finding, and its state.
        on the pipelined ``in_valid``, the loop is recounted at 23 cycles, and
        the frequency strobes join the input branch's gate enable.
      - ``loop``: gaps and idle right after a pilot block, bit-exact with the
-       update on edge ``t + 22``; ``workload``: latency 8,856 at full rate;
-       ``gaps``: output in step with input
+       update on edge ``t + 22``, and a bench assertion of the 28-cycle limit
+       from the output phase (the update acts on the symbol sampled 23 cycles
+       after the last pilot); ``workload``: latency 8,856 at full rate;
+       ``gaps``: output in step with input; all passing
    * - R4
      - Read and write banks can lie in one channel and access in one cycle. A
        shared channel address then sends one access to the wrong word.
      - medium
      - Separate read and write address registers per channel and a per-macro
        address select that is static for a bank period.
-     - ``gaps``: random gaps through all eight write-bank positions, every
-       output symbol against the model
+     - ``gaps``: 25% random gaps over 21,945 symbols through all eight
+       write-bank positions, every output symbol against the model, passing
    * - R5
      - The ``in_i`` and ``in_q`` port registers sat behind the input branch's
        gate, so after an idle period the first symbol was lost.
      - medium
      - Input port registers, valid flags and ``out_valid`` on the ungated clock,
        and gate enables one cycle ahead.
-     - ``idle``: idle periods longer than every pipeline, the first symbol
-       after each checked
+     - ``idle``: idles of 33 to 300 cycles at headers, slot starts and right
+       after pilot blocks, the first symbol after each checked, passing
    * - R6
      - A reset of one domain alone in mid-handshake could acknowledge a write
        that the core's reset wiped, or let the core use address and data that
@@ -73,7 +76,7 @@ covers the finding, and its state.
        acknowledge is seen low.
      - ``core_reset`` and ``port_reset``: each domain reset one cycle after a
        request is captured and one cycle after ``reg_ack`` rises, then an
-       access in the first cycle after the reset
+       access in the first cycle after the reset, passing
    * - R7
      - A register write or seed of the frequency during an update was
        overwritten by the update, and a frequency step between pilot blocks
@@ -83,21 +86,25 @@ covers the finding, and its state.
        update in flight and clears the lag sums, a register write returns
        frame timing to acquisition, and the priority is register write, seed,
        update.
-     - ``loop``: ``NCO_FREQ`` written inside the update window
+     - ``loop``: ``NCO_FREQ`` written 6, 10 and 14 cycles after a last pilot
+       reads back exactly, passing. The edge on which the write lands cannot be
+       seen at the pins, so that it lands before ``t + 22`` is shown only by the
+       derotator's unit test
    * - R8
      - A write of the slot count in mid-frame made frame timing miss the next
        header or push a phantom frame start.
      - medium
      - Frame timing captures the slot count at each frame start.
-     - ``registers``: ``FRAME_SLOTS`` written in mid-frame
+     - ``registers``: ``FRAME_SLOTS`` written to 33, 17, 49, 5 and 0 in
+       mid-frame, no phantom frame start, passing
    * - R9
      - The idle limit failed at about 60% of full load while valid bits held the
        branch gates open.
      - high
      - As R3 and R5. The input branch is enabled by the valid bits in flight
        and the frequency strobes.
-     - idle power from the ``idle`` run against the ``workload`` run on the
-       final netlist (not yet run: needs the routed netlist)
+     - ``make check-idle-power``: the ``idle`` run against the ``workload`` run
+       on the routed netlist, 10.2% of full load (runs/04)
    * - R10
      - The plan's read bank was six or seven banks behind. It is six for most of
        a period and five for the last symbols, so logic built on the old text
@@ -111,8 +118,8 @@ covers the finding, and its state.
        starts near 51.9% rather than 53%.
      - low
      - The outline is sized from the scan-inserted synthesized netlist.
-     - first synthesis and floorplan record in ``runs/``, recomputed at RTL
-       freeze
+     - runs/01 to 03: the scan netlist of the second issue sets the core at
+       2,391.36 x 1,496.88 um for 52.9%
 
 The reviewers also checked and found sound: queue depths of eight, 1,476 symbols
 as exactly 492 words, the read bank never equal to the write bank, the SRAM
