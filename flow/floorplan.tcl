@@ -73,11 +73,15 @@ set macro_width [expr {double([[$db findMaster $sram_master] getWidth]) / $dbu}]
 set macro_height [expr {double([[$db findMaster $sram_master] getHeight]) / $dbu}]
 set column_x1 [expr {floor(($core_x2 - $macro_east_strip - $macro_width) / $site_width) * $site_width}]
 set column_x0 [expr {floor(($column_x1 - $macro_column_gap - $macro_width) / $site_width) * $site_width}]
-set pair_height [expr {ceil($macro_height / $row_height) * $row_height + $macro_height}]
+# The back-to-back pair keeps at least the kit's 1.8 um of PWell between the two
+# macros' NWells (rule NW.b1), which a gap of one row's remainder (1.44 um) broke.
+set pair_well_gap 1.8
+set pair_pitch [expr {ceil(($macro_height + $pair_well_gap) / $row_height) * $row_height}]
+set pair_height [expr {$pair_pitch + $macro_height}]
 set channel [expr {($core_height - 2 * $macro_height - $pair_height) / 2}]
 set row_y0 $core_y1
 set row_y1 [expr {$core_y1 + round(($macro_height + $channel) / $row_height) * $row_height}]
-set row_y2 [expr {$row_y1 + ceil($macro_height / $row_height) * $row_height}]
+set row_y2 [expr {$row_y1 + $pair_pitch}]
 set row_y3 [expr {$core_y2 - $macro_height}]
 puts [format "macro channels %.1f and %.1f um" [expr {$row_y1 - $row_y0 - $macro_height}] [expr {$row_y3 - $row_y2 - $macro_height}]]
 

@@ -19,7 +19,8 @@ ASPECT = (1.58, 1.62)
 EAST_STRIP = (90.0, 110.0)
 COLUMN_GAP = (35.0, 45.0)
 CHANNEL = (300.0, 400.0)
-PAIR_GAP_MAX = 5.0
+PAIR_GAP_MIN = 1.8
+PAIR_GAP_MAX = 8.0
 HALO_PINS_MIN = 10.0
 HALO_MIN = 2.0
 CLOCK_FROM_MIDDLE = 0.02
@@ -375,8 +376,9 @@ def check_macros(design, failures, figures):
         if abs(rows[3][3] - y2) > 1e-3:
             failures.append(f'row 3 of column at x {column} is off the north core edge')
         pair = rows[2][1] - rows[1][3]
-        if not 0 <= pair <= PAIR_GAP_MAX:
-            failures.append(f'rows 1 and 2 of column at x {column} are {pair:.2f} um apart, not back to back')
+        if not PAIR_GAP_MIN <= pair <= PAIR_GAP_MAX:
+            failures.append(f'rows 1 and 2 of column at x {column} are {pair:.2f} um apart, '
+                            f'not back to back with {PAIR_GAP_MIN} um of PWell between their wells')
         for low, high in ((0, 1), (2, 3)):
             channels.append(rows[high][1] - rows[low][3])
     for channel in channels:
