@@ -60,3 +60,13 @@ help.
      - 0
      - 49,098
      - 755,928
+   * - 05 first whole sign-off
+     - 0eb1fea, 6f29813
+     - sign-off (crossings, drc, record failed)
+     - +1.490
+     - 0
+     - +0.087 (fast corner)
+     - 0
+     - 520 (NW.b1)
+     - 49,098
+     - 755,928
