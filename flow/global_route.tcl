@@ -58,6 +58,13 @@ report_stage_timing global_route_rerouted
 set overflow [repair_on_routes global_route]
 puts "gcells over capacity after the second repair: $overflow"
 
+# A few gcells left one track over (seen at the mouths of the macro channels)
+# are routed afresh with more rip-up rounds before the stage is judged.
+if {$overflow} {
+  set overflow [route_overflow global_route -congestion_iterations $route_extra_iterations]
+  puts "gcells over capacity, routed afresh with $route_extra_iterations rounds: $overflow"
+}
+
 # antennas
 # Diodes go beside the gates of nets whose wires break the ratio by the
 # margin, and the router updates their routes.

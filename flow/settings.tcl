@@ -98,6 +98,7 @@ set route_layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set route_setup_limit -0.15
+set route_extra_iterations 200
 
 # detailed route and fill
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
