@@ -394,17 +394,20 @@ without delay cells and adds the same margin to the read path.
 Floorplan
 ---------
 
-Eight macros of 784.48 x 191.34 um make 1.20 mm2. The standard cells of the
-scan-inserted netlist were estimated at 0.59 mm2, so at 53% utilization the core
-is about 3.38 mm2, or 2,325 x 1,453 um at 1.6 to 1. The outline is recomputed
-from the netlist at RTL freeze and then fixed.
+Eight macros of 784.48 x 191.34 um make 1.20 mm2. The plan's estimate for the
+standard cells of the scan-inserted netlist was 0.59 mm2. At RTL freeze that
+netlist holds 692,783 um2 of cells, so at 53% utilization with the macros the
+core is 2,391.36 x 1,496.88 um (3.58 mm2, 1.598 to 1, whole rows and sites). The
+outline is now fixed, and the floorplan check holds the layout to it.
 
 The macros stand in two columns of four at the east side. Their pins are on the
 bottom edge, on Metal2, and they block Metal1 to Metal4, so they are paired to
 face shared channels. From south to north, row 0 sits on the core edge mirrored
 (pins up), row 1 unmirrored above the south channel, row 2 mirrored back to back
 with row 1, and row 3 unmirrored on the north core edge above the north channel.
-Each channel is about 330 um tall and holds the interfaces of its four banks. A
+Each channel is about 362 um tall and holds the interfaces of its four banks. The
+back-to-back pair stands 5.22 um apart, because the kit wants 1.8 um of PWell
+between the two macros' NWells. A
 vertical channel of about 40 um between the columns and an east strip of about
 100 um carry north-south wires, since only Metal5 crosses a macro.
 

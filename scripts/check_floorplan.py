@@ -16,6 +16,8 @@ SRAM = 'RM_IHPSG13_1P_512x64_c2_bm_bist'
 START_UTILIZATION = (52.0, 54.0)
 PLACED_UTILIZATION_MAX = 62.0
 ASPECT = (1.58, 1.62)
+# outline fixed at RTL freeze from the scan netlist at 53% (doc/plan.rst, Floorplan)
+FROZEN_CORE_UM = (2391.36, 1496.88)
 EAST_STRIP = (90.0, 110.0)
 COLUMN_GAP = (35.0, 45.0)
 CHANNEL = (300.0, 400.0)
@@ -287,6 +289,9 @@ def check_outline(design, start, failures, figures):
     x1, y1, x2, y2 = design.core
     width, height = x2 - x1, y2 - y1
     figures['core_um'] = f'{width:.2f} x {height:.2f}'
+    if abs(width - FROZEN_CORE_UM[0]) > 1e-3 or abs(height - FROZEN_CORE_UM[1]) > 1e-3:
+        failures.append(f'core {width:.2f} x {height:.2f} um is not the outline frozen at '
+                        f'{FROZEN_CORE_UM[0]} x {FROZEN_CORE_UM[1]} um')
     aspect = width / height
     if not ASPECT[0] <= aspect <= ASPECT[1]:
         failures.append(f'core aspect {aspect:.3f} outside {ASPECT[0]} to {ASPECT[1]}')
