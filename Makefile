@@ -112,10 +112,12 @@ $(EQUIV_JOB)/passed: $(EQUIV_JOB)/inputs.sha
 
 equiv: $(EQUIV_JOB)/passed
 
-# One NAND turned into a NOR must make the proof fail as not equivalent.
+# One NAND of the register port turned into a NOR must make the proof fail as
+# not equivalent. The port's control cones are small, so the difference is found
+# in seconds; a gate in a clock-gate enable took the search past 6 minutes.
 equiv-fault: $(SYNTH_DIR)/$(TOP).v
 	mkdir -p $(EQUIV_DIR)
-	sed '0,/sg13g2_nand2_1 /s//sg13g2_nor2_1 /' $< > $(EQUIV_DIR)/fault.v
+	sed '0,/sg13g2_nand2_1 \\u_register_port\./s//sg13g2_nor2_1 \\u_register_port./' $< > $(EQUIV_DIR)/fault.v
 	if cmp -s $< $(EQUIV_DIR)/fault.v; then echo "no gate to swap in $<"; exit 1; fi
 	if $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(EQUIV_DIR)/fault.v EQUIV_NAME=fault; then \
 	  echo "the proof passed a netlist with a swapped gate"; exit 1; \
