@@ -70,3 +70,13 @@ help.
      - 520 (NW.b1)
      - 49,098
      - 755,928
+   * - 06 RTL freeze, whole sign-off
+     - d17dbe2
+     - SIGNOFF PASS
+     - +1.300
+     - 0
+     - +0.091 (fast corner)
+     - 0
+     - 0
+     - 48,318
+     - 753,199

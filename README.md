@@ -10,25 +10,65 @@ blocks closes the frequency loop within 28 cycles, and the output phase is
 interpolated between pilot blocks while the symbols wait in eight 512x64 SRAMs.
 The block has a request/acknowledge register port on its own 40 MHz clock.
 
-![placement](doc/placement.png)
+![routed layout](doc/layout.png)
 
-**The block is not signed off.** It has been placed, and the clock tree and
-routing stages are being brought up. The table gives where each target stands and
-the run that measured it.
+**The block passes sign-off** (SIGNOFF PASS in run 06, on the layout of the
+RTL freeze at commit d17dbe2), and the cell check reports zero exceptions. The
+hand-off views are not built yet, so it is not ready for chip integration; see
+State below.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | 115 Msym/s sustained | see bench | `+test=workload` |
-| latency | exactly 8,856 cycles | see bench | `+test=workload` |
-| setup, slow corner with OCV | 8.695 ns, WNS >= 0 | +1.124 ns after placement, ideal clocks | placement of the second issue (runs/03) |
-| hold, slow and fast corners | >= 0 | not yet measured with a tree | |
-| size | about 32,000 instances | 42,089 cells synthesized | runs/03 |
-| outline | 1.6:1, 53% at the start | 2,457.6 x 1,538.5 um, 52.9% | runs/02 |
-| core clock insertion delay | <= 2.7 ns | not yet measured | |
-| idle standard-cell power | <= 15% of full load | not yet measured | |
-| hold buffers | < 8% of cell area | not yet measured | |
-| static IR drop | <= 3% per rail | not yet measured | |
-| unlisted cells | 0 | 0 in the synthesized and placed netlists | runs/02 |
+| throughput | 115 Msym/s sustained | 115.009 Msym/s | bench `+test=workload`, runs/06 |
+| latency | exactly 8,856 cycles | 8,856 cycles | bench `+test=workload`, runs/06 |
+| setup, slow corner with 5% OCV | WNS >= 0 at 8.695 ns | +1.300 ns (TNS 0) | sign-off, runs/06 |
+| hold, slow and fast corners | >= 0 | +0.303 ns slow, +0.091 ns fast | sign-off, runs/06 |
+| port budgets | 3.1 ns in, 4.3 ns out, 10 ns register port | met (sign-off sdc, slack) | runs/06 |
+| outline | 1.6:1, 53% at the start | 2,391.36 x 1,496.88 um (1.598:1), 52.9% | `make check-area`, runs/06 |
+| core clock insertion delay | <= 2.7 ns | 2.573 ns latest sink (own check) | `make check-clock-tree`, runs/06 |
+| idle standard-cell power | <= 15% of full load | 10.4% (5.53 of 53.03 mW, typical) | `make check-idle-power`, runs/06 |
+| hold buffers | < 8% of cell area | 0.73% (637 cells) | `make check-area`, runs/06 |
+| static IR drop | <= 3% per rail | 0.081% (ideal supplies at the block's TopMetal1 pins) | sign-off, runs/06 |
+| unlisted cells | 0 | 0 in the synthesized, placed and routed netlists | `make check-cells`, runs/06 |
+| size | about 32,000 instances | 42,089 cells synthesized at 40 correlator terms | runs/03 |
+
+The figures come from the layout of commit d17dbe2, the RTL freeze.
+
+## State
+
+RTL freeze is declared at commit d17dbe2: the second issue of the specification
+plus the full-window rule for header peaks. The outline was computed from that
+scan-inserted netlist at 53% utilization and 1.6:1, and is now fixed. Later RTL
+changes need a reason from a report, a review or a failing test.
+
+Open and known weaknesses:
+
+- The Makefile does not yet build the hand-off views (abstract LEF, Liberty by
+  corner, SPEF and the integration SDC). The GDS and the routed netlist are
+  built.
+- The block is 42,089 cells against the planned 32,000, already at the smallest
+  correlator (40 terms) that the specification allows (runs/01 and 03).
+- Sign-off's port register skew is 0.485 ns against the 500 ps it allows beside
+  macros, and the latest clock sink is 2.573 ns against 2.7 ns. Both pass with
+  little margin.
+- Five mutants survive (27 of 30 and 18 of 20 caught, above the bars), and
+  each changes nothing defined at the ports: the correlator's clock enable stuck on
+  (power only), `peak_valid` without reset (the reset synchronizer clears its
+  inputs first), an acknowledge synchronizer clear (only moves a restart's
+  acknowledge within its allowed window), extra partial SRAM writes (the full
+  word is written before any read), and `reg_rdata` while `reg_ack` is low
+  (undefined by the interface).
+- At 3 dB a partial-header correlation just over the default threshold locked
+  frame timing 24 symbols early in the model's tests. It recovers after
+  `MISS_LIMIT + 1` frames. The threshold is absolute, not normalized to the
+  signal level.
+- The edge on which a register write of `NCO_FREQ` lands cannot be seen at the
+  pins, so its priority over an update on the same edge rests on the input
+  derotator's unit test.
+- DRC ran without density rules and without fill. LVS treats the SRAMs as the
+  kit's black boxes. The rtl check rests 473 of 18,629 compare points on random
+  cycles.
+- In a clone without the locked limits beside it, `lock` reads N/A.
 
 ## Documents
 
@@ -50,8 +90,17 @@ project's sign-off. The test command, which CI runs on a clean clone, is
 
     make ci
 
-It runs the model's tests, the sign-off checks of the design and bench, synthesis
-with the cell and equivalence checks, the layout through detailed placement with
-its floorplan and scan checks, and the early sign-off of the placed design.
+It runs the model's tests, the sign-off checks of the design, bench, coverage and
+mutants, synthesis with the cell and equivalence checks, the layout through
+detailed placement with its floorplan, scan and layout checks and their bad
+inputs, and the early sign-off of the placed design. It took 12.4 minutes on the
+last clean clone.
+
+    make layout                  floorplan to routed database and GDS in build/layout
+    make own-checks              scan shift, unknowns after reset, clock tree, area, idle power
+    make own-checks-faults       each own check failing on its bad input
+    signoff run signoff/carrier_recovery.toml -j 8     the whole sign-off (about an hour)
+
 `make help` lists the other targets. `build/` is a scratch folder and is never
-committed.
+committed. The hand-off views (LEF, Liberty, SPEF and SDC beside the GDS and
+netlist) are not built yet.
