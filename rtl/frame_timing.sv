@@ -250,6 +250,6 @@ module frame_timing #(
     end
 
     // The correlator and this unit count the same symbols.
-    assert property (@(posedge clk) peak_valid |-> decision && peak_position == decision_position);
+    assert property (@(posedge clk) disable iff (!reset_n) peak_valid |-> decision && peak_position == decision_position);
 
 endmodule

@@ -357,7 +357,7 @@ module header_correlator #(
 
   // The gate must have moved the CORDIC with every seed in flight.
   always @(posedge clk) begin
-    if (seed_stage[6]) begin
+    if (reset_n && seed_stage[6]) begin
       assert (angle_valid);
     end
   end

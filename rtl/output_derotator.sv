@@ -69,7 +69,7 @@ module output_derotator (
     assign phase_pop = read_valid && phase_head_valid && read_position == phase_head[51:38];
 
     // Frame timing raises every slot count below 17 to 17.
-    assert property (@(posedge clk) frame_event_valid |-> frame_event_slots >= 10'd17);
+    assert property (@(posedge clk) disable iff (!reset_n) frame_event_valid |-> frame_event_slots >= 10'd17);
 
     // valid flags
     logic [9:6] stage_valid;

@@ -660,12 +660,12 @@ module pilot_estimator (
 
     // The update reaches the derotator 15 cycles after the block's last pilot
     // passed the flag stage, so F changes on edge t + 22.
-    assert property (@(posedge clk) update_start |-> $past(counted && last_pilot, 5));
-    assert property (@(posedge clk) update_valid |-> $past(update_start, 10));
-    assert property (@(posedge clk) update_sequence[6] |-> cordic_valid);
+    assert property (@(posedge clk) disable iff (!reset_n) update_start |-> $past(counted && last_pilot, 5));
+    assert property (@(posedge clk) disable iff (!reset_n) update_valid |-> $past(update_start, 10));
+    assert property (@(posedge clk) disable iff (!reset_n) update_sequence[6] |-> cordic_valid);
 
     // Blocks are at least 36 cycles apart, so a division ends before the next
     // one starts.
-    assert property (@(posedge clk) event_start |-> divide_count == 4'd0 && !push_divided);
+    assert property (@(posedge clk) disable iff (!reset_n) event_start |-> divide_count == 4'd0 && !push_divided);
 
 endmodule
