@@ -25,7 +25,7 @@ port                 dir   width  clock        edge   function
 ``reg_addr``         in    8      ``reg_clk``  west   word address
 ``reg_wdata``        in    32     ``reg_clk``  west   write data
 ``reg_ack``          out   1      ``reg_clk``  west   acknowledge level
-``reg_rdata``        out   32     ``reg_clk``  west   read data, valid while ``reg_ack``
+``reg_rdata``        out   32     ``reg_clk``  west   read data of the last access
 ``test_mode``        in    1      static       west   1 in scan shift and test
 ``scan_en``          in    1      static       west   scan shift enable
 ``scan_in``          in    9                   west   scan chain inputs
@@ -88,6 +88,11 @@ Each access is a four-phase handshake, synchronous to ``reg_clk`` at the pins:
 #. The master lowers ``reg_req``.
 #. The block lowers ``reg_ack``. The master may start the next access on the
    next edge after it sees ``reg_ack`` low.
+
+``reg_rdata`` changes only on the ``reg_clk`` edge that raises ``reg_ack``, and
+holds its value until the next access is acknowledged. While ``reg_ack`` is low
+it therefore shows the data of the last access, which is 0 after a write. A
+register port reset clears it to 0, and a core reset leaves it as it is.
 
 The request level crosses into the core through a synchronizer, the address and
 data are crossed as qualified data held by the handshake, and the acknowledge
