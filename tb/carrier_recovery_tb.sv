@@ -430,6 +430,29 @@ module carrier_recovery_tb;
         ack_before = reg_ack;
     end
 
+    // read data at the pins
+    // reg_rdata changes only on the edge that raises reg_ack, and a register
+    // port reset clears it, so a change is judged against both since the last
+    // falling edge.
+    logic [31:0] rdata_before;
+    logic rdata_ack_before;
+    bit port_reset_seen;
+
+    always @(negedge reg_rst_n) port_reset_seen = 1'b1;
+
+    always @(negedge reg_clk) begin
+        if (checking) begin
+            if (reg_rst_n !== 1'b1 && reg_rdata !== 32'd0)
+                fail($sformatf("reg_rdata is %h during the register port reset", reg_rdata));
+            else if (reg_rdata !== rdata_before && !(reg_ack === 1'b1 && rdata_ack_before !== 1'b1)
+                     && !(port_reset_seen && reg_rdata === 32'd0))
+                fail($sformatf("reg_rdata changed from %h to %h without reg_ack rising", rdata_before, reg_rdata));
+        end
+        rdata_before = reg_rdata;
+        rdata_ack_before = reg_ack;
+        port_reset_seen = 1'b0;
+    end
+
     // segment player
     bit abort_play;
     bit play_started;
@@ -998,6 +1021,9 @@ module carrier_recovery_tb;
         writes_done = 0;
         ack_may_fall = 1'b0;
         ack_before = 1'b0;
+        rdata_before = '0;
+        rdata_ack_before = 1'b0;
+        port_reset_seen = 1'b0;
         req_sampled = 1'b0;
         abort_play = 1'b0;
         play_started = 1'b0;
