@@ -104,6 +104,34 @@ module header_correlator_tb #(
     end
   end
 
+  // gate enable while idle
+  // Thirteen edges after the last symbol, its magnitude and any seed it
+  // decided have left the pipeline and the CORDIC, and the unit must keep the
+  // branch gate closed until the next symbol. A gate held open changes no
+  // output, so only this check sees it.
+  localparam int IDLE_EDGES = 13;
+
+  int idle_edges = 0;
+  int enable_errors = 0;
+  int first_error_edge = -1;
+
+  always @(posedge clk) begin
+    if (!core_reset_n || sample_valid) begin
+      idle_edges <= 0;
+    end else begin
+      idle_edges <= idle_edges + 1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (core_reset_n && idle_edges >= IDLE_EDGES && clock_enable) begin
+      if (enable_errors == 0) begin
+        first_error_edge = edge_index;
+      end
+      enable_errors++;
+    end
+  end
+
   string path;
   int tail;
 
@@ -132,6 +160,10 @@ module header_correlator_tb #(
     while (tail < 30) begin
       @(posedge clk);
       tail++;
+    end
+    if (enable_errors != 0) begin
+      $display("BENCH FAIL clock enable high on %0d edges with the unit idle, the first at edge %0d",
+               enable_errors, first_error_edge);
     end
     $display("END %0d", edge_index);
     $finish;

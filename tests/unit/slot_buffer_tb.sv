@@ -96,6 +96,33 @@ module slot_buffer_tb;
         end
     end
 
+    // full words only
+    // A bank write goes out on the edge after the word's third symbol, so the
+    // symbols taken since the previous write must be exactly three. An extra
+    // write of a partial word leaves the output unchanged, and only shows here.
+    int symbols_taken;
+    int symbols_at_write;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            symbols_taken = 0;
+            symbols_at_write = 0;
+        end else if (derotated_valid) begin
+            symbols_taken++;
+        end
+    end
+
+    always @(negedge clk) begin
+        if (reset_n && dut.write_enable != 8'd0) begin
+            if (!$onehot(dut.write_enable) || symbols_taken - symbols_at_write != 3) begin
+                $display("BENCH FAIL bank write after %0d symbols, enables %b, at edge %0d",
+                         symbols_taken - symbols_at_write, dut.write_enable, edge_index - 1);
+                errors++;
+            end
+            symbols_at_write = symbols_taken;
+        end
+    end
+
     initial begin
         if (!$value$plusargs("cycles=%s", cycle_file) || !$value$plusargs("count=%d", edge_count)
             || !$value$plusargs("cut=%d", cut_edge)) begin
