@@ -51,13 +51,33 @@ Open and known weaknesses:
 - Sign-off's port register skew is 0.485 ns against the 500 ps it allows beside
   macros, and the latest clock sink is 2.573 ns against 2.7 ns. Both pass with
   little margin.
-- Five mutants survive (27 of 30 and 18 of 20 caught, above the bars), and
-  each changes nothing defined at the ports: the correlator's clock enable stuck on
-  (power only), `peak_valid` without reset (the reset synchronizer clears its
-  inputs first), an acknowledge synchronizer clear (only moves a restart's
-  acknowledge within its allowed window), extra partial SRAM writes (the full
-  word is written before any read), and `reg_rdata` while `reg_ack` is low
-  (undefined by the interface).
+- Four mutants survive the mutants check (27 of 30 and 19 of 20 caught, above
+  the bars of 85% and 70%, in the function checks on commit 51645a8). None of
+  them changes what the interface defines at the pins.
+  - The acknowledge synchronizer's first stage is not cleared while the core is
+    in reset. With a request held through a core reset, `reg_ack` then rises one
+    `reg_clk` cycle earlier for some phases of the two clocks. With the release
+    swept over a `reg_clk` period in 0.5 ns steps, the design and the mutant
+    both raise it on the fifth or sixth rising edge after `rst_n` rises, after
+    the access is performed and with its read data settled, so no bound at the
+    pins tells them apart.
+  - `peak_valid` has no reset. It is reloaded from the peak decision on every
+    `clk` edge, the decision is 0 while the reset holds the correlator's valid
+    flags low, and the core reset synchronizer holds the reset over at least one
+    `clk` edge after `rst_n` rises. It is therefore 0 before frame timing leaves
+    reset. Only `test_mode`, which bypasses the synchronizer, could carry it
+    past a reset.
+  - The correlator's clock enable is stuck on, which keeps the input branch
+    clock running while the input is idle, and the slot buffer writes the
+    unfinished word after every symbol, which the write of its third symbol
+    overwrites long before it is read. Both cost power alone. The top-level
+    bench may not reach inside the design (sign-off's design check refuses
+    even a `bind` to the kit's clock gate cell), so the checks of intent sit in
+    the unit benches. `tests/unit/header_correlator_check.py`
+    wants the enable low from 13 edges after the last symbol, and
+    `tests/unit/slot_buffer_check.py` wants three symbols between bank writes.
+    Both fail on these mutants, but CI and the mutants check do not run the
+    unit benches.
 - At 3 dB a partial-header correlation just over the default threshold locked
   frame timing 24 symbols early in the model's tests. It recovers after
   `MISS_LIMIT + 1` frames. The threshold is absolute, not normalized to the
