@@ -193,3 +193,46 @@ def test_stream_starting_inside_a_header_locks_at_the_next_one():
                 slot_start, pilot, header, _ = symbol_kind((index + cut) % LENGTH, SLOTS)
                 expected = (int(slot_start), int(pilot), int(header))
             assert flag == expected, (cut, index, flag, expected)
+
+
+def _copy_header_start(samples, source, target):
+    """Put the header's first TERMS + 1 symbols, all that the correlator's
+    products see, at another place in the stream."""
+    samples[target:target + TERMS + 1] = samples[source:source + TERMS + 1]
+
+
+def test_header_copies_in_locked_frames_are_ignored():
+    signal = Transmitter(slots=SLOTS, offset=0.0004, phase=0.3, esn0_db=10.0, seed=2).stream(frames=5, lead_in=30)
+    reference = CarrierRecoveryModel(frame_slots=SLOTS).run(full_rate(signal.samples))
+    starts = signal.frame_starts
+    samples = list(signal.samples)
+    # mid slot, right after a header, and with its peak 20 symbols before a window
+    copies = (starts[1] + 300, starts[2] + 95, starts[2] + 1000, starts[3] - TERMS - 20)
+    for target in copies:
+        _copy_header_start(samples, starts[1], target)
+    result = CarrierRecoveryModel(frame_slots=SLOTS).run(full_rate(samples))
+
+    ignored = [(p.position, p.acquiring) for p in result.peaks if p.position - TERMS in copies]
+    assert ignored == [(target + TERMS, False) for target in copies]
+    assert min(p.magnitude for p in result.peaks if p.position - TERMS in copies) > 2048
+    assert result.frame_events == reference.frame_events
+    assert [e.kind for e in result.frame_events] == ["acquired"] + ["retimed"] * 4
+    assert [(o.slot_start, o.pilot, o.header) for o in result.outputs] == \
+        [(o.slot_start, o.pilot, o.header) for o in reference.outputs]
+
+
+def test_header_copy_in_place_of_a_header_retimes_within_two():
+    # The copy replaces the start of header 2, so only its own peak can fall
+    # in the window. At two symbols off it retimes the frame, at three it is
+    # ignored and the frame flywheels. Header 3 is then found where it is.
+    signal = Transmitter(slots=SLOTS, offset=0.0004, phase=0.3, esn0_db=10.0, seed=2).stream(frames=5, lead_in=30)
+    starts = signal.frame_starts
+    for offset, kind in ((2, "retimed"), (-2, "retimed"), (3, "flywheel"), (-3, "flywheel")):
+        samples = list(signal.samples)
+        _copy_header_start(samples, starts[1], starts[2] + offset)
+        result = CarrierRecoveryModel(frame_slots=SLOTS).run(full_rate(samples))
+        assert starts[2] + offset + TERMS in [p.position for p in result.peaks if not p.acquiring], offset
+        events = [(e.position, e.kind) for e in result.frame_events]
+        start = starts[2] + offset if kind == "retimed" else starts[2]
+        assert events[2:4] == [(start, kind), (starts[3], "retimed")], (offset, events)
+        assert [c.locked for c in result.lock] == [True]

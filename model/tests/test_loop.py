@@ -3,11 +3,12 @@
 import cmath
 import math
 
-from model.carrier_recovery_model import (LAG_WEIGHTS, CarrierRecoveryModel, cordic_angle,
-                                          frame_length, normalize)
+from model import carrier_recovery_model
+from model.carrier_recovery_model import (LAG_WEIGHTS, CarrierRecoveryModel, PilotEstimator,
+                                          cordic_angle, frame_length, normalize)
 from model.transmitter import full_rate
 
-from .scenarios import frequency_error, full_rate_run, stream
+from .scenarios import UNIT, frequency_error, full_rate_run, seeded_residual, stream
 
 LENGTH = frame_length(360)
 
@@ -227,3 +228,48 @@ def test_output_phase_across_headers_and_updates():
         worst = _errors_by_span(signal, result)
         assert worst["header"][1] > 8000 and worst["update"][1] > 8000, worst
         assert max(error for error, _ in worst.values()) < 0.01, worst
+
+
+def _increments(result):
+    frequency = [w for w in result.f_writes if w.kind == "seed"][0].value
+    increments = []
+    for update in _updates(result):
+        step = (update.value - frequency) & 0xFFFFFFFF
+        increments.append((step - (1 << 32) if step >= 1 << 31 else step) / UNIT)
+        frequency = update.value
+    return increments
+
+
+def _settles_after_one_update(increments):
+    return all(abs(later) < 0.15 * abs(increments[0]) for later in increments[1:])
+
+
+class KeptSums(PilotEstimator):
+    """The estimator with lag sums that nothing clears."""
+
+    @property
+    def sums(self):
+        return self._sums
+
+    @sums.setter
+    def sums(self, value):
+        if not hasattr(self, "_sums"):
+            self._sums = value
+
+
+def test_update_clears_the_lag_sums(monkeypatch):
+    # At full gain one update removes the residual of 0.004 cycles per symbol.
+    # Sums kept past it would give half the first increment again.
+    residual = 4e-3
+    settings = dict(update_blocks=1, loop_gain=13107)
+    samples, _, result = seeded_residual(33, 3, -0.0071, residual, 25.0, 7, **settings)
+    increments = _increments(result)
+    assert len(increments) == 6
+    assert abs(increments[0] - residual) < 0.1 * residual
+    assert _settles_after_one_update(increments), increments
+
+    monkeypatch.setattr(carrier_recovery_model, "PilotEstimator", KeptSums)
+    kept = _increments(CarrierRecoveryModel(frame_slots=33, **settings).run(full_rate(samples)))
+    assert kept[0] == increments[0]
+    assert not _settles_after_one_update(kept)
+    assert 0.4 < kept[1] / kept[0] < 0.6, kept

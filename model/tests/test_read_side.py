@@ -2,10 +2,10 @@
 
 from model.carrier_recovery_model import (BlockNode, CarrierRecoveryModel, PilotEstimator,
                                           cordic_angle, derotate, frame_length, normalize,
-                                          scrambling_values, slope, smooth)
+                                          scrambling_values, slope, smooth, wrap16)
 from model.transmitter import Transmitter, full_rate
 
-from .scenarios import full_rate_run
+from .scenarios import UNIT, full_rate_run, seeded_residual
 
 SLOTS = 50
 LENGTH = frame_length(SLOTS)
@@ -181,3 +181,40 @@ def test_register_write_pushes_the_waiting_blocks():
         assert [e.position for e in flushed[:2]] == [b.node for b in reference.block_phases[3:5]]
         assert [e.edge for e in flushed[:2]] == [push_edge] * 2
         assert flushed[1].step == 0 and flushed[1].phase == reference.block_phases[4].theta & 0xFFFF
+
+
+def _degrees(units):
+    return wrap16(units) * 360 / 65536
+
+
+def test_smoothing_spans_the_estimators_own_update():
+    # A residual of 1.3e-4 cycles per symbol turns the carrier by 69 degrees a
+    # pilot period. The update after block 2 removes it, so the residual phase
+    # bends at node 2, while the carrier's own phase does not.
+    residual = 1.3e-4
+    samples, turns, result = seeded_residual(81, 2, 0.0123, residual, 25.0, 2, update_blocks=3, loop_gain=13107)
+    nodes = [30 + 90 + q * 1476 + 1458 for q in range(5)]
+    seed = [w for w in result.f_writes if w.kind == "seed"][0]
+    update = [w for w in result.f_writes if w.kind == "update"][0]
+    assert result.sample_edges[nodes[2]] < update.edge < result.sample_edges[nodes[3]]
+    assert abs(((update.value - seed.value) & 0xFFFFFFFF) / UNIT - residual) < 0.3 * residual
+
+    # true residual phase at the node, against the phase that derotated it
+    truth = {}
+    for n in nodes:
+        phase = turns[n] - (result.nco_phase[n] >> 22) / 1024
+        truth[n] = round(phase * 65536)
+    smoothed = {e.position: e.phase for e in result.phase_events}
+    theta = {b.node: b.theta for b in result.block_phases}
+
+    def wrong(k):
+        before, block, after = (theta[n] for n in nodes[k - 1:k + 2])
+        return (block + (wrap16(before - 2 * block + after) >> 2)) & 0xFFFF
+
+    errors = [abs(_degrees(smoothed[nodes[k]] - truth[nodes[k]])) for k in (1, 2, 3)]
+    assert max(errors) < 2.0, errors
+
+    # smoothing the residual itself puts a quarter of the bend into block 2
+    wrong_errors = [abs(_degrees(wrong(k) - truth[nodes[k]])) for k in (1, 2, 3)]
+    assert max(wrong_errors) >= 2.0
+    assert 14.0 < wrong_errors[1] < 19.0, wrong_errors
