@@ -59,8 +59,11 @@
       "+test=gaps",
       "+test=idle",
       "+test=loop",
+      "+test=idle_strobes",
+      "+test=false_peaks",
       "+test=registers",
       "+test=core_reset",
+      "+test=ack_reset",
       "+test=port_reset"
     ]
   },

@@ -25,6 +25,8 @@ module carrier_recovery_tb;
     localparam int MARK_LATENCY = 3;
     localparam int MARK_IDLE_START = 4;
     localparam int MARK_IDLE_END = 5;
+    localparam int MARK_QUIET_START = 6;
+    localparam int MARK_QUIET_END = 7;
 
     // register map
     localparam logic [7:0] ID = 8'h00;
@@ -163,6 +165,16 @@ module carrier_recovery_tb;
         segment = name;
     endtask
 
+    // idle stretches checked at the pins
+    bit quiet;
+    int quiet_first;
+    int quiet_symbols;
+    int quiet_accesses;
+    int quiet_cycles;
+    int quiet_expected;
+    bit quiet_input;
+    bit quiet_output;
+
     // input side
     // The bench counts the symbols that the core must take, and knows from
     // them on which edge each output is due.
@@ -176,6 +188,10 @@ module carrier_recovery_tb;
         int slot;
         bit take;
         cycle = cycle + 1;
+        if (quiet && cycle >= quiet_first) begin
+            if (in_valid !== 1'b0) quiet_input = 1'b1;
+            if (cycle > quiet_first + OUTPUT_DELAY && out_valid !== 1'b0) quiet_output = 1'b1;
+        end
         take = counting && rst_n === 1'b1 && in_valid === 1'b1;
         slot = (cycle + OUTPUT_DELAY) % 16;
         due_valid[slot] = take && sample_count >= READ_DELAY;
@@ -206,8 +222,8 @@ module carrier_recovery_tb;
     int window_end;
     realtime window_start_time;
     int latency_seen;
-    int update_pilot;
-    int update_span;
+    int update_pilots [$];
+    int update_spans [$];
 
     task automatic check_output(input logic [22:0] seen);
         int slot;
@@ -262,7 +278,8 @@ module carrier_recovery_tb;
             $display("FIGURE busy_end_ns %0.3f", $realtime);
             $display("FIGURE msym_per_s %0.3f", (window_end - window_start) * 1000.0 / ($realtime - window_start_time));
         end
-        if (update_pilot >= 0 && n == update_pilot + update_span) check_update();
+        if (update_pilots.size() != 0 && n == update_pilots[0] + update_spans[0])
+            check_update(update_pilots.pop_front(), update_spans.pop_front());
     endtask
 
     always @(negedge clk) begin
@@ -303,10 +320,11 @@ module carrier_recovery_tb;
         return magnitude(wrap_turn(advance(n) - new_step)) < magnitude(wrap_turn(advance(n) - old_step));
     endfunction
 
-    task automatic check_update();
+    task automatic check_update(input int update_pilot, input int update_span);
         real old_step;
         real new_step;
         int first;
+        int limit;
         int delay;
         old_step = 0.0;
         for (int n = update_pilot - 15; n < update_pilot; n++) old_step += advance(n);
@@ -324,11 +342,18 @@ module carrier_recovery_tb;
         for (int n = update_pilot - 15; n < first; n++)
             if (nearer_new(n, old_step, new_step)) fail($sformatf("symbol %0d shows the new frequency early", n + 1));
 
+        // Every phase step after a symbol sampled 27 or more cycles after the
+        // last pilot must carry the new frequency, so that a symbol sampled 28
+        // cycles after the pilot is derotated with it. After an idle of that
+        // length, this is the step after the first symbol of the resumed stream.
+        limit = update_pilot + 1;
+        while (sample_edge[limit] - sample_edge[update_pilot] < 27) limit = limit + 1;
         delay = sample_edge[first + 1] - sample_edge[update_pilot];
-        $display("frequency update acts on the symbol sampled %0d cycles after the last pilot (step %0.4f turn)",
-                 delay, new_step - old_step);
-        if (delay > 28) fail($sformatf("frequency update acts %0d cycles after the last pilot, beyond 28", delay));
-        update_pilot = -1;
+        $display("frequency update acts on symbol %0d after the last pilot, sampled %0d cycles after it (step %0.4f turn)",
+                 first + 1 - update_pilot, delay, new_step - old_step);
+        if (first > limit)
+            fail($sformatf("frequency update acts %0d cycles after the last pilot, where the symbol sampled %0d cycles after it is the limit",
+                           delay, sample_edge[limit + 1] - sample_edge[update_pilot]));
     endtask
 
     // register port master
@@ -430,6 +455,32 @@ module carrier_recovery_tb;
         ack_before = reg_ack;
     end
 
+    task automatic check_quiet();
+        int length;
+        length = cycle - quiet_first + 1;
+        quiet = 1'b0;
+        if (quiet_input || sample_count != quiet_symbols)
+            fail($sformatf("in_valid high in an idle stretch (%0d symbols sampled, %0d before it)", sample_count, quiet_symbols));
+        if (quiet_output) fail("out_valid high in an idle stretch after the pipeline drained");
+        if (length < quiet_cycles) fail($sformatf("idle stretch of %0d cycles, %0d required", length, quiet_cycles));
+        if (port_busy || reads_done + writes_done - quiet_accesses != quiet_expected)
+            fail($sformatf("%0d register accesses done in an idle stretch, %0d issued",
+                           reads_done + writes_done - quiet_accesses, quiet_expected));
+        $display("idle stretch of %0d cycles after symbol %0d, %0d register accesses in it", length, quiet_symbols, quiet_expected);
+    endtask
+
+    // The register port's outputs change only with a rising edge of reg_clk,
+    // whatever the core does, and at once only on a register port reset.
+    realtime reg_clk_rise;
+
+    always @(posedge reg_clk) reg_clk_rise = $realtime;
+
+    always @(reg_ack or reg_rdata) begin
+        if (checking && reg_rst_n === 1'b1 && $realtime != reg_clk_rise)
+            fail($sformatf("reg_ack or reg_rdata changed %0.3f ns after the last rising edge of reg_clk",
+                           $realtime - reg_clk_rise));
+    end
+
     // segment player
     bit abort_play;
     bit play_started;
@@ -486,6 +537,23 @@ module carrier_recovery_tb;
                     MARK_LATENCY: latency_tag = int'(a);
                     MARK_IDLE_START: $display("FIGURE idle_start_ns %0.3f", $realtime);
                     MARK_IDLE_END: $display("FIGURE idle_end_ns %0.3f", $realtime);
+                    MARK_QUIET_START: begin
+                        // The last symbol before the mark is still on the pins.
+                        quiet = 1'b1;
+                        quiet_first = cycle + 2;
+                        quiet_symbols = play_symbol;
+                        quiet_accesses = reads_done + writes_done;
+                        quiet_cycles = int'(a);
+                        quiet_expected = int'(b);
+                        quiet_input = 1'b0;
+                        quiet_output = 1'b0;
+                    end
+                    MARK_QUIET_END: begin
+                        // the last idle cycle on the pins is sampled first
+                        @(posedge clk);
+                        #1.0;
+                        check_quiet();
+                    end
                     default: fail($sformatf("unknown mark %0d", address));
                 endcase
             end
@@ -497,8 +565,8 @@ module carrier_recovery_tb;
                 play_started = 1'b1;
             end
             OP_UPDATE_CHECK: begin
-                update_pilot = int'(a);
-                update_span = int'(b);
+                update_pilots.push_back(int'(a));
+                update_spans.push_back(int'(b));
             end
             default: fail($sformatf("unknown control operation %0d", code));
         endcase
@@ -572,7 +640,9 @@ module carrier_recovery_tb;
         latency_tag = -1;
         window_start = -1;
         window_end = -1;
-        update_pilot = -1;
+        update_pilots.delete();
+        update_spans.delete();
+        quiet = 1'b0;
     endtask
 
     task automatic finish_segment();
@@ -745,10 +815,12 @@ module carrier_recovery_tb;
     endtask
 
     // The request rises `wait_cycles` reg_clk cycles after the reset is
-    // released, with the release a quarter cycle or three quarters ahead.
-    task automatic access_after_core_reset(input int wait_cycles, input bit late);
+    // released, with the release a quarter cycle or three quarters ahead. The
+    // reset comes just after a rising edge of reg_clk, or 1 ns before one.
+    task automatic access_after_core_reset(input int wait_cycles, input bit late, input bit before_edge = 1'b0);
         @(posedge reg_clk);
-        #1.201;
+        if (before_edge) #(2.0 * REG_HALF_PERIOD - 1.0);
+        else #1.201;
         assert_core_reset();
         repeat (5) @(posedge reg_clk);
         if (late) #15.001;
@@ -759,6 +831,70 @@ module carrier_recovery_tb;
         write_register(LOOP_GAIN, 32'd1000 + wait_cycles);
         expect_register(LOOP_GAIN, 32'd1000 + wait_cycles, 32'd1000 + wait_cycles);
         ack_may_fall = 1'b0;
+    endtask
+
+    // Core reset `delay` ns after a rising edge of reg_clk, with reg_ack high
+    // after a read and the request still raised. reg_ack falls on the third
+    // rising edge after the reset and stays low while the core is in reset.
+    // A master that holds the request has the read performed again after the
+    // reset, with the reset value. One that lowers the request once reg_ack has
+    // fallen and offers a write while the core is in reset must have the write
+    // performed after the reset.
+    task automatic core_reset_with_ack(input real delay, input bit new_access);
+        logic [31:0] value;
+        int edges;
+        write_register(LOOP_GAIN, 32'h0000_3C3C);
+        port_busy = 1'b1;
+        port_sync();
+        reg_write = 1'b0;
+        reg_addr = LOOP_GAIN;
+        reg_wdata = 32'd0;
+        reg_req = 1'b1;
+        @(negedge reg_clk);
+        wait_ack(1'b1, "read before the core reset");
+        if (reg_rdata !== 32'h0000_3C3C) fail($sformatf("LOOP_GAIN reads %h before the core reset", reg_rdata));
+
+        @(posedge reg_clk);
+        #(delay);
+        assert_core_reset();
+        edges = 0;
+        while (reg_ack === 1'b1 && edges < 5) begin
+            @(posedge reg_clk);
+            #0.5;
+            edges = edges + 1;
+        end
+        $display("reg_ack falls on rising edge %0d of reg_clk after a core reset %0.1f ns after an edge", edges, delay);
+        if (edges != 3) fail($sformatf("reg_ack falls on rising edge %0d of reg_clk after the core reset, not the third", edges));
+
+        if (new_access) begin
+            @(negedge reg_clk);
+            reg_req = 1'b0;
+            repeat (2) @(negedge reg_clk);
+            reg_write = 1'b1;
+            reg_wdata = 32'h0000_1234;
+            reg_req = 1'b1;
+        end
+        repeat (8) begin
+            @(negedge reg_clk);
+            if (reg_ack !== 1'b0) fail("reg_ack high while the core is in reset");
+        end
+        #3.301;
+        rst_n = 1'b1;
+        @(negedge reg_clk);
+        wait_ack(1'b1, new_access ? "write offered during the core reset" : "read held through the core reset");
+        value = reg_rdata;
+        if (new_access && value !== 32'd0)
+            fail($sformatf("the write offered during the core reset is acknowledged with reg_rdata %h, as a read", value));
+        if (!new_access && value !== LOOP_GAIN_RESET)
+            fail($sformatf("read held through the core reset gives %h, expected the reset value", value));
+        reg_req = 1'b0;
+        @(negedge reg_clk);
+        wait_ack(1'b0, "after the core reset");
+        port_time = $realtime;
+        port_busy = 1'b0;
+        repeat (8) @(negedge clk);
+        ack_may_fall = 1'b0;
+        if (new_access) expect_register(LOOP_GAIN, 32'h0000_1234, 32'h0000_1234);
     endtask
 
     // register port reset in the middle of an access
@@ -860,6 +996,21 @@ module carrier_recovery_tb;
         run_segment("whole_periods");
     endtask
 
+    task automatic run_loop();
+        run_segment("frequency_loop");
+        run_segment("loop_smoothing");
+    endtask
+
+    task automatic run_false_peaks();
+        run_segment("false_peaks");
+        run_segment("false_peaks_noisy");
+    endtask
+
+    task automatic run_idle_strobes();
+        run_segment("idle_clear");
+        run_segment("idle_events");
+    endtask
+
     task automatic run_registers();
         register_map();
         run_segment("registers");
@@ -935,6 +1086,19 @@ module carrier_recovery_tb;
         check_reset_values();
     endtask
 
+    // Core resets 1 ns before and after rising edges of reg_clk with reg_ack
+    // high, and accesses in the first reg_clk cycle after such a reset. The last
+    // case offers a new access while the core is in reset.
+    task automatic run_ack_reset();
+        core_reset_with_ack(2.0 * REG_HALF_PERIOD - 1.0, 1'b0);
+        core_reset_with_ack(1.0, 1'b0);
+        access_after_core_reset(0, 1'b0, 1'b1);
+        access_after_core_reset(0, 1'b1, 1'b1);
+        core_reset_with_ack(2.0 * REG_HALF_PERIOD - 1.0, 1'b1);
+        core_reset();
+        check_reset_values();
+    endtask
+
     task automatic run_port_reset();
         logic [31:0] value;
         start_segment("port_reset");
@@ -990,8 +1154,15 @@ module carrier_recovery_tb;
         window_start = -1;
         window_end = -1;
         window_start_time = 0.0;
-        update_pilot = -1;
-        update_span = 0;
+        quiet = 1'b0;
+        quiet_first = 0;
+        quiet_symbols = 0;
+        quiet_accesses = 0;
+        quiet_cycles = 0;
+        quiet_expected = 0;
+        quiet_input = 1'b0;
+        quiet_output = 1'b0;
+        reg_clk_rise = -1.0;
         port_busy = 1'b0;
         port_time = -1.0;
         reads_done = 0;
@@ -1041,10 +1212,13 @@ module carrier_recovery_tb;
             "tracking": run_tracking();
             "gaps": run_segment("gaps");
             "idle": run_segment("idle");
-            "loop": run_segment("frequency_loop");
+            "loop": run_loop();
+            "false_peaks": run_false_peaks();
+            "idle_strobes": run_idle_strobes();
             "registers": run_registers();
             "core_reset": run_core_reset();
             "port_reset": run_port_reset();
+            "ack_reset": run_ack_reset();
             default: fail({"unknown test ", test});
         endcase
 

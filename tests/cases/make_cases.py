@@ -56,6 +56,8 @@ MARK_WINDOW_END = 2
 MARK_LATENCY = 3
 MARK_IDLE_START = 4
 MARK_IDLE_END = 5
+MARK_QUIET_START = 6
+MARK_QUIET_END = 7
 
 # A read in traffic returns a value from somewhere in this many cycles after
 # it is issued. The testbench fails an access that takes longer.
@@ -117,6 +119,7 @@ class Segment:
         self.nco_writes = []
         self.register_writes = []
         self.resolvers = []
+        self.quiet_windows = []
         self.result = None
         for address, value in sorted(self.registers.items()):
             self.operation(OP_WRITE, address, value)
@@ -154,8 +157,28 @@ class Segment:
                 run += 1
         self.idle(run)
 
-    def mark(self, kind, value=0):
-        self.operation(OP_MARK, kind, value)
+    def mark(self, kind, value=0, second=0):
+        self.operation(OP_MARK, kind, value, second)
+
+    def quiet(self, cycles, accesses=()):
+        """An idle stretch that the testbench checks at the pins: no symbol in,
+        no symbol out once the pipeline has drained, and each access issued in
+        it done before it ends. An access is (address, value, expect), with
+        expect None for a write."""
+        start = self.edge
+        self.mark(MARK_QUIET_START, cycles, len(accesses))
+        spent = 0
+        for address, value, expect in accesses:
+            self.idle(40)
+            if expect is None:
+                self.write(address, value)
+            else:
+                self.read(address, expect)
+            self.idle(READ_WINDOW)
+            spent += 40 + READ_WINDOW
+        self.idle(max(cycles - spent, 0))
+        self.mark(MARK_QUIET_END)
+        self.quiet_windows.append((start, self.edge))
 
     def write(self, address, value, land=10):
         """A register write issued now, which the model applies `land` cycles later."""
@@ -592,6 +615,260 @@ def frequency_loop():
     return segment
 
 
+# false peaks, idle stretches and the loop's own updates
+
+def frame_flags(result, starts, slots):
+    """Check the output flags against frames of a given slot count at the given
+    stream indices, with the flags clear before the first."""
+    length = crm.frame_length(slots)
+    for out in result.outputs:
+        flags = (0, 0, 0)
+        begun = [start for start in starts if start <= out.index]
+        if begun and out.index - begun[-1] < length:
+            slot_start, pilot, header, _ = crm.symbol_kind(out.index - begun[-1], slots)
+            flags = (int(slot_start), int(pilot), int(header))
+        assert (out.slot_start, out.pilot, out.header) == flags, (out, flags)
+
+
+def copy_header_start(samples, source, target):
+    """Put a header's first TERMS + 1 symbols, all that the correlator's
+    products see, at another place in the stream."""
+    samples[target:target + TERMS + 1] = samples[source:source + TERMS + 1]
+
+
+def false_peaks():
+    """Copies of a header's first 41 symbols in the data of locked frames: in a
+    slot, before and after a pilot block, right after a header and with the
+    peak 20 symbols before a window. All are ignored. Copies in place of
+    headers 3, 4 and 5 put a peak three symbols late, three early and two late.
+    The first two are ignored and the frames flywheel, the third retimes its
+    frame, and header 6 then retimes the next one back."""
+    slots = 33
+    segment = Segment("false_peaks", {FRAME_SLOTS: slots})
+    source = tx.Transmitter(seed=101)
+    lead = 25
+    units = source.filler(lead)
+    body, starts = frames(source, [slots] * 7)
+    units += body + source.filler(crm.READ_DELAY)
+    samples = channel(units, lambda n: 0.0093, phase=0.5, esn0_db=8.0, seed=102)
+    heads = [lead + start for start in starts]
+    first_pilot = crm.HEADER_LENGTH + 1440
+    copies = [heads[1] + 300, heads[1] + first_pilot - TERMS - 1, heads[1] + first_pilot + 36,
+              heads[2] - TERMS - 20, heads[2] + crm.HEADER_LENGTH, heads[6] + 1000]
+    moved = [(3, 3), (4, -3), (5, 2)]
+    copies += [heads[frame] + offset for frame, offset in moved]
+    for target in copies:
+        copy_header_start(samples, heads[1], target)
+    segment.send(samples)
+    settle(segment)
+    read_state(segment)
+
+    result = segment.simulate()
+    peaks = {stream_index(result, p.edge, p.position): p for p in result.peaks}
+    for target in copies:
+        assert not peaks[target + TERMS].acquiring and peaks[target + TERMS].magnitude > 2048, target
+    expected = heads[:5] + [heads[5] + 2, heads[6]]
+    events = [(stream_index(result, e.edge, e.position), e.kind) for e in result.frame_events][:7]
+    assert events == list(zip(expected, ["acquired", "retimed", "retimed", "flywheel", "flywheel",
+                                         "retimed", "retimed"])), events
+    assert [change.locked for change in result.lock] == [True]
+    frame_flags(result, expected, slots)
+    return segment
+
+
+def false_peaks_noisy():
+    """After a first frame at 12 dB, the rest at -3 dB with the threshold near
+    the mean correlation of a header there. Eight of the twelve later headers
+    are missed, and the data crosses the threshold more than 200 times while
+    frame timing is locked, which ignores them all."""
+    slots = 17
+    segment = Segment("false_peaks_noisy", {FRAME_SLOTS: slots, PEAK_THRESHOLD: 2400, MISS_LIMIT: 15})
+    source = tx.Transmitter(seed=4)
+    lead = 20
+    units = source.filler(lead)
+    body, starts = frames(source, [slots] * 13)
+    units += body + source.filler(crm.READ_DELAY)
+    length = crm.frame_length(slots)
+    offset = 0.0071
+    samples = channel(units[:lead + length], lambda n: offset, phase=0.3, esn0_db=12.0, seed=5)
+    samples += channel(units[lead + length:], lambda n: offset, phase=0.3 + offset * (lead + length),
+                       esn0_db=-3.0, seed=6)
+    segment.send(samples)
+    settle(segment)
+    read_state(segment)
+
+    result = segment.simulate()
+    heads = [lead + start for start in starts]
+    events = [(stream_index(result, e.edge, e.position), e.kind) for e in result.frame_events]
+    assert [start for start, _ in events[:len(heads)]] == heads, events
+    kinds = "".join(kind[0] for _, kind in events[:len(heads)])
+    assert kinds.count("f") >= 4 and kinds.count("r") >= 4, kinds
+    assert [change.locked for change in result.lock] == [True]
+    windows = set()
+    for head in heads:
+        windows.update(range(head + TERMS - 2, head + TERMS + 3))
+    ignored = [p for p in result.peaks
+               if not p.acquiring and stream_index(result, p.edge, p.position) not in windows]
+    assert len(ignored) > 200, len(ignored)
+    frame_flags(result, heads, slots)
+    return segment
+
+
+def within(windows, edge):
+    return any(start <= edge < end for start, end in windows)
+
+
+def idle_clear():
+    """NCO_FREQ written while the input is idle with three blocks summed, and
+    the seed of the next lock landing in another idle. Each clears the lag sums
+    and the block count, so the first update after the lock comes with the
+    fourth new block. Sums or a count kept past the idle would update earlier."""
+    slots = 33
+    segment = Segment("idle_clear", {FRAME_SLOTS: slots})
+    source = tx.Transmitter(seed=111)
+    lead = 37
+    units = source.filler(lead)
+    body, starts = frames(source, [slots] * 6)
+    units += body + source.filler(crm.READ_DELAY)
+    samples = channel(units, lambda n: 0.0093, phase=0.2, esn0_db=8.0, seed=112)
+    heads = [lead + start for start in starts]
+
+    value = 0x0123_4567
+    cut = last_pilot(heads[1], slots, 0) + 200
+    segment.send(samples[:cut])
+    segment.quiet(700, [(NCO_FREQ, value, None), (NCO_FREQ, 0, frequency_at), (STATUS, 0, status_at)])
+    resume = heads[2] + TERMS + 2
+    segment.send(samples[cut:resume])
+    segment.quiet(400, [(NCO_FREQ, 0, frequency_at)])
+    segment.send(samples[resume:])
+    settle(segment)
+    read_state(segment)
+
+    result = segment.simulate()
+    (land, _), = segment.nco_writes
+    first, second = segment.quiet_windows
+    assert first[0] < land < first[1] - 300
+    assert len([p for p in result.pilots if p.edge < land]) == 3 * crm.PILOTS_PER_BLOCK
+    assert not [w for w in result.f_writes if w.kind == "update" and w.edge < land]
+    seeds = [w for w in result.f_writes if w.kind == "seed"]
+    assert len(seeds) == 2 and within([second], seeds[1].edge), seeds
+    updates = [w for w in result.f_writes if w.kind == "update"]
+    assert updates[0].edge == result.sample_edges[last_pilot(heads[3], slots, 1)] + crm.UPDATE_LATENCY
+    events = [(stream_index(result, e.edge, e.position), e.kind) for e in result.frame_events]
+    assert events[2:4] == [(heads[2], "acquired"), (heads[3], "retimed")], events
+
+    # where the write lands in the idle does not change the outputs
+    base = [tuple(o) for o in result.outputs]
+    for shift in (5, 60, 250):
+        other = segment.run(nco_writes=[(land - 10 + shift, value)])
+        assert [tuple(o) for o in other.outputs] == base, shift
+    return segment
+
+
+def idle_events():
+    """The input stops right after the last pilot of a block for 400 cycles, so
+    the block's update lands while the input is idle, and with the third and
+    fourth blocks of the lock the phase event of the block two before is formed
+    and pushed then too. It also stops right after the symbol that follows a
+    header's peak, so the frame event is pushed while idle. The carrier steps
+    before the first and the third block, so that their updates show in the
+    output phase."""
+    slots = 33
+    registers = {FRAME_SLOTS: slots, UPDATE_BLOCKS: 1, LOOP_GAIN: 13107}
+    segment = Segment("idle_events", registers)
+    source = tx.Transmitter(seed=121)
+    lead = 44
+    units = source.filler(lead)
+    body, starts = frames(source, [slots] * 6)
+    units += body + source.filler(crm.READ_DELAY)
+    heads = [lead + start for start in starts]
+    ends = [last_pilot(head, slots, block) for head in heads for block in (0, 1)]
+
+    def frequency(n):
+        step = 0.02 if n >= heads[0] + crm.HEADER_LENGTH else 0.0
+        if n >= ends[1] + 200:
+            step -= 0.015
+        return 0.0021 + step
+
+    samples = channel(units, frequency, phase=0.4, esn0_db=None)
+    stops = [ends[0], heads[1] + TERMS + 1, ends[2], ends[3], heads[2] + TERMS + 1]
+    position = 0
+    for stop in stops:
+        segment.send(samples[position:stop + 1])
+        position = stop + 1
+        if stop in (ends[0], ends[2]):
+            segment.update_check(stop, 100)
+        segment.quiet(400)
+    segment.send(samples[position:])
+    settle(segment)
+    read_state(segment)
+
+    result = segment.simulate()
+    updates = [w.edge for w in result.f_writes if w.kind == "update"]
+    pushes = [e.edge for e in result.phase_events]
+    frames_pushed = [e.edge for e in result.frame_events]
+    windows = segment.quiet_windows
+    for number, window in enumerate(windows):
+        seen = ([edge for edge in updates if within([window], edge)],
+                [edge for edge in pushes if within([window], edge)],
+                [edge for edge in frames_pushed if within([window], edge)])
+        expected = {0: (1, 0, 0), 1: (0, 0, 1), 2: (1, 1, 0), 3: (1, 1, 0), 4: (0, 0, 1)}[number]
+        assert tuple(len(edges) for edges in seen) == expected, (number, seen)
+    for stop in (ends[0], ends[2]):
+        update = [w for w in result.f_writes if w.edge == result.sample_edges[stop] + crm.UPDATE_LATENCY][0]
+        step = crm.wrap16((update.value - frequency_at(result, update.edge - 1)) >> 16)
+        assert abs(step) > 0.012 * 65536, step
+    return segment
+
+
+def loop_smoothing():
+    """Frames of 81 slots, with five pilot blocks each, and an update after every
+    block at full gain. The three middle blocks of each frame are smoothed
+    across the updates around them. The carrier steps after the first header,
+    so the first update is large, and the sums cleared by each update leave the
+    later ones small."""
+    slots = 81
+    segment = Segment("loop_smoothing", {FRAME_SLOTS: slots, UPDATE_BLOCKS: 1, LOOP_GAIN: 13107})
+    source = tx.Transmitter(seed=131)
+    lead = 28
+    units = source.filler(lead)
+    body, starts = frames(source, [slots] * 3)
+    units += body + source.filler(crm.READ_DELAY)
+    heads = [lead + start for start in starts]
+    samples = channel(units, lambda n: -0.0047 + (0.004 if n >= heads[0] + crm.HEADER_LENGTH else 0.0),
+                      phase=0.7, esn0_db=20.0, seed=132)
+    segment.send(samples)
+    settle(segment)
+    read_state(segment)
+
+    result = segment.simulate()
+    # the flywheeled frames in the filler after the third frame update too
+    updates = [w for w in result.f_writes if w.kind == "update"][:15]
+    assert updates[-1].edge < result.sample_edges[heads[2] + crm.frame_length(slots)]
+    increments = []
+    frequency = [w for w in result.f_writes if w.kind == "seed"][0].value
+    for update in updates:
+        increments.append(crm.wrap16((update.value - frequency) >> 16))
+        frequency = update.value
+    assert all(abs(later) < 0.15 * abs(increments[0]) for later in increments[1:]), increments
+
+    # smoothing on the carrier's phase, and what the residual alone would give
+    nodes = [head + crm.HEADER_LENGTH + q * crm.PILOT_PERIOD + 1458 for head in heads for q in range(5)]
+    theta = [b.theta for b in result.block_phases]
+    carrier = [(t + result.derotated_phase[n]) & 0xFFFF for t, n in zip(theta, nodes)]
+    smoothed = {e.position: e.phase for e in result.phase_events}
+    apart = 0
+    for k in range(1, len(nodes) - 1):
+        if k % 5 in (0, 4) or nodes[k] % crm.POSITION_MODULUS not in smoothed:
+            continue
+        right = (theta[k] + (crm.wrap16(carrier[k - 1] - 2 * carrier[k] + carrier[k + 1]) >> 2)) & 0xFFFF
+        wrong = (theta[k] + (crm.wrap16(theta[k - 1] - 2 * theta[k] + theta[k + 1]) >> 2)) & 0xFFFF
+        assert smoothed[nodes[k] % crm.POSITION_MODULUS] == right
+        apart += abs(crm.wrap16(right - wrong)) > 364
+    assert apart >= 3, apart
+    return segment
+
+
 def registers():
     """Registers written in the middle of frames. The frame after the third slot
     count write loses its header, so a flywheeled frame takes the new count, and
@@ -674,6 +951,11 @@ SEGMENTS = {
     "gaps": gaps,
     "idle": idle,
     "frequency_loop": frequency_loop,
+    "loop_smoothing": loop_smoothing,
+    "false_peaks": false_peaks,
+    "false_peaks_noisy": false_peaks_noisy,
+    "idle_clear": idle_clear,
+    "idle_events": idle_events,
     "registers": registers,
     "core_reset": lambda: plain_stream("core_reset", 17, 8, 0.0093, 81),
     "port_reset": lambda: plain_stream("port_reset", 17, 7, -0.0212, 83, {UPDATE_BLOCKS: 0}),
