@@ -83,3 +83,32 @@ scheme = "qualified"
 from = ["u_register_port.read_data"]
 to = ["u_register_port.reg_rdata"]
 reason = "held by the core while its acknowledge is high, taken when the synchronized acknowledge completes the access"
+
+# bench checks of the second review of the plan, each seen to fail once
+[[fault]]
+patch = "tests/faults/false_peak_retimes.patch"
+fails = "bench:run/test=false_peaks"
+
+[[fault]]
+patch = "tests/faults/estimator_sums_gated.patch"
+fails = "bench:run/test=idle_strobes"
+
+[[fault]]
+patch = "tests/faults/phase_event_gate.patch"
+fails = "bench:run/test=idle_strobes"
+
+[[fault]]
+patch = "tests/faults/frame_event_gate.patch"
+fails = "bench:run/test=idle_strobes"
+
+[[fault]]
+patch = "tests/faults/ack_async_reset.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/smoothing_residual.patch"
+fails = "bench:run/test=loop"
+
+[[fault]]
+patch = "tests/faults/lag_sums_kept.patch"
+fails = "bench:run/test=loop"
