@@ -126,3 +126,89 @@ as exactly 492 words, the read bank never equal to the write bank, the SRAM
 access and hold figures against the kit's Liberty, the macro column height within
 the core, the scan flops and clock gate against the four-high stack rule, and the
 32-bit NCO add and three CORDIC iterations a cycle.
+
+Second review
+-------------
+
+A second review of the plan, after the RTL freeze, worked five more failing
+cases. The specification as it stands already handled each of them, so nothing
+in the plan or the RTL changed, and the runs below now show each rule on the RTL
+bit-exact against the model. Every new bench check was seen to fail once on a
+deliberately broken copy of the RTL (the faults of the sign-off configuration).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - outcome
+     - test or run
+   * - S1
+     - Once locked, a false correlator peak retimes the frame. At -3 dB with 64
+       terms and the threshold at the mean peak, a 360-slot frame has about 27
+       such crossings.
+     - high
+     - Handled by the plan, Frame timing: a locked frame is retimed only by a
+       peak in the window of -2..2 symbols, and peaks outside it are ignored.
+     - ``false_peaks``: header copies in slots, beside pilot blocks and 20
+       symbols before a window are ignored, copies 3 symbols off flywheel and
+       2 off retime; at -3 dB with 40 terms 224 crossings in locked frames
+       are ignored. Passing
+   * - S2
+     - With the branch clocks gated while the input is idle, a register write
+       of ``NCO_FREQ`` or a seed loses its clear of the lag sums and block
+       count, and an update or a phase or frame event formed 20 to 64 cycles
+       after the input stops never reaches its register or queue.
+     - high
+     - Handled by the plan, Clocks, gating and idle power: each enable covers
+       the branch's own sequences and strobes, and ``P``, ``F`` and the
+       estimator's sum state are on the free-running clock.
+     - ``idle_strobes``: ``NCO_FREQ`` written and a seed landing in idle
+       stretches of 400 to 700 cycles with three blocks summed, and stops
+       right after last pilots and after the symbol that decides a peak, each
+       stretch checked idle at the pins, the 28-cycle limit checked after the
+       idle. Passing
+   * - S3
+     - A core reset changes ``reg_ack`` asynchronously to ``reg_clk``.
+     - medium
+     - Handled by the interface description, Resets: the core-in-reset level
+       reaches the front end through a synchronizer, which clears the
+       acknowledge synchronizer. ``reg_ack`` falls on the third rising edge of
+       ``reg_clk`` after the reset.
+     - Every run checks that ``reg_ack`` and ``reg_rdata`` change only on
+       rising edges of ``reg_clk``. ``ack_reset``: resets 1 ns before and after
+       an edge with ``reg_ack`` high. Failing in its last case, see below
+   * - S4
+     - Smoothing the residual phase across the estimator's own update bends the
+       block phase by a quarter of the step. An update that removes 1.3e-4
+       cycles a symbol puts about 16 degrees into the block before it.
+     - medium
+     - Handled by the plan, Pilot estimator: the smoothing works on the
+       carrier's phase at the node, the block phase plus the NCO phase.
+     - Model test of the smoothed phases within 2 degrees of the true residual
+       phase (16 degrees off when smoothing the residual). ``loop``: frames of
+       81 slots with an update after every block. Passing
+   * - S5
+     - Lag sums kept past an update correct the same residual again, by about
+       half of it at the next update at full gain.
+     - high
+     - Handled by the plan, Pilot estimator: the sums and the block count clear
+       after each update.
+     - Model test at full gain with an update after every block, later
+       increments within 15% of the first (half of it with kept sums).
+       ``loop``: full gain and an update after every block over 15 blocks.
+       Passing
+
+The ``ack_reset`` run fails in its last case, which stays in as a listed miss. A
+master holds ``reg_req`` after a read has been acknowledged, and the core is
+reset. The front end sees the request still raised once ``reg_ack`` has fallen
+and starts the read again, as the interface description states. The master
+then lowers ``reg_req``, sees ``reg_ack`` low, and offers a write while the core
+is still in reset. The front end takes that request for the repeated read, which
+the core performs after the reset and acknowledges with its read data. The
+write is never performed, and the master sees it acknowledged. The interface
+description does not say that a master must hold ``reg_req`` until the repeated
+access is acknowledged, so under the four-phase handshake the write is lost
+silently.

@@ -96,6 +96,11 @@ returns through a synchronizer. An access takes 6 to 8 ``reg_clk`` cycles from
 the core before ``reg_ack`` rises, and a read returns the value at one core cycle
 before ``reg_ack`` rises.
 
+``reg_ack`` and ``reg_rdata`` are synchronous to ``reg_clk`` in every case, a core
+reset included, and change only on a rising edge of ``reg_clk``. The core-in-reset
+level reaches the front end through a two-stage synchronizer for this. Only the
+register port's own reset clears them at once.
+
 Register map
 ------------
 
@@ -177,10 +182,12 @@ A reset of one domain alone in the middle of an access ends as follows.
   in reset. Once the core leaves reset, the request, if still raised, is performed
   and acknowledged. A write is therefore applied after the reset, never lost
   silently.
-* Core reset after ``reg_ack`` rose: ``reg_ack`` falls within three ``reg_clk``
-  cycles of the reset. If the master still holds ``reg_req``, the access is
-  performed again after the reset and acknowledged. A read then returns the reset
-  value.
+* Core reset after ``reg_ack`` rose: ``reg_ack`` falls on the third rising edge
+  of ``reg_clk`` after ``rst_n`` falls, as the bench measures with the reset 1 ns
+  before and 1 ns after an edge (``ack_reset`` run). A synchronizer that resolves
+  late in silicon adds one edge. If the master still holds ``reg_req``, the access
+  is performed again after the reset and acknowledged. A read then returns the
+  reset value.
 * Front-end reset after the request is captured: ``reg_ack`` stays 0. The address
   and data that the core may already be using are held until the core's
   acknowledge is seen low, so the core performs the access exactly once with the

@@ -81,8 +81,11 @@ The NCO holds a 32-bit phase ``P`` and a 32-bit frequency ``F``, both in units o
 2^-32 turn, and both reset to zero. The symbol sampled on edge ``t`` is derotated
 by the value that ``P`` holds during cycle ``t``. At edge ``t + 1``, if that symbol
 was valid, ``P`` becomes ``P + F`` (modulo 2^32) with the value that ``F`` held
-during cycle ``t``. A frequency written on edge ``w`` therefore first changes the
-phase of the first valid symbol sampled after ``w``.
+during cycle ``t``. A frequency written on edge ``w`` therefore first sets the
+phase step after the first valid symbol sampled on or after ``w``. At full rate
+that step reaches the symbol sampled on edge ``w + 1``. After an idle stretch the
+first symbol of the resumed stream still carries the old step and the second the
+new one.
 
 The derotation uses the 10 top bits of the phase, ``a = P[31:22]``, and the table
 values ``c = round(511 cos(2 pi a / 1024))`` and ``s = round(511 sin(2 pi a /
@@ -360,9 +363,10 @@ frequency register                          1
 total                                       23
 ==========================================  ======
 
-The frequency register is written on edge ``t + 22``, so the first symbol derotated
-with the new frequency is sampled on edge ``t + 23``. The five spare cycles belong
-to placement. The angle crosses the die as 16 bits and the gain is applied beside
+The frequency register is written on edge ``t + 22``, so at full rate the first
+symbol derotated with the new frequency is sampled on edge ``t + 23``. An update
+that lands while the input is idle sets the step after the first symbol of the
+resumed stream. The five spare cycles belong to placement. The angle crosses the die as 16 bits and the gain is applied beside
 the NCO. The normalization before the arctangent shares the cycle that loads the
 CORDIC's inputs.
 
