@@ -173,7 +173,8 @@ event                              outcome
                                    dropped, ``out_valid`` is 0, ``reg_ack`` is held low
                                    and a pending request waits
 ``rst_n`` released                 the core starts empty, the first output appears after
-                                   8,846 symbols, a request still raised is served
+                                   8,846 symbols, a request still raised and not yet
+                                   acknowledged is served
 ``reg_rst_n`` low                  ``reg_ack`` is 0, the front end ignores ``reg_req``,
                                    and the core is not affected
 ``reg_rst_n`` released             the next rising ``reg_req`` starts a new access
@@ -190,9 +191,11 @@ A reset of one domain alone in the middle of an access ends as follows.
 * Core reset after ``reg_ack`` rose: ``reg_ack`` falls on the third rising edge
   of ``reg_clk`` after ``rst_n`` falls, as the bench measures with the reset 1 ns
   before and 1 ns after an edge (``ack_reset`` run). A synchronizer that resolves
-  late in silicon adds one edge. If the master still holds ``reg_req``, the access
-  is performed again after the reset and acknowledged. A read then returns the
-  reset value.
+  late in silicon adds one edge. The access is complete and is never performed
+  again, even while the master still holds ``reg_req``. The front end starts an
+  access only on a request level that it has not yet acknowledged, so the master
+  lowers ``reg_req`` as usual and its next request starts a new access. The
+  reset clears the effect of a write like that of any earlier write.
 * Front-end reset after the request is captured: ``reg_ack`` stays 0. The address
   and data that the core may already be using are held until the core's
   acknowledge is seen low, so the core performs the access exactly once with the

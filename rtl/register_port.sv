@@ -113,8 +113,22 @@ module register_port #(
     logic        start;
     logic        complete;
 
-    assign start = request_pin & ~request & ~reg_ack & ~acknowledge_seen;
+    // A request level is served once. A core reset can drop reg_ack while the
+    // master still holds reg_req, and that level must not start the access again.
+    logic served;
+
+    assign start = request_pin & ~request & ~reg_ack & ~acknowledge_seen & ~served;
     assign complete = request & acknowledge_seen & core_running;
+
+    always_ff @(posedge reg_clk or negedge reg_reset_n) begin
+        if (!reg_reset_n) begin
+            served <= 1'b0;
+        end else if (complete) begin
+            served <= 1'b1;
+        end else if (!request_pin) begin
+            served <= 1'b0;
+        end
+    end
 
     always_ff @(posedge reg_clk or negedge reg_reset_n) begin
         if (!reg_reset_n) begin
