@@ -30,7 +30,7 @@ include tools/tools.mk
 include flow/layout.mk
 include checks.mk
 
-.PHONY: help cells synth check-cells check-cells-fault equiv equiv-fault ci FORCE
+.PHONY: help cells synth check-cells check-cells-fault equiv equiv-fault ci signoff FORCE
 
 help:
 	@echo "make cells              approved cell list from the kit ($(CELLS_DIR))"
@@ -42,7 +42,11 @@ help:
 	@echo "make place              layout from the floorplan to detailed placement ($(LAYOUT_DIR))"
 	@echo "make check-floorplan    floorplan and scan chains of the placed design (and -cases: its bad inputs)"
 	@echo "make check-layout-cases the layout checks fail on a broken copy of the placed design or constraints"
+	@echo "make views              hand-off views of the routed block in $(VIEWS_DIR)"
+	@echo "make update-views       the LEF and Liberty views copied to views/, where sign-off compares them with rebuilt ones"
+	@echo "make check-views        the LEF and each Liberty read back in a top, against the block's own timing"
 	@echo "make ci                 every step of continuous integration, in order (make -k ci goes on past a failure)"
+	@echo "make signoff            from a clean checkout: synthesis to GDS, the views, the own checks and the whole sign-off"
 
 # content stamp
 # The stamp is rewritten only when the inputs' content or the given words
@@ -165,5 +169,13 @@ ci-early:
 
 ci-layout-checks:
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-cases check-layout-cases
+
+# sign-off from the sources
+# The steps run in order, and the first that fails stops the target.
+signoff:
+	$(MAKE) --no-print-directory layout
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory own-checks
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
 FORCE:

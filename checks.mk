@@ -18,8 +18,8 @@ START_DEF := $(LAYOUT_DIR)/scan_swap.def
 BEFORE_HOLD_DEF := $(LAYOUT_DIR)/detail_place.def
 INSERTION_LIMIT_NS := 2.7
 
-OWN_CHECKS := check-scan check-xprop check-clock-tree check-area check-idle-power
-OWN_FAULTS := fault-scan fault-xprop fault-clock-tree fault-area fault-idle-power
+OWN_CHECKS := check-scan check-xprop check-clock-tree check-area check-idle-power check-views
+OWN_FAULTS := fault-scan fault-xprop fault-clock-tree fault-area fault-idle-power fault-views
 
 .PHONY: own-checks own-checks-faults $(OWN_CHECKS) $(OWN_FAULTS)
 
@@ -114,3 +114,39 @@ check-idle-power:
 fault-idle-power:
 	$(call edited_copy,tests/cases/idle_power_gates_open.sed,$(CHECK_NETLIST),$(CHECK_CASES_DIR)/idle_power_gates_open.v)
 	$(call expect_failure,idle_power_gates_open,$(call case_expect,tests/cases/idle_power_gates_open.sed),$(PYTHON) scripts/check_idle_power.py --def $(CHECK_NETLIST_DEF) --netlist $(CHECK_CASES_DIR)/idle_power_gates_open.v $(if $(CHECK_NETLIST_SPEF),--spef $(CHECK_NETLIST_SPEF)) --out $(CHECK_CASES_DIR)/idle_power)
+
+# hand-off views against the routed block's timing, at each corner
+VIEWS_CHECK_DIR := $(CHECKS_DIR)/views
+VIEW_CHECKS := $(VIEW_CORNERS:%=check-views-%)
+
+.PHONY: $(VIEW_CHECKS)
+
+# $(1) corner, $(2) LEF, $(3) Liberty, $(4) report folder
+views_check = VIEWS_SIDE=view VIEWS_CORNER=$(1) VIEWS_LEF=$(2) VIEWS_LIB=$(3) \
+  VIEWS_BLOCK_PORTS=$(VIEWS_CHECK_DIR)/$(1)_block.txt VIEWS_REPORTS=$(4) \
+  $(OPENROAD) -no_init -threads $(CHECKS_THREADS) -exit scripts/check_views.tcl
+
+$(VIEWS_CHECK_DIR)/%_block.txt: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/$(TOP)_func.sdc \
+  scripts/check_views.tcl flow/views.tcl
+	@mkdir -p $(@D)
+	VIEWS_SIDE=block VIEWS_CORNER=$* VIEWS_BLOCK_PORTS=$@ $(OPENROAD) -no_init -threads $(CHECKS_THREADS) \
+	  -exit scripts/check_views.tcl > $(@D)/$*_block.log 2>&1 || { tail -5 $(@D)/$*_block.log; exit 1; }
+
+check-views: $(VIEW_CHECKS)
+
+$(VIEW_CHECKS): check-views-%: $(VIEWS) $(VIEWS_CHECK_DIR)/%_block.txt
+	@$(call views_check,$*,$(VIEWS_DIR)/$(TOP).lef,$(VIEWS_DIR)/$(TOP)_$*.lib,$(VIEWS_CHECK_DIR)) \
+	  > $(VIEWS_CHECK_DIR)/$*.log 2>&1 || true
+	@grep -E '^(FAIL |views )' $(VIEWS_CHECK_DIR)/$*.log || true
+	@grep -q '^views $*: ' $(VIEWS_CHECK_DIR)/$*.log || { tail -5 $(VIEWS_CHECK_DIR)/$*.log; echo "views $*: FAIL, cannot run (log $(VIEWS_CHECK_DIR)/$*.log)"; }
+	@grep -q '^views $*: PASS' $(VIEWS_CHECK_DIR)/$*.log
+
+VIEW_FAULT_CORNER := slow_1p08V_125C
+
+fault-views: $(VIEWS) $(VIEWS_CHECK_DIR)/$(VIEW_FAULT_CORNER)_block.txt
+	$(call edited_copy,tests/cases/views_obstruction.sed,$(VIEWS_DIR)/$(TOP).lef,$(CHECK_CASES_DIR)/views_obstruction.lef)
+	$(call expect_failure,views_obstruction,$(call case_expect,tests/cases/views_obstruction.sed),$(call views_check,$(VIEW_FAULT_CORNER),$(CHECK_CASES_DIR)/views_obstruction.lef,$(VIEWS_DIR)/$(TOP)_$(VIEW_FAULT_CORNER).lib,$(CHECK_CASES_DIR)/views_obstruction))
+	$(call edited_copy,tests/cases/views_supply_layer.sed,$(VIEWS_DIR)/$(TOP).lef,$(CHECK_CASES_DIR)/views_supply_layer.lef)
+	$(call expect_failure,views_supply_layer,$(call case_expect,tests/cases/views_supply_layer.sed),$(call views_check,$(VIEW_FAULT_CORNER),$(CHECK_CASES_DIR)/views_supply_layer.lef,$(VIEWS_DIR)/$(TOP)_$(VIEW_FAULT_CORNER).lib,$(CHECK_CASES_DIR)/views_supply_layer))
+	$(call edited_copy,tests/cases/views_clock_to_output.sed,$(VIEWS_DIR)/$(TOP)_$(VIEW_FAULT_CORNER).lib,$(CHECK_CASES_DIR)/views_clock_to_output.lib)
+	$(call expect_failure,views_clock_to_output,$(call case_expect,tests/cases/views_clock_to_output.sed),$(call views_check,$(VIEW_FAULT_CORNER),$(VIEWS_DIR)/$(TOP).lef,$(CHECK_CASES_DIR)/views_clock_to_output.lib,$(CHECK_CASES_DIR)/views_clock_to_output))

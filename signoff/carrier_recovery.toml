@@ -29,6 +29,15 @@ input_ns = [0.0, 3.1]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# hand-off views committed beside the ones make views builds
+[[rebuilt]]
+committed = "views/carrier_recovery.lef"
+built = "build/views/carrier_recovery.lef"
+
+[[rebuilt]]
+committed = "views/carrier_recovery_*.lib"
+built = "build/views/carrier_recovery_*.lib"
+
 # scan chains and their ports are stitched by the layout flow
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

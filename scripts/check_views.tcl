@@ -1,0 +1,241 @@
+# Hand-off views of one corner read back as a cell in a top of their own, and
+# timed against the routed block under the same constraints
+
+source flow/views.tcl
+set corner $::env(VIEWS_CORNER)
+set block_file $::env(VIEWS_BLOCK_PORTS)
+
+proc port_slacks {} {
+  set slacks {}
+  foreach port [get_ports *] {
+    dict set slacks [get_full_name $port] [list [get_property $port slack_max] [get_property $port slack_min]]
+  }
+  return $slacks
+}
+
+# block
+# The block is timed in a session of its own, because its netlist and the view
+# are both named after the design.
+if {$::env(VIEWS_SIDE) eq "block"} {
+  read_block $corner
+  set stream [open $block_file w]
+  dict for {port slacks} [port_slacks] {
+    puts $stream "$port $slacks"
+  }
+  close $stream
+  puts "views $corner: block ports written to $block_file"
+  exit
+}
+
+set lef_file $::env(VIEWS_LEF)
+set lib_file $::env(VIEWS_LIB)
+set failures {}
+read_lef $tech_lef
+read_lef $sram_lef
+read_lef $lef_file
+read_liberty $lib_file
+set master [[ord::get_db] findMaster $design]
+if {$master eq "NULL"} {
+  puts "views $corner: FAIL, $lef_file has no macro $design"
+  exit 1
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc microns {box} {
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $::dbu}}
+}
+
+# outline and SRAMs of the routed block
+set srams {}
+set stream [open $build/final.def]
+while {[gets $stream line] >= 0} {
+  regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units
+  if {[regexp {^DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $line -> die_x die_y]} {
+    set die [list [expr {double($die_x) / $def_units}] [expr {double($die_y) / $def_units}]]
+  }
+  if {[regexp "^\\s*- (\\S+) $sram_master \\+ \\w+ \\( (\\d+) (\\d+) \\) (\\S+) ;" $line -> name x y orient]} {
+    dict set srams $name [list [expr {double($x) / $def_units}] [expr {double($y) / $def_units}] $orient]
+  }
+  if {$line eq "END COMPONENTS"} {
+    break
+  }
+}
+close $stream
+set size [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+if {![info exists die] || $size ne $die} {
+  lappend failures "outline: the LEF is $size um, the layout [expr {[info exists die] ? $die : {not found}}]"
+}
+if {![dict size $srams]} {
+  lappend failures "outline: no SRAM found in $build/final.def"
+}
+
+# pins
+set lef_pins {}
+set supplies {}
+foreach mterm [$master getMTerms] {
+  set name [$mterm getName]
+  set layers {}
+  set on_edge 0
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      lassign [microns $box] x0 y0 x1 y1
+      lappend layers [[$box getTechLayer] getName]
+      if {$x0 <= 0 || $y0 <= 0 || $x1 >= [lindex $size 0] || $y1 >= [lindex $size 1]} {
+        set on_edge 1
+      }
+    }
+  }
+  set layers [lsort -unique $layers]
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    dict set supplies $name [$mterm getSigType]
+    if {$layers ne "TopMetal1"} {
+      lappend failures "supply: $name is on [expr {[llength $layers] ? $layers : {no layer}}], not TopMetal1 alone"
+    }
+    continue
+  }
+  dict set lef_pins $name [string tolower [$mterm getIoType]]
+  if {![llength $layers] || !$on_edge} {
+    lappend failures "pin $name: no shape at the block's edge"
+  }
+}
+if {[lsort -stride 2 $supplies] ne {VDD POWER VSS GROUND}} {
+  lappend failures "supply: the LEF has $supplies, not VDD POWER VSS GROUND"
+}
+
+set lib_pins {}
+foreach pin [get_lib_pins $design/*] {
+  dict set lib_pins [get_name $pin] [get_property $pin direction]
+}
+dict for {name direction} $lib_pins {
+  if {[dict exists $lib_pins "$name\[0\]"]} {
+    dict unset lib_pins $name
+  }
+}
+set block_slacks {}
+set stream [open $block_file]
+foreach line [split [string trim [read $stream]] \n] {
+  dict set block_slacks [lindex $line 0] [lrange $line 1 2]
+}
+close $stream
+set lef_names [lsort [dict keys $lef_pins]]
+foreach {view names} [list Liberty [lsort [dict keys $lib_pins]] "routed netlist" [lsort [dict keys $block_slacks]]] {
+  set missing [lmap name $lef_names {if {$name in $names} continue; set name}]
+  set extra [lmap name $names {if {$name in $lef_names} continue; set name}]
+  if {[llength $missing] || [llength $extra]} {
+    lappend failures "pin: the $view lacks [llength $missing] pins of the LEF ([lrange $missing 0 4]) and has [llength $extra] others ([lrange $extra 0 4])"
+  }
+}
+dict for {name direction} $lef_pins {
+  if {[dict exists $lib_pins $name] && [dict get $lib_pins $name] ne $direction} {
+    lappend failures "pin $name: $direction in the LEF, [dict get $lib_pins $name] in the Liberty"
+  }
+}
+
+# obstructions
+# Each layer up to TopMetal1 must be blocked, and over each SRAM on every one.
+set blocked {}
+foreach box [$master getObstructions] {
+  dict lappend blocked [[$box getTechLayer] getName] [microns $box]
+}
+set sram_master_lef [[ord::get_db] findMaster $sram_master]
+set sram_size [list [expr {double([$sram_master_lef getWidth]) / $dbu}] [expr {double([$sram_master_lef getHeight]) / $dbu}]]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+  if {![dict exists $blocked $layer]} {
+    lappend failures "obstruction: none on $layer"
+    continue
+  }
+  dict for {name place} $srams {
+    lassign $place x y orient
+    lassign [expr {$orient in {E W FE FW} ? [lreverse $sram_size] : $sram_size}] width height
+    set covered 0
+    foreach box [dict get $blocked $layer] {
+      lassign $box x0 y0 x1 y1
+      if {$x0 <= $x && $y0 <= $y && $x1 >= $x + $width && $y1 >= $y + $height} {
+        set covered 1
+      }
+    }
+    if {!$covered} {
+      lappend failures "obstruction: $name is not covered on $layer"
+    }
+  }
+}
+
+# top
+# Ports of the same names as the block's let the same constraints time both.
+set widths {}
+dict for {name direction} $lef_pins {
+  set base $name
+  set width 0
+  if {[regexp {^(.*)\[(\d+)\]$} $name -> base bit]} {
+    set width [expr {max($bit + 1, [dict exists $widths $base] ? [dict get $widths $base] : 0)}]
+  }
+  dict set widths $base $width
+  dict set directions $base $direction
+}
+set reports $::env(VIEWS_REPORTS)
+file mkdir $reports
+set top_file $reports/views_top.v
+set stream [open $top_file w]
+puts $stream "module views_top ([join [dict keys $widths] {, }]);"
+dict for {base width} $widths {
+  puts $stream "  [dict get $directions $base] [expr {$width ? "\[[expr {$width - 1}]:0\] " : ""}]$base;"
+}
+puts $stream "  $design u_block ([join [lmap base [dict keys $widths] {string cat .$base ($base)}] {, }]);"
+puts $stream "endmodule"
+close $stream
+read_verilog $top_file
+link_design views_top
+read_sdc $views/${design}_func.sdc
+set_propagated_clock [all_clocks]
+
+# timing against the block
+# Clocks are left out, since the block's slack there is that of its inner
+# paths, and so are the asynchronous inputs, whose bounded delay in the block
+# becomes a check against the clock in the view. The input checks of the view
+# leave out the block's derates on its inner paths and clock, about 5% of each.
+set output_tolerance 0.01
+set input_tolerance 0.25
+set skipped $asynchronous_inputs
+foreach clock [all_clocks] {
+  lappend skipped {*}[lmap pin [get_property $clock sources] {get_full_name $pin}]
+}
+set report [open $reports/${corner}_ports.txt w]
+puts $report [format "%-16s %10s %10s %10s %10s %10s %10s" port "setup" "view" "diff" "hold" "view" "diff"]
+set worst {input {0 -} output {0 -}}
+dict for {port view} [port_slacks] {
+  if {$port in $skipped || ![dict exists $block_slacks $port]} {
+    continue
+  }
+  set direction [dict get $lef_pins $port]
+  set tolerance [set ${direction}_tolerance]
+  set row [list $port]
+  foreach block_slack [dict get $block_slacks $port] view_slack $view {
+    if {$block_slack eq "INF" || $view_slack eq "INF"} {
+      if {$block_slack ne $view_slack} {
+        lappend failures "$port: slack $view_slack in the view, $block_slack in the block"
+      }
+      lappend row $block_slack $view_slack -
+      continue
+    }
+    set diff [expr {$view_slack - $block_slack}]
+    lappend row [format %.3f $block_slack] [format %.3f $view_slack] [format %+.3f $diff]
+    if {abs($diff) > $tolerance} {
+      lappend failures [format "%s: slack %.3f ns in the view, %.3f ns in the block, over the %.2f ns allowed" $port $view_slack $block_slack $tolerance]
+    }
+    if {abs($diff) > abs([lindex [dict get $worst $direction] 0])} {
+      dict set worst $direction [list $diff $port]
+    }
+  }
+  puts $report [format "%-16s %10s %10s %10s %10s %10s %10s" {*}$row]
+}
+close $report
+
+foreach failure $failures {
+  puts "FAIL $failure"
+}
+set summary [format "outputs within %+.3f ns (%s), inputs within %+.3f ns (%s), clocks and %s not compared" \
+  {*}[dict get $worst output] {*}[dict get $worst input] $asynchronous_inputs]
+if {[llength $failures]} {
+  puts "views $corner: FAIL, [llength $failures] faults; $summary"
+  exit 1
+}
+puts "views $corner: PASS, [dict size $lef_pins] pins, supplies on TopMetal1, [dict size $srams] SRAMs covered up to TopMetal1; $summary"

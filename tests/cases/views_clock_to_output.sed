@@ -1,0 +1,4 @@
+# out_valid's clock-to-output and output slew become 9 ns at the three lightest
+# loads, which hold the one that the constraints give.
+# expect: out_valid: slack
+/^    pin("out_valid") {$/,/^    }$/s/values("[0-9.]*,[0-9.]*,[0-9.]*,/values("9.00000,9.00000,9.00000,/
