@@ -80,3 +80,13 @@ help.
      - 0
      - 48,318
      - 753,199
+   * - 07 hand-off views
+     - d17dbe2, d287ca7
+     - views of run 06's layout, rebuilt check
+     - as 06
+     - as 06
+     - as 06
+     - as 06
+     - as 06
+     - as 06
+     - as 06

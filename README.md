@@ -14,8 +14,8 @@ The block has a request/acknowledge register port on its own 40 MHz clock.
 
 **The block passes sign-off** (SIGNOFF PASS in run 06, on the layout of the
 RTL freeze at commit d17dbe2), and the cell check reports zero exceptions. The
-hand-off views are not built yet, so it is not ready for chip integration; see
-State below.
+hand-off views for chip integration are built and checked (run 07); see
+Hand-off views below.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -43,9 +43,12 @@ changes need a reason from a report, a review or a failing test.
 
 Open and known weaknesses:
 
-- The Makefile does not yet build the hand-off views (abstract LEF, Liberty by
-  corner, SPEF and the integration SDC). The GDS and the routed netlist are
-  built.
+- The timing views' input checks leave out the block's derates on its inner
+  paths and clock, so they are up to 0.18 ns optimistic at the slow corner
+  against the block timed on its own (run 07). The timing views are of the
+  functional mode alone, so `scan_out` has no arc in them.
+- `make signoff` has not been run from a clean checkout. Its steps ran one by
+  one on the layout of run 06 (runs 06 and 07).
 - The block is 42,089 cells against the planned 32,000, already at the smallest
   correlator (40 terms) that the specification allows (runs/01 and 03).
 - Sign-off's port register skew is 0.485 ns against the 500 ps it allows beside
@@ -78,6 +81,9 @@ Open and known weaknesses:
   the outcome of every reset and collision.
 - `doc/design_review.rst`: the review findings and the test or run that covers
   each.
+- `doc/integration.rst`: the hand-off views, their corners, the supply pins,
+  clock insertion and budgets as the chip sees them, and how the views were
+  checked.
 - `runs/`: the table of runs and a record of each run that decided something.
 - `tools/README.rst`: the synthesis, layout, simulation and equivalence tools,
   their versions and the step each one runs.
@@ -97,10 +103,29 @@ inputs, and the early sign-off of the placed design. It took 12.4 minutes on the
 last clean clone.
 
     make layout                  floorplan to routed database and GDS in build/layout
-    make own-checks              scan shift, unknowns after reset, clock tree, area, idle power
+    make views                   hand-off views of the routed block in build/views
+    make own-checks              scan shift, unknowns after reset, clock tree, area, idle power, views
     make own-checks-faults       each own check failing on its bad input
     signoff run signoff/carrier_recovery.toml -j 8     the whole sign-off (about an hour)
+    make signoff                 all of the above from a clean checkout, in order
 
 `make help` lists the other targets. `build/` is a scratch folder and is never
-committed. The hand-off views (LEF, Liberty, SPEF and SDC beside the GDS and
-netlist) are not built yet.
+committed.
+
+## Hand-off views
+
+`make views` writes the views of the routed block to `build/views`: the GDS,
+the abstract LEF, the routed netlist, SPEF and a Liberty timing view at the
+slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C) corners,
+and the integration SDC of the functional and scan shift modes. Each view is
+rebuilt when the content of its inputs changes. The LEF and the Liberty views
+are committed in `views/` by `make update-views`, and sign-off's rebuilt check
+compares them with the ones just built.
+
+`make check-views` reads the LEF and each Liberty back into a top of their own
+and times it against the routed block under the same constraints. In run 07
+the clock-to-output figures agreed to 1 ps at every corner and the input
+checks were at most 0.18 ns optimistic, the pins, supply pins and obstructions
+were as the layout has them, two builds gave identical views, and the rebuilt
+check passed 4 of 4 items. The integration notes give the corners, the supply
+pins, the clock insertion and what the chip must keep.
