@@ -53,3 +53,7 @@ endef
 
 space := $(subst ,, )
 comma := ,
+
+# The router's stamp line at the top of the files it writes, which the hand-off
+# views replace with the project's header
+LAYOUT_STAMP := ^\# generated-by:
