@@ -178,7 +178,7 @@ $(VIEW_STAMPS)/lef.sha: $(LAYOUT_DIR)/final.odb flow/abstract.tcl $(VIEW_SCRIPTS
 $(VIEWS_DIR)/$(TOP).lef: $(VIEW_STAMPS)/lef.sha
 	@mkdir -p $(VIEWS_DIR)/logs
 	$(LAYOUT) -no_init -threads $(LAYOUT_THREADS) -exit -log $(VIEWS_DIR)/logs/abstract.log flow/abstract.tcl
-	{ echo '# $(call view_header,flow/abstract.tcl)'; grep -v '^# generated-by:' $(VIEWS_DIR)/abstract.lef; } > $@
+	{ echo '# $(call view_header,flow/abstract.tcl)'; grep -v '$(LAYOUT_STAMP)' $(VIEWS_DIR)/abstract.lef; } > $@
 
 # timing views, a session for each corner
 $(VIEW_CORNERS:%=$(VIEW_STAMPS)/lib_%.sha): $(VIEW_STAMPS)/lib_%.sha: $(VIEWS_DIR)/$(TOP).v \
