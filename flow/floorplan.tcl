@@ -9,7 +9,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# core area from the scan-inserted netlist
+# utilization of the scan-inserted netlist
 set twins [dict create {*}$scan_twin]
 set cell_area 0.0
 set macro_area 0.0
@@ -34,9 +34,6 @@ set cell_area [expr {$cell_area + ($clk_chains + 1) * $gate_area}]
 set site [[$db findMaster sg13g2_inv_1] getSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {ceil(sqrt($core_target * $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $core_aspect / $row_height) * $row_height}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 set report [open $build/reports/floorplan.rpt w]

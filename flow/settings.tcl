@@ -44,6 +44,11 @@ set rc_scale [dict create slow_1p08V_125C 1.12 fast_1p32V_m40C 0.88]
 # floorplan
 set core_utilization 0.53
 set core_aspect 1.6
+
+# The outline was sized from the scan netlist at RTL freeze (53%, 1.6:1) and is
+# now fixed, so later netlists only move the utilization.
+set core_width 2391.36
+set core_height 1496.88
 set core_margin_x 21.12
 set core_margin_y 22.68
 set macro_east_strip 100.0
