@@ -68,8 +68,13 @@ if {[llength $macros] != 8} {
 }
 set macro_width [expr {double([[$db findMaster $sram_master] getWidth]) / $dbu}]
 set macro_height [expr {double([[$db findMaster $sram_master] getHeight]) / $dbu}]
-set column_x1 [expr {floor(($core_x2 - $macro_east_strip - $macro_width) / $site_width) * $site_width}]
-set column_x0 [expr {floor(($column_x1 - $macro_column_gap - $macro_width) / $site_width) * $site_width}]
+# The column gap starts and ends on the global router's gcell grid. A gcell
+# shared between a macro and the gap keeps only a few of its vertical tracks,
+# and nets that hug the macro's edge there overflowed it by a track.
+set gcell_size [expr {15 * 0.48}]
+set column_x1 [expr {floor(($core_x2 - $macro_east_strip - $macro_width) / $gcell_size) * $gcell_size}]
+set gap_x1 [expr {$column_x1 - ceil($macro_column_gap / $gcell_size) * $gcell_size}]
+set column_x0 [expr {floor(($gap_x1 - $macro_width) / $site_width) * $site_width}]
 # The back-to-back pair keeps at least the kit's 1.8 um of PWell between the two
 # macros' NWells (rule NW.b1), which a gap of one row's remainder (1.44 um) broke.
 set pair_well_gap 1.8

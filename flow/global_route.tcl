@@ -15,6 +15,33 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Metal2's reserve for cell pins applies where cells stand. The gap between the
+# macro columns holds none, and the nets between the two channels overflowed it
+# by a track, so there Metal2 keeps only the upper layers' reserve.
+set dbu [$block getDefUnits]
+set macro_x {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_x [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+  }
+}
+set macro_x [lsort -real -index 0 $macro_x]
+set gap_x1 [lindex $macro_x 3 1]
+set gap_x2 [lindex $macro_x 4 0]
+set core [$block getCoreArea]
+set core_box [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+  [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+set gap_adjustment [dict get $route_layer_adjustments Metal4]
+set cell_adjustment [expr {1.0 - (1.0 - [dict get $route_layer_adjustments Metal2]) / (1.0 - $gap_adjustment)}]
+set_global_routing_layer_adjustment Metal2 $gap_adjustment
+set_global_routing_region_adjustment [list [lindex $core_box 0] [lindex $core_box 1] $gap_x1 [lindex $core_box 3]] \
+  -layer Metal2 -adjustment $cell_adjustment
+set_global_routing_region_adjustment [list $gap_x2 [lindex $core_box 1] [lindex $core_box 2] [lindex $core_box 3]] \
+  -layer Metal2 -adjustment $cell_adjustment
+puts [format "Metal2 adjustment %.2f in the column gap %.2f to %.2f um, %.2f more beside it" \
+  $gap_adjustment $gap_x1 $gap_x2 $cell_adjustment]
+
 # The router writes the congestion report only for gcells over their
 # capacity. A report or stored markers left over from an earlier route would
 # be written again as this one's, so both go first.
