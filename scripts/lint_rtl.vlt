@@ -12,3 +12,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/carrier_recovery.sv" -match "*'scan_*"
 
 // The reference port carries all 80 register bits, and the correlator uses the first CORRELATOR_TERMS
 lint_off -rule UNUSEDSIGNAL -file "*rtl/header_correlator.sv" -match "*'reference'\[79:*"
+
+// The RTL assertions are disabled while the core is in reset, which lint reads as a synchronous use of the asynchronous reset
+lint_off -rule SYNCASYNCNET -file "*rtl/carrier_recovery.sv" -match "*'carrier_recovery.reset_n'"
