@@ -38,9 +38,10 @@ from model.carrier_recovery_model import (POSITION_MODULUS, CarrierRecoveryModel
                                           HeaderCorrelator, cordic_angle, header_reference)
 from model.transmitter import Transmitter, random_gaps  # noqa: E402
 
-# reviewed lint warnings: reference bits above the used terms are ignored, and
-# the reference keeps the plan's name
-REVIEWED = {("UNUSEDSIGNAL", "reference"), ("SYMRSVDWORD", "reference")}
+# reviewed lint warnings: reference bits above the used terms are ignored, the
+# reference keeps the plan's name, and reset_n also qualifies the assertion on
+# the seed's CORDIC, which lint counts as a synchronous use
+REVIEWED = {("UNUSEDSIGNAL", "reference"), ("SYMRSVDWORD", "reference"), ("SYNCASYNCNET", "reset_n")}
 
 MAGNITUDE_LATENCY = 6
 PEAK_LATENCY = 7
