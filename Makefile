@@ -29,6 +29,7 @@ endif
 include tools/tools.mk
 include flow/layout.mk
 include checks.mk
+include unit.mk
 
 .PHONY: help cells synth check-cells check-cells-fault equiv equiv-fault ci FORCE
 
@@ -42,6 +43,8 @@ help:
 	@echo "make place              layout from the floorplan to detailed placement ($(LAYOUT_DIR))"
 	@echo "make check-floorplan    floorplan and scan chains of the placed design (and -cases: its bad inputs)"
 	@echo "make check-layout-cases the layout checks fail on a broken copy of the placed design or constraints"
+	@echo "make unit               every unit bench in tests/unit against the model, logs in $(UNIT_DIR)"
+	@echo "make unit-faults        each unit bench failing on its bad input (tests/faults or its own option)"
 	@echo "make ci                 every step of continuous integration, in order (make -k ci goes on past a failure)"
 
 # content stamp

@@ -25,6 +25,8 @@ def main():
         passed = run.returncode == 0 and "BENCH PASS" in lines and not any("BENCH FAIL" in l for l in lines)
         summary = next((l for l in lines if l.startswith("event_queue:")), "no summary")
         print("seed %d: %s, %s" % (seed, summary, "PASS" if passed else "FAIL"))
+        for line in [l for l in lines if "BENCH FAIL" in l][:3]:
+            print("  " + line)
         ok = ok and passed
     print("PASS" if ok else "FAIL")
     return 0 if ok else 1

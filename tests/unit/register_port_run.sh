@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=$root/build/register_port
+work=$root/build/unit/register_port
 mkdir -p "$work"
 sources=(
     "$root/tests/unit/register_port_tb.sv"
