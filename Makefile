@@ -135,7 +135,7 @@ SIGNOFF_CONFIG := signoff/carrier_recovery.toml
 SIGNOFF_CORES := 8
 PLACED_DEF := $(LAYOUT_DIR)/detail_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/detail_place.v
-CI_STEPS := ci-model ci-function ci-synth ci-place ci-placed-cells ci-placed-equiv ci-equiv-fault ci-early ci-layout-checks
+CI_STEPS := ci-model ci-unit ci-function ci-synth ci-place ci-placed-cells ci-placed-equiv ci-equiv-fault ci-early ci-layout-checks
 
 .PHONY: $(CI_STEPS)
 
@@ -144,6 +144,9 @@ ci: $(CI_STEPS)
 
 ci-model:
 	python3 -m pytest model/tests -q
+
+ci-unit:
+	$(MAKE) --no-print-directory unit
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
