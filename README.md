@@ -76,8 +76,8 @@ Open and known weaknesses:
     the unit benches. `tests/unit/header_correlator_check.py`
     wants the enable low from 13 edges after the last symbol, and
     `tests/unit/slot_buffer_check.py` wants three symbols between bank writes.
-    Both fail on these mutants, but CI and the mutants check do not run the
-    unit benches.
+    Both fail on these mutants. CI runs the unit benches, but the mutants
+    check runs only the top-level bench.
 - At 3 dB a partial-header correlation just over the default threshold locked
   frame timing 24 symbols early in the model's tests. It recovers after
   `MISS_LIMIT + 1` frames. The threshold is absolute, not normalized to the
@@ -89,6 +89,14 @@ Open and known weaknesses:
   kit's black boxes. The rtl check rests 473 of 18,629 compare points on random
   cycles.
 - In a clone without the locked limits beside it, `lock` reads N/A.
+- The RTL assertions are disabled while the core is in reset, and lint counts
+  that as a synchronous use of `reset_n` beside its asynchronous one
+  (SYNCASYNCNET). The unit benches of the header correlator and the output
+  derotator accept that one warning on `reset_n`, and `scripts/lint_rtl.sh`
+  fails on it in all three correlator lengths.
+- The header correlator's unit bench still passes when a candidate equal to
+  `PEAK_THRESHOLD` is no longer taken as a peak, because no case puts a
+  magnitude exactly on the threshold.
 
 ## Documents
 
@@ -110,16 +118,27 @@ project's sign-off. The test command, which CI runs on a clean clone, is
 
     make ci
 
-It runs the model's tests, the sign-off checks of the design, bench, coverage and
-mutants, synthesis with the cell and equivalence checks, the layout through
-detailed placement with its floorplan, scan and layout checks and their bad
-inputs, and the early sign-off of the placed design. It took 12.4 minutes on the
-last clean clone.
+It runs the model's tests, every unit bench, the sign-off checks of the design,
+bench, coverage and mutants, synthesis with the cell and equivalence checks, the
+layout through detailed placement with its floorplan, scan and layout checks and
+their bad inputs, and the early sign-off of the placed design. It took 17.0
+minutes from an empty build folder on commit b3eccfe, about 3.3 of them in the
+unit benches, on a machine shared with other runs.
 
+    make unit                    every unit bench against the model, logs in build/unit
+    make unit-faults             each unit bench failing on its bad input
     make layout                  floorplan to routed database and GDS in build/layout
     make own-checks              scan shift, unknowns after reset, clock tree, area, idle power
     make own-checks-faults       each own check failing on its bad input
     signoff run signoff/carrier_recovery.toml -j 8     the whole sign-off (about an hour)
+
+`make unit` runs the eleven benches of `tests/unit` four at a time. It took
+2.6 minutes from an empty build folder on commit 0cac636, most of it in the
+register port's bench, which builds and runs its clock ratios one after another.
+`make unit-faults` runs each bench on a bad input, either with the bench's own
+option that spoils its expected results or on one RTL file changed by a script
+in `tests/faults`, and requires the failure named there. It took 3.3 minutes on
+commit b3eccfe. CI leaves it out, since it would take CI past its 20 minutes.
 
 `make help` lists the other targets. `build/` is a scratch folder and is never
 committed. The hand-off views (LEF, Liberty, SPEF and SDC beside the GDS and
