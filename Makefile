@@ -29,6 +29,7 @@ endif
 include tools/tools.mk
 include flow/layout.mk
 include checks.mk
+include unit.mk
 
 .PHONY: help cells synth check-cells check-cells-fault equiv equiv-fault ci signoff FORCE
 
@@ -45,6 +46,8 @@ help:
 	@echo "make views              hand-off views of the routed block in $(VIEWS_DIR)"
 	@echo "make update-views       the LEF and Liberty views copied to views/, where sign-off compares them with rebuilt ones"
 	@echo "make check-views        the LEF and each Liberty read back in a top, against the block's own timing"
+	@echo "make unit               every unit bench in tests/unit against the model, logs in $(UNIT_DIR)"
+	@echo "make unit-faults        each unit bench failing on its bad input (tests/faults or its own option)"
 	@echo "make ci                 every step of continuous integration, in order (make -k ci goes on past a failure)"
 	@echo "make signoff            from a clean checkout: synthesis to GDS, the views, the own checks and the whole sign-off"
 
@@ -136,7 +139,7 @@ SIGNOFF_CONFIG := signoff/carrier_recovery.toml
 SIGNOFF_CORES := 8
 PLACED_DEF := $(LAYOUT_DIR)/detail_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/detail_place.v
-CI_STEPS := ci-model ci-function ci-synth ci-place ci-placed-cells ci-placed-equiv ci-equiv-fault ci-early ci-layout-checks
+CI_STEPS := ci-model ci-unit ci-function ci-synth ci-place ci-placed-cells ci-placed-equiv ci-equiv-fault ci-early ci-layout-checks
 
 .PHONY: $(CI_STEPS)
 
@@ -145,6 +148,9 @@ ci: $(CI_STEPS)
 
 ci-model:
 	python3 -m pytest model/tests -q
+
+ci-unit:
+	$(MAKE) --no-print-directory unit
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
