@@ -132,6 +132,24 @@ module register_port_tb #(
         freq_write_before = freq_write;
     end
 
+    // Accesses performed in the core
+    int core_writes = 0;
+    int core_reads = 0;
+    logic [7:0] last_write_address = '0;
+    logic [31:0] last_write_data = '0;
+
+    always @(posedge clk) begin
+        if (dut.perform) begin
+            if (dut.core_write) begin
+                core_writes++;
+                last_write_address = dut.core_address;
+                last_write_data = dut.core_data;
+            end else begin
+                core_reads++;
+            end
+        end
+    end
+
     // Register model
     logic [31:0] model [0:255];
 
@@ -201,7 +219,7 @@ module register_port_tb #(
 
     function automatic void fail(input string message);
         errors++;
-        $display("ERROR %0t ns: %s", $realtime, message);
+        $display("ERROR %0.1f ns: %s", $realtime, message);
     endfunction
 
     // Master, synchronous to reg_clk: it drives and samples just after each edge
@@ -307,11 +325,18 @@ module register_port_tb #(
         if (!reg_rst_n && reg_ack) fail("reg_ack high in a front end reset");
     end
 
+    // reg_ack rises at most once on one request level, whatever the core's resets do
     logic ack_before = 1'b0;
+    logic level_acknowledged = 1'b0;
 
     always @(posedge reg_clk) begin
         #0.05;
-        if (reg_ack && !ack_before && !reg_req) fail("reg_ack rose without a request");
+        if (reg_ack && !ack_before) begin
+            if (!reg_req) fail("reg_ack rose without a request");
+            if (level_acknowledged) fail("reg_ack rose twice on one request level");
+            level_acknowledged = 1'b1;
+        end
+        if (!reg_req || !reg_rst_n) level_acknowledged = 1'b0;
         ack_before = reg_ack;
     end
 
@@ -377,30 +402,100 @@ module register_port_tb #(
         end
     endtask
 
-    // Core reset a number of cycles after the request rose; the master holds it
+    // Core reset a number of cycles after the request rose; the master holds it.
+    // An access acknowledged before the reset reaches the front end is complete,
+    // and the reset clears its write. Any other is performed once after the reset.
     task automatic core_reset_in_access(input int delay, input logic [7:0] address,
                                         input logic [31:0] data);
         int cycles;
+        int writes_before;
+        int writes_at_release;
+        logic acknowledged;
         logic [31:0] read;
+        writes_before = core_writes;
+        acknowledged = 1'b0;
         raise(1'b1, address, data);
-        repeat (delay) next_edge();
-        core_reset_pulse(4 + delay % 3);
-        wait_ack(cycles);
-        read = reg_rdata;
-        model_write(address, data);
-        check_outputs();
-        if (read !== 32'd0) fail("read data not 0 on a write");
+        repeat (delay) begin
+            next_edge();
+            acknowledged |= reg_ack;
+        end
+
+        rst_n = 1'b0;
+        model_reset();
+        repeat (4 + delay % 3) begin
+            next_edge();
+            acknowledged |= reg_ack;
+        end
+        rst_n = 1'b1;
+        writes_at_release = core_writes;
+
+        if (acknowledged) begin
+            if (writes_at_release - writes_before != 1) fail("acknowledged write not performed once");
+            hold_without_ack(3 * access_limit);
+            if (core_writes != writes_at_release) fail("acknowledged write performed again after the core reset");
+            check_outputs();
+        end else begin
+            wait_ack(cycles);
+            read = reg_rdata;
+            if (read !== 32'd0) fail("read data not 0 on a write");
+            check_write(writes_at_release, address, data);
+            model_write(address, data);
+            check_outputs();
+        end
         finish_access();
         read_check(address);
     endtask
 
-    // Core reset one cycle after reg_ack rose while the master still holds the request
+    // The master holds a request already acknowledged, and no acknowledge comes
+    task automatic hold_without_ack(input int cycles);
+        logic acknowledged;
+        acknowledged = 1'b0;
+        repeat (cycles) begin
+            next_edge();
+            acknowledged |= reg_ack;
+        end
+        if (acknowledged) fail("reg_ack rose again on a request already acknowledged");
+    endtask
+
+    // Exactly one write since `writes_before`, with this address and data
+    task automatic check_write(input int writes_before, input logic [7:0] address,
+                               input logic [31:0] data);
+        if (core_writes - writes_before != 1) begin
+            fail($sformatf("%0d writes performed where one was requested", core_writes - writes_before));
+        end else if (last_write_address !== address || last_write_data !== data) begin
+            fail($sformatf("write of %h to %02h performed as %h to %02h", data, address,
+                           last_write_data, last_write_address));
+        end
+    endtask
+
+    // Core reset one cycle after reg_ack rose while the master still holds the
+    // request. The access is complete, so the held request brings no access and
+    // no acknowledge. The master then lowers it and writes `next_data` to
+    // `next_address`, while the core is still in reset or after it, and that
+    // write is performed once after the reset.
     task automatic core_reset_after_ack(input logic write, input logic [7:0] address,
-                                        input logic [31:0] data);
+                                        input logic [31:0] data, input logic [7:0] next_address,
+                                        input logic [31:0] next_data, input logic offer_in_reset);
         int cycles;
         int edges;
+        int writes_before;
+        int reads_before;
+        writes_before = core_writes;
+        reads_before = core_reads;
         raise(write, address, data);
         wait_ack(cycles);
+        if (write) begin
+            check_write(writes_before, address, data);
+            if (reg_rdata !== 32'd0) fail("read data not 0 on a write");
+        end else begin
+            if (core_reads - reads_before != 1) fail("read not performed once");
+            if (reg_rdata !== expected(address)) begin
+                fail($sformatf("read before core reset gave %h, expected %h", reg_rdata, expected(address)));
+            end
+        end
+        writes_before = core_writes;
+        reads_before = core_reads;
+
         next_edge();
         rst_n = 1'b0;
         model_reset();
@@ -410,18 +505,39 @@ module register_port_tb #(
             edges++;
         end
         if (edges > 3) fail($sformatf("reg_ack fell %0d cycles after the core reset", edges));
-        repeat (5) next_edge();
-        rst_n = 1'b1;
-        wait_ack(cycles);
-        if (write) begin
-            model_write(address, data);
-            if (reg_rdata !== 32'd0) fail("read data not 0 on a write");
-        end else if (reg_rdata !== expected(address)) begin
-            fail($sformatf("read after core reset gave %h, expected %h", reg_rdata, expected(address)));
+
+        if (offer_in_reset) begin
+            finish_access();
+            raise(1'b1, next_address, next_data);
+            repeat (5) begin
+                next_edge();
+                if (reg_ack) fail("access acknowledged in a core reset");
+            end
+            rst_n = 1'b1;
+        end else begin
+            repeat (5) next_edge();
+            rst_n = 1'b1;
+            hold_without_ack(3 * access_limit);
+            check_outputs();
+            finish_access();
+            raise(1'b1, next_address, next_data);
         end
+        if (core_writes != writes_before || core_reads != reads_before) begin
+            fail("access performed again after the core reset");
+        end
+
+        wait_ack(cycles);
+        if (reg_rdata !== 32'd0) fail("read data not 0 on a write");
+        check_write(writes_before, next_address, next_data);
+        model_write(next_address, next_data);
         check_outputs();
+        if (next_address == NCO_FREQ && frequency !== next_data) fail("NCO_FREQ not written before reg_ack");
         finish_access();
+        repeat (3 * access_limit) next_edge();
+        check_write(writes_before, next_address, next_data);
+        if (core_reads != reads_before) fail("read performed again after the core reset");
         read_check(address);
+        read_check(next_address);
     endtask
 
     // Front end reset a number of cycles after the request rose; the master then
@@ -583,14 +699,18 @@ module register_port_tb #(
         handshake_and_map();
         $display("handshake and map done, %0d errors", errors);
 
-        for (int delay = 0; delay < 12; delay++) begin
+        for (int delay = 0; delay < access_limit + 4; delay++) begin
             core_reset_in_access(delay, (delay % 2 == 0) ? NCO_FREQ : LOOP_GAIN, $urandom());
         end
-        core_reset_after_ack(1'b0, LOOP_GAIN, 32'd0);
+        core_reset_after_ack(1'b0, LOOP_GAIN, 32'd0, MISS_LIMIT, 32'd5, 1'b0);
         write_register(LOOP_GAIN, 32'h0000_1111);
-        core_reset_after_ack(1'b0, LOOP_GAIN, 32'd0);
-        core_reset_after_ack(1'b1, MISS_LIMIT, 32'd9);
-        core_reset_after_ack(1'b1, NCO_FREQ, 32'hCAFE_F00D);
+        core_reset_after_ack(1'b0, LOOP_GAIN, 32'd0, LOOP_GAIN, 32'h0000_1234, 1'b1);
+        write_register(LOOP_GAIN, 32'h0000_2222);
+        core_reset_after_ack(1'b0, LOOP_GAIN, 32'd0, LOOP_GAIN, 32'h0000_4321, 1'b0);
+        core_reset_after_ack(1'b1, MISS_LIMIT, 32'd9, FRAME_SLOTS, 32'd77, 1'b0);
+        core_reset_after_ack(1'b1, MISS_LIMIT, 32'd9, MISS_LIMIT, 32'd6, 1'b1);
+        core_reset_after_ack(1'b1, NCO_FREQ, 32'hCAFE_F00D, NCO_FREQ, 32'h1357_9BDF, 1'b1);
+        core_reset_after_ack(1'b1, NCO_FREQ, 32'hCAFE_F00D, HEADER_REF0, 32'h2468_ACE0, 1'b0);
         for (int gap = 0; gap < 4; gap++) begin
             access_after_core_reset(gap, 32'(gap + 100));
         end
