@@ -786,8 +786,10 @@ module carrier_recovery_tb;
 
     // core reset in the middle of an access
     // point 0 resets one reg_clk cycle after the request is captured, point 1
-    // one cycle after reg_ack rises. The master holds the request throughout,
-    // so the access must be performed after the reset and acknowledged.
+    // one cycle after reg_ack rises. The master holds the request until well
+    // after the reset. At point 0 the access must be performed after the reset
+    // and acknowledged. At point 1 it is complete, so the held request must
+    // bring no acknowledge, and a new read after it gives `final_read`.
     task automatic core_reset_in_access(input int point, input logic write, input logic [7:0] address,
                                         input logic [31:0] data, input logic [31:0] first_read,
                                         input logic [31:0] final_read, input bit traffic);
@@ -822,6 +824,11 @@ module carrier_recovery_tb;
         end
         #3.301;
         rst_n = 1'b1;
+        if (point == 1) begin
+            hold_acknowledged_request();
+            expect_register(address, final_read, final_read);
+            return;
+        end
         @(negedge reg_clk);
         wait_ack(1'b1, "after the core reset");
         value = reg_rdata;
@@ -834,6 +841,21 @@ module carrier_recovery_tb;
         port_time = $realtime;
         port_busy = 1'b0;
         repeat (8) @(negedge clk);
+        ack_may_fall = 1'b0;
+    endtask
+
+    // The master holds a request that was acknowledged before a core reset for
+    // ACK_LIMIT reg_clk cycles after the release, then lowers it.
+    task automatic hold_acknowledged_request();
+        repeat (ACK_LIMIT) begin
+            @(negedge reg_clk);
+            if (reg_ack !== 1'b0) fail("reg_ack rises again on a request acknowledged before the core reset");
+        end
+        reg_req = 1'b0;
+        @(negedge reg_clk);
+        if (reg_ack !== 1'b0) fail("reg_ack rises after the request acknowledged before the core reset fell");
+        port_time = $realtime;
+        port_busy = 1'b0;
         ack_may_fall = 1'b0;
     endtask
 
@@ -859,10 +881,10 @@ module carrier_recovery_tb;
     // Core reset `delay` ns after a rising edge of reg_clk, with reg_ack high
     // after a read and the request still raised. reg_ack falls on the third
     // rising edge after the reset and stays low while the core is in reset.
-    // A master that holds the request has the read performed again after the
-    // reset, with the reset value. One that lowers the request once reg_ack has
-    // fallen and offers a write while the core is in reset must have the write
-    // performed after the reset.
+    // The read is complete. A master that holds the request gets no acknowledge,
+    // and a new read after it gives the reset value. One that lowers the request
+    // once reg_ack has fallen and offers a write while the core is in reset must
+    // have the write performed after the reset and acknowledged as a write.
     task automatic core_reset_with_ack(input real delay, input bit new_access);
         logic [31:0] value;
         int edges;
@@ -903,13 +925,16 @@ module carrier_recovery_tb;
         end
         #3.301;
         rst_n = 1'b1;
+        if (!new_access) begin
+            hold_acknowledged_request();
+            expect_register(LOOP_GAIN, LOOP_GAIN_RESET, LOOP_GAIN_RESET);
+            return;
+        end
         @(negedge reg_clk);
-        wait_ack(1'b1, new_access ? "write offered during the core reset" : "read held through the core reset");
+        wait_ack(1'b1, "write offered during the core reset");
         value = reg_rdata;
-        if (new_access && value !== 32'd0)
+        if (value !== 32'd0)
             fail($sformatf("the write offered during the core reset is acknowledged with reg_rdata %h, as a read", value));
-        if (!new_access && value !== LOOP_GAIN_RESET)
-            fail($sformatf("read held through the core reset gives %h, expected the reset value", value));
         reg_req = 1'b0;
         @(negedge reg_clk);
         wait_ack(1'b0, "after the core reset");
@@ -917,7 +942,7 @@ module carrier_recovery_tb;
         port_busy = 1'b0;
         repeat (8) @(negedge clk);
         ack_may_fall = 1'b0;
-        if (new_access) expect_register(LOOP_GAIN, 32'h0000_1234, 32'h0000_1234);
+        expect_register(LOOP_GAIN, 32'h0000_1234, 32'h0000_1234);
     endtask
 
     // register port reset in the middle of an access
@@ -1099,8 +1124,7 @@ module carrier_recovery_tb;
         // without traffic: the other access kinds and the first access after a reset
         write_register(LOOP_GAIN, 32'h0000_5151);
         core_reset_in_access(0, 1'b0, LOOP_GAIN, 32'd0, 32'd0, LOOP_GAIN_RESET, 1'b0);
-        core_reset_in_access(1, 1'b1, MISS_LIMIT, 32'd9, 32'd0, 32'd0, 1'b0);
-        expect_register(MISS_LIMIT, 32'd9, 32'd9);
+        core_reset_in_access(1, 1'b1, MISS_LIMIT, 32'd9, 32'd0, 32'd3, 1'b0);
         for (int k = 0; k < 4; k++) begin
             access_after_core_reset(k, 1'b0);
             access_after_core_reset(k, 1'b1);
