@@ -106,6 +106,10 @@ patch = "tests/faults/ack_async_reset.patch"
 fails = "bench:run/test=core_reset"
 
 [[fault]]
+patch = "tests/faults/request_served_again.patch"
+fails = "bench:run/test=ack_reset"
+
+[[fault]]
 patch = "tests/faults/smoothing_residual.patch"
 fails = "bench:run/test=loop"
 
