@@ -179,7 +179,8 @@ deliberately broken copy of the RTL (the faults of the sign-off configuration).
        ``reg_clk`` after the reset.
      - Every run checks that ``reg_ack`` and ``reg_rdata`` change only on
        rising edges of ``reg_clk``. ``ack_reset``: resets 1 ns before and after
-       an edge with ``reg_ack`` high. Failing in its last case, see below
+       an edge with ``reg_ack`` high, then the request held or a new one
+       offered in the reset. Passing, see below
    * - S4
      - Smoothing the residual phase across the estimator's own update bends the
        block phase by a quarter of the step. An update that removes 1.3e-4
@@ -201,14 +202,20 @@ deliberately broken copy of the RTL (the faults of the sign-off configuration).
        ``loop``: full gain and an update after every block over 15 blocks.
        Passing
 
-The ``ack_reset`` run fails in its last case, which stays in as a listed miss. A
-master holds ``reg_req`` after a read has been acknowledged, and the core is
-reset. The front end sees the request still raised once ``reg_ack`` has fallen
-and starts the read again, as the interface description states. The master
-then lowers ``reg_req``, sees ``reg_ack`` low, and offers a write while the core
-is still in reset. The front end takes that request for the repeated read, which
-the core performs after the reset and acknowledges with its read data. The
-write is never performed, and the master sees it acknowledged. The interface
-description does not say that a master must hold ``reg_req`` until the repeated
-access is acknowledged, so under the four-phase handshake the write is lost
-silently.
+The ``ack_reset`` run found one more case. A master holds ``reg_req`` after a
+read has been acknowledged, and the core is reset. The front end saw the request
+still raised once ``reg_ack`` had fallen and started the read again. A master
+that then lowered ``reg_req`` and offered a write while the core was still in
+reset had the write taken for the repeated read and acknowledged with its read
+data, and the write was never performed.
+
+The RTL now serves a request level once (commit 8453f02), as the interface
+description, Resets, states. An access acknowledged before a core reset is
+complete and is not performed again while the master holds ``reg_req``, and the
+master's next request starts a new access, also while the core is in reset. The
+``ack_reset`` and ``core_reset`` runs hold the request long after the reset and
+see no acknowledge, and the write offered in the reset is performed with its own
+data and acknowledged with ``reg_rdata`` at 0. The register port's unit bench
+counts the accesses that the core performs and checks the same at each of its
+clock ratios. The two runs and the unit bench fail on the RTL before the
+change, which the sign-off configuration keeps as a deliberate fault. Passing.

@@ -43,12 +43,6 @@ changes need a reason from a report, a review or a failing test.
 
 Open and known weaknesses:
 
-- The bench's `ack_reset` run fails in its last case, so the bench and CI fail
-  on this tree. A master holds `reg_req` after a read is acknowledged, a core
-  reset drops `reg_ack`, and the master then lowers the request and offers a
-  write while the core is in reset. The front end takes it for the repeated
-  read, acknowledges it after the reset, and the write is never performed. It
-  stays in as a listed miss (design review, second review).
 - The Makefile does not yet build the hand-off views (abstract LEF, Liberty by
   corner, SPEF and the integration SDC). The GDS and the routed netlist are
   built.
