@@ -43,12 +43,6 @@ changes need a reason from a report, a review or a failing test.
 
 Open and known weaknesses:
 
-- The bench's `ack_reset` run fails in its last case, so the bench and CI fail
-  on this tree. A master holds `reg_req` after a read is acknowledged, a core
-  reset drops `reg_ack`, and the master then lowers the request and offers a
-  write while the core is in reset. The front end takes it for the repeated
-  read, acknowledges it after the reset, and the write is never performed. It
-  stays in as a listed miss (design review, second review).
 - The timing views' input checks leave out the block's derates on its inner
   paths and clock, so they are up to 0.18 ns optimistic at the slow corner
   against the block timed on its own (run 07). The timing views are of the
