@@ -131,9 +131,10 @@ Second review
 -------------
 
 A second review of the plan, after the RTL freeze, worked five more failing
-cases. The specification as it stands already handled each of them, so nothing
-in the plan or the RTL changed, and the runs below now show each rule on the RTL
-bit-exact against the model. Every new bench check was seen to fail once on a
+cases. The specification as it stands already handled each of them, and the runs
+below now show each rule on the RTL bit-exact against the model. The run for S3
+found a further case in the register port, which the RTL now fixes (after the
+table). Every new bench check was seen to fail once on a
 deliberately broken copy of the RTL (the faults of the sign-off configuration).
 
 .. list-table::

@@ -2,8 +2,8 @@ Carrier recovery block: integration notes
 =========================================
 
 The block is delivered as a hard macro. ``make views`` builds its views from the
-routed layout into ``build/views``, and the figures below come from run 07,
-which built them from the layout of run 06.
+routed layout into ``build/views``, and the figures below come from the views
+of run 08's layout.
 
 Views
 -----
@@ -55,8 +55,8 @@ near the west and east edges. The chip joins them from its TopMetal2 grid with
 TopVia2.
 
 The static IR drop budget of 3% of the supply on each rail is shared with the
-top. The block's own drop was 0.081% with ideal supplies at its TopMetal1
-pins (run 06), so the chip's grid has the rest of the 3% up to those pins.
+top. The block's own drop was 0.112% with ideal supplies at its TopMetal1
+pins (run 08), so the chip's grid has the rest of the 3% up to those pins.
 
 Clocks and budgets
 ------------------
@@ -78,15 +78,15 @@ the SRAMs' clock pins, which are tapped ahead of the registers.
 corner                 ``clk`` min, max  ``clk`` mean at   ``reg_clk`` min,   ``reg_clk`` mean
                        (ns)              registers (ns)    max (ns)           at registers (ns)
 =====================  ================  ================  =================  ================
-``slow_1p08V_125C``    1.088, 2.511      2.012             0.275, 0.340       0.308
-``typ_1p20V_25C``      0.737, 1.664      1.288             0.180, 0.217       0.199
-``fast_1p32V_m40C``    0.528, 1.179      0.887             0.127, 0.149       0.138
+``slow_1p08V_125C``    1.074, 2.235      2.019             0.284, 0.293       0.332
+``typ_1p20V_25C``      0.732, 1.447      1.280             0.180, 0.187       0.208
+``fast_1p32V_m40C``    0.526, 1.004      0.872             0.123, 0.130       0.141
 =====================  ================  ================  =================  ================
 
 The insertion delays are of rising edges and without derates. With the ``clk``
 pin on the chip's ideal edge instead, the integration SDC fails hold at the
 inputs by about the mean arrival, in the block and in the view alike (``in_i[0]``
-by 1.20 ns at the slow corner), and that is no fault of the block.
+by 1.29 ns at the slow corner), and that is no fault of the block.
 
 The views carry no on-chip variation, and the chip applies its own derates to
 their arcs. The clock-to-output arcs then give the block's own output timing.
@@ -115,16 +115,16 @@ with the integration SDC of the functional mode, and compares the setup and
 hold slack at every port but the clocks and the resets. Outputs must agree to
 0.01 ns and inputs to 0.25 ns. The check fails on the bad inputs of ``make
 fault-views``, a LEF without its Metal4 obstruction, one with VDD on Metal5 and
-a Liberty file with a slow ``out_valid``. The ``out_valid`` times below are
-from the ``clk`` pin with the SDC's derates and 20 fF load.
+a Liberty file with a slow ``out_valid``. The ``out_valid`` column gives its
+setup slack against the output budget, in the block and in the view.
 
 =====================  ===========================  ===========================  ==========================
-corner                 worst output difference      worst input difference       ``out_valid`` after
-                       (ns)                         (ns, view optimistic)        ``clk`` (ns, block, view)
+corner                 worst output difference      worst input difference       ``out_valid`` setup slack
+                       (ns)                         (ns, view optimistic)        (ns, block, view)
 =====================  ===========================  ===========================  ==========================
-``slow_1p08V_125C``    0.001                        0.182 (``in_valid``)         3.531, 3.531
-``typ_1p20V_25C``      0.001                        0.112 (``in_valid``)         2.286, 2.286
-``fast_1p32V_m40C``    0.001                        0.073 (``in_valid``)         1.584, 1.583
+``slow_1p08V_125C``    0.001                        0.178 (``in_valid``)         0.910, 0.910
+``typ_1p20V_25C``      0.000                        0.111 (``in_valid``)         2.102, 2.103
+``fast_1p32V_m40C``    0.000                        0.073 (``in_valid``)         2.767, 2.767
 =====================  ===========================  ===========================  ==========================
 
 Two builds of the views from the same layout gave identical LEF and Liberty

@@ -412,8 +412,11 @@ with row 1, and row 3 unmirrored on the north core edge above the north channel.
 Each channel is about 362 um tall and holds the interfaces of its four banks. The
 back-to-back pair stands 5.22 um apart, because the kit wants 1.8 um of PWell
 between the two macros' NWells. A
-vertical channel of about 40 um between the columns and an east strip of about
-100 um carry north-south wires, since only Metal5 crosses a macro.
+vertical channel of 43.5 um between the columns and an east strip of 101.6 um
+carry north-south wires, since only Metal5 crosses a macro. The channel's edges
+lie on the global router's grid of 7.2 um, because a grid cell that a macro
+half covers keeps only a few of its vertical tracks. No cell stands in the
+channel, so its Metal2 is not held back for pin access as it is beside cells.
 
 The west zone holds the input port registers, NCO, derotator, correlator and
 frame timing near the ``in_*`` pins, and the register port near the ``reg_*``

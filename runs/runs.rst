@@ -90,3 +90,13 @@ help.
      - as 06
      - as 06
      - as 06
+   * - 08 register port fix, whole sign-off
+     - 8453f02, b851057
+     - SIGNOFF PASS
+     - +1.268
+     - 0
+     - +0.086 (fast corner)
+     - 0
+     - 0
+     - 47,997
+     - 752,390

@@ -12,51 +12,54 @@ The block has a request/acknowledge register port on its own 40 MHz clock.
 
 ![routed layout](doc/layout.png)
 
-**The block passes sign-off** (SIGNOFF PASS in run 06, on the layout of the
-RTL freeze at commit d17dbe2), and the cell check reports zero exceptions. The
-hand-off views for chip integration are built and checked (run 07); see
-Hand-off views below.
+**The block passes sign-off** (SIGNOFF PASS in run 08, on the layout of commit
+26a321e), and the cell check reports zero exceptions. The hand-off views are
+built, checked and committed for that layout; see Hand-off views below.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | 115 Msym/s sustained | 115.009 Msym/s | bench `+test=workload`, runs/06 |
-| latency | exactly 8,856 cycles | 8,856 cycles | bench `+test=workload`, runs/06 |
-| setup, slow corner with 5% OCV | WNS >= 0 at 8.695 ns | +1.300 ns (TNS 0) | sign-off, runs/06 |
-| hold, slow and fast corners | >= 0 | +0.303 ns slow, +0.091 ns fast | sign-off, runs/06 |
-| port budgets | 3.1 ns in, 4.3 ns out, 10 ns register port | met (sign-off sdc, slack) | runs/06 |
-| outline | 1.6:1, 53% at the start | 2,391.36 x 1,496.88 um (1.598:1), 52.9% | `make check-area`, runs/06 |
-| core clock insertion delay | <= 2.7 ns | 2.573 ns latest sink (own check) | `make check-clock-tree`, runs/06 |
-| idle standard-cell power | <= 15% of full load | 10.4% (5.53 of 53.03 mW, typical) | `make check-idle-power`, runs/06 |
-| hold buffers | < 8% of cell area | 0.73% (637 cells) | `make check-area`, runs/06 |
-| static IR drop | <= 3% per rail | 0.081% (ideal supplies at the block's TopMetal1 pins) | sign-off, runs/06 |
-| unlisted cells | 0 | 0 in the synthesized, placed and routed netlists | `make check-cells`, runs/06 |
-| size | about 32,000 instances | 42,089 cells synthesized at 40 correlator terms | runs/03 |
+| throughput | 115 Msym/s sustained | 115.009 Msym/s | bench `+test=workload`, runs/08 |
+| latency | exactly 8,856 cycles | 8,856 cycles | bench `+test=workload`, runs/08 |
+| setup, slow corner with 5% OCV | WNS >= 0 at 8.695 ns | +1.268 ns (TNS 0) | sign-off, runs/08 |
+| hold, slow and fast corners | >= 0 | +0.329 ns slow, +0.086 ns fast | sign-off, runs/08 |
+| port budgets | 3.1 ns in, 4.3 ns out, 10 ns register port | met (sign-off sdc, slack) | runs/08 |
+| outline | 1.6:1, 53% at the start | 2,391.36 x 1,496.88 um (1.598:1), 52.9% | `make check-area`, runs/08 |
+| core clock insertion delay | <= 2.7 ns | 2.310 ns latest sink (own check) | `make check-clock-tree`, runs/08 |
+| idle standard-cell power | <= 15% of full load | 10.3% (5.47 of 53.25 mW, typical) | `make check-idle-power`, runs/08 |
+| hold buffers | < 8% of cell area | 0.52% (475 cells) | `make check-area`, runs/08 |
+| static IR drop | <= 3% per rail | 0.112% (ideal supplies at the block's TopMetal1 pins) | sign-off, runs/08 |
+| unlisted cells | 0 | 0 in the synthesized, placed and routed netlists | `make check-cells`, runs/08 |
+| size | about 32,000 instances | 41,431 cells synthesized at 40 correlator terms | runs/08 |
 
-The figures come from the layout of commit d17dbe2, the RTL freeze.
+The figures come from the layout of commit 26a321e: the RTL freeze plus the
+register port's fix of commit 8453f02.
 
 ## State
 
 RTL freeze is declared at commit d17dbe2: the second issue of the specification
 plus the full-window rule for header peaks. The outline was computed from that
 scan-inserted netlist at 53% utilization and 1.6:1, and is now fixed. Later RTL
-changes need a reason from a report, a review or a failing test.
+changes need a reason from a report, a review or a failing test. One has come
+since: the register port serves each request level once (commit 8453f02), after
+the `ack_reset` run showed a core reset letting a held request take the
+master's next write (design review, second review).
 
 Open and known weaknesses:
 
 - The timing views' input checks leave out the block's derates on its inner
   paths and clock, so they are up to 0.18 ns optimistic at the slow corner
-  against the block timed on its own (run 07). The timing views are of the
+  against the block timed on its own (runs 07 and 08). The timing views are of the
   functional mode alone, so `scan_out` has no arc in them.
 - `make signoff` has not been run from a clean checkout. Its steps ran one by
-  one on the layout of run 06 (runs 06 and 07).
+  one on a build folder emptied first (run 08).
 - The block is 42,089 cells against the planned 32,000, already at the smallest
   correlator (40 terms) that the specification allows (runs/01 and 03).
-- Sign-off's port register skew is 0.485 ns against the 500 ps it allows beside
-  macros, and the latest clock sink is 2.573 ns against 2.7 ns. Both pass with
-  little margin.
+- The clock tree's margins come from placement, not from its scripts. In run 06
+  sign-off's port register skew was 0.485 ns against the 500 ps it allows beside
+  macros, and in run 08, with the same tree scripts, it is 0.085 ns.
 - Four mutants survive the mutants check (27 of 30 and 19 of 20 caught, above
-  the bars of 85% and 70%, in the function checks on commit 51645a8). None of
-  them changes what the interface defines at the pins.
+  the bars of 85% and 70%, in run 08). None of them changes what the interface
+  defines at the pins.
   - The acknowledge synchronizer's first stage is not cleared while the core is
     in reset. With a request held through a core reset, `reg_ack` then rises one
     `reg_clk` cycle earlier for some phases of the two clocks. With the release
@@ -89,14 +92,15 @@ Open and known weaknesses:
   pins, so its priority over an update on the same edge rests on the input
   derotator's unit test.
 - DRC ran without density rules and without fill. LVS treats the SRAMs as the
-  kit's black boxes. The rtl check rests 473 of 18,629 compare points on random
+  kit's black boxes. The rtl check rests 477 of 18,632 compare points on random
   cycles.
 - In a clone without the locked limits beside it, `lock` reads N/A.
 - The RTL assertions are disabled while the core is in reset, and lint counts
   that as a synchronous use of `reset_n` beside its asynchronous one
-  (SYNCASYNCNET). The unit benches of the header correlator and the output
-  derotator accept that one warning on `reset_n`, and `scripts/lint_rtl.sh`
-  fails on it in all three correlator lengths.
+  (SYNCASYNCNET). The whole-design lint waives that warning on the top's
+  `reset_n` alone, and the unit benches of the header correlator and the output
+  derotator accept it on their `reset_n`, so a real misuse of that net would
+  pass their lint too.
 - The header correlator's unit bench still passes when a candidate equal to
   `PEAK_THRESHOLD` is no longer taken as a peak, because no case puts a
   magnitude exactly on the threshold.
@@ -162,7 +166,7 @@ are committed in `views/` by `make update-views`, and sign-off's rebuilt check
 compares them with the ones just built.
 
 `make check-views` reads the LEF and each Liberty back into a top of their own
-and times it against the routed block under the same constraints. In run 07
+and times it against the routed block under the same constraints. In runs 07 and 08
 the clock-to-output figures agreed to 1 ps at every corner and the input
 checks were at most 0.18 ns optimistic, the pins, supply pins and obstructions
 were as the layout has them, two builds gave identical views, and the rebuilt
