@@ -32,7 +32,10 @@ built, checked and committed for that layout; see Hand-off views below.
 | size | about 32,000 instances | 41,431 cells synthesized at 40 correlator terms | runs/08 |
 
 The figures come from the layout of commit 26a321e: the RTL freeze plus the
-register port's fix of commit 8453f02.
+register port's fix of commit 8453f02. `make signoff` on a clean clone of
+commit d551bc5 rebuilt it from nothing and gave SIGNOFF PASS again, with every
+recorded figure within 2% of run 08 (lock was not applicable there, since the
+clone has no locked limits beside it).
 
 ## State
 
@@ -50,8 +53,6 @@ Open and known weaknesses:
   paths and clock, so they are up to 0.18 ns optimistic at the slow corner
   against the block timed on its own (runs 07 and 08). The timing views are of the
   functional mode alone, so `scan_out` has no arc in them.
-- `make signoff` has not been run from a clean checkout. Its steps ran one by
-  one on a build folder emptied first (run 08).
 - The block is 42,089 cells against the planned 32,000, already at the smallest
   correlator (40 terms) that the specification allows (runs/01 and 03).
 - The clock tree's margins come from placement, not from its scripts. In run 06
@@ -131,9 +132,9 @@ project's sign-off. The test command, which CI runs on a clean clone, is
 It runs the model's tests, every unit bench, the sign-off checks of the design,
 bench, coverage and mutants, synthesis with the cell and equivalence checks, the
 layout through detailed placement with its floorplan, scan and layout checks and
-their bad inputs, and the early sign-off of the placed design. It took 17.0
-minutes from an empty build folder on commit b3eccfe, about 3.3 of them in the
-unit benches, on a machine shared with other runs.
+their bad inputs, and the early sign-off of the placed design. On a clean clone
+with an empty home folder it took 14.5 minutes on commit d551bc5, on a machine
+shared with other runs.
 
     make unit                    every unit bench against the model, logs in build/unit
     make unit-faults             each unit bench failing on its bad input
