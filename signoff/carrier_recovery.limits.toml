@@ -85,3 +85,10 @@ min = 115.0
 figure = "bench_latency_cycles"
 min = 8856
 max = 8856
+
+# outline fixed at RTL freeze: 2,391.36 x 1,496.88 um core (1.6:1 at 53%)
+# inside a 2,433.60 x 1,542.24 um die; one site or one row off breaks it
+[[goal]]
+figure = "die_area_um2"
+min = 3753000
+max = 3753400
