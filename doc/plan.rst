@@ -18,7 +18,7 @@ over a pilot period of 1,476 symbols.
 
 The top module and the only sign-off level is ``carrier_recovery``. It is
 implemented flat. Ports, the register port protocol and the register map are in
-the interface description (``doc/interface.rst``).
+*Carrier recovery block: interface*.
 
 Frame geometry
 --------------
@@ -134,9 +134,9 @@ symbol ``n`` is
 
 ``C_n = sum over k = 0 .. N-1 of (-1)^(b_k) d_(n-N+1+k)``
 
-The trial synthesis gave 20,300 cells for the correlator at 64 terms and 49,400
-for the block, against the 32,000 planned, so ``N`` is 40, the nearest the range
-allows (the trial synthesis record in ``runs/``).
+``N`` is 40, the fewest the range allows, because the trial synthesis at 64
+terms (run 01) put the correlator at 20,323 cells and the block far over its
+early estimate of size (section Size).
 
 A header whose first symbol is at position ``h`` gives its peak at ``n = h + N``.
 The header is pi/2-BPSK, so at zero offset the differential products of a clean
@@ -387,20 +387,65 @@ synchronizers, the gate enables, the stage valid flags and ``out_valid`` stay on
 the ungated clock.
 
 With the input idle and the register port live only those free-running registers
-toggle, which should leave well under the 15% of full-load power that the
-specification allows.
+toggle. Run 08 measured 10.3% of full-load power at the typical corner, against
+the 15% that the specification allows.
 
 The insertion delay is planned at 2.4 ns at the slow corner against the 2.7 ns
-cap. The macros' input hold is large (data 1.05 ns slow), so the SRAM clock pins
+cap, and the latest sink came out at 2.310 ns in run 08. The macros' input hold is large (data 1.05 ns slow), so the SRAM clock pins
 are tapped 0.8 to 1.0 ns ahead of the register leaves, which meets write hold
 without delay cells and adds the same margin to the read path.
+
+Size
+----
+
+The block was first estimated at 32,000 instances. The frozen RTL at 40
+correlator terms, the fewest the specification allows, synthesizes to 41,431
+cells, 29% more, and that netlist now sets the planned size. The figures below
+come from synthesis (``make synth``, which writes them by unit) of commit
+a1e517f, whose RTL is that of run 08's layout (commit 26a321e). Areas are those
+of the kit's slow-corner Liberty, before scan. The run 01 column is the trial
+synthesis at 64 terms.
+
+=========================  ==========  ======  =========  ===========
+unit                       run 01      cells   registers  area (um2)
+=========================  ==========  ======  =========  ===========
+header correlator          20,323      15,014  1,630      213,240
+pilot estimator            15,184      12,343  1,221      167,161
+output derotator           5,817       6,035   903        91,184
+slot buffer, logic         2,714       2,796   881        60,479
+input derotator            3,122       3,154   328        42,918
+register port              1,079       976     295        21,056
+frame timing               880         829     151        13,726
+top, synchronizers, gates  280         276     25         3,157
+standard cells             49,399      41,423  5,434      612,920
+SRAM macros                8           8                  1,200,819
+total                      49,407      41,431  5,434      1,813,739
+=========================  ==========  ======  =========  ===========
+
+The 41,423 standard cells are the synthesized cells that sign-off recorded for
+run 08.
+
+The estimate was one figure for the whole block, and no share of it was set
+down for each unit. It fell short in the two units that carry the block's
+arithmetic. At 64 terms the correlator and the estimator alone took 35,507
+cells, more than the estimate for the block. The correlator's window of
+differential products and its adder tree grow with the number of terms, and
+the estimator's CORDIC then ran at 30 bits and took 6,100 cells. Forty terms
+and the estimator's normalized 18-bit arctangent inputs brought the two to
+15,014 and 12,343 cells, which is still two thirds of the block. In the
+correlator the window alone holds 880 flops (40 products of two 11-bit parts),
+and most of the rest is the tree that sums them and a CORDIC of 3,633 cells.
+In the estimator the CORDIC is 3,800 cells, and the rest holds the scrambling
+sequence, the descrambler, the lag products and sums, the normalizer, the
+smoothing and the step's divider. The other units changed little between the
+two syntheses (13,892 cells in run 01 and 14,066 now, macros aside).
 
 Floorplan
 ---------
 
 Eight macros of 784.48 x 191.34 um make 1.20 mm2. The plan's estimate for the
-standard cells of the scan-inserted netlist was 0.59 mm2. At RTL freeze that
-netlist holds 692,783 um2 of cells, so at 53% utilization with the macros the
+standard cells of the scan-inserted netlist was 0.59 mm2. At RTL freeze (commit
+d17dbe2, laid out in run 06) that netlist holds 692,783 um2 of cells, so at 53% utilization with the macros the
 core is 2,391.36 x 1,496.88 um (3.58 mm2, 1.598 to 1, whole rows and sites). The
 outline is now fixed, and the floorplan check holds the layout to it.
 
@@ -458,33 +503,33 @@ Units
 One module per file. Each unit that counts positions counts its own input
 stream. ``reset_n`` below is the synchronized core reset.
 
-=====================  ==================================================================
-module                 function
-=====================  ==================================================================
-``carrier_recovery``   top: port registers, reset synchronizers, branch clock gates,
-                       unit instances
-``input_derotator``    NCO (phase, frequency and its three writers), sine and cosine,
-                       complex multiply
-``header_correlator``  differential products, sliding correlation, magnitude, peak
-                       decision, seed arctangent
-``frame_timing``       acquisition and lock, frame geometry on the derotated stream,
-                       frame events
-``pilot_estimator``    scrambling sequence, descrambling, lag sums, frequency update,
-                       block phase, smoothing, phase events
-``slot_buffer``        packing, bank rotation, write and read addressing, capture
-                       registers, eight-way read select, unpacking
-``sram_bank``          wrapper of one ``RM_IHPSG13_1P_512x64_c2_bm_bist``
-``output_derotator``   event queues, read-side frame tracker, phase interpolation,
-                       derotation, output registers
-``register_port``      request/acknowledge front end on ``reg_clk``, crossing, register
-                       file on ``clk``
-``cordic_vectoring``   the arctangent, pipelined three iterations a cycle
-``sincos_table``       the 1,024-point sine and cosine table, by quadrant symmetry
-``event_queue``        eight-entry queue
-``clock_gate``         wrapper of ``sg13g2_slgcp_1``
-``synchronizer``       two-stage synchronizer
-``reset_synchronizer`` asynchronous assert, synchronous release, ``test_mode`` bypass
-=====================  ==================================================================
+=======================  ==================================================================
+module                   function
+=======================  ==================================================================
+``carrier_recovery``     top: port registers, reset synchronizers, branch clock gates,
+                         unit instances
+``input_derotator``      NCO (phase, frequency and its three writers), sine and cosine,
+                         complex multiply
+``header_correlator``    differential products, sliding correlation, magnitude, peak
+                         decision, seed arctangent
+``frame_timing``         acquisition and lock, frame geometry on the derotated stream,
+                         frame events
+``pilot_estimator``      scrambling sequence, descrambling, lag sums, frequency update,
+                         block phase, smoothing, phase events
+``slot_buffer``          packing, bank rotation, write and read addressing, capture
+                         registers, eight-way read select, unpacking
+``sram_bank``            wrapper of one ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+``output_derotator``     event queues, read-side frame tracker, phase interpolation,
+                         derotation, output registers
+``register_port``        request/acknowledge front end on ``reg_clk``, crossing, register
+                         file on ``clk``
+``cordic_vectoring``     the arctangent, pipelined three iterations a cycle
+``sincos_table``         the 1,024-point sine and cosine table, by quadrant symmetry
+``event_queue``          eight-entry queue
+``clock_gate``           wrapper of ``sg13g2_slgcp_1``
+``synchronizer``         two-stage synchronizer
+``reset_synchronizer``   asynchronous assert, synchronous release, ``test_mode`` bypass
+=======================  ==================================================================
 
 The signals between units, with the edge on which each is registered, relative to
 the sampling edge ``t`` of the symbol concerned:
