@@ -4,8 +4,8 @@ Carrier recovery block: interface
 The block has a symbol input from timing recovery and the register port on the
 west edge, and the symbol output to the demapper on the east edge. Symbols move on
 ``clk`` (115 MHz), and the register port on ``reg_clk`` (40 MHz), which is
-asynchronous to ``clk``. The arithmetic behind the outputs is in the plan
-(``doc/plan.rst``).
+asynchronous to ``clk``. The arithmetic behind the outputs is in *Carrier
+recovery block: specification and plan*.
 
 Ports
 -----
