@@ -391,9 +391,10 @@ toggle. Run 08 measured 10.3% of full-load power at the typical corner, against
 the 15% that the specification allows.
 
 The insertion delay is planned at 2.4 ns at the slow corner against the 2.7 ns
-cap, and the latest sink came out at 2.310 ns in run 08. The macros' input hold is large (data 1.05 ns slow), so the SRAM clock pins
-are tapped 0.8 to 1.0 ns ahead of the register leaves, which meets write hold
-without delay cells and adds the same margin to the read path.
+cap, and the latest sink came out at 2.310 ns in run 08. The macros' input hold
+is large (data 1.05 ns slow), so the SRAM clock pins are tapped 0.8 to 1.0 ns
+ahead of the register leaves, which meets write hold without delay cells and
+adds the same margin to the read path.
 
 Size
 ----
@@ -445,9 +446,10 @@ Floorplan
 
 Eight macros of 784.48 x 191.34 um make 1.20 mm2. The plan's estimate for the
 standard cells of the scan-inserted netlist was 0.59 mm2. At RTL freeze (commit
-d17dbe2, laid out in run 06) that netlist holds 692,783 um2 of cells, so at 53% utilization with the macros the
-core is 2,391.36 x 1,496.88 um (3.58 mm2, 1.598 to 1, whole rows and sites). The
-outline is now fixed, and the floorplan check holds the layout to it.
+d17dbe2, laid out in run 06) that netlist holds 692,783 um2 of cells, so at 53%
+utilization with the macros the core is 2,391.36 x 1,496.88 um (3.58 mm2, 1.598
+to 1, whole rows and sites). The outline is now fixed, and the floorplan check
+holds the layout to it.
 
 The macros stand in two columns of four at the east side. Their pins are on the
 bottom edge, on Metal2, and they block Metal1 to Metal4, so they are paired to
