@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it and
-saw only the requirements and the plan. Each hunted one kind of failure across
-the whole design (ordinary operation, limits and errors and mode changes, and the
-budgets), worked concrete cases through it and recomputed its budgets. Every
-finding below came with a failing case, and the plan was fixed before the RTL was
-written. The last column names the bench run (``+test=NAME``) or flow run that
+The plan was reviewed before design work by reviewers who had no part in it
+and saw only the requirements and the plan. Each review took one kind of
+failure across the whole design (ordinary operation, limits and errors and mode
+changes, and the budgets), worked concrete cases through it and recomputed its
+budgets. Every finding below came with a failing case, and the plan was fixed
+before the RTL was written. The last column names the bench run (``+test=NAME``) or flow run that
 covers the finding, and its state.
 
 .. list-table::
@@ -104,7 +104,7 @@ covers the finding, and its state.
      - As R3 and R5. The input branch is enabled by the valid bits in flight
        and the frequency strobes.
      - ``make check-idle-power``: the ``idle`` run against the ``workload`` run
-       on the routed netlist, 10.4% of full load (runs/06)
+       on the routed netlist, 10.3% of full load (run 08)
    * - R10
      - The plan's read bank was six or seven banks behind. It is six for most of
        a period and five for the last symbols, so logic built on the old text
@@ -118,10 +118,10 @@ covers the finding, and its state.
        starts near 51.9% rather than 53%.
      - low
      - The outline is sized from the scan-inserted synthesized netlist.
-     - runs/01 to 03: the scan netlist of the second issue sets the core at
+     - runs 01 to 03: the scan netlist of the second issue sets the core at
        2,391.36 x 1,496.88 um for 52.9%
 
-The reviewers also checked and found sound: queue depths of eight, 1,476 symbols
+The reviews also checked and found sound: queue depths of eight, 1,476 symbols
 as exactly 492 words, the read bank never equal to the write bank, the SRAM
 access and hold figures against the kit's Liberty, the macro column height within
 the core, the scan flops and clock gate against the four-high stack rule, and the
