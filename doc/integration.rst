@@ -49,14 +49,8 @@ the west edge and 33 on the east edge, as *Carrier recovery block: interface*
 
 The abstract blocks Metal1 to Metal5 and TopMetal1 over the whole block, SRAMs
 included, so nothing of the chip's may route across it below TopMetal2.
-TopMetal2 is left to the chip. VDD and VSS are straps on TopMetal1 that run the
-full height of the block, 2.2 um wide every 74.96 um, with a 5 um strap of each
-near the west and east edges. The chip joins them from its TopMetal2 grid with
-TopVia2.
-
-The static IR drop budget of 3% of the supply on each rail is shared with the
-top. The block's own drop was 0.112% with ideal supplies at its TopMetal1
-pins (run 08), so the chip's grid has the rest of the 3% up to those pins.
+TopMetal2 is left to the chip. The supply pins are described under Power
+below.
 
 Clocks and budgets
 ------------------
@@ -129,3 +123,191 @@ corner                 worst output difference      worst input difference      
 
 Two builds of the views from the same layout gave identical LEF and Liberty
 files, and so did a timing view written on one thread instead of four.
+
+Fill and density
+----------------
+
+Sign-off's DRC of the block ran without the kit's density rules and without
+fill (run 08). The block is delivered without metal fill and without shapes on
+any filler purpose, and its rows hold plain fill cells only. The density rules
+hold over the whole chip or over any window of 800 x 800 um, and a window that
+crosses the block's edge takes in the chip around it, so they can be judged
+only on the filled chip. The chip's fill covers the block's outline as it
+covers the rest of the die, and the chip's DRC checks density on the filled
+chip.
+
+The rules are those of the kit's *SG13G2 Layout Rules*. Fill goes on each
+layer's filler purpose, under the rules of its filler section (5.6 Activ:filler,
+5.9 GatPoly:filler, 5.18 Metal(n):filler, 5.23 TopMetal1:filler and 5.26
+TopMetal2:filler).
+
+================  =======  ==========================================  ==================
+layer             section  density                                     rules
+================  =======  ==========================================  ==================
+Activ             5.6      35% to 55% over the chip                    AFil.g, AFil.g1
+Activ             5.6      25% to 65% in any 800 x 800 um window       AFil.g2, AFil.g3
+GatPoly           5.9      at least 15% over the chip                  GFil.g
+Metal1            5.16     35% to 60% over the chip                    M1.j, M1.k
+Metal2 to Metal5  5.17     35% to 60% over the chip                    M2.j to M5.k
+Metal1 to Metal5  5.18     25% to 75% with filler in any 800 x 800 um  M1Fil.h to M5Fil.k
+                           window
+TopMetal1         5.22     25% to 70% over the chip                    TM1.c, TM1.d
+TopMetal2         5.25     25% to 70% over the chip                    TM2.c, TM2.d
+================  =======  ==========================================  ==================
+
+A fill step that reads the abstract leaves the outline empty, because the
+abstract blocks Metal1 to TopMetal1 over the whole block. The chip fills the
+merged layout with the block's GDS in place, where the filler can keep its
+spacing to the block's shapes.
+
+Inside the outline TopMetal1 holds only the supply straps and the ring's sides,
+242,499 um2 or 6.5% of the block (run 08's abstract), far under the 25% of
+TM1.c. The fill adds TopMetal1 between the straps, 3 um clear of them
+(TM1Fil.c). The block has no TopMetal2, and its Metal5 carries only the
+east-west supply straps and signal wires. The SRAMs carry no no-fill marker,
+and they have no Metal5 or top metal of their own. In the kit's layout of the
+macro Activ covers 35% of its area, GatPoly 20% and Metal1 to Metal4 38% to
+48%.
+
+LVS
+---
+
+Sign-off's LVS of the block (run 08, 10 of 10 items) compared the layout with
+the block's netlist and took the eight ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+macros as the kit's black boxes. Each was compared at its pins, and its inside
+was not compared. The macros' layout is the kit's, merged into the block's GDS
+unchanged.
+
+The chip's LVS treats the macro the same way. In the schematic the macro is the
+subcircuit of the kit's CDL netlist of the macro (in the kit's SRAM library),
+taken as a black box, that is by its port list alone, and in the layout the
+macro's cell is left unextracted. The LVS then matches the macro's pins by name
+and compares the nets that reach them. The kit's LVS rule deck has no option
+for this, and the chip's LVS run names the macro as a black box itself (in
+KLayout, a blank circuit of that name in both netlists). Two details matter
+when the block's routed netlist is turned into the chip's schematic:
+
+* The routed netlist writes the macro's buses as ``A_ADDR[8]``, and the CDL
+  writes ``A_ADDR<8>``. The brackets are mapped, or no bus pin matches.
+* The macro's supply pins ``VDD!`` and ``VDDARRAY!`` both join ``VDD``, and
+  ``VSS!`` joins ``VSS``, in the layout and in the schematic alike.
+
+The routed netlist leaves out the fill cells, which hold no devices. The kit's
+CDL of the macro is a whole transistor netlist. A chip that wants the macros'
+inside compared as well can take it as their schematic, which was not run for
+this block.
+
+Power
+-----
+
+The block's supply pins are TopMetal1 straps. They run north-south from y =
+6.18 um to 1,536.06 um, and stand in pairs, a VSS strap with a VDD strap
+10.2 um east of it. The table gives the west edge of each strap from the
+block's lower left corner, as run 08's abstract has them.
+
+=====  ===========  ==============================  =====
+net    width (um)   west edge (um)                  count
+=====  ===========  ==============================  =====
+VSS    2.2          65.92 + 75.28 k, k = 0 to 31    32
+VDD    2.2          78.32 + 75.28 k, k = 0 to 30    31
+VDD    5.0          4.62 and 2,423.98               2
+VSS    5.0          11.62 and 2,416.98              2
+=====  ===========  ==============================  =====
+
+The last 2.2 um VSS strap is at 2,399.60 um and the last VDD strap at
+2,336.72 um. The 5 um straps are the west and east sides of the core ring, and
+the VSS sides run from y = 13.18 um to 1,529.06 um. The pitch is that of the
+macro columns over eleven, which puts one pair in the gap between the columns.
+Inside the block the straps reach the Metal1 rails of the rows by via stacks
+and the Metal5 straps, which run east-west every 60.48 um and cross the SRAMs'
+Metal4 supply pins. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are on VDD.
+
+The chip's grid on TopMetal2 runs east-west across the block, which has no
+TopMetal2 of its own, and drops TopVia2 onto every TopMetal1 strap of its net
+that it crosses, the ring's sides included. A 2.2 um strap takes one column of
+TopVia2 (cuts of 0.9 um with 0.5 um of TopMetal1 around them, TV2.a and TV2.c
+of the layout rules, section 5.24).
+
+The block's static IR drop was 0.112% of the supply on VDD, its worst rail, with
+ideal supplies at its TopMetal1 pins (run 08). That figure ends at the straps.
+The chip adds the drop of its grid from its pads to the straps, and the sum
+stays within the 3% of the supply per rail that the block and the chip share,
+which leaves 2.888% to the chip. A strap that the chip's grid does not reach is
+outside what the block's figure covers.
+
+Clocks and resets
+-----------------
+
+The latest ``clk`` sink is reached 2.310 ns after the ``clk`` pin at the slow
+corner (run 08, ``make check-clock-tree``), within the 2.7 ns cap. The port
+budgets count from the mean arrival at the block's registers, not from the
+latest sink, so the chip's tree brings the clock of the neighboring registers,
+timing recovery's outputs and the demapper's inputs, to the block's mean. The
+means at each corner, and the insertion of ``reg_clk``, are in the table of
+Clocks and budgets above. The register port's master matches the ``reg_clk``
+mean in the same way.
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer on their own clock.
+
+* ``rst_n`` low clears the synchronizer and, at once and without a clock, every
+  core register that has a reset. Its release reaches the core on the second
+  rising edge of ``clk`` after ``rst_n`` rises, or the third when it rises close
+  to an edge, so ``clk`` must run for the core to leave reset.
+* ``reg_rst_n`` does the same for the register port's front end on ``reg_clk``
+  and leaves the core alone.
+
+The integration SDC bounds the path from each reset pin to its synchronizer by
+one core cycle, and recovery and removal are checked inside the block on the
+synchronized reset. The chip needs no timing between a reset pin and its
+clock. It drives each reset free of glitches, since any low pulse that reaches
+the flops clears them. What each reset does to a register access is in
+*Carrier recovery block: interface* (Resets). With ``test_mode`` at 1 the
+synchronizers are bypassed, and each pin then drives its domain's resets
+directly, in assertion and release alike.
+
+Scan
+----
+
+Every flop of the block is a scan flop on one of nine chains, stitched by
+location after the first global placement. No lockup latch is on the approved
+cell list, so no chain crosses between the clocks. Chain ``k`` starts at
+``scan_in[k]`` on the west edge and ends at ``scan_out[k]`` on the east edge.
+Chains 0 to 7 share the ``clk`` flops in bands from south to north, and chain 8
+holds the ``reg_clk`` flops. The lengths are those of the scan stitching report
+of run 08's layout, rebuilt from commit a1e517f.
+
+=====  ===========  =====
+chain  clock        flops
+=====  ===========  =====
+0      ``clk``      663
+1      ``clk``      664
+2      ``clk``      664
+3      ``clk``      664
+4      ``clk``      663
+5      ``clk``      664
+6      ``clk``      664
+7      ``clk``      664
+8      ``reg_clk``  124
+=====  ===========  =====
+
+``test_mode`` is held at 1 through the whole test. It makes the four branch
+clock gates pass the clock, bypasses both reset synchronizers, and opens the
+AND gate before each ``scan_out``, which holds the output at 0 in functional
+use. ``scan_en`` goes to the scan enable of each flop, at 1 while the chains
+shift and at 0 for a capture. The shift SDC times both clocks at 40 ns with 10 ns
+budgets each way at each port, chains 0 to 7 and their ports on ``clk`` and
+chain 8 on ``reg_clk``. The scan check of ``make own-checks`` shifts a
+pattern through each chain of the routed netlist at that period and passed on
+run 08's layout.
+
+Both resets are held released, at 1, while the chains shift. With
+``test_mode`` at 1 the reset pins reach the flops' asynchronous clears without
+the synchronizers, so a low ``rst_n`` or ``reg_rst_n`` would clear the chains
+in the middle of a shift. The shift SDC holds them at 1 for the same reason.
+
+Capture between ``clk`` and ``reg_clk`` passes the register port's
+synchronizers, and the chip's test generation pulses one clock at a time in a
+capture. The SRAMs are on no chain, and their BIST port is tied off, so they
+are tested only through their functional pins. The block comes with no test
+patterns and no fault coverage figure.
