@@ -456,14 +456,15 @@ bottom edge, on Metal2, and they block Metal1 to Metal4, so they are paired to
 face shared channels. From south to north, row 0 sits on the core edge mirrored
 (pins up), row 1 unmirrored above the south channel, row 2 mirrored back to back
 with row 1, and row 3 unmirrored on the north core edge above the north channel.
-Each channel is about 362 um tall and holds the interfaces of its four banks. The
-back-to-back pair stands 5.22 um apart, because the kit wants 1.8 um of PWell
-between the two macros' NWells. A
+The south channel is 364 um tall and the north one 362 um, and each holds the
+interfaces of its four banks. The back-to-back pair stands 5.22 um apart,
+because the kit wants 1.8 um of PWell between the two macros' NWells. A
 vertical channel of 43.5 um between the columns and an east strip of 101.6 um
 carry north-south wires, since only Metal5 crosses a macro. The channel's edges
-lie on the global router's grid of 7.2 um, because a grid cell that a macro
-half covers keeps only a few of its vertical tracks. No cell stands in the
-channel, so its Metal2 is not held back for pin access as it is beside cells.
+lie on the global router's grid of 7.2 um, the west one to within 0.32 um,
+because a grid cell that a macro half covers keeps only a few of its vertical
+tracks. No cell stands in the channel, so its Metal2 is not held back for pin
+access as it is beside cells.
 
 The west zone holds the input port registers, NCO, derotator, correlator and
 frame timing near the ``in_*`` pins, and the register port near the ``reg_*``
