@@ -434,9 +434,9 @@ differential products and its adder tree grow with the number of terms, and
 the estimator's CORDIC then ran at 30 bits and took 6,100 cells. Forty terms
 and the estimator's normalized 18-bit arctangent inputs brought the two to
 15,014 and 12,343 cells, which is still two thirds of the block. In the
-correlator the window alone holds 880 flops (40 products of two 11-bit parts),
-and most of the rest is the tree that sums them and a CORDIC of 3,633 cells.
-In the estimator the CORDIC is 3,800 cells, and the rest holds the scrambling
+correlator the window alone holds 880 of the 1,630 flops (40 products of two
+11-bit parts), and the CORDIC is 3,633 cells. The rest is the products, the tree
+that sums the window, the magnitude and the peak decision. In the estimator the CORDIC is 3,800 cells, and the rest holds the scrambling
 sequence, the descrambler, the lag products and sums, the normalizer, the
 smoothing and the step's divider. The other units changed little between the
 two syntheses (13,892 cells in run 01 and 14,066 now, macros aside).
