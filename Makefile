@@ -46,6 +46,8 @@ help:
 	@echo "make views              hand-off views of the routed block in $(VIEWS_DIR)"
 	@echo "make update-views       the LEF and Liberty views copied to views/, where sign-off compares them with rebuilt ones"
 	@echo "make check-views        the LEF and each Liberty read back in a top, against the block's own timing"
+	@echo "make worst-paths        worst setup and hold path of each path class of the routed block, in $(BUILD)/reports"
+	@echo "make worst-paths-fault  the worst path report fails on the bad inputs in tests/cases"
 	@echo "make unit               every unit bench in tests/unit against the model, logs in $(UNIT_DIR)"
 	@echo "make unit-faults        each unit bench failing on its bad input (tests/faults or its own option)"
 	@echo "make ci                 every step of continuous integration, in order (make -k ci goes on past a failure)"

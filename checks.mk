@@ -18,8 +18,8 @@ START_DEF := $(LAYOUT_DIR)/scan_swap.def
 BEFORE_HOLD_DEF := $(LAYOUT_DIR)/detail_place.def
 INSERTION_LIMIT_NS := 2.7
 
-OWN_CHECKS := check-scan check-xprop check-clock-tree check-area check-idle-power check-views
-OWN_FAULTS := fault-scan fault-xprop fault-clock-tree fault-area fault-idle-power fault-views
+OWN_CHECKS := check-scan check-xprop check-clock-tree check-area check-idle-power check-views worst-paths
+OWN_FAULTS := fault-scan fault-xprop fault-clock-tree fault-area fault-idle-power fault-views worst-paths-fault
 
 .PHONY: own-checks own-checks-faults $(OWN_CHECKS) $(OWN_FAULTS)
 
@@ -150,3 +150,46 @@ fault-views: $(VIEWS) $(VIEWS_CHECK_DIR)/$(VIEW_FAULT_CORNER)_block.txt
 	$(call expect_failure,views_supply_layer,$(call case_expect,tests/cases/views_supply_layer.sed),$(call views_check,$(VIEW_FAULT_CORNER),$(CHECK_CASES_DIR)/views_supply_layer.lef,$(VIEWS_DIR)/$(TOP)_$(VIEW_FAULT_CORNER).lib,$(CHECK_CASES_DIR)/views_supply_layer))
 	$(call edited_copy,tests/cases/views_clock_to_output.sed,$(VIEWS_DIR)/$(TOP)_$(VIEW_FAULT_CORNER).lib,$(CHECK_CASES_DIR)/views_clock_to_output.lib)
 	$(call expect_failure,views_clock_to_output,$(call case_expect,tests/cases/views_clock_to_output.sed),$(call views_check,$(VIEW_FAULT_CORNER),$(VIEWS_DIR)/$(TOP).lef,$(CHECK_CASES_DIR)/views_clock_to_output.lib,$(CHECK_CASES_DIR)/views_clock_to_output))
+
+# worst path of each path class, setup at the slow corner and hold at the
+# fast one (the SRAM inputs' hold at both), each corner in a session of its own
+REPORTS_DIR := $(BUILD)/reports
+WORST_PATHS_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+WORST_PATHS_NETLIST ?= $(LAYOUT_DIR)/final.v
+WORST_PATHS_LOGS := $(CHECKS_DIR)/worst_paths
+WORST_PATHS_REPORTS := $(WORST_PATHS_CORNERS:%=$(REPORTS_DIR)/worst_paths_%.txt)
+
+.PHONY: worst-paths worst-paths-fault
+
+# $(1) corner, $(2) script, $(3) report
+worst_paths_run = WORST_PATHS_CORNER=$(1) WORST_PATHS_NETLIST=$(WORST_PATHS_NETLIST) \
+  WORST_PATHS_SPEF=$(LAYOUT_DIR)/final_$(1).spef WORST_PATHS_REPORT=$(3) \
+  $(OPENROAD) -no_init -threads $(CHECKS_THREADS) -exit $(2)
+
+# Both corners run, and the table follows only when both pass.
+worst-paths:
+	@mkdir -p $(REPORTS_DIR) $(WORST_PATHS_LOGS)
+	@failed=""; \
+	for corner in $(WORST_PATHS_CORNERS); do \
+	  log=$(WORST_PATHS_LOGS)/$$corner.log; \
+	  $(call worst_paths_run,$$corner,scripts/worst_paths.tcl,$(REPORTS_DIR)/worst_paths_$$corner.txt) \
+	    > $$log 2>&1 || failed="$$failed $$corner"; \
+	  grep '^worst paths ' $$log || { tail -5 $$log; echo "worst paths $$corner: FAIL, cannot run (log $$log)"; }; \
+	done; \
+	if [ -n "$$failed" ]; then echo "worst paths failed at:$$failed"; exit 1; fi
+	@WORST_PATHS_TABLE=$(REPORTS_DIR)/worst_paths.rst WORST_PATHS_REPORTS="$(WORST_PATHS_REPORTS)" \
+	  $(OPENROAD) -no_init -exit scripts/worst_paths.tcl > $(WORST_PATHS_LOGS)/table.log 2>&1 \
+	  || { tail -5 $(WORST_PATHS_LOGS)/table.log; exit 1; }
+	@cat $(REPORTS_DIR)/worst_paths.rst
+
+WORST_PATHS_FAULT_CORNER := slow_1p08V_125C
+
+# A class that matches nothing, a class without a path and a class with
+# negative slack must each fail the report.
+worst-paths-fault:
+	$(call edited_copy,tests/cases/worst_paths_no_match.sed,scripts/worst_paths.tcl,$(CHECK_CASES_DIR)/worst_paths_no_match.tcl)
+	$(call expect_failure,worst_paths_no_match,$(call case_expect,tests/cases/worst_paths_no_match.sed),$(call worst_paths_run,$(WORST_PATHS_FAULT_CORNER),$(CHECK_CASES_DIR)/worst_paths_no_match.tcl,$(CHECK_CASES_DIR)/worst_paths_no_match.txt))
+	$(call edited_copy,tests/cases/worst_paths_no_path.sed,scripts/worst_paths.tcl,$(CHECK_CASES_DIR)/worst_paths_no_path.tcl)
+	$(call expect_failure,worst_paths_no_path,$(call case_expect,tests/cases/worst_paths_no_path.sed),$(call worst_paths_run,$(WORST_PATHS_FAULT_CORNER),$(CHECK_CASES_DIR)/worst_paths_no_path.tcl,$(CHECK_CASES_DIR)/worst_paths_no_path.txt))
+	$(call edited_copy,tests/cases/worst_paths_output_budget.sed,constraints/func.sdc,$(CHECK_CASES_DIR)/worst_paths_output_budget.sdc)
+	$(call expect_failure,worst_paths_output_budget,$(call case_expect,tests/cases/worst_paths_output_budget.sed),LAYOUT_SDC=$(CHECK_CASES_DIR)/worst_paths_output_budget.sdc $(call worst_paths_run,$(WORST_PATHS_FAULT_CORNER),scripts/worst_paths.tcl,$(CHECK_CASES_DIR)/worst_paths_output_budget.txt))
