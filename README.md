@@ -140,8 +140,9 @@ shared with other runs.
     make unit-faults             each unit bench failing on its bad input
     make layout                  floorplan to routed database and GDS in build/layout
     make views                   hand-off views of the routed block in build/views
-    make own-checks              scan shift, unknowns after reset, clock tree, area, idle power, views
+    make own-checks              scan shift, unknowns after reset, clock tree, area, idle power, views, worst paths
     make own-checks-faults       each own check failing on its bad input
+    make worst-paths             worst setup and hold path of each path class, in build/reports
     signoff run signoff/carrier_recovery.toml -j 8     the whole sign-off (about an hour)
     make signoff                 all of the above from a clean checkout, in order
 
@@ -152,6 +153,27 @@ register port's bench, which builds and runs its clock ratios one after another.
 option that spoils its expected results or on one RTL file changed by a script
 in `tests/faults`, and requires the failure named there. It took 3.3 minutes on
 commit b3eccfe. CI leaves it out, since it would take CI past its 20 minutes.
+
+`make worst-paths` times the routed block as sign-off does, each corner in a
+session of its own: the final netlist with that corner's extracted parasitics
+and `constraints/func.sdc`, with propagated clocks. For each path class it
+writes the worst setup path at the slow corner and the worst hold path at the
+fast corner to `build/reports/worst_paths_<corner>.txt`, with every path in
+full, and the table of both corners to `build/reports/worst_paths.rst`. The
+classes are the port budgets, the correlator's adder tree, the estimator's
+CORDIC, the NCO phase accumulator, the SRAM inputs, the SRAM read, the read
+mux, the register port both ways and the two crossings under their one-cycle
+bound, each defined by queries on the flat netlist in
+`scripts/worst_paths.tcl`. The SRAM inputs' hold is reported at both corners,
+against the hold time that the macro's Liberty gives at the path's slews. A
+query that matches nothing, a class without a path and a negative slack each
+fail the target, and `make worst-paths-fault` shows the three on bad inputs.
+On the layout of commit a1e517f, whose slack equals run 08's (setup +1.268 ns
+at the slow corner, hold +0.086 ns at the fast one), every class met. The
+tightest were the hold of the register port inputs (+0.107 ns at the fast
+corner) and of the SRAM write data (+0.118 ns at the fast corner, against a
+macro hold time of 0.358 ns). The target took 1.5 minutes and its bad inputs
+3.0 minutes.
 
 `make help` lists the other targets. `build/` is a scratch folder and is never
 committed.
