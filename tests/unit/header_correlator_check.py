@@ -14,6 +14,9 @@
 * start inside a header: the frames stream entered 6 symbols into its first
   header, whose peak would name a frame start before the first symbol. The
   first peak must be the second header's.
+* threshold: clean headers whose peak magnitudes are 2,049, 2,047 and exactly
+  2,048, with the threshold at 2,048. The peak on the threshold is taken and
+  the one just below it is not.
 
 In every case no peak may be decided before symbol CORRELATOR_TERMS, counted
 from 0 after reset, which is checked apart from the model.
@@ -180,6 +183,37 @@ def extremes_case(terms, reference):
     return edges, terms, reference, threshold, expected
 
 
+def threshold_case(threshold):
+    """The headers of tests/cases/header_threshold_symbols.txt, with gaps. Their
+    peaks must put one magnitude exactly on the threshold and one just below."""
+    rng = random.Random(threshold)
+    edges = []
+    with open(os.path.join(ROOT, "tests", "cases", "header_threshold_symbols.txt")) as stream:
+        for line in stream:
+            if line.startswith("#"):
+                continue
+            while rng.random() < 0.15:
+                edges.append(Edge())
+            edges.append(Edge(1, *map(int, line.split())))
+    edges += [Edge() for _ in range(60)]
+    for edge in edges:
+        edge.acquiring = 1
+    terms = 40
+    reference = header_reference() & ((1 << terms) - 1)
+
+    candidates = HeaderCorrelator(terms, reference, 0)
+    correlation = candidates.correlate([(edge.i, edge.q) for edge in edges if edge.valid])
+    found = {correlation[index][0] for index in range(terms, len(correlation) - 1)
+             if candidates.decision(correlation, index)[0]}
+    if not {threshold, threshold - 1} <= found:
+        raise SystemExit("the threshold case has no candidate of magnitude %d and %d" % (threshold, threshold - 1))
+
+    peaks, seeds = decisions(edges, terms, reference, threshold)
+    expected = {"M": magnitudes(edges, terms, reference), "P": peaks, "S": seeds,
+                "earliest": earliest_decision(edges, terms)}
+    return edges, terms, reference, threshold, expected
+
+
 def after_reset():
     traffic = random_case(40, 4)[0][:4000]
     reset = Edge()
@@ -279,6 +313,7 @@ def main():
         ("extremes, one reference", lambda: extremes_case(80, (1 << 80) - 1)),
         ("frames after a reset in traffic", after_reset),
         ("start inside a header", lambda: frames_case(skip=6)),
+        ("peaks on and one below the threshold", lambda: threshold_case(2048)),
     ]
     binaries = {}
     passed = failed = 0
