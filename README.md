@@ -102,9 +102,6 @@ Open and known weaknesses:
   `reset_n` alone, and the unit benches of the header correlator and the output
   derotator accept it on their `reset_n`, so a real misuse of that net would
   pass their lint too.
-- The header correlator's unit bench still passes when a candidate equal to
-  `PEAK_THRESHOLD` is no longer taken as a peak, because no case puts a
-  magnitude exactly on the threshold.
 
 ## Documents
 
