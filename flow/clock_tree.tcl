@@ -138,9 +138,120 @@ if {[dict size $macro_pins] == 0} {
   error "no macro clock pin on the clock branches"
 }
 
+# branch buffers
+# Every branch starts at the root: the gated ones behind their gate, the
+# ungated registers behind a buffer beside the gates. Each branch buffer then
+# drives one tree for each logic region that its registers occupy.
+proc place_beside {inst anchor} {
+  lassign [$anchor getLocation] x y
+  $inst setLocation [expr {$x + [[$anchor getMaster] getWidth]}] $y
+  $inst setPlacementStatus PLACED
+}
+
+set branches {}
+foreach inst $gates {
+  set pins [lmap iterm [loads [output_net $inst]] {get_pins [pin_name $iterm]}]
+  set buffer [insert_buffer -buffer_cell $clock_branch_buffer -load_pins $pins \
+    -buffer_name clock_branch -net_name clock_branch]
+  place_beside $buffer $inst
+  lappend branches $buffer
+}
+set ungated {}
+foreach iterm [loads $root_net] {
+  if {[$iterm getInst] ni $gates} {
+    lappend ungated [get_pins [pin_name $iterm]]
+  }
+}
+set buffer [insert_buffer -buffer_cell $clock_branch_buffer -load_pins $ungated \
+  -buffer_name clock_branch -net_name clock_branch]
+place_beside $buffer [lindex $gates end]
+lappend branches $buffer
+
+# logic regions
+# The macros stand in rows, and only Metal5 crosses them, so a clock net
+# from one channel to another is routed around them and comes out far slower
+# than the tree builder estimates. Each branch therefore gets a tree of its
+# own west of the macros and in each channel between their rows. Registers
+# east of the macros join the channel nearest them.
+set core [$block getCoreArea]
+set macro_west [$core xMax]
+set intervals {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set macro_west [expr {min($macro_west, [$box xMin])}]
+    lappend intervals [list [$box yMin] [$box yMax]]
+  }
+}
+set merged {}
+foreach interval [lsort -integer -index 0 $intervals] {
+  lassign $interval low high
+  if {[llength $merged] && $low - [lindex $merged end 1] < round($clock_region_gap * $dbu)} {
+    lset merged end 1 [expr {max($high, [lindex $merged end 1])}]
+  } else {
+    lappend merged [list $low $high]
+  }
+}
+set channels {}
+set edge [$core yMin]
+foreach interval [concat $merged [list [list [$core yMax] [$core yMax]]]] {
+  lassign $interval low high
+  if {$low - $edge >= round($clock_region_gap * $dbu)} {
+    lappend channels [list $edge $low]
+  }
+  set edge $high
+}
+puts "clock regions: west of x [expr {$macro_west / double($dbu)}] um, channels [lmap channel $channels {lmap value $channel {expr {$value / double($dbu)}}}] um"
+
+proc region_of {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {$x < $::macro_west} {
+    return west
+  }
+  set best ""
+  set nearest 0
+  foreach channel $::channels {
+    lassign $channel low high
+    set distance [expr {$y < $low ? $low - $y : ($y > $high ? $y - $high : 0)}]
+    if {$best eq "" || $distance < $nearest} {
+      set best $channel
+      set nearest $distance
+    }
+  }
+  return $best
+}
+
+set region_roots {}
+set region_nets {}
+foreach branch $branches {
+  set groups [dict create]
+  foreach iterm [loads [output_net $branch]] {
+    dict lappend groups [region_of $iterm] $iterm
+  }
+  dict for {region iterms} $groups {
+    if {$region eq "west"} {
+      set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+      set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+      set location [list [expr {[mean $xs] / $dbu}] [expr {[mean $ys] / $dbu}]]
+    } else {
+      lassign $region low high
+      set location [list [expr {$macro_west / double($dbu) + $clock_region_inset}] [expr {($low + $high) / 2.0 / $dbu}]]
+    }
+    set buffer [insert_buffer -buffer_cell $clock_region_buffer -load_pins [lmap iterm $iterms {get_pins [pin_name $iterm]}] \
+      -buffer_name clock_region -net_name clock_region -location $location]
+    lappend region_roots $buffer
+    lappend region_nets [[output_net $buffer] getName]
+    puts "clock region [$buffer getName]: [llength $iterms] registers of [$branch getName] at $location"
+  }
+}
+detailed_placement
+
 # tree
-clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
-  -apply_ndr none {*}[tree_options]
+# Only the regions' nets and reg_clk get a tree, so the branch buffers and
+# their trunks stay as placed.
+set reg_clk_net [[$block findBTerm reg_clk] getNet]
+clock_tree_synthesis -clk_nets [concat $region_nets [list [$reg_clk_net getName]]] -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size -apply_ndr none {*}[tree_options]
 
 # SRAM tree
 # Each branch net with macros gets a root buffer beside its driver and a tree
@@ -248,53 +359,23 @@ set ::clock_tree_built 1
 read_timing
 estimate_parasitics -placement
 
-# register branch delay
-# The register branches start after each gate, and for the ungated
-# registers where the root tree leaves the path to the gates. A delay stage
-# goes in front of each branch start until the registers lag the SRAMs by the
-# planned lead. The SRAM root buffers stay ahead of the stages.
-proc leads_to_gate {net} {
-  foreach iterm [loads $net] {
-    set inst [$iterm getInst]
-    if {$inst in $::gates} {
-      return 1
-    }
-    if {[is_buffer $inst] && [leads_to_gate [output_net $inst]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc branch_starts {net} {
+# region delay
+# Delay stages go in front of each region's root until the mean arrival at
+# its registers is within half a stage of the common target, the SRAMs'
+# mean arrival plus the planned lead. Regions are balanced one by one, so
+# neither a branch's gate nor its distance from the root shows up as skew at
+# the registers.
+proc registers_below {inst} {
   set found {}
-  set here {}
-  foreach iterm [loads $net] {
-    set inst [$iterm getInst]
-    if {$inst in $::gates || $inst in $::sram_roots} {
-      continue
-    }
-    if {[is_buffer $inst] && [leads_to_gate [output_net $inst]]} {
-      lappend found {*}[branch_starts [output_net $inst]]
+  foreach iterm [loads [output_net $inst]] {
+    set load [$iterm getInst]
+    if {[is_buffer $load]} {
+      lappend found {*}[registers_below $load]
     } else {
-      lappend here $iterm
+      lappend found [get_pins [pin_name $iterm]]
     }
-  }
-  if {[llength $here]} {
-    lappend found $here
   }
   return $found
-}
-
-set starts [branch_starts $root_net]
-foreach inst $gates {
-  set here {}
-  foreach iterm [loads [output_net $inst]] {
-    if {[$iterm getInst] ni $sram_roots} {
-      lappend here $iterm
-    }
-  }
-  lappend starts $here
 }
 
 lassign [clock_sinks clk] registers macros
@@ -307,42 +388,60 @@ proc lead {} {
 
 lassign $sram_lead lead_low lead_high
 set lead_target [expr {($lead_low + $lead_high) / 2}]
+set target [expr {[mean [lmap pin $macros {clock_arrival $pin clk $slow}]] + $lead_target}]
+set region_pins [dict create]
+set region_mean [dict create]
+set region_step [dict create]
+set region_input [dict create]
+foreach inst $region_roots {
+  set name [$inst getName]
+  dict set region_pins $name [registers_below $inst]
+  dict set region_mean $name [mean [lmap pin [dict get $region_pins $name] {clock_arrival $pin clk $slow}]]
+  dict set region_step $name $clock_delay_step
+  dict set region_input $name [list [get_pins $name/A]]
+}
+
 set delay_buffers {}
-set stage 0
-set step 0.0
-lassign [lead] least most
-puts [format "SRAM lead before delay stages %.3f to %.3f ns" $least $most]
-while {($least + $most + $step) / 2 < $lead_target} {
+for {set stage 0} {$stage <= $clock_delay_stages_max} {incr stage} {
+  set late {}
+  dict for {name value} $region_mean {
+    if {$value + [dict get $region_step $name] / 2 < $target} {
+      lappend late $name
+    }
+  }
+  puts [format "region means at stage %d: %s (target %.3f ns)" $stage \
+    [join [lmap {name value} $region_mean {format %.3f $value}]] $target]
+  if {[llength $late] == 0} {
+    break
+  }
   if {$stage == $clock_delay_stages_max} {
-    error "SRAM lead $least ns after $stage delay stages"
+    error "regions [join $late] still short of the $target ns target after $stage delay stages"
   }
-  set next {}
-  set index 0
-  foreach group $starts {
-    set xs [lmap iterm $group {lindex [$iterm getAvgXY] 1}]
-    set ys [lmap iterm $group {lindex [$iterm getAvgXY] 2}]
-    set location [list [expr {[mean $xs] / $dbu}] [expr {[mean $ys] / $dbu}]]
-    set buffer [insert_buffer -buffer_cell $clock_delay_buffer -load_pins [lmap iterm $group {get_pins [pin_name $iterm]}] \
-      -buffer_name clock_delay_${stage}_$index -net_name clock_delay_${stage}_$index -location $location]
+  foreach name $late {
+    set root [$block findInst $name]
+    lassign [$root getLocation] x y
+    set buffer [insert_buffer -buffer_cell $clock_delay_buffer -load_pins [dict get $region_input $name] \
+      -buffer_name clock_delay_$stage -net_name clock_delay_$stage \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
     lappend delay_buffers $buffer
-    lappend next [list [$buffer findITerm A]]
-    incr index
+    dict set region_input $name [list [get_pins [$buffer getName]/A]]
   }
-  set starts $next
-  incr stage
 
   # The stages are measured where they stand once legal, since moving them
   # changes their wires.
   detailed_placement
   estimate_parasitics -placement
-  set before [expr {($least + $most) / 2}]
-  lassign [lead] least most
-  set step [expr {($least + $most) / 2 - $before}]
-  puts [format "SRAM lead after %d delay stages %.3f to %.3f ns" $stage $least $most]
+  foreach name $late {
+    set before [dict get $region_mean $name]
+    dict set region_mean $name [mean [lmap pin [dict get $region_pins $name] {clock_arrival $pin clk $slow}]]
+    dict set region_step $name [expr {[dict get $region_mean $name] - $before}]
+  }
 }
+lassign [lead] least most
+puts [format "SRAM lead after %d delay stages %.3f to %.3f ns" $stage $least $most]
 
 # Hand-built parts of the tree stay as they are through the repairs.
-foreach inst [concat $sram_roots $delay_buffers] {
+foreach inst [concat $sram_roots $branches $region_roots $delay_buffers] {
   set_dont_touch [get_cells [$inst getName]]
 }
 
@@ -411,7 +510,10 @@ foreach corner $corners {
   puts $stream [format "SRAM lead at %s: %.3f to %.3f ns" $corner [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 }
 puts $stream [format "latest clock arrival at %s: %.3f ns (limit %.1f)" $slow $worst_late $insertion_delay_limit]
-puts $stream "delay stages: $stage, buffers [llength $delay_buffers]; clock nets split for fanout: $split"
+puts $stream "regions: [llength $region_roots], delay buffers [llength $delay_buffers]; clock nets split for fanout: $split"
+foreach name [dict keys $region_mean] {
+  puts $stream [format "region %-16s registers %5d mean %.3f ns" $name [llength [dict get $region_pins $name]] [mean [lmap pin [dict get $region_pins $name] {clock_arrival $pin clk $slow}]]]
+}
 utl::redirectStringBegin
 report_clock_skew
 set skew [utl::redirectStringEnd]

@@ -79,7 +79,15 @@ set clock_gate_offset 4.8
 set sram_clock_buffer sg13g2_buf_16
 set sram_lead {0.8 1.0}
 set clock_delay_buffer sg13g2_buf_2
-set clock_delay_stages_max 12
+# one stage's delay at the slow corner, until a stage has been measured
+set clock_delay_step 0.1
+set clock_branch_buffer sg13g2_buf_16
+set clock_region_buffer sg13g2_buf_8
+# Macros closer than this share a row, and a region root stands this far
+# inside its channel.
+set clock_region_gap 20
+set clock_region_inset 20
+set clock_delay_stages_max 16
 set insertion_delay_limit 2.7
 set setup_margin 0.05
 # Sign-off reads the slow corner with 12% more wire capacitance than the
