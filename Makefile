@@ -139,6 +139,8 @@ equiv-fault: $(SYNTH_DIR)/$(TOP).v
 # the first that fails, and make -k runs the others too.
 SIGNOFF_CONFIG := signoff/carrier_recovery.toml
 SIGNOFF_CORES := 8
+# extra options of the whole run, such as --release or --record
+SIGNOFF_FLAGS ?=
 PLACED_DEF := $(LAYOUT_DIR)/detail_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/detail_place.v
 CI_STEPS := ci-model ci-unit ci-function ci-synth ci-place ci-placed-cells ci-placed-equiv ci-equiv-fault ci-early ci-layout-checks
@@ -184,6 +186,6 @@ signoff:
 	$(MAKE) --no-print-directory layout
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory own-checks
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 FORCE:

@@ -391,10 +391,35 @@ toggle. Run 08 measured 10.3% of full-load power at the typical corner, against
 the 15% that the specification allows.
 
 The insertion delay is planned at 2.4 ns at the slow corner against the 2.7 ns
-cap, and the latest sink came out at 2.310 ns in run 08. The macros' input hold
-is large (data 1.05 ns slow), so the SRAM clock pins are tapped 0.8 to 1.0 ns
-ahead of the register leaves, which meets write hold without delay cells and
-adds the same margin to the read path.
+cap. The macros' input hold is large (data 1.05 ns slow), so the SRAM clock
+pins are tapped 0.8 to 1.0 ns ahead of the register leaves, which meets write
+hold without delay cells and adds the same margin to the read path.
+
+The tree is built in three parts, so that its margins come from its structure
+and not from where placement happens to put the registers:
+
+* The four gates and a buffer for the ungated registers stand beside the
+  ``clk`` pin, and each drives a branch buffer there.
+* Each branch buffer drives one region root for each logic region that holds
+  the branch's registers: west of the macro columns, and the two channels
+  between the macro rows. Registers east of the macros join the nearest
+  channel. The tree builder then builds a tree from each region root over that
+  region's registers alone. No clock net crosses a macro row, where only
+  Metal5 is free and the router detours through the column gap or round the
+  columns, far beyond what the tree builder estimates.
+* Delay stages go in front of each region root until the mean arrival at its
+  registers is within half a stage of a common target, the SRAMs' arrival plus
+  0.9 ns. Branches behind a gate, the ungated branch and regions far from the
+  root all end at the same mean, so the port registers sit near the mean
+  wherever they are placed.
+
+Run 06's tree, with one tree a branch from the root, had a level-3 buffer of
+the buffer branch in the south channel driving level-4 buffers in the north
+channel across the middle macro pair. The router took that net round the
+macros, its slew reached 0.47 ns, and the registers below it arrived 0.4 ns
+after the rest of their branch (latest sink 2.573 ns). The structure above
+took the latest sink of that placement to 2.177 ns and of run 08's to
+2.087 ns (runs 09 and 10).
 
 Size
 ----
