@@ -67,7 +67,7 @@ report_stage_timing global_route_first
 proc repair_on_routes {stage} {
   global_route -start_incremental
   repair_design -slew_margin $::design_margin -cap_margin $::design_margin
-  repair_timing -setup -setup_margin $::setup_margin
+  repair_timing -setup -setup_margin $::route_setup_margin
   remove_rebuffer_chains $::rebuffer_chain_limit
   repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
   detailed_placement

@@ -111,6 +111,10 @@ set route_layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set route_setup_limit -0.15
+# Repair on the routes keeps a full nanosecond of setup slack in hand. Below
+# that, which paths a slew repair happened to upsize decided the block's slack
+# (0.66 to 1.23 ns at global route on otherwise equal layouts).
+set route_setup_margin 1.0
 set route_extra_iterations 200
 
 # detailed route and fill
