@@ -187,42 +187,64 @@ link_design views_top
 read_sdc $views/${design}_func.sdc
 set_propagated_clock [all_clocks]
 
+# The chip's derates on the view, as the integration notes give them. The
+# clock-to-output arcs are written without derates and take the block's 5%
+# here, and the setup and hold arcs already hold the block's derates, so the
+# checks take none.
+set view_cell [get_lib_cells $design]
+set_timing_derate -cell_delay -early 0.95 $view_cell
+set_timing_derate -cell_delay -late 1.05 $view_cell
+set_timing_derate -cell_check -early 1.0 $view_cell
+set_timing_derate -cell_check -late 1.0 $view_cell
+
 # timing against the block
-# Clocks are left out, since the block's slack there is that of its inner
-# paths, and so are the asynchronous inputs, whose bounded delay in the block
-# becomes a check against the clock in the view. The input checks of the view
-# leave out the block's derates on its inner paths and clock, about 5% of each.
-set output_tolerance 0.01
-set input_tolerance 0.25
-set skipped $asynchronous_inputs
+# Every port but the clocks is compared, setup and hold. A view slack above
+# the block's is optimism, and one below it pessimism. Pessimism past its
+# limit means the block's derates counted twice.
+set optimism_limit 0.002
+set pessimism_limit 0.010
+set skipped {}
 foreach clock [all_clocks] {
   lappend skipped {*}[lmap pin [get_property $clock sources] {get_full_name $pin}]
 }
 set report [open $reports/${corner}_ports.txt w]
 puts $report [format "%-16s %10s %10s %10s %10s %10s %10s" port "setup" "view" "diff" "hold" "view" "diff"]
-set worst {input {0 -} output {0 -}}
+set optimism {0 -}
+set pessimism {0 -}
+set compared 0
 dict for {port view} [port_slacks] {
-  if {$port in $skipped || ![dict exists $block_slacks $port]} {
+  if {$port in $skipped} {
     continue
   }
-  set direction [dict get $lef_pins $port]
-  set tolerance [set ${direction}_tolerance]
+  if {![dict exists $block_slacks $port]} {
+    lappend failures "$port: not in the block"
+    continue
+  }
+  incr compared
   set row [list $port]
-  foreach block_slack [dict get $block_slacks $port] view_slack $view {
+  foreach block_slack [dict get $block_slacks $port] view_slack $view check {setup hold} {
     if {$block_slack eq "INF" || $view_slack eq "INF"} {
       if {$block_slack ne $view_slack} {
-        lappend failures "$port: slack $view_slack in the view, $block_slack in the block"
+        lappend failures "$port: $check slack $view_slack in the view, $block_slack in the block"
       }
       lappend row $block_slack $view_slack -
       continue
     }
     set diff [expr {$view_slack - $block_slack}]
-    lappend row [format %.3f $block_slack] [format %.3f $view_slack] [format %+.3f $diff]
-    if {abs($diff) > $tolerance} {
-      lappend failures [format "%s: slack %.3f ns in the view, %.3f ns in the block, over the %.2f ns allowed" $port $view_slack $block_slack $tolerance]
+    lappend row [format %.3f $block_slack] [format %.3f $view_slack] [format %+.4f $diff]
+    if {$diff > $optimism_limit} {
+      lappend failures [format "%s: %s slack %.4f ns in the view, %.4f ns in the block, optimistic by %.4f ns" \
+        $port $check $view_slack $block_slack $diff]
     }
-    if {abs($diff) > abs([lindex [dict get $worst $direction] 0])} {
-      dict set worst $direction [list $diff $port]
+    if {-$diff > $pessimism_limit} {
+      lappend failures [format "%s: %s slack %.4f ns in the view, %.4f ns in the block, pessimistic by %.4f ns" \
+        $port $check $view_slack $block_slack [expr {-$diff}]]
+    }
+    if {$diff > [lindex $optimism 0]} {
+      set optimism [list $diff "$port $check"]
+    }
+    if {-$diff > [lindex $pessimism 0]} {
+      set pessimism [list [expr {-$diff}] "$port $check"]
     }
   }
   puts $report [format "%-16s %10s %10s %10s %10s %10s %10s" {*}$row]
@@ -232,8 +254,8 @@ close $report
 foreach failure $failures {
   puts "FAIL $failure"
 }
-set summary [format "outputs within %+.3f ns (%s), inputs within %+.3f ns (%s), clocks and %s not compared" \
-  {*}[dict get $worst output] {*}[dict get $worst input] $asynchronous_inputs]
+set summary [format "%d ports against the block, worst optimism %.4f ns (%s), worst pessimism %.4f ns (%s)" \
+  $compared {*}$optimism {*}$pessimism]
 if {[llength $failures]} {
   puts "views $corner: FAIL, [llength $failures] faults; $summary"
   exit 1
