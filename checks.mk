@@ -115,38 +115,57 @@ fault-idle-power:
 	$(call edited_copy,tests/cases/idle_power_gates_open.sed,$(CHECK_NETLIST),$(CHECK_CASES_DIR)/idle_power_gates_open.v)
 	$(call expect_failure,idle_power_gates_open,$(call case_expect,tests/cases/idle_power_gates_open.sed),$(PYTHON) scripts/check_idle_power.py --def $(CHECK_NETLIST_DEF) --netlist $(CHECK_CASES_DIR)/idle_power_gates_open.v $(if $(CHECK_NETLIST_SPEF),--spef $(CHECK_NETLIST_SPEF)) --out $(CHECK_CASES_DIR)/idle_power)
 
-# hand-off views against the routed block's timing, at each corner
+# hand-off views against the routed block's timing, in each mode at each corner
 VIEWS_CHECK_DIR := $(CHECKS_DIR)/views
-VIEW_CHECKS := $(VIEW_CORNERS:%=check-views-%)
+VIEW_CHECKS := $(VIEW_MODE_CORNERS:%=check-views-%)
 
 .PHONY: $(VIEW_CHECKS)
 
-# $(1) corner, $(2) LEF, $(3) Liberty, $(4) report folder
-views_check = VIEWS_SIDE=view VIEWS_CORNER=$(1) VIEWS_LEF=$(2) VIEWS_LIB=$(3) \
-  VIEWS_BLOCK_PORTS=$(VIEWS_CHECK_DIR)/$(1)_block.txt VIEWS_REPORTS=$(4) \
+# $(1) mode, $(2) corner, $(3) LEF, $(4) Liberty, $(5) report folder, $(6) SDC or nothing
+views_check = VIEWS_SIDE=view VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_LEF=$(3) VIEWS_LIB=$(4) \
+  VIEWS_BLOCK_PORTS=$(VIEWS_CHECK_DIR)/$(1)_$(2)_block.txt VIEWS_REPORTS=$(5) $(if $(6),VIEWS_SDC=$(6)) \
   $(OPENROAD) -no_init -threads $(CHECKS_THREADS) -exit scripts/check_views.tcl
 
-$(VIEWS_CHECK_DIR)/%_block.txt: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/$(TOP)_func.sdc \
+# $(1) mode, $(2) corner
+define views_mode_check
+$(VIEWS_CHECK_DIR)/$(1)_$(2)_block.txt: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_$(2).spef $(VIEWS_DIR)/$(TOP)_$(1).sdc \
   scripts/check_views.tcl flow/views.tcl
-	@mkdir -p $(@D)
-	VIEWS_SIDE=block VIEWS_CORNER=$* VIEWS_BLOCK_PORTS=$@ $(OPENROAD) -no_init -threads $(CHECKS_THREADS) \
-	  -exit scripts/check_views.tcl > $(@D)/$*_block.log 2>&1 || { tail -5 $(@D)/$*_block.log; exit 1; }
+	@mkdir -p $$(@D)
+	VIEWS_SIDE=block VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_BLOCK_PORTS=$$@ $(OPENROAD) -no_init -threads $(CHECKS_THREADS) \
+	  -exit scripts/check_views.tcl > $$(@D)/$(1)_$(2)_block.log 2>&1 || { tail -5 $$(@D)/$(1)_$(2)_block.log; exit 1; }
 
-check-views: $(VIEW_CHECKS)
+check-views-$(1)_$(2): $(VIEWS) $(VIEWS_CHECK_DIR)/$(1)_$(2)_block.txt
+	@$$(call views_check,$(1),$(2),$(VIEWS_DIR)/$(TOP).lef,$(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib,$(VIEWS_CHECK_DIR)) \
+	  > $(VIEWS_CHECK_DIR)/$(1)_$(2).log 2>&1 || true
+	@grep -E '^(FAIL |views )' $(VIEWS_CHECK_DIR)/$(1)_$(2).log || true
+	@grep -q '^views $(1) $(2): ' $(VIEWS_CHECK_DIR)/$(1)_$(2).log || { tail -5 $(VIEWS_CHECK_DIR)/$(1)_$(2).log; echo "views $(1) $(2): FAIL, cannot run (log $(VIEWS_CHECK_DIR)/$(1)_$(2).log)"; }
+	@grep -q '^views $(1) $(2): PASS' $(VIEWS_CHECK_DIR)/$(1)_$(2).log
+endef
 
-$(VIEW_CHECKS): check-views-%: $(VIEWS) $(VIEWS_CHECK_DIR)/%_block.txt
-	@$(call views_check,$*,$(VIEWS_DIR)/$(TOP).lef,$(VIEWS_DIR)/$(TOP)_$*.lib,$(VIEWS_CHECK_DIR)) \
-	  > $(VIEWS_CHECK_DIR)/$*.log 2>&1 || true
-	@grep -E '^(FAIL |views )' $(VIEWS_CHECK_DIR)/$*.log || true
-	@grep -q '^views $*: ' $(VIEWS_CHECK_DIR)/$*.log || { tail -5 $(VIEWS_CHECK_DIR)/$*.log; echo "views $*: FAIL, cannot run (log $(VIEWS_CHECK_DIR)/$*.log)"; }
-	@grep -q '^views $*: PASS' $(VIEWS_CHECK_DIR)/$*.log
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call views_mode_check,$(mode),$(corner)))))
+
+# Every check runs, and the summary names those that failed.
+check-views:
+	@failed=""; \
+	for check in $(VIEW_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "views checks failed:$$failed"; exit 1; fi; \
+	echo "views: all $(words $(VIEW_CHECKS)) modes and corners passed"
 
 VIEW_FAULT_CORNER := slow_1p08V_125C
+VIEW_FAULT_LIB := $(VIEWS_DIR)/$(TOP)_func_$(VIEW_FAULT_CORNER).lib
+VIEW_FAULT_SHIFT_LIB := $(VIEWS_DIR)/$(TOP)_shift_$(VIEW_FAULT_CORNER).lib
 
-fault-views: $(VIEWS) $(VIEWS_CHECK_DIR)/$(VIEW_FAULT_CORNER)_block.txt
+fault-views: $(VIEWS) $(VIEWS_CHECK_DIR)/func_$(VIEW_FAULT_CORNER)_block.txt $(VIEWS_CHECK_DIR)/shift_$(VIEW_FAULT_CORNER)_block.txt
 	$(call edited_copy,tests/cases/views_obstruction.sed,$(VIEWS_DIR)/$(TOP).lef,$(CHECK_CASES_DIR)/views_obstruction.lef)
-	$(call expect_failure,views_obstruction,$(call case_expect,tests/cases/views_obstruction.sed),$(call views_check,$(VIEW_FAULT_CORNER),$(CHECK_CASES_DIR)/views_obstruction.lef,$(VIEWS_DIR)/$(TOP)_$(VIEW_FAULT_CORNER).lib,$(CHECK_CASES_DIR)/views_obstruction))
+	$(call expect_failure,views_obstruction,$(call case_expect,tests/cases/views_obstruction.sed),$(call views_check,func,$(VIEW_FAULT_CORNER),$(CHECK_CASES_DIR)/views_obstruction.lef,$(VIEW_FAULT_LIB),$(CHECK_CASES_DIR)/views_obstruction))
 	$(call edited_copy,tests/cases/views_supply_layer.sed,$(VIEWS_DIR)/$(TOP).lef,$(CHECK_CASES_DIR)/views_supply_layer.lef)
-	$(call expect_failure,views_supply_layer,$(call case_expect,tests/cases/views_supply_layer.sed),$(call views_check,$(VIEW_FAULT_CORNER),$(CHECK_CASES_DIR)/views_supply_layer.lef,$(VIEWS_DIR)/$(TOP)_$(VIEW_FAULT_CORNER).lib,$(CHECK_CASES_DIR)/views_supply_layer))
-	$(call edited_copy,tests/cases/views_clock_to_output.sed,$(VIEWS_DIR)/$(TOP)_$(VIEW_FAULT_CORNER).lib,$(CHECK_CASES_DIR)/views_clock_to_output.lib)
-	$(call expect_failure,views_clock_to_output,$(call case_expect,tests/cases/views_clock_to_output.sed),$(call views_check,$(VIEW_FAULT_CORNER),$(VIEWS_DIR)/$(TOP).lef,$(CHECK_CASES_DIR)/views_clock_to_output.lib,$(CHECK_CASES_DIR)/views_clock_to_output))
+	$(call expect_failure,views_supply_layer,$(call case_expect,tests/cases/views_supply_layer.sed),$(call views_check,func,$(VIEW_FAULT_CORNER),$(CHECK_CASES_DIR)/views_supply_layer.lef,$(VIEW_FAULT_LIB),$(CHECK_CASES_DIR)/views_supply_layer))
+	$(call edited_copy,tests/cases/views_clock_to_output.sed,$(VIEW_FAULT_LIB),$(CHECK_CASES_DIR)/views_clock_to_output.lib)
+	$(call expect_failure,views_clock_to_output,$(call case_expect,tests/cases/views_clock_to_output.sed),$(call views_check,func,$(VIEW_FAULT_CORNER),$(VIEWS_DIR)/$(TOP).lef,$(CHECK_CASES_DIR)/views_clock_to_output.lib,$(CHECK_CASES_DIR)/views_clock_to_output))
+	$(call edited_copy,tests/cases/views_shift_scan_in.sed,$(VIEW_FAULT_SHIFT_LIB),$(CHECK_CASES_DIR)/views_shift_scan_in.lib)
+	$(call expect_failure,views_shift_scan_in,$(call case_expect,tests/cases/views_shift_scan_in.sed),$(call views_check,shift,$(VIEW_FAULT_CORNER),$(VIEWS_DIR)/$(TOP).lef,$(CHECK_CASES_DIR)/views_shift_scan_in.lib,$(CHECK_CASES_DIR)/views_shift_scan_in))
+	$(call edited_copy,tests/cases/views_shift_scan_en.sed,$(VIEWS_DIR)/$(TOP)_shift.sdc,$(CHECK_CASES_DIR)/views_shift_scan_en.sdc)
+	$(call expect_failure,views_shift_scan_en,$(call case_expect,tests/cases/views_shift_scan_en.sed),$(call views_check,shift,$(VIEW_FAULT_CORNER),$(VIEWS_DIR)/$(TOP).lef,$(VIEW_FAULT_SHIFT_LIB),$(CHECK_CASES_DIR)/views_shift_scan_en,$(CHECK_CASES_DIR)/views_shift_scan_en.sdc))
+	$(call expect_failure,views_func_as_shift,mode: the Liberty,$(call views_check,shift,$(VIEW_FAULT_CORNER),$(VIEWS_DIR)/$(TOP).lef,$(VIEW_FAULT_LIB),$(CHECK_CASES_DIR)/views_func_as_shift))

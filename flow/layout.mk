@@ -122,7 +122,8 @@ VIEWS_DIR := $(BUILD)/views
 VIEW_STAMPS := $(VIEWS_DIR)/stamps
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func shift
-VIEW_LIBS := $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib)
+VIEW_MODE_CORNERS := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode)_%))
+VIEW_LIBS := $(VIEW_MODE_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib)
 VIEW_SPEFS := $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef)
 VIEW_SDCS := $(VIEW_MODES:%=$(VIEWS_DIR)/$(TOP)_%.sdc)
 VIEWS := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
@@ -138,6 +139,7 @@ views: $(VIEWS)
 
 update-views: $(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) | check-views
 	mkdir -p views
+	rm -f views/*.lef views/*.lib
 	cp $^ views/
 
 $(LAYOUT_DIR)/final.spef $(LAYOUT_DIR)/final_slow_1p08V_125C.spef $(LAYOUT_DIR)/final_fast_1p32V_m40C.spef: $(LAYOUT_DIR)/final.odb ;
@@ -180,12 +182,17 @@ $(VIEWS_DIR)/$(TOP).lef: $(VIEW_STAMPS)/lef.sha
 	$(LAYOUT) -no_init -threads $(LAYOUT_THREADS) -exit -log $(VIEWS_DIR)/logs/abstract.log flow/abstract.tcl
 	{ echo '# $(call view_header,flow/abstract.tcl)'; grep -v '$(LAYOUT_STAMP)' $(VIEWS_DIR)/abstract.lef; } > $@
 
-# timing views, a session for each corner
-$(VIEW_CORNERS:%=$(VIEW_STAMPS)/lib_%.sha): $(VIEW_STAMPS)/lib_%.sha: $(VIEWS_DIR)/$(TOP).v \
-  $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/$(TOP)_func.sdc flow/timing_model.tcl $(VIEW_SCRIPTS) $(VIEW_KIT_LIBS)
+# timing views, a session for each mode and corner
+# $(1) mode, $(2) corner
+define view_lib
+$(VIEW_STAMPS)/lib_$(1)_$(2).sha: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_$(2).spef \
+  $(VIEWS_DIR)/$(TOP)_$(1).sdc flow/timing_model.tcl $(VIEW_SCRIPTS) $(VIEW_KIT_LIBS)
 
-$(VIEW_LIBS): $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEW_STAMPS)/lib_%.sha
+$(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib: $(VIEW_STAMPS)/lib_$(1)_$(2).sha
 	@mkdir -p $(VIEWS_DIR)/logs
-	VIEW_CORNER=$* $(OPENROAD) -no_init -threads $(LAYOUT_THREADS) -exit \
-	  -log $(VIEWS_DIR)/logs/timing_model_$*.log flow/timing_model.tcl > /dev/null
-	sed -i '1i /* $(call view_header,flow/timing_model.tcl) */' $@
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) $(OPENROAD) -no_init -threads $(LAYOUT_THREADS) -exit \
+	  -log $(VIEWS_DIR)/logs/timing_model_$(1)_$(2).log flow/timing_model.tcl > /dev/null
+	sed -i '1i /* $(call view_header,flow/timing_model.tcl) */' $$@
+endef
+
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_lib,$(mode),$(corner)))))

@@ -1,11 +1,12 @@
-# Timing view of the routed block at one corner, in a session of that corner
-# alone, since with several loaded the fast view gets the slow corner's
-# clock-to-output
+# Timing view of the routed block in one mode at one corner, in a session of
+# that corner alone, since with several loaded the fast view gets the slow
+# corner's clock-to-output
 
 source flow/views.tcl
+set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
-read_block $corner
-set view $views/${design}_$corner.lib
+read_block $corner $mode
+set view $views/${design}_${mode}_$corner.lib
 
 # Setup and hold margin of every input arc, the worst over the paths from the
 # port, by check, edge at the port and capturing clock, as the tool writes it
@@ -56,6 +57,32 @@ proc input_margins {} {
   return $margins
 }
 
+# Latest less earliest change of every output with a clock, by its edge. The
+# tool writes the latest change alone. A path end is freed by the next search,
+# so its figures are taken at once.
+proc output_spreads {} {
+  set spreads {}
+  foreach port [all_outputs] {
+    set spread {}
+    foreach edge {rise fall} {
+      set arrivals {}
+      foreach delay {max min} {
+        set end [find_timing_paths -${edge}_to $port -path_delay $delay]
+        if {$end ne "" && [$end target_clk] ne "NULL"} {
+          lappend arrivals [expr {[$end data_arrival_time] * 1e9}]
+        }
+      }
+      if {[llength $arrivals] == 2} {
+        dict set spread $edge [expr {[lindex $arrivals 0] - [lindex $arrivals 1]}]
+      }
+    }
+    if {[dict size $spread]} {
+      dict set spreads [get_full_name $port] $spread
+    }
+  }
+  return $spreads
+}
+
 # The tool leaves the session's derates out of every arc it writes, and an
 # arc to an output takes some of them after all if the timing was updated
 # before. The view is therefore written first, without derates, and its setup
@@ -69,8 +96,9 @@ if {![llength $derates]} {
   error "$sdc_file: no derates"
 }
 unset_timing_derate
-write_timing_model -library_name ${design}_$corner $view
+write_timing_model -library_name ${design}_${mode}_$corner $view
 set nominal [input_margins]
+set early [output_spreads]
 foreach derate $derates {
   eval $derate
 }
@@ -127,7 +155,74 @@ foreach key [lsort -unique [concat [dict keys $nominal] [dict keys $derated]]] {
     error "$view: no arc for the margin of [join $key {, }]"
   }
 }
+
+# earliest clock-to-output
+# Where an output's earliest change comes over half a picosecond before its
+# latest, two arcs are added beside the tool's: one as written and one with the
+# earliest change, each on the condition that the inputs are held as in this
+# mode. The timer takes the latest arc for setup and the earliest for hold. It
+# keeps one arc for a pair of pins and a condition, so the two conditions name
+# the same inputs in opposite orders, and under the case analysis of the mode
+# it drops the arc without a condition. That is the case at scan_out in the
+# shift mode, where the timer takes the earliest slew out of the and gate from
+# its held input.
+set held {}
+foreach port [all_inputs] {
+  set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+  if {$value in {0 1}} {
+    lappend held [expr {$value ? "" : "!"}][get_full_name $port]
+  }
+}
+
+proc conditioned {group condition {spread {}}} {
+  set copy {}
+  set table ""
+  foreach line $group {
+    regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table
+    if {[dict size $spread] && $table in {cell_rise cell_fall} && [regexp {^(\s*values\(")(.*)("\);)$} $line -> head values tail]} {
+      set edge [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+      set shift [expr {[dict exists $spread $edge] ? [dict get $spread $edge] : 0}]
+      set line $head[join [lmap value [split $values ,] {format %.5f [expr {$value - $shift}]}] ,]$tail
+    }
+    lappend copy $line
+    if {[regexp {^\s*timing_type : } $line]} {
+      lappend copy "        when : \"[join $condition { & }]\";"
+    }
+  }
+  return $copy
+}
+
+set lines $out
+set out {}
+set group {}
+set added {}
+foreach line $lines {
+  if {[regexp {^\s*pin\("(.*)"\) \{$} $line -> pin]} {
+  } elseif {$line eq "      timing() \{" && ![llength $group]} {
+    set group [list $line]
+    continue
+  } elseif {[llength $group]} {
+    lappend group $line
+    if {$line ne "      \}"} {
+      continue
+    }
+    lappend out {*}$group
+    set spread [expr {[dict exists $early $pin] ? [dict get $early $pin] : {}}]
+    if {[lsearch -regexp $group {timing_type : (rising|falling)_edge;}] >= 0
+        && [tcl::mathfunc::max 0 {*}[dict values $spread]] > 0.0005} {
+      if {[llength $held] < 2} {
+        error "$view: $pin changes up to [join [dict values $spread] { and }] ns before its latest change, and fewer than two inputs are held for the conditions"
+      }
+      lappend out {*}[conditioned $group $held] {*}[conditioned $group [lreverse $held] $spread]
+      lappend added $pin
+    }
+    set group {}
+    continue
+  }
+  lappend out $line
+}
+
 set stream [open $view w]
 puts -nonewline $stream [join $out \n]
 close $stream
-puts "$view: [dict size $replaced] setup and hold values with the block's derates"
+puts "$view: [dict size $replaced] setup and hold values with the block's derates, [llength $added] earliest clock-to-output arcs"

@@ -10,10 +10,10 @@ dict set corner_libs typ_1p20V_25C [list \
   $sram_libs/${sram_master}_typ_1p20V_25C.lib]
 
 # The routed netlist with one corner's libraries and parasitics, and the
-# functional constraints of the views with propagated clocks. A driver left
+# integration constraints of one mode with propagated clocks. A driver left
 # without parasitics is an error unless nothing loads it, as with the SRAMs'
 # unused data outputs.
-proc read_block {corner} {
+proc read_block {corner mode} {
   foreach lef [list $::tech_lef $::cell_lef $::sram_lef] {
     read_lef $lef
   }
@@ -22,7 +22,7 @@ proc read_block {corner} {
   }
   read_verilog $::views/$::design.v
   link_design $::design
-  set ::sdc_file $::views/${::design}_func.sdc
+  set ::sdc_file $::views/${::design}_$mode.sdc
   read_timing 0
   set_propagated_clock [all_clocks]
   read_spef $::views/${::design}_$corner.spef
