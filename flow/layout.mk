@@ -196,3 +196,46 @@ $(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib: $(VIEW_STAMPS)/lib_$(1)_$(2).sha
 endef
 
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_lib,$(mode),$(corner)))))
+
+# hand-off set, in build/handoff
+# The set is made afresh from the views once every views check passes, and
+# the cell check must find no exception in the routed database that wrote the
+# GDS nor in the netlist of the set. The manifest names the target behind
+# each file and the commit of the tree the set was made from.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_FILES := $(notdir $(VIEWS)) approved_cells.py approved.txt
+HANDOFF_CELL_CHECKS ?= $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
+handoff_made = $(strip \
+  $(if $(filter %.gds,$(1)),make layout (flow/gds.py) and make views) \
+  $(if $(filter %.lef,$(1)),make views (flow/abstract.tcl)) \
+  $(if $(filter %.v,$(1)),make layout (flow/eco.tcl) and make views) \
+  $(if $(filter %.spef,$(1)),make layout (flow/extract.tcl) and make views) \
+  $(if $(filter %.lib,$(1)),make views (flow/timing_model.tcl)) \
+  $(if $(filter %.sdc,$(1)),make views (flow/integration_sdc.sed)) \
+  $(if $(filter %.py,$(1)),committed in scripts/) \
+  $(if $(filter approved.txt,$(1)),make cells (scripts/approved_cells.py)))
+
+.PHONY: handoff
+
+handoff: $(VIEWS) $(CELLS_DIR)/approved.txt | check-views
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(VIEWS) scripts/approved_cells.py $(CELLS_DIR)/approved.txt $(HANDOFF_DIR)/
+	@for design in $(HANDOFF_CELL_CHECKS); do \
+	  $(MAKE) --no-print-directory check-cells CHECK_DESIGN=$$design > $(HANDOFF_DIR)/cells.log 2>&1 \
+	    || { cat $(HANDOFF_DIR)/cells.log; rm -rf $(HANDOFF_DIR); echo "handoff: the cell check failed on $$design"; exit 1; }; \
+	  tail -1 $(HANDOFF_DIR)/cells.log | tee -a $(HANDOFF_DIR)/cells.txt; \
+	done
+	@commit=$$(git rev-parse HEAD); \
+	state=$$(git status --porcelain); \
+	{ echo "$(TOP) hand-off set, made by make handoff"; \
+	  echo "layout commit: $$commit$${state:+ (dirty: the tree differed from it)}"; \
+	  echo "views check: passed in both modes at every corner (make check-views)"; \
+	  sed 's/^/cell check: /' $(HANDOFF_DIR)/cells.txt; \
+	  echo; \
+	  printf '%-46s %-50s %s\n' file "made by" sha256; \
+	  $(foreach file,$(HANDOFF_FILES),printf '%-46s %-50s %s\n' $(file) '$(call handoff_made,$(file))' \
+	    $$(sha256sum $(HANDOFF_DIR)/$(file) | cut -d' ' -f1);) \
+	} > $(HANDOFF_DIR)/manifest.txt
+	@rm $(HANDOFF_DIR)/cells.log $(HANDOFF_DIR)/cells.txt
+	@cat $(HANDOFF_DIR)/manifest.txt
