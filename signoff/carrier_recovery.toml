@@ -35,8 +35,28 @@ committed = "views/carrier_recovery.lef"
 built = "build/views/carrier_recovery.lef"
 
 [[rebuilt]]
-committed = "views/carrier_recovery_*.lib"
-built = "build/views/carrier_recovery_*.lib"
+committed = "views/carrier_recovery_func_slow_1p08V_125C.lib"
+built = "build/views/carrier_recovery_func_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/carrier_recovery_func_typ_1p20V_25C.lib"
+built = "build/views/carrier_recovery_func_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "views/carrier_recovery_func_fast_1p32V_m40C.lib"
+built = "build/views/carrier_recovery_func_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "views/carrier_recovery_shift_slow_1p08V_125C.lib"
+built = "build/views/carrier_recovery_shift_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/carrier_recovery_shift_typ_1p20V_25C.lib"
+built = "build/views/carrier_recovery_shift_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "views/carrier_recovery_shift_fast_1p32V_m40C.lib"
+built = "build/views/carrier_recovery_shift_fast_1p32V_m40C.lib"
 
 # scan chains and their ports are stitched by the layout flow
 [[inserted]]
