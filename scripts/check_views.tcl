@@ -14,14 +14,33 @@ proc port_slacks {} {
   return $slacks
 }
 
+# Sign-off's drivers at the pins, from the mode's own constraints, which the
+# integration constraints leave to the chip
+proc drive_pins {} {
+  set stream [open constraints/$::mode.sdc]
+  set drivers [regexp -all -inline -line {^set_driving_cell .*$} [read $stream]]
+  close $stream
+  if {![llength $drivers]} {
+    error "constraints/$::mode.sdc: no drivers"
+  }
+  foreach driver $drivers {
+    eval $driver
+  }
+}
+
 # block
 # The block is timed in a session of its own, because its netlist and the view
-# are both named after the design.
+# are both named after the design. Drivers set after the parasitics are timed
+# only once these are read again.
 if {$::env(VIEWS_SIDE) eq "block"} {
   read_block $corner $mode
+  set sharp [port_slacks]
+  drive_pins
+  read_spef $views/${design}_$corner.spef
+  set driven [port_slacks]
   set stream [open $block_file w]
-  dict for {port slacks} [port_slacks] {
-    puts $stream "$port $slacks"
+  dict for {port slacks} $sharp {
+    puts $stream "$port $slacks [dict get $driven $port]"
   }
   close $stream
   puts "views $mode $corner: block ports written to $block_file"
@@ -116,9 +135,11 @@ dict for {name direction} $lib_pins {
   }
 }
 set block_slacks {}
+set block_driven {}
 set stream [open $block_file]
 foreach line [split [string trim [read $stream]] \n] {
   dict set block_slacks [lindex $line 0] [lrange $line 1 2]
+  dict set block_driven [lindex $line 0] [lrange $line 3 4]
 }
 close $stream
 set lef_names [lsort [dict keys $lef_pins]]
@@ -322,55 +343,70 @@ set skipped {}
 foreach clock [all_clocks] {
   lappend skipped {*}[lmap pin [get_property $clock sources] {get_full_name $pin}]
 }
-set report [open $reports/${mode}_${corner}_ports.txt w]
-puts $report [format "%-16s %10s %10s %10s %10s %10s %10s" port "setup" "view" "diff" "hold" "view" "diff"]
-set optimism {0 -}
-set pessimism {0 -}
-set compared 0
-dict for {port view} [port_slacks] {
-  if {$port in $skipped} {
-    continue
-  }
-  if {![dict exists $block_slacks $port]} {
-    lappend failures "$port: not in the block"
-    continue
-  }
-  incr compared
-  set row [list $port]
-  foreach block_slack [dict get $block_slacks $port] view_slack $view check {setup hold} {
-    if {$block_slack eq "INF" || $view_slack eq "INF"} {
-      if {$block_slack ne $view_slack} {
-        lappend failures "$port: $check slack $view_slack in the view, $block_slack in the block"
-      }
-      lappend row $block_slack $view_slack -
+
+# Slacks of the view against those of the block, in a report, with the worst
+# optimism and pessimism and the ports over their limits
+proc compare_slacks {block_slacks view_slacks report_file} {
+  set report [open $report_file w]
+  puts $report [format "%-16s %10s %10s %10s %10s %10s %10s" port "setup" "view" "diff" "hold" "view" "diff"]
+  set result [dict create optimism {0 -} pessimism {0 -} compared 0 faults {}]
+  dict for {port view} $view_slacks {
+    if {$port in $::skipped} {
       continue
     }
-    set diff [expr {$view_slack - $block_slack}]
-    lappend row [format %.3f $block_slack] [format %.3f $view_slack] [format %+.4f $diff]
-    if {$diff > $optimism_limit} {
-      lappend failures [format "%s: %s slack %.4f ns in the view, %.4f ns in the block, optimistic by %.4f ns" \
-        $port $check $view_slack $block_slack $diff]
+    if {![dict exists $block_slacks $port]} {
+      dict lappend result faults "$port: not in the block"
+      continue
     }
-    if {-$diff > $pessimism_limit} {
-      lappend failures [format "%s: %s slack %.4f ns in the view, %.4f ns in the block, pessimistic by %.4f ns" \
-        $port $check $view_slack $block_slack [expr {-$diff}]]
+    dict incr result compared
+    set row [list $port]
+    foreach block_slack [dict get $block_slacks $port] view_slack $view check {setup hold} {
+      if {$block_slack eq "INF" || $view_slack eq "INF"} {
+        if {$block_slack ne $view_slack} {
+          dict lappend result faults "$port: $check slack $view_slack in the view, $block_slack in the block"
+        }
+        lappend row $block_slack $view_slack -
+        continue
+      }
+      set diff [expr {$view_slack - $block_slack}]
+      lappend row [format %.3f $block_slack] [format %.3f $view_slack] [format %+.4f $diff]
+      if {$diff > $::optimism_limit} {
+        dict lappend result faults [format "%s: %s slack %.4f ns in the view, %.4f ns in the block, optimistic by %.4f ns" \
+          $port $check $view_slack $block_slack $diff]
+      }
+      if {-$diff > $::pessimism_limit} {
+        dict lappend result faults [format "%s: %s slack %.4f ns in the view, %.4f ns in the block, pessimistic by %.4f ns" \
+          $port $check $view_slack $block_slack [expr {-$diff}]]
+      }
+      if {$diff > [lindex [dict get $result optimism] 0]} {
+        dict set result optimism [list $diff "$port $check"]
+      }
+      if {-$diff > [lindex [dict get $result pessimism] 0]} {
+        dict set result pessimism [list [expr {-$diff}] "$port $check"]
+      }
     }
-    if {$diff > [lindex $optimism 0]} {
-      set optimism [list $diff "$port $check"]
-    }
-    if {-$diff > [lindex $pessimism 0]} {
-      set pessimism [list [expr {-$diff}] "$port $check"]
-    }
+    puts $report [format "%-16s %10s %10s %10s %10s %10s %10s" {*}$row]
   }
-  puts $report [format "%-16s %10s %10s %10s %10s %10s %10s" {*}$row]
+  close $report
+  return $result
 }
-close $report
+
+set sharp [compare_slacks $block_slacks [port_slacks] $reports/${mode}_${corner}_ports.txt]
+lappend failures {*}[dict get $sharp faults]
+
+# The setup and hold values and the clock-to-output arcs hold for sharp edges
+# at the pins, as the integration constraints give them. With sign-off's
+# drivers at the pins the error is reported, and not held to the limits.
+read_liberty [lindex [dict get $corner_libs $corner] 0]
+drive_pins
+set driven [compare_slacks $block_driven [port_slacks] $reports/${mode}_${corner}_driven.txt]
 
 foreach failure $failures {
   puts "FAIL $failure"
 }
-set summary [format "%d ports against the block, worst optimism %.4f ns (%s), worst pessimism %.4f ns (%s)" \
-  $compared {*}$optimism {*}$pessimism]
+set summary [format "%d ports against the block, worst optimism %.4f ns (%s), worst pessimism %.4f ns (%s); with sign-off's drivers %.4f ns (%s) and %.4f ns (%s)" \
+  [dict get $sharp compared] {*}[dict get $sharp optimism] {*}[dict get $sharp pessimism] \
+  {*}[dict get $driven optimism] {*}[dict get $driven pessimism]]
 if {[llength $failures]} {
   puts "views $mode $corner: FAIL, [llength $failures] faults; $summary"
   exit 1
