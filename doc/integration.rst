@@ -8,22 +8,29 @@ of run 08's layout.
 Views
 -----
 
-=====================================  ==================================================
-file                                   content
-=====================================  ==================================================
-``carrier_recovery.gds``               the layout, with the cells and SRAMs merged in
-``carrier_recovery.lef``               abstract: outline, pins, supply pins, obstructions
-``carrier_recovery.v``                 routed netlist, without fill cells
-``carrier_recovery_CORNER.spef``       parasitics of the routed block at each corner
-``carrier_recovery_CORNER.lib``        timing view at each corner, one cell
-``carrier_recovery_func.sdc``          clocks and port budgets, functional mode
-``carrier_recovery_shift.sdc``         clocks and port budgets, scan shift
-=====================================  ==================================================
+=========================================  ==================================================
+file                                       content
+=========================================  ==================================================
+``carrier_recovery.gds``                   the layout, with the cells and SRAMs merged in
+``carrier_recovery.lef``                   abstract: outline, pins, supply pins, obstructions
+``carrier_recovery.v``                     routed netlist, without fill cells
+``carrier_recovery_CORNER.spef``           parasitics of the routed block at each corner
+``carrier_recovery_MODE_CORNER.lib``       timing view of each mode (``func`` or ``shift``)
+                                           at each corner, one cell
+``carrier_recovery_func.sdc``              clocks and port budgets, functional mode
+``carrier_recovery_shift.sdc``             clocks and port budgets, scan shift
+``approved_cells.py``, ``approved.txt``    the cell-list script, and the approved list it
+                                           derives from the installed kit
+``manifest.txt``                           each file with the target that made it and its
+                                           sha256, and the layout's commit
+=========================================  ==================================================
 
-The LEF and the three Liberty files are also kept in ``views/`` of the
+The LEF and the six Liberty files are also kept in ``views/`` of the
 repository, and sign-off checks that they equal the ones just built.
 ``scripts/approved_cells.py`` writes the approved cell list that every netlist
-of the block keeps to (``make cells``).
+of the block keeps to (``make cells``). ``make handoff`` gathers the whole set
+with its manifest in ``build/handoff``, once the views check has passed and the
+cell check has found no exception in the final layout and in the set's netlist.
 
 Corners
 -------
@@ -88,20 +95,86 @@ pin on the chip's ideal edge instead, the integration SDC fails hold at the
 inputs by about the mean arrival, in the block and in the view alike (``in_i[0]``
 by 1.29 ns at the slow corner), and that is no fault of the block.
 
-The views carry no on-chip variation, and the chip applies its own derates to
-their arcs. The clock-to-output arcs then give the block's own output timing.
-The setup and hold checks at the inputs fold in the block's inner path and
-clock tree without a derate, so they are up to 0.18 ns optimistic at the slow
-corner against the block timed on its own (see below). Keep that margin on the
-input hold of the symbol and register ports.
+The setup and hold arcs of every view hold the block's on-chip variation, the
+5% early and late derates on cells and nets of its constraints, and the
+clock-to-output arcs are written without it. The chip therefore sets the
+block's derates on the view's cell delays and none on its checks, whatever it
+uses for its own cells:
 
-``rst_n`` and ``reg_rst_n`` appear in the views as setup checks against their
-clocks, not as the bounded delay of the block's constraints. The integration
-SDC keeps the bound of one core cycle.
+.. code-block:: tcl
 
-The timing views are of the functional mode, with ``test_mode`` and
-``scan_en`` held at 0. ``scan_out`` has no arc there, so the chip times its scan
-paths against the shift SDC's budgets, not against a view.
+   set view [get_lib_cells carrier_recovery]
+   set_timing_derate -cell_delay -early 0.95 $view
+   set_timing_derate -cell_delay -late 1.05 $view
+   set_timing_derate -cell_check -early 1.0 $view
+   set_timing_derate -cell_check -late 1.0 $view
+
+OpenSTA takes a derate on a library cell before a global one, so the block's
+variation then counts once. A global derate left on the view's cell delays
+would put the chip's figure in place of the block's, and one on its checks
+would count the block's variation twice.
+
+``rst_n`` and ``reg_rst_n`` appear in the functional views as setup arcs
+against ``clk`` and ``reg_clk``. They hold the block's inner path to its reset
+synchronizers and the recovery time, with no credit for the clock tree, so
+under the integration SDC's bound of one core cycle they give the block's own
+slack. Timed against a clock edge instead, they are pessimistic by the
+insertion delay of their clock.
+
+There is a view of each mode at each corner, and each goes with the SDC of its
+own mode, whose case analysis the chip keeps. The functional views hold
+``test_mode`` and ``scan_en`` at 0, so ``scan_out`` has no arc there. The shift
+views hold ``test_mode``, ``scan_en``, ``rst_n`` and ``reg_rst_n`` at 1, so these
+four inputs have no arc, and ``scan_out`` has clock-to-output arcs. In the shift
+views each ``scan_out`` pin has two more arcs on the condition that the four
+inputs are held, written in two orders: one with the latest change and one
+with the earliest, which is up to 11 ps earlier at the slow corner. Without a
+condition to tell them apart the timer keeps a single arc, and hold at
+``scan_out`` would be optimistic by that much.
+
+Timing model limits
+-------------------
+
+Every view covers the block's pins at its corner in its mode, with the
+block's parasitics at that corner, and leaves out what the table lists. The
+three corners of a mode cover the same arcs. The fast views take the SRAM's
+-55 C view, as the layout does.
+
+=====  ==================================================  ==================================================
+mode   arcs                                                left out
+=====  ==================================================  ==================================================
+func   setup and hold at ``in_*``, ``reg_req``,            ``test_mode`` and ``scan_en`` (held at 0) and
+       ``reg_write``, ``reg_addr``, ``reg_wdata`` and      ``scan_out`` (0), the assertion of the resets,
+       ``scan_in``; setup at ``rst_n`` and ``reg_rst_n``;  which is asynchronous
+       clock-to-output at ``out_*``, ``reg_ack`` and
+       ``reg_rdata``
+shift  setup and hold at ``in_*``, ``reg_req``,            ``test_mode``, ``scan_en``, ``rst_n`` and
+       ``reg_write``, ``reg_addr``, ``reg_wdata`` and      ``reg_rst_n`` (held at 1), and the capture cycle of
+       ``scan_in``; clock-to-output at ``out_*``,          test, with ``scan_en`` low, which has no view and
+       ``reg_ack``, ``reg_rdata`` and ``scan_out``         no SDC
+=====  ==================================================  ==================================================
+
+The setup and hold values and the clock-to-output arcs hold for sharp edges at
+the pins, as the integration SDC gives them. A slower edge lengthens the
+block's input buffers and clock tree, which the views do not scale. With the
+drivers of sign-off's constraints at the pins (``sg13g2_buf_2`` on the inputs,
+``sg13g2_buf_8`` on the clocks), ``make check-views`` found the views at most
+this optimistic against the block:
+
+=====================  ===========================  ===========================
+corner                 setup (ns, both modes)       hold (ns, both modes)
+=====================  ===========================  ===========================
+``slow_1p08V_125C``    0.025 (``reg_rdata[27]``)    0.009 (``reg_wdata[22]``)
+``typ_1p20V_25C``      0.014 (``rst_n``, func)      0.004 (``reg_wdata[22]``)
+``fast_1p32V_m40C``    0.007 (``rst_n``, func)      0.002 (``reg_write``)
+=====================  ===========================  ===========================
+
+The chip keeps that much margin on the pins of the block, or more with slower
+edges. The output arcs cover loads from 1 fF to 0.3 pF. The views carry no
+capacitance or transition limits on the pins, and the block's output buffers
+were sized for the integration SDC's loads of 10 and 20 fF. The insertion
+delays at ``clk`` and ``reg_clk`` serve the chip's clock tree and take no part
+in the checks.
 
 How the views were checked
 --------------------------
@@ -110,22 +183,47 @@ How the views were checked
 the only cell of a top with the block's ports. It checks the outline against
 the routed layout, the pins against the Liberty file and the routed netlist,
 the supply pins on TopMetal1, and the obstructions on every layer up to
-TopMetal1 over each SRAM. It then times the top and the routed block, each
-with the integration SDC of the functional mode, and compares the setup and
-hold slack at every port but the clocks and the resets. Outputs must agree to
-0.01 ns and inputs to 0.25 ns. The check fails on the bad inputs of ``make
-fault-views``, a LEF without its Metal4 obstruction, one with VDD on Metal5 and
-a Liberty file with a slow ``out_valid``. The ``out_valid`` column gives its
-setup slack against the output budget, in the block and in the view.
+TopMetal1 over each SRAM. It checks that each view and the integration SDC of
+its mode agree: the library is named after the mode and corner, the SDC was
+made from that mode's constraints, the SDC's clocks are on the view's clock
+pins and every arc is on one of them, an input that the SDC holds has no arc
+and every other input has some, conditions name only held inputs, and every
+port of the top is constrained. It then times the top, with the integration
+SDC of the mode and the derates on the view's cell given above, and the routed
+block alone under the same SDC and so with its own derates. At every port but
+the clocks, a setup or hold slack in the view more than 2 ps above the block's
+fails the check, and so does one more than 10 ps below it, which would mean
+the block's variation counted twice. Both are then timed again with sign-off's
+drivers at the pins, which is reported and not held to these limits (see
+Timing model limits).
 
-=====================  ===========================  ===========================  ==========================
-corner                 worst output difference      worst input difference       ``out_valid`` setup slack
-                       (ns)                         (ns, view optimistic)        (ns, block, view)
-=====================  ===========================  ===========================  ==========================
-``slow_1p08V_125C``    0.001                        0.178 (``in_valid``)         0.910, 0.910
-``typ_1p20V_25C``      0.000                        0.111 (``in_valid``)         2.102, 2.103
-``fast_1p32V_m40C``    0.000                        0.073 (``in_valid``)         2.767, 2.767
-=====================  ===========================  ===========================  ==========================
+The check fails on the bad inputs of ``make fault-views``: a LEF without its
+Metal4 obstruction, one with VDD on Metal5, a functional Liberty file with a
+slow ``out_valid``, a shift Liberty file without hold time at ``scan_in[0]``,
+shift constraints that leave ``scan_en`` free, and the functional view checked
+as the shift one.
+
+The figures are those of the views of the layout of commit a1e517f. Each view
+was compared at 142 ports.
+
+=====================  =====  ===============================  ===============================
+corner                 mode   worst optimism (ns)              worst pessimism (ns)
+=====================  =====  ===============================  ===============================
+``slow_1p08V_125C``    func   0.0005 (``out_i[1]`` setup)      0.0004 (``out_i[1]`` hold)
+``slow_1p08V_125C``    shift  0.0005 (``out_i[1]`` setup)      0.0004 (``out_i[1]`` hold)
+``typ_1p20V_25C``      func   0.0005 (``out_i[2]`` setup)      0.0004 (``out_i[2]`` hold)
+``typ_1p20V_25C``      shift  0.0005 (``out_i[2]`` setup)      0.0004 (``out_i[2]`` hold)
+``fast_1p32V_m40C``    func   0.0004 (``out_q[7]`` setup)      0.0003 (``out_q[7]`` hold)
+``fast_1p32V_m40C``    shift  0.0004 (``scan_out[1]`` setup)   0.0003 (``out_q[7]`` hold)
+=====================  =====  ===============================  ===============================
+
+The inputs and resets agreed with the block to 0.3 ps. The views that the flow
+of commit a1e517f wrote from the same layout, without the block's derates in
+their setup and hold arcs, failed the same check at every corner: the inputs
+were up to 0.178 ns optimistic at the slow corner (``in_valid`` setup), 0.111 ns
+at the typical and 0.073 ns at the fast one, and ``rst_n`` 2.066, 1.316 and
+0.902 ns, because its margin credited the clock tree against a bound that
+ignores it.
 
 Two builds of the views from the same layout gave identical LEF and Liberty
 files, and so did a timing view written on one thread instead of four.
