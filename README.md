@@ -49,10 +49,11 @@ master's next write (design review, second review).
 
 Open and known weaknesses:
 
-- The timing views' input checks leave out the block's derates on its inner
-  paths and clock, so they are up to 0.18 ns optimistic at the slow corner
-  against the block timed on its own (runs 07 and 08). The timing views are of the
-  functional mode alone, so `scan_out` has no arc in them.
+- The timing views hold for sharp edges at the block's pins. With sign-off's
+  drivers at the pins they are up to 25 ps optimistic on setup and 9 ps on hold
+  at the slow corner (`make check-views` on the views of the layout of commit
+  a1e517f), which the integration notes ask the chip to keep as margin. No view
+  covers the capture cycle of test.
 - The block is 42,089 cells against the planned 32,000, already at the smallest
   correlator (40 terms) that the specification allows (runs/01 and 03).
 - The clock tree's margins come from placement, not from its scripts. In run 06
@@ -140,6 +141,7 @@ shared with other runs.
     make unit-faults             each unit bench failing on its bad input
     make layout                  floorplan to routed database and GDS in build/layout
     make views                   hand-off views of the routed block in build/views
+    make handoff                 the whole hand-off set, cell-checked, with its manifest in build/handoff
     make own-checks              scan shift, unknowns after reset, clock tree, area, idle power, views
     make own-checks-faults       each own check failing on its bad input
     signoff run signoff/carrier_recovery.toml -j 8     the whole sign-off (about an hour)
@@ -159,17 +161,21 @@ committed.
 ## Hand-off views
 
 `make views` writes the views of the routed block to `build/views`: the GDS,
-the abstract LEF, the routed netlist, SPEF and a Liberty timing view at the
-slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C) corners,
-and the integration SDC of the functional and scan shift modes. Each view is
-rebuilt when the content of its inputs changes. The LEF and the Liberty views
-are committed in `views/` by `make update-views`, and sign-off's rebuilt check
-compares them with the ones just built.
+the abstract LEF, the routed netlist, SPEF at the slow (1.08 V, 125 C), typical
+(1.2 V, 25 C) and fast (1.32 V, -40 C) corners, a Liberty timing view of the
+functional and of the scan shift mode at each corner, and the integration SDC
+of each mode. Each view is rebuilt when the content of its inputs changes. The
+LEF and the Liberty views are committed in `views/` by `make update-views`, and
+sign-off's rebuilt check compares them with the ones just built. `make handoff`
+gathers the whole set with a manifest in `build/handoff`, once the views check
+passes and the cell check finds no exception.
 
-`make check-views` reads the LEF and each Liberty back into a top of their own
-and times it against the routed block under the same constraints. In runs 07 and 08
-the clock-to-output figures agreed to 1 ps at every corner and the input
-checks were at most 0.18 ns optimistic, the pins, supply pins and obstructions
-were as the layout has them, two builds gave identical views, and the rebuilt
-check passed 4 of 4 items. The integration notes give the corners, the supply
-pins, the clock insertion and what the chip must keep.
+`make check-views` reads the LEF and each Liberty back into a top of their own,
+with the derates that the integration notes give the chip, and times it against
+the routed block under the same constraints and the block's own derates. A
+view slack more than 2 ps above the block's fails. In the views of the layout
+of commit a1e517f every port agreed with the block to 0.5 ps in both modes at
+every corner, the views and the SDC of each mode agreed on clocks, pins and
+held inputs, two builds gave identical views, and the rebuilt check passed 7 of
+7 items. The integration notes give the corners, the supply pins, the clock
+insertion, the derates and what the chip must keep.
