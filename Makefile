@@ -44,14 +44,15 @@ help:
 	@echo "make check-floorplan    floorplan and scan chains of the placed design (and -cases: its bad inputs)"
 	@echo "make check-layout-cases the layout checks fail on a broken copy of the placed design or constraints"
 	@echo "make views              hand-off views of the routed block in $(VIEWS_DIR)"
-	@echo "make update-views       the LEF and Liberty views copied to views/, where sign-off compares them with rebuilt ones"
+	@echo "make update-views       the LEF and the Liberty views of both modes copied to views/, where sign-off compares them with rebuilt ones"
 	@echo "make check-views        the LEF and each Liberty read back in a top, against the block's own timing"
 	@echo "make worst-paths        worst setup and hold path of each path class of the routed block, in $(BUILD)/reports"
 	@echo "make worst-paths-fault  the worst path report fails on the bad inputs in tests/cases"
+	@echo "make handoff            the whole hand-off set with its manifest in $(BUILD)/handoff, cell-checked"
 	@echo "make unit               every unit bench in tests/unit against the model, logs in $(UNIT_DIR)"
 	@echo "make unit-faults        each unit bench failing on its bad input (tests/faults or its own option)"
 	@echo "make ci                 every step of continuous integration, in order (make -k ci goes on past a failure)"
-	@echo "make signoff            from a clean checkout: synthesis to GDS, the views, the own checks and the whole sign-off"
+	@echo "make signoff            from a clean checkout: synthesis to GDS, the views, the own checks, the hand-off set and the whole sign-off"
 
 # content stamp
 # The stamp is rewritten only when the inputs' content or the given words
@@ -186,6 +187,7 @@ signoff:
 	$(MAKE) --no-print-directory layout
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 FORCE:

@@ -122,7 +122,8 @@ VIEWS_DIR := $(BUILD)/views
 VIEW_STAMPS := $(VIEWS_DIR)/stamps
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func shift
-VIEW_LIBS := $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib)
+VIEW_MODE_CORNERS := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode)_%))
+VIEW_LIBS := $(VIEW_MODE_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib)
 VIEW_SPEFS := $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef)
 VIEW_SDCS := $(VIEW_MODES:%=$(VIEWS_DIR)/$(TOP)_%.sdc)
 VIEWS := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
@@ -138,6 +139,7 @@ views: $(VIEWS)
 
 update-views: $(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) | check-views
 	mkdir -p views
+	rm -f views/*.lef views/*.lib
 	cp $^ views/
 
 $(LAYOUT_DIR)/final.spef $(LAYOUT_DIR)/final_slow_1p08V_125C.spef $(LAYOUT_DIR)/final_fast_1p32V_m40C.spef: $(LAYOUT_DIR)/final.odb ;
@@ -180,12 +182,60 @@ $(VIEWS_DIR)/$(TOP).lef: $(VIEW_STAMPS)/lef.sha
 	$(LAYOUT) -no_init -threads $(LAYOUT_THREADS) -exit -log $(VIEWS_DIR)/logs/abstract.log flow/abstract.tcl
 	{ echo '# $(call view_header,flow/abstract.tcl)'; grep -v '$(LAYOUT_STAMP)' $(VIEWS_DIR)/abstract.lef; } > $@
 
-# timing views, a session for each corner
-$(VIEW_CORNERS:%=$(VIEW_STAMPS)/lib_%.sha): $(VIEW_STAMPS)/lib_%.sha: $(VIEWS_DIR)/$(TOP).v \
-  $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/$(TOP)_func.sdc flow/timing_model.tcl $(VIEW_SCRIPTS) $(VIEW_KIT_LIBS)
+# timing views, a session for each mode and corner
+# $(1) mode, $(2) corner
+define view_lib
+$(VIEW_STAMPS)/lib_$(1)_$(2).sha: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_$(2).spef \
+  $(VIEWS_DIR)/$(TOP)_$(1).sdc flow/timing_model.tcl $(VIEW_SCRIPTS) $(VIEW_KIT_LIBS)
 
-$(VIEW_LIBS): $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEW_STAMPS)/lib_%.sha
+$(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib: $(VIEW_STAMPS)/lib_$(1)_$(2).sha
 	@mkdir -p $(VIEWS_DIR)/logs
-	VIEW_CORNER=$* $(OPENROAD) -no_init -threads $(LAYOUT_THREADS) -exit \
-	  -log $(VIEWS_DIR)/logs/timing_model_$*.log flow/timing_model.tcl > /dev/null
-	sed -i '1i /* $(call view_header,flow/timing_model.tcl) */' $@
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) $(OPENROAD) -no_init -threads $(LAYOUT_THREADS) -exit \
+	  -log $(VIEWS_DIR)/logs/timing_model_$(1)_$(2).log flow/timing_model.tcl > /dev/null
+	sed -i '1i /* $(call view_header,flow/timing_model.tcl) */' $$@
+endef
+
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_lib,$(mode),$(corner)))))
+
+# hand-off set, in build/handoff
+# The set is made afresh from the views once every views check passes, and
+# the cell check must find no exception in the routed database that wrote the
+# GDS nor in the netlist of the set. The manifest names the target behind
+# each file and the commit of the tree the set was made from.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_FILES := $(notdir $(VIEWS)) approved_cells.py approved.txt
+HANDOFF_CELL_CHECKS ?= $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
+handoff_made = $(strip \
+  $(if $(filter %.gds,$(1)),make layout (flow/gds.py) and make views) \
+  $(if $(filter %.lef,$(1)),make views (flow/abstract.tcl)) \
+  $(if $(filter %.v,$(1)),make layout (flow/eco.tcl) and make views) \
+  $(if $(filter %.spef,$(1)),make layout (flow/extract.tcl) and make views) \
+  $(if $(filter %.lib,$(1)),make views (flow/timing_model.tcl)) \
+  $(if $(filter %.sdc,$(1)),make views (flow/integration_sdc.sed)) \
+  $(if $(filter %.py,$(1)),committed in scripts/) \
+  $(if $(filter approved.txt,$(1)),make cells (scripts/approved_cells.py)))
+
+.PHONY: handoff
+
+handoff: $(VIEWS) $(CELLS_DIR)/approved.txt | check-views
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(VIEWS) scripts/approved_cells.py $(CELLS_DIR)/approved.txt $(HANDOFF_DIR)/
+	@for design in $(HANDOFF_CELL_CHECKS); do \
+	  $(MAKE) --no-print-directory check-cells CHECK_DESIGN=$$design > $(HANDOFF_DIR)/cells.log 2>&1 \
+	    || { cat $(HANDOFF_DIR)/cells.log; rm -rf $(HANDOFF_DIR); echo "handoff: the cell check failed on $$design"; exit 1; }; \
+	  tail -1 $(HANDOFF_DIR)/cells.log | tee -a $(HANDOFF_DIR)/cells.txt; \
+	done
+	@commit=$$(git rev-parse HEAD); \
+	state=$$(git status --porcelain); \
+	{ echo "$(TOP) hand-off set, made by make handoff"; \
+	  echo "layout commit: $$commit$${state:+ (dirty: the tree differed from it)}"; \
+	  echo "views check: passed in both modes at every corner (make check-views)"; \
+	  sed 's/^/cell check: /' $(HANDOFF_DIR)/cells.txt; \
+	  echo; \
+	  printf '%-46s %-50s %s\n' file "made by" sha256; \
+	  $(foreach file,$(HANDOFF_FILES),printf '%-46s %-50s %s\n' $(file) '$(call handoff_made,$(file))' \
+	    $$(sha256sum $(HANDOFF_DIR)/$(file) | cut -d' ' -f1);) \
+	} > $(HANDOFF_DIR)/manifest.txt
+	@rm $(HANDOFF_DIR)/cells.log $(HANDOFF_DIR)/cells.txt
+	@cat $(HANDOFF_DIR)/manifest.txt
