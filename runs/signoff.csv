@@ -5,16 +5,16 @@ carrier_recovery,bench_idle_end_ns,143937
 carrier_recovery,bench_idle_start_ns,121678
 carrier_recovery,bench_latency_cycles,8856
 carrier_recovery,bench_msym_per_s,115.009
-carrier_recovery,cell_area_um2,752390
+carrier_recovery,cell_area_um2,760197
 carrier_recovery,core_area_um2,3.57958e+06
 carrier_recovery,die_area_um2,3.7532e+06
 carrier_recovery,excepted_endpoints,316
 carrier_recovery,exceptions,16
-carrier_recovery,hold_slack_ns,0.086397
+carrier_recovery,hold_slack_ns,0.097135
 carrier_recovery,max_delays_ns,8.695
 carrier_recovery,period_ns,8.695
-carrier_recovery,power_mw,54.3845
-carrier_recovery,setup_slack_ns,1.26758
+carrier_recovery,power_mw,56.31
+carrier_recovery,setup_slack_ns,1.36548
 carrier_recovery,synth_cells,41423
 carrier_recovery,timed_endpoints,25262
-carrier_recovery,wire_length_um,2.1985e+06
+carrier_recovery,wire_length_um,2.19081e+06
