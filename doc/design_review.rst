@@ -220,3 +220,54 @@ data and acknowledged with ``reg_rdata`` at 0. The register port's unit bench
 counts the accesses that the core performs and checks the same at each of its
 clock ratios. The two runs and the unit bench fail on the RTL before the
 change, which the sign-off configuration keeps as a deliberate fault. Passing.
+
+Review of the clock tree change
+-------------------------------
+
+The clock tree's new structure (plan, Clocks, gating and idle power) changes
+the plan's clocking, so it was reviewed the same way, by a reviewer who had no
+part in it and saw only the requirements and the plan. Two faults and one stale
+figure came back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - outcome
+     - test or run
+   * - T1
+     - The plan's regions hold registers alone and say nothing of the SRAM
+       clock pins, yet the target is the SRAMs' arrival plus 0.9 ns. Fed from
+       a channel's tree, the pins would move with every stage added in front
+       of it, and the stages would never reach the target.
+     - high
+     - The plan left out the SRAMs' own tree, which the flow already had: a
+       root buffer beside the buffer branch's gate and one tree over the eight
+       pins, ahead of every delay stage. The plan now says so and gives the
+       tolerance.
+     - Run 10: SRAM pins within 0.03 ns of each other, lead 0.90 ns at the
+       slow corner, SRAM input hold +0.097 ns at the fast corner (worst
+       paths). Passing
+   * - T2
+     - Regions are balanced on their mean alone, and a register joins a
+       region by where it is placed. An output group at mid-height in the east
+       strip can fall in two read-side trees, and scan chains stitched before
+       the tree cross region boundaries.
+     - medium
+     - No change. Every region ends within half a stage (0.05 ns) of one
+       target, and each tree has a skew bound of 0.15 ns, so a port group in
+       two regions stays within about 0.2 ns of the mean, inside the 0.5 ns
+       that sign-off allows beside macros. The plan now states that bound.
+     - Sign-off's port skew and hold in both modes, runs 09 and 10: port
+       skew 0.086 ns and 0.162 ns on the two placements, shift hold +0.097 ns
+       (run 10).
+       Passing
+   * - T3
+     - The plan's idle figure of 10.3% is from run 08, before the new tree,
+       whose ungated delay stages toggle while the input is idle.
+     - low
+     - Measured again on the new tree, and the plan gives run 10's figure.
+     - ``make check-idle-power``, run 10: 10.8% of full load. Passing

@@ -3,7 +3,7 @@ Carrier recovery block: integration notes
 
 The block is delivered as a hard macro. ``make views`` builds its views from the
 routed layout into ``build/views``, and the figures below come from the views
-of run 08's layout.
+of run 10's layout.
 
 Views
 -----
@@ -79,15 +79,16 @@ the SRAMs' clock pins, which are tapped ahead of the registers.
 corner                 ``clk`` min, max  ``clk`` mean at   ``reg_clk`` min,   ``reg_clk`` mean
                        (ns)              registers (ns)    max (ns)           at registers (ns)
 =====================  ================  ================  =================  ================
-``slow_1p08V_125C``    1.074, 2.235      2.019             0.284, 0.293       0.332
-``typ_1p20V_25C``      0.732, 1.447      1.280             0.180, 0.187       0.208
-``fast_1p32V_m40C``    0.526, 1.004      0.872             0.123, 0.130       0.141
+``slow_1p08V_125C``    1.143, 2.010      1.953             0.284, 0.292       0.332
+``typ_1p20V_25C``      0.781, 1.312      1.254             0.181, 0.187       0.208
+``fast_1p32V_m40C``    0.563, 0.914      0.861             0.124, 0.129       0.140
 =====================  ================  ================  =================  ================
 
 The insertion delays are of rising edges and without derates. With the ``clk``
 pin on the chip's ideal edge instead, the integration SDC fails hold at the
 inputs by about the mean arrival, in the block and in the view alike (``in_i[0]``
-by 1.29 ns at the slow corner), and that is no fault of the block.
+by 1.29 ns at the slow corner in run 08's views), and that is no fault of the
+block.
 
 The setup and hold arcs of every view hold the block's on-chip variation, the
 5% early and late derates on cells and nets of its constraints, and the
@@ -158,9 +159,9 @@ this optimistic against the block:
 =====================  ===========================  ===========================
 corner                 setup (ns, both modes)       hold (ns, both modes)
 =====================  ===========================  ===========================
-``slow_1p08V_125C``    0.025 (``reg_rdata[27]``)    0.009 (``reg_wdata[22]``)
-``typ_1p20V_25C``      0.014 (``rst_n``, func)      0.004 (``reg_wdata[22]``)
-``fast_1p32V_m40C``    0.007 (``rst_n``, func)      0.002 (``reg_write``)
+``slow_1p08V_125C``    0.026 (``out_valid``)        0.023 (``out_valid``)
+``typ_1p20V_25C``      0.014 (``rst_n``, func)      0.012 (``out_valid``)
+``fast_1p32V_m40C``    0.007 (``rst_n``, func)      0.006 (``reg_rdata[21]``)
 =====================  ===========================  ===========================
 
 The chip keeps that much margin on the pins of the block, or more with slower
@@ -197,22 +198,21 @@ slow ``out_valid``, a shift Liberty file without hold time at ``scan_in[0]``,
 shift constraints that leave ``scan_en`` free, and the functional view checked
 as the shift one.
 
-The figures are those of the views of the layout of commit a1e517f. Each view
-was compared at 142 ports.
+The figures are those of the views of run 10's layout. Each view was compared
+at 142 ports.
 
 =====================  =====  ===============================  ===============================
 corner                 mode   worst optimism (ns)              worst pessimism (ns)
 =====================  =====  ===============================  ===============================
-``slow_1p08V_125C``    func   0.0005 (``out_i[1]`` setup)      0.0004 (``out_i[1]`` hold)
-``slow_1p08V_125C``    shift  0.0005 (``out_i[1]`` setup)      0.0004 (``out_i[1]`` hold)
-``typ_1p20V_25C``      func   0.0005 (``out_i[2]`` setup)      0.0004 (``out_i[2]`` hold)
-``typ_1p20V_25C``      shift  0.0005 (``out_i[2]`` setup)      0.0004 (``out_i[2]`` hold)
-``fast_1p32V_m40C``    func   0.0004 (``out_q[7]`` setup)      0.0003 (``out_q[7]`` hold)
-``fast_1p32V_m40C``    shift  0.0004 (``scan_out[1]`` setup)   0.0003 (``out_q[7]`` hold)
+``slow_1p08V_125C``    func   0.0005 (``out_q[0]`` setup)      0.0004 (``out_q[0]`` hold)
+``slow_1p08V_125C``    shift  0.0005 (``out_q[0]`` setup)      0.0004 (``out_i[2]`` hold)
+``typ_1p20V_25C``      func   0.0004 (``out_q[7]`` setup)      0.0003 (``out_q[7]`` hold)
+``typ_1p20V_25C``      shift  0.0004 (``out_q[7]`` setup)      0.0003 (``out_q[7]`` hold)
+``fast_1p32V_m40C``    func   0.0004 (``out_i[3]`` setup)      0.0003 (``out_i[3]`` hold)
+``fast_1p32V_m40C``    shift  0.0004 (``scan_out[1]`` setup)   0.0003 (``scan_out[1]`` hold)
 =====================  =====  ===============================  ===============================
 
-The inputs and resets agreed with the block to 0.3 ps. The views that the flow
-of commit a1e517f wrote from the same layout, without the block's derates in
+The views that the flow of commit a1e517f wrote from run 08's layout, without the block's derates in
 their setup and hold arcs, failed the same check at every corner: the inputs
 were up to 0.178 ns optimistic at the slow corner (``in_valid`` setup), 0.111 ns
 at the typical and 0.073 ns at the fast one, and ``rst_n`` 2.066, 1.316 and
@@ -226,7 +226,7 @@ Fill and density
 ----------------
 
 Sign-off's DRC of the block ran without the kit's density rules and without
-fill (run 08). The block is delivered without metal fill and without shapes on
+fill (run 10). The block is delivered without metal fill and without shapes on
 any filler purpose, and its rows hold plain fill cells only. The density rules
 hold over the whole chip or over any window of 800 x 800 um, and a window that
 crosses the block's edge takes in the chip around it, so they can be judged
@@ -259,7 +259,7 @@ merged layout with the block's GDS in place, where the filler can keep its
 spacing to the block's shapes.
 
 Inside the outline TopMetal1 holds only the supply straps and the ring's sides,
-242,499 um2 or 6.5% of the block (run 08's abstract), far under the 25% of
+242,499 um2 or 6.5% of the block (run 10's abstract), far under the 25% of
 TM1.c. The fill adds TopMetal1 between the straps, 3 um clear of them
 (TM1Fil.c). The block has no TopMetal2, and its Metal5 carries only the
 east-west supply straps and signal wires. The SRAMs carry no no-fill marker,
@@ -270,7 +270,7 @@ macro Activ covers 35% of its area, GatPoly 20% and Metal1 to Metal4 38% to
 LVS
 ---
 
-Sign-off's LVS of the block (run 08, 10 of 10 items) compared the layout with
+Sign-off's LVS of the block (run 10, 10 of 10 items) compared the layout with
 the block's netlist and took the eight ``RM_IHPSG13_1P_512x64_c2_bm_bist``
 macros as the kit's black boxes. Each was compared at its pins, and its inside
 was not compared. The macros' layout is the kit's, merged into the block's GDS
@@ -301,7 +301,7 @@ Power
 The block's supply pins are TopMetal1 straps. They run north-south from y =
 6.18 um to 1,536.06 um, and stand in pairs, a VSS strap with a VDD strap
 10.2 um east of it. The table gives the west edge of each strap from the
-block's lower left corner, as run 08's abstract has them.
+block's lower left corner, as run 10's abstract has them.
 
 =====  ===========  ==============================  =====
 net    width (um)   west edge (um)                  count
@@ -326,18 +326,18 @@ that it crosses, the ring's sides included. A 2.2 um strap takes one column of
 TopVia2 (cuts of 0.9 um with 0.5 um of TopMetal1 around them, TV2.a and TV2.c
 of the layout rules, section 5.24).
 
-The block's static IR drop was 0.112% of the supply on VDD, its worst rail, with
-ideal supplies at its TopMetal1 pins (run 08). That figure ends at the straps.
+The block's static IR drop was 0.083% of the supply on its worst rail, with
+ideal supplies at its TopMetal1 pins (run 10). That figure ends at the straps.
 The chip adds the drop of its grid from its pads to the straps, and the sum
 stays within the 3% of the supply per rail that the block and the chip share,
-which leaves 2.888% to the chip. A strap that the chip's grid does not reach is
+which leaves 2.917% to the chip. A strap that the chip's grid does not reach is
 outside what the block's figure covers.
 
 Clocks and resets
 -----------------
 
-The latest ``clk`` sink is reached 2.310 ns after the ``clk`` pin at the slow
-corner (run 08, ``make check-clock-tree``), within the 2.7 ns cap. The port
+The latest ``clk`` sink is reached 2.097 ns after the ``clk`` pin at the slow
+corner (run 10, ``make check-clock-tree``), within the 2.7 ns cap. The port
 budgets count from the mean arrival at the block's registers, not from the
 latest sink, so the chip's tree brings the clock of the neighboring registers,
 timing recovery's outputs and the demapper's inputs, to the block's mean. The
@@ -373,7 +373,7 @@ cell list, so no chain crosses between the clocks. Chain ``k`` starts at
 ``scan_in[k]`` on the west edge and ends at ``scan_out[k]`` on the east edge.
 Chains 0 to 7 share the ``clk`` flops in bands from south to north, and chain 8
 holds the ``reg_clk`` flops. The lengths are those of the scan stitching report
-of run 08's layout, rebuilt from commit a1e517f.
+of run 10's layout.
 
 =====  ===========  =====
 chain  clock        flops
@@ -397,7 +397,7 @@ shift and at 0 for a capture. The shift SDC times both clocks at 40 ns with 10 n
 budgets each way at each port, chains 0 to 7 and their ports on ``clk`` and
 chain 8 on ``reg_clk``. The scan check of ``make own-checks`` shifts a
 pattern through each chain of the routed netlist at that period and passed on
-run 08's layout.
+run 10's layout.
 
 Both resets are held released, at 1, while the chains shift. With
 ``test_mode`` at 1 the reset pins reach the flops' asynchronous clears without

@@ -387,8 +387,9 @@ synchronizers, the gate enables, the stage valid flags and ``out_valid`` stay on
 the ungated clock.
 
 With the input idle and the register port live only those free-running registers
-toggle. Run 08 measured 10.3% of full-load power at the typical corner, against
-the 15% that the specification allows.
+toggle, with the ungated branch's region trees and their delay stages. Run 10
+measured 10.8% of full-load power at the typical corner, against the 15% that
+the specification allows.
 
 The insertion delay is planned at 2.4 ns at the slow corner against the 2.7 ns
 cap. The macros' input hold is large (data 1.05 ns slow), so the SRAM clock
@@ -407,19 +408,32 @@ and not from where placement happens to put the registers:
   region's registers alone. No clock net crosses a macro row, where only
   Metal5 is free and the router detours through the column gap or round the
   columns, far beyond what the tree builder estimates.
+* The eight SRAM clock pins are not in any region. A root buffer beside the
+  buffer branch's gate drives a tree of their own over the eight pins, so the
+  macros are tapped ahead of every register by the same amount. After routing
+  their arrivals lay within 0.03 ns of each other (run 10, slow corner).
 * Delay stages go in front of each region root until the mean arrival at its
-  registers is within half a stage of a common target, the SRAMs' arrival plus
-  0.9 ns. Branches behind a gate, the ungated branch and regions far from the
-  root all end at the same mean, so the port registers sit near the mean
-  wherever they are placed.
+  registers is within half a stage (0.05 ns at the slow corner) of a common
+  target, the mean arrival at the SRAM clock pins plus 0.9 ns. Branches behind
+  a gate, the ungated branch and regions far from the root all end at the same
+  mean, so the port registers sit near the mean wherever they are placed.
+
+A register's arrival is then the target, within half a stage, plus its place
+in its region's tree, for which the tree builder is given a skew bound of
+0.15 ns. In run 10 the regions' means lay within 0.07 ns of each other at the
+tree stage, the latest register was 0.6 ns inside the 2.7 ns cap, and the
+worst port register 0.09 ns from the mean. Which region a register joins depends on where
+it is placed, so a port group may fall in two regions. It then keeps within
+the bound above, and sign-off's port skew and hold checks, in the shift mode
+too, see any register that does not.
 
 Run 06's tree, with one tree a branch from the root, had a level-3 buffer of
 the buffer branch in the south channel driving level-4 buffers in the north
 channel across the middle macro pair. The router took that net round the
 macros, its slew reached 0.47 ns, and the registers below it arrived 0.4 ns
 after the rest of their branch (latest sink 2.573 ns). The structure above
-took the latest sink of that placement to 2.177 ns and of run 08's to
-2.087 ns (runs 09 and 10).
+took the latest sink of that placement to 2.179 ns and of run 08's to
+2.097 ns (runs 09 and 10).
 
 Size
 ----

@@ -100,3 +100,23 @@ help.
      - 0
      - 47,997
      - 752,390
+   * - 09 clock tree by region, both placements
+     - 8453f02 and d17dbe2, 27cf2d6
+     - routed, sign-off clocks, slack and electrical
+     - +1.366 (run 08's placement), +1.347 (run 06's)
+     - 0
+     - +0.097, +0.099 (fast corner)
+     - 0
+     - 0 (router)
+     - 48,282, 48,808
+     - 760,197, 763,480
+   * - 10 closing whole sign-off
+     - 8453f02, fb1b763
+     - SIGNOFF PASS
+     - +1.365
+     - 0
+     - +0.097 (fast corner)
+     - 0
+     - 0
+     - 48,282
+     - 760,197
