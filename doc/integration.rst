@@ -52,7 +52,8 @@ Layout
 
 The block is 2,433.6 x 1,542.24 um. Its 144 signal pins are on Metal3, 111 on
 the west edge and 33 on the east edge, as *Carrier recovery block: interface*
-(Ports) places them. Every pin carries its antenna gate and diffusion areas.
+(Ports) places them. Every input pin carries its antenna gate area and every
+output pin its diffusion area.
 
 The abstract blocks Metal1 to Metal5 and TopMetal1 over the whole block, SRAMs
 included, so nothing of the chip's may route across it below TopMetal2.
@@ -84,11 +85,15 @@ corner                 ``clk`` min, max  ``clk`` mean at   ``reg_clk`` min,   ``
 ``fast_1p32V_m40C``    0.563, 0.914      0.861             0.124, 0.129       0.140
 =====================  ================  ================  =================  ================
 
-The insertion delays are of rising edges and without derates. With the ``clk``
-pin on the chip's ideal edge instead, the integration SDC fails hold at the
-inputs by about the mean arrival, in the block and in the view alike (``in_i[0]``
-by 1.29 ns at the slow corner in run 08's views), and that is no fault of the
-block.
+The minimum and maximum are the views' clock tree paths, of rising edges from
+the pin and without derates. The means are sign-off's (run 10), timed under the
+block's own constraints with their driving cells at the clock pins and their
+derates, which is why the ``reg_clk`` mean lies above the view's maximum.
+
+With the ``clk`` pin on the chip's ideal edge instead, the integration SDC
+fails hold at the inputs by about the mean arrival, in the block and in the
+view alike (``in_i[0]`` by 1.29 ns at the slow corner in run 08's views), and
+that is no fault of the block.
 
 The setup and hold arcs of every view hold the block's on-chip variation, the
 5% early and late derates on cells and nets of its constraints, and the

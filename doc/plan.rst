@@ -507,9 +507,18 @@ access as it is beside cells.
 
 The west zone holds the input port registers, NCO, derotator, correlator and
 frame timing near the ``in_*`` pins, and the register port near the ``reg_*``
-pins. The packer and the estimator sit at the west mouths of the two channels.
-The east strip holds the read merge, interpolator, output derotator and output
-registers next to the ``out_*`` pins.
+pins. The packer and the estimator sit at the west mouths of the two channels,
+and the read merge, interpolator and output derotator in the north channel.
+Placement is not fenced. In runs 08 and 10, which share one placement, the
+input port registers stand about 450 um in from the west pins and the output
+registers at the east end of the north channel, about 450 um in from the
+``out_*`` pins, and the east strip holds few cells. The port budgets still
+leave 2.98 ns of setup at the inputs and 2.87 ns at the outputs (run 10).
+
+.. figure:: placement.png
+
+   Detailed placement of runs 08 and 10 (cells grey, SRAMs green, north up),
+   drawn by ``make placement-picture``.
 
 Power grid
 ----------

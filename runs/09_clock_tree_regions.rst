@@ -1,5 +1,5 @@
 Run 09: clock tree by region, on run 06's and run 08's placements
-================================================================
+=================================================================
 
 In runs 06 and 08 the same tree scripts gave a sign-off port register skew of
 0.485 and 0.188 ns and a latest ``clk`` sink of 2.573 and 2.310 ns. This run

@@ -30,21 +30,21 @@ lines:
    N/A   record       19 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS carrier_recovery: 31 passed; not applicable: frozen, levels, record
 
-=================================  =============  ==============================
-figure                             run 08         run 10
-=================================  =============  ==============================
-setup slack, slow corner           +1.268 ns      +1.365 ns
-hold slack, slow and fast corner   +0.329, +0.086 +0.329, +0.097 ns
-port register skew (sign-off)      0.188 ns       0.086 ns
-mean ``clk`` arrival (sign-off)    2.019 ns       1.953 ns
-latest ``clk`` sink (own check)    2.310 ns       2.097 ns
-hold cells                         475 (0.52%)    600 (0.62%)
-idle power against full load       10.3%          10.8% (5.95 of 55.13 mW)
-static IR drop, worst rail         0.112%         0.083%
-die area (goal)                    not a goal     3,753,195 um2
-mutants caught                     27/30, 19/20   27 of 30 and 19 of 20
-DRC markers                        0              0
-=================================  =============  ==============================
+=================================  ===============  ==============================
+figure                             run 08           run 10
+=================================  ===============  ==============================
+setup slack, slow corner           +1.268 ns        +1.365 ns
+hold slack, slow and fast corner   +0.329, +0.086   +0.329, +0.097 ns
+port register skew (sign-off)      0.188 ns         0.086 ns
+mean ``clk`` arrival (sign-off)    2.019 ns         1.953 ns
+latest ``clk`` sink (own check)    2.310 ns         2.097 ns
+hold cells                         475 (0.52%)      600 (0.62%)
+idle power against full load       10.3%            10.8% (5.95 of 55.13 mW)
+static IR drop, worst rail         0.112%           0.083%
+die area (goal)                    not a goal       3,753,195 um2
+mutants caught                     27/30, 19/20     27/30, 19/20
+DRC markers                        0                0
+=================================  ===============  ==============================
 
 The own checks (``make own-checks``) passed: nine chains of 663 and 664 flops
 (eight) and 124 flops shift a pattern through the routed netlist, no control
