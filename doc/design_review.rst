@@ -104,7 +104,7 @@ covers the finding, and its state.
      - As R3 and R5. The input branch is enabled by the valid bits in flight
        and the frequency strobes.
      - ``make check-idle-power``: the ``idle`` run against the ``workload`` run
-       on the routed netlist, 10.3% of full load (run 08)
+       on the routed netlist, 10.8% of full load (run 10)
    * - R10
      - The plan's read bank was six or seven banks behind. It is six for most of
        a period and five for the last symbols, so logic built on the old text

@@ -217,8 +217,8 @@ corner                 mode   worst optimism (ns)              worst pessimism (
 ``fast_1p32V_m40C``    shift  0.0004 (``scan_out[1]`` setup)   0.0003 (``scan_out[1]`` hold)
 =====================  =====  ===============================  ===============================
 
-The views that the flow of commit a1e517f wrote from run 08's layout, without the block's derates in
-their setup and hold arcs, failed the same check at every corner: the inputs
+The views that the flow of commit a1e517f wrote from run 08's layout, without
+the block's derates in their setup and hold arcs, failed the same check at every corner: the inputs
 were up to 0.178 ns optimistic at the slow corner (``in_valid`` setup), 0.111 ns
 at the typical and 0.073 ns at the fast one, and ``rst_n`` 2.066, 1.316 and
 0.902 ns, because its margin credited the clock tree against a bound that

@@ -463,7 +463,7 @@ total                      49,407      41,431  5,434      1,813,739
 =========================  ==========  ======  =========  ===========
 
 The 41,423 standard cells are the synthesized cells that sign-off recorded for
-run 08.
+runs 08 and 10.
 
 The estimate was one figure for the whole block, and no share of it was set
 down for each unit. It fell short in the two units that carry the block's
