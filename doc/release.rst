@@ -5,8 +5,10 @@ Release 1.0 is the pilot-aided carrier recovery block, ``carrier_recovery``,
 as a hard macro for IHP SG13G2 at 115 MHz, built from the RTL of commit
 8453f02 (the RTL freeze of commit d17dbe2 plus the register port's fix) and the
 layout scripts of commit fb1b763. It passed sign-off in run 10 and again in
-run 11, which rebuilt everything from a clean clone of the release commit and
-ran sign-off with its release bars and the locked limits beside the project.
+run 11, which rebuilt everything from a clean clone of commit 3711dcb and ran
+sign-off with its release bars and the locked limits beside the project, with
+nothing open. Run 11's layout was identical to run 10's, and the release
+commit differs from 3711dcb in documents alone.
 
 Contents
 --------
@@ -57,7 +59,9 @@ the block timed alone to 0.5 ps in both modes at every corner.
 Known limitations
 -----------------
 
-* DRC ran without the kit's density rules and without fill. The block is
+* DRC ran without the kit's density rules and without fill. Run 11's DRC,
+  under the release bars, also left out the kit's extra rules, which run 10
+  ran on the same GDS without a marker. The block is
   delivered without metal fill, and the chip fills it and checks density on the
   filled chip.
 * LVS takes the SRAMs as the kit's black boxes.

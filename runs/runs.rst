@@ -120,3 +120,13 @@ help.
      - 0
      - 48,282
      - 760,197
+   * - 11 release run, clean clone
+     - 8453f02, fb1b763 (tree of 3711dcb)
+     - SIGNOFF PASS with the release bars
+     - +1.365
+     - 0
+     - +0.097 (fast corner)
+     - 0
+     - 0
+     - 48,282
+     - 760,197

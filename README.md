@@ -12,9 +12,13 @@ The block has a request/acknowledge register port on its own 40 MHz clock.
 
 ![routed layout](doc/layout.png)
 
-**The block passes sign-off:** SIGNOFF PASS in run 10 on the layout of commit
-fb1b763. The cell check finds no cell outside the approved list in any netlist
-or the routed database. The figures below are those of run 10.
+**Release 1.0.** The block passes sign-off: SIGNOFF PASS in run 10 on the
+layout of commit fb1b763, and in run 11, where `make signoff` rebuilt
+everything from a clean clone of commit 3711dcb beside the locked limits and
+ran sign-off with its release bars (`--release`), with nothing open. Run 11's
+layout was identical to run 10's, and the commits after 3711dcb change
+documents alone. The cell check finds no cell outside the approved list in any
+netlist or the routed database. The figures below are those of run 10.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -148,7 +152,7 @@ It runs the model's tests, every unit bench, the sign-off checks of the design,
 bench, coverage and mutants, synthesis with the cell and equivalence checks, the
 layout through detailed placement with its floorplan, scan and layout checks and
 their bad inputs, and the early sign-off of the placed design. On a clean clone
-with an empty home folder it took 13.9 minutes on commit a3d1ed8, on a
+with an empty home folder it took 14.6 minutes on commit 3711dcb, on a
 machine shared with other runs.
 
     make unit                    every unit bench against the model, logs in build/unit
@@ -164,7 +168,8 @@ machine shared with other runs.
     make signoff                 all of the above from a clean checkout, in order
 
 `make signoff SIGNOFF_FLAGS=--release` runs sign-off with its release bars,
-under which nothing may stay open.
+under which nothing may stay open. From a clean clone it took 44 minutes in
+run 11.
 
 `make unit` runs the benches of `tests/unit` four at a time, and `make
 unit-faults` runs each on a bad input, either with the bench's own option that
