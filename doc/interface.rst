@@ -76,6 +76,38 @@ geometry): ``out_header`` on the 90 header symbols, ``out_pilot`` on the 36
 symbols of each pilot block, and ``out_slot_start`` on the first header symbol
 and the first symbol of each slot. Outside a known frame all three are 0.
 
+Acquisition
+-----------
+
+After a core reset, and after every loss of lock or write of ``NCO_FREQ``,
+frame timing acquires again, and no new frame gets flags until it locks. Frames
+that started before keep their flags at the output. The first correlator peak
+opens a search over the next 39 symbols (``CORRELATOR_TERMS - 1``), and the
+largest peak in it becomes the candidate header. The block then waits one frame
+of ``FRAME_SLOTS`` slots, and locks only if a peak falls within two symbols of
+the position where the candidate's next header is due. That header is the first
+frame with flags. Otherwise the search starts over at the next peak, and a
+peak larger than the candidate's, before its window, starts it over at once.
+The plan (Frame timing) gives the edges and what each register write and reset
+does during acquisition.
+
+For software this means:
+
+* ``STATUS`` bit 0 rises one frame after the first header found, where release
+  1.0 set it on the first header. Counted from that header's own peak, the
+  added time is at most one frame plus two symbols of input, 1,658 symbols at
+  17 slots and 33,284 at the reset value of 360 slots. At low SNR a missed
+  header or a noise peak adds frames, so a time-out in software allows several
+  frames.
+* ``NCO_FREQ`` is seeded from every peak found while acquiring, so during
+  acquisition it may change several times. Its value at lock is the seed of the
+  confirming header.
+* The frame count in ``STATUS`` counts frame starts only, so the candidate
+  header adds nothing to it.
+* ``FRAME_SLOTS`` sets where the candidate's next header is expected. Write it
+  before ``NCO_FREQ``, whose write restarts acquisition. A later write takes
+  effect at the next search.
+
 Register port
 -------------
 
@@ -115,7 +147,8 @@ not listed read 0 and ignore writes.
 =======  ==================  ======  =====================  ==================================
 addr     name                access  reset                  function
 =======  ==================  ======  =====================  ==================================
-0x00     ``ID``              RO      0x43520001             block and version
+0x00     ``ID``              RO      0x43520002             block and version (0x43520001
+                                                            in release 1.0)
 0x01     ``STATUS``          RO      0                      bit 0 locked, bit 1 output
                                                             running, bits 31:16 frame starts
                                                             since reset (wraps)
@@ -150,13 +183,14 @@ The frequency word ``F`` has three writers. A register write of ``NCO_FREQ`` win
 over a seed and an update on the same edge, a seed wins over an update, and the
 loser is dropped. A register write of ``NCO_FREQ`` also cancels a pending seed and
 an update in flight, clears the lag sums and returns frame timing to acquisition,
-so the next header found seeds ``F`` again. A seed cancels an update in flight.
+which drops a search or candidate in progress, so the next header found seeds
+``F`` again. A seed cancels an update in flight.
 Because the register write reaches the core through a synchronizer, its edge
 relative to the symbol stream is not defined. Software that needs a known
 frequency writes ``NCO_FREQ`` while the input is idle.
 
 A write of ``FRAME_SLOTS`` affects the next frame start only, a detected or a
-flywheeled one. A write of ``PEAK_THRESHOLD``, ``HEADER_REF*``, ``MISS_LIMIT``,
+flywheeled one, and, during acquisition, the next search to close. A write of ``PEAK_THRESHOLD``, ``HEADER_REF*``, ``MISS_LIMIT``,
 ``UPDATE_BLOCKS`` or ``LOOP_GAIN`` takes effect within a few core cycles, in
 whatever state the units are. A decision or an update already in flight may use
 the old or the new value, and for four cycles after a ``HEADER_REF*`` write the

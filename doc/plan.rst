@@ -197,19 +197,142 @@ correlator's sum is already at least 2,048 at a peak and goes in unscaled.
 Frame timing
 ------------
 
-Frame timing has two states. In acquisition, every peak decision starts a frame at
-``h = n - N``, requests a seed, captures ``S`` from ``FRAME_SLOTS`` and moves to
-the locked state. When locked, the next header is expected at ``h + L`` where ``L``
-is the captured frame length. A peak at ``n = h_expected + N + e`` with ``e`` in
--2..2 retimes the frame to ``h = h_expected + e``, and the miss count is cleared.
-If no peak falls in that window, the frame start is flywheeled at ``h_expected``
-and the miss count increments. When the miss count would exceed ``MISS_LIMIT``,
-frame timing returns to acquisition instead and no frame starts. The first peak in the
+Frame timing is either acquiring or locked. Acquisition takes three steps, each
+counted in peak decisions, that is in valid symbols, so an input gap stretches
+them in time but never changes their outcome.
+
+#. *Idle.* The first peak decision, on symbol ``n0``, opens a search.
+#. *Search.* The search covers the decisions on symbols ``n0`` to ``n0 + N - 1``.
+   Its best peak is the largest one decided in it, the earliest of equal ones.
+   The decision on symbol ``n0 + N - 1`` closes the search and makes the best
+   peak, on symbol ``n1``, the candidate header ``h1 = n1 - N``. The closing
+   decision also reads ``S1`` from ``FRAME_SLOTS``, and the candidate's next
+   header is due at ``h1 + L1``, with ``L1`` the length of a frame of ``S1``
+   slots.
+#. *Confirmation.* The window of the candidate's next header holds the
+   decisions on symbols ``h1 + L1 + N - 2`` to ``h1 + L1 + N + 2``. The first
+   peak in it, on symbol ``n``, acquires: the first frame starts at ``h = n -
+   N``, ``S`` is captured from ``FRAME_SLOTS`` on that decision, and frame
+   timing is locked. If the window closes with no peak, acquisition returns to
+   idle, and the next peak opens a new search. A peak before the window that is
+   larger than the candidate's drops the candidate and opens a new search, as
+   in idle. Smaller peaks before the window are not used.
+
+A partial header, where the correlator window holds only the first products of
+a header, gives a peak up to ``N - 1`` symbols before the header's own peak, so
+the search always holds both and keeps the larger. A peak from noise or a
+partial header is rarely followed by a peak one frame later, so confirmation
+rejects it. A header's peak is usually larger than a noise peak, so a header
+that passes while a noise candidate waits takes its place rather than waiting
+for the window to close. At 3 dB with the default threshold both happen. Random
+data gives a peak about once in 5,500 symbols, and about one header in fourteen
+gives no peak (section Verification of acquisition).
+
+When the first header found gives the candidate and the next one gives a
+peak, the first frame starts one frame later than it would have without
+confirmation. The frame event is pushed on the edge after the decision on the
+second header's peak, which is ``L1 + e`` valid symbols after the decision on
+the first header's own peak, with ``e`` in -2..2. The added time to lock is
+therefore at most ``L1 + 2`` valid symbols, 1,658 at 17 slots and 33,284 at the
+reset value of 360 (about 290 us at full rate). The first frame found, whose
+header gave the candidate, has no frame event, and its symbols leave with all
+flags 0. At low SNR a missed header or a larger noise peak adds further frames.
+The model's 3 dB tests give the spread (section Verification of acquisition
+below).
+
+Confirmation takes the first peak in its window, as the locked state does. A
+noise peak two symbols ahead of the header's own peak, about three chances in
+10,000, then starts the first frame two symbols early, and the next header's
+window retimes it.
+
+When locked, the next header is expected at ``h + L`` where ``L`` is the captured
+frame length. Locking clears the miss count. A peak at ``n = h_expected + N + e``
+with ``e`` in -2..2 retimes the frame to ``h = h_expected + e``, and the miss
+count is cleared. If no peak falls
+in that window, the frame start is flywheeled at ``h_expected`` and the miss
+count increments. When the miss count would exceed ``MISS_LIMIT``, frame timing
+returns to acquisition (idle) instead and no frame starts. The first peak in the
 window wins. The window closes with the decision on symbol ``h_expected + N +
-2``, and a flywheeled frame starts then.
-Peaks outside the window are ignored while locked. ``S`` is read only at each
-frame start, so a register change affects neither the frame being received nor
-frames in the buffer.
+2``, and a flywheeled frame starts then. Peaks outside the window are ignored
+while locked. ``S`` is read only at each frame start, so a register change
+affects neither the frame being received nor frames in the buffer.
+
+A peak seeds exactly when frame timing takes its decision while acquiring, in
+any of the three steps, and the seed is written on edge ``t + 15`` under the
+priority rules of the NCO. The confirming peak seeds, and so does a peak decided
+just after a loss of lock. The frequency word therefore follows each candidate,
+and the seed that stands at lock is that of the confirming peak. Seeds in
+acquisition have nothing to disturb, since the estimator takes pilots only from
+locked frames.
+
+Each step changes state on the edge after the decision that ends the previous
+one. A register write of ``NCO_FREQ`` acts on the edge ``w`` on which ``F``
+takes the written value. Decisions before ``w`` act as usual, and a frame they
+start is pushed even when that falls on ``w``. The decision on ``w`` is dropped,
+and from ``w + 1`` on acquisition is idle. The other events during acquisition
+act as follows.
+
+=================================  ============================================
+event during search or             outcome
+confirmation
+=================================  ============================================
+register write of ``NCO_FREQ``     the best peak or candidate is dropped on
+                                   the edge ``w`` on which ``F`` takes the
+                                   written value, a decision on ``w`` is
+                                   dropped too, and later decisions find
+                                   acquisition idle
+register write of                  read at each later decision. A best peak or
+``PEAK_THRESHOLD``                 candidate already held stays, so raising the
+                                   threshold above it drops nothing
+register write of ``FRAME_SLOTS``  read on the closing decision for the
+                                   confirmation window, and again on the
+                                   confirming decision for the first frame.
+                                   A candidate already waiting keeps its
+                                   window
+register write of ``MISS_LIMIT``   no effect until locked
+core reset                         everything is cleared, and acquisition
+                                   starts idle with the first symbol after it
+register port reset                no effect on acquisition
+input gap                          the search and the window wait for the
+                                   decisions they count, and the outcome is
+                                   that of the same symbols without the gap
+=================================  ============================================
+
+After a core reset the first search can close before any register write lands,
+so it takes the reset value of ``FRAME_SLOTS``. A candidate with the wrong frame
+length is rejected or replaced, and a search that closes after the write takes
+the new value, so acquisition recovers within about one frame of the write.
+Software that knows the frame length early writes ``FRAME_SLOTS`` and then
+``NCO_FREQ``, which restarts acquisition at once.
+
+Release 1.0 locked on the first peak decision in acquisition, with no search
+and no confirmation. At 3 dB that let a partial header or a noise peak just over
+the default threshold start a frame up to 40 symbols off the true header, which
+lasted ``MISS_LIMIT + 1`` frames.
+
+Verification of acquisition
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The model's tests measure acquisition at 3 dB with the default threshold of
+2,048 and 40 terms, at 256 amplitude and 17 slots:
+
+==============================================  ================================
+measure                                         result
+==============================================  ================================
+peaks in 200,000 symbols of random data         36, one in 5,556 (one in 5,263
+                                                to 6,667 over three seeds)
+headers with no peak                            22 of 300, one in 13.6
+lock, 24 seeds of four headers each             18 on the second header, 4 on
+                                                the third, 2 not within the
+                                                stream
+frames started off a true header                none
+==============================================  ================================
+
+In the two streams that did not lock, a noise peak larger than the right
+candidate replaced it, and a header gave no peak. The partial-header stream of
+the tests (seed 2660) locked release 1.0's model on a peak 20 symbols ahead of
+the header's own. The search here takes the header's own peak as the candidate,
+and the next header confirms it at its exact position.
 
 At each frame start frame timing pushes a frame event ``(h, S)`` to the read side,
 registered on the edge after the decision.
@@ -592,7 +715,7 @@ signal                                             from, to                     
                                                    correlator
 ``derotated_valid``, ``derotated_i``,              derotator, frame timing,            t + 5
 ``derotated_q``, ``derotated_phase``               estimator, buffer
-``peak_valid``                                     correlator, frame timing            t + 7
+``peak_valid``, ``peak_magnitude``                 correlator, frame timing            t + 7
                                                    (``t`` of the symbol after the
                                                    peak)
 ``seed_valid``, ``seed_frequency``                 correlator, derotator               t + 14
@@ -610,6 +733,8 @@ signal                                             from, to                     
 The derotator writes ``F`` on the edge after each strobe, so the seed lands on
 ``t + 15`` and the update on ``t + 22``. ``acquiring`` (frame timing to the
 correlator) is sampled at each peak decision to decide whether a seed follows.
+``peak_magnitude`` is the peak's magnitude ``m`` at the correlator's own width,
+16 bits at 40 terms.
 ``freq_write`` also goes to the correlator (cancel a pending seed), the estimator
 (cancel and clear) and frame timing (return to acquisition). ``seed_valid`` also
 goes to the estimator (cancel and clear).
