@@ -30,6 +30,7 @@ include tools/tools.mk
 include flow/layout.mk
 include checks.mk
 include unit.mk
+include eco.mk
 
 .PHONY: help cells synth check-cells check-cells-fault equiv equiv-fault ci signoff FORCE
 
@@ -52,7 +53,8 @@ help:
 	@echo "make unit               every unit bench in tests/unit against the model, logs in $(UNIT_DIR)"
 	@echo "make unit-faults        each unit bench failing on its bad input (tests/faults or its own option)"
 	@echo "make ci                 every step of continuous integration, in order (make -k ci goes on past a failure)"
-	@echo "make signoff            from a clean checkout: synthesis to GDS, the views, the own checks, the hand-off set and the whole sign-off"
+	@echo "make signoff            from a clean checkout: synthesis to GDS, the views, the own checks, the hand-off set and the whole sign-off,"
+	@echo "                        for release 1.0 and then for the ECO of release 1.1 (the eco-* targets)"
 
 # content stamp
 # The stamp is rewritten only when the inputs' content or the given words
@@ -144,7 +146,8 @@ SIGNOFF_CORES := 8
 SIGNOFF_FLAGS ?=
 PLACED_DEF := $(LAYOUT_DIR)/detail_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/detail_place.v
-CI_STEPS := ci-model ci-unit ci-function ci-synth ci-place ci-placed-cells ci-placed-equiv ci-equiv-fault ci-early ci-layout-checks
+CI_STEPS := ci-model ci-unit ci-function ci-synth ci-place ci-placed-cells ci-placed-equiv ci-equiv-fault ci-early ci-layout-checks \
+  ci-eco-model ci-eco-function
 
 .PHONY: $(CI_STEPS)
 
@@ -181,13 +184,29 @@ ci-early:
 ci-layout-checks:
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-cases check-layout-cases
 
+# release 1.1: the patched model's tests, and the patched design and bench
+ci-eco-model:
+	$(MAKE) --no-print-directory eco-design
+	cd $(ECO_DESIGN) && python3 -m pytest model/tests -q
+
+ci-eco-function:
+	$(MAKE) --no-print-directory eco-design
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci_eco_function
+
 # sign-off from the sources
 # The steps run in order, and the first that fails stops the target.
+# Release 1.0 first, then the ECO of release 1.1 on its database.
 signoff:
 	$(MAKE) --no-print-directory layout
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory eco-layout
+	$(MAKE) --no-print-directory eco-equiv
+	$(MAKE) --no-print-directory eco-views
+	$(MAKE) --no-print-directory eco-own-checks
+	$(MAKE) --no-print-directory eco-handoff
+	$(MAKE) --no-print-directory eco-signoff
 
 FORCE:
