@@ -30,7 +30,6 @@ include tools/tools.mk
 include flow/layout.mk
 include checks.mk
 include unit.mk
-include eco.mk
 
 .PHONY: help cells synth check-cells check-cells-fault equiv equiv-fault ci signoff FORCE
 
@@ -195,18 +194,21 @@ ci-eco-function:
 
 # sign-off from the sources
 # The steps run in order, and the first that fails stops the target.
-# Release 1.0 first, then the ECO of release 1.1 on its database.
+# Release 1.0 first, then the ECO of release 1.1 on its database. The
+# hand-off step builds both sets.
 signoff:
 	$(MAKE) --no-print-directory layout
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco-layout
 	$(MAKE) --no-print-directory eco-equiv
 	$(MAKE) --no-print-directory eco-views
 	$(MAKE) --no-print-directory eco-own-checks
-	$(MAKE) --no-print-directory eco-handoff
+	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory eco-signoff
 
 FORCE:
+
+# release 1.1, last, so that its rules in the ECO root come after the release's
+include eco.mk

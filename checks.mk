@@ -180,8 +180,11 @@ WORST_PATHS_REPORTS := $(WORST_PATHS_CORNERS:%=$(REPORTS_DIR)/worst_paths_%.txt)
 
 .PHONY: worst-paths worst-paths-fault
 
+# classes of a derived design, added to the script's own
+WORST_PATHS_CLASSES ?=
+
 # $(1) corner, $(2) script, $(3) report
-worst_paths_run = WORST_PATHS_CORNER=$(1) WORST_PATHS_NETLIST=$(WORST_PATHS_NETLIST) \
+worst_paths_run = WORST_PATHS_CLASSES=$(WORST_PATHS_CLASSES) WORST_PATHS_CORNER=$(1) WORST_PATHS_NETLIST=$(WORST_PATHS_NETLIST) \
   WORST_PATHS_SPEF=$(LAYOUT_DIR)/final_$(1).spef WORST_PATHS_REPORT=$(3) \
   $(OPENROAD) -no_init -threads $(CHECKS_THREADS) -exit $(2)
 
@@ -196,7 +199,7 @@ worst-paths:
 	  grep '^worst paths ' $$log || { tail -5 $$log; echo "worst paths $$corner: FAIL, cannot run (log $$log)"; }; \
 	done; \
 	if [ -n "$$failed" ]; then echo "worst paths failed at:$$failed"; exit 1; fi
-	@WORST_PATHS_TABLE=$(REPORTS_DIR)/worst_paths.rst WORST_PATHS_REPORTS="$(WORST_PATHS_REPORTS)" \
+	@WORST_PATHS_CLASSES=$(WORST_PATHS_CLASSES) WORST_PATHS_TABLE=$(REPORTS_DIR)/worst_paths.rst WORST_PATHS_REPORTS="$(WORST_PATHS_REPORTS)" \
 	  $(OPENROAD) -no_init -exit scripts/worst_paths.tcl > $(WORST_PATHS_LOGS)/table.log 2>&1 \
 	  || { tail -5 $(WORST_PATHS_LOGS)/table.log; exit 1; }
 	@cat $(REPORTS_DIR)/worst_paths.rst

@@ -75,6 +75,13 @@ set classes {
   }
 }
 
+# A derived design adds classes of its own from a file of the same form.
+if {[info exists ::env(WORST_PATHS_CLASSES)] && $::env(WORST_PATHS_CLASSES) ne ""} {
+  set stream [open $::env(WORST_PATHS_CLASSES)]
+  set classes [dict merge $classes [read $stream]]
+  close $stream
+}
+
 # Setup is reported at the slow corner, hold at the fast one, and the SRAM
 # inputs' hold at both. A crossing is timed against its set_max_delay alone,
 # and its hold is a false path, so it has no hold row.

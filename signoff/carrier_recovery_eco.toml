@@ -137,6 +137,35 @@ figure = "cells_resized"
 [[goal]]
 figure = "nets_rerouted"
 
+# release 1.1's hand-off views, committed beside the ones make eco-views builds
+[[rebuilt]]
+committed = "eco/views/carrier_recovery.lef"
+built = "build/eco/root/build/views/carrier_recovery.lef"
+
+[[rebuilt]]
+committed = "eco/views/carrier_recovery_func_slow_1p08V_125C.lib"
+built = "build/eco/root/build/views/carrier_recovery_func_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "eco/views/carrier_recovery_func_typ_1p20V_25C.lib"
+built = "build/eco/root/build/views/carrier_recovery_func_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "eco/views/carrier_recovery_func_fast_1p32V_m40C.lib"
+built = "build/eco/root/build/views/carrier_recovery_func_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "eco/views/carrier_recovery_shift_slow_1p08V_125C.lib"
+built = "build/eco/root/build/views/carrier_recovery_shift_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "eco/views/carrier_recovery_shift_typ_1p20V_25C.lib"
+built = "build/eco/root/build/views/carrier_recovery_shift_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "eco/views/carrier_recovery_shift_fast_1p32V_m40C.lib"
+built = "build/eco/root/build/views/carrier_recovery_shift_fast_1p32V_m40C.lib"
+
 # scan chains and their ports are stitched by the layout flow
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
