@@ -13,7 +13,7 @@ ECO_LAYOUT_DIR := $(ECO_BUILD)/layout
 ECO_ROOT := $(ECO_BUILD)/root
 ECO_SIGNOFF_CONFIG := signoff/carrier_recovery_eco.toml
 
-.PHONY: eco-design eco-synth eco-equiv eco-unit eco-root-sources eco-root eco-views eco-update-views eco-own-checks eco-handoff eco-signoff
+.PHONY: eco-design eco-synth eco-equiv eco-unit eco-root-sources eco-root eco-views eco-update-views eco-own-checks eco-layout-picture eco-handoff eco-signoff
 
 # patched sources
 # The copy is made afresh whenever the patch or the release sources change. The
@@ -112,6 +112,10 @@ eco-update-views: eco-views
 
 eco-own-checks: eco-root
 	$(ECO_ROOT_MAKE) own-checks
+
+# The README's picture is of the current release's layout.
+eco-layout-picture: eco-root
+	$(ECO_ROOT_MAKE) layout-picture
 
 # Release 1.1's hand-off set, in a folder of its own beside release 1.0's. The
 # manifest names the ECO's stages where the release's targets name its own.

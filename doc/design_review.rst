@@ -271,3 +271,105 @@ figure came back.
      - low
      - Measured again on the new tree, and the plan gives run 10's figure.
      - ``make check-idle-power``, run 10: 10.8% of full load. Passing
+
+Review of the acquisition change
+--------------------------------
+
+Release 1.1 changes how frame timing acquires (plan, Frame timing), so the
+changed specification was reviewed the same way, by a reviewer who had no part
+in the change and saw only the requirements, the plan and the interface
+description. Eight findings came back, and the specification was fixed before
+the RTL was final.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - outcome
+     - test or run
+   * - A1
+     - After a noise peak, acquisition waits a whole frame for the noise
+       candidate's window and ignores the header that passes meanwhile. At
+       3 dB with 360 slots a frame holds about five noise peaks, so only about
+       one acquisition in five has the header as its first candidate, and the
+       mean time to lock is about four frames.
+     - high
+     - A peak before the window that is larger than the candidate's drops the
+       candidate and opens a new search. The plan gives the spread of lock
+       times from the model's tests, and the interface asks software to allow
+       several frames.
+     - Model tests of search and confirmation (a larger peak replaces the
+       candidate, an equal one does not); bench ``acquisition`` (a larger and a
+       smaller peak before the window) and ``false_peaks`` (3 dB streams, no
+       frame off a true header). Passing
+   * - A2
+     - The miss count at lock was not defined, so after a loss of lock and a
+       new lock, one more missed header could either flywheel or lose lock.
+     - medium
+     - Locking clears the miss count, as the RTL already did.
+     - Frame timing's unit bench, whose random episodes lose lock and lock
+       again with changing miss limits against the model. Passing
+   * - A3
+     - Which decisions seed was ambiguous for a peak decided just after a
+       window closes without a peak, and a gap in the input could change it.
+     - medium
+     - A peak seeds exactly when frame timing takes its decision while
+       acquiring. The decision on the symbol after a loss of lock seeds.
+     - Model test that every peak seeds while acquiring; every bench run
+       reads ``NCO_FREQ`` in acquisition against the model. Passing
+   * - A4
+     - The edge on which a register write of ``NCO_FREQ`` acts on frame timing
+       was given two ways, and a write on the edge after a confirming decision
+       left the frame event undefined.
+     - medium
+     - One edge ``w``, on which ``F`` takes the written value. Decisions
+       before ``w`` act as usual and their frame is pushed, the decision on
+       ``w`` is dropped, and later decisions find acquisition idle.
+     - Model test of a write on six edges across search and confirmation;
+       bench ``acquisition`` (a write in each step, and the landing edges of
+       ``acquire_collision`` swept). Passing
+   * - A5
+     - After a core reset the first search can close before a register write
+       of ``FRAME_SLOTS`` can land, so the candidate's window comes from the
+       reset value of 360 slots.
+     - low
+     - No change to the design. A candidate with the wrong length is rejected
+       or replaced, and the next search takes the written value. The plan and
+       the interface give the order of writes for software.
+     - Model test of a write between the close and the confirmation; bench
+       ``acquisition`` (a write in each step, and one in the first
+       ``reg_clk`` cycle after a core reset). Passing
+   * - A6
+     - The interface said that no flag is set before lock, but frames already
+       in the buffer keep their flags after a write of ``NCO_FREQ``.
+     - low
+     - Wording fixed: only frames that have not started wait for the lock.
+     - Documents only
+   * - A7
+     - The added time to lock was stated against the first header's own
+       peak, but a partial-header peak can come up to 39 symbols earlier.
+     - low
+     - The bound is now stated as counted from the first header's own peak.
+     - Bench ``acquisition`` and ``gaps``: the first flagged frame comes
+       1,656 symbols after the candidate header at 17 slots, and 3,134 at 33
+       slots with the confirming header two symbols late, each within the
+       bound. Passing
+   * - A8
+     - Confirmation takes the first peak in its window, so a noise peak two
+       symbols ahead of the header's peak starts the first frame two symbols
+       early.
+     - low
+     - No change. Confirmation uses the locked state's rule, the case has
+       about three chances in 10,000, and the next header's window retimes the
+       frame. The plan states it.
+     - Model test of the window at two symbols either way and three
+       outside. Passing
+
+The review also checked and found sound: the frame lengths and the added time
+of 1,658 and 33,284 symbols, the reference sequence against its reset value, the
+largest sidelobe of the reference (12 of 40), the search's length, equal peaks,
+a search that closes on a peak, window edges, the order of state changes, frame
+events well ahead of the read side, and the magnitude's width.

@@ -3,7 +3,46 @@ Carrier recovery block: integration notes
 
 The block is delivered as a hard macro. ``make views`` builds its views from the
 routed layout into ``build/views``, and the figures below come from the views
-of run 10's layout.
+of run 10's layout. Release 1.1 changes frame timing's acquisition as an ECO
+on release 1.0's layout, and its differences for the chip are listed first.
+
+Release 1.1
+-----------
+
+Release 1.1 keeps release 1.0's outline, pins, pin order, supply straps and
+clock tree. Its abstract LEF equals release 1.0's but for the header line, so
+the chip's floorplan, routing to the pins and power connection stay as they
+are. What changes for the chip:
+
+* The timing views are written again from the ECO's layout (``eco/views`` in
+  the repository, ``make eco-handoff``). They differ from release 1.0's by a
+  few picoseconds at the pins, and were checked in the same way, to 0.5 ps of
+  optimism and 0.4 ps of pessimism in both modes at every corner.
+* The GDS, the routed netlist and the SPEF are the ECO's. About 470 cells were
+  added near frame timing and the correlator, 190 were removed, and 1,124 nets
+  were routed again. No release cell moved but one buffer that repair resized.
+* Three scan chains are longer. The others keep their lengths.
+
+  =====  ===========  ===========  ===========
+  chain  clock        release 1.0  release 1.1
+  =====  ===========  ===========  ===========
+  3      ``clk``      664          676
+  4      ``clk``      663          690
+  5      ``clk``      664          665
+  =====  ===========  ===========  ===========
+
+  The longest chain, 690 flops, sets the shift time of a pattern, 4% more than
+  release 1.0's 664.
+* ``ID`` reads 0x43520002. Software that checks the version finds release
+  1.1 by it.
+* Frame timing locks one frame later than in release 1.0, and only on a
+  header that the next header confirms (interface description, Acquisition).
+  Software that waits for ``STATUS`` bit 0 after a write of ``NCO_FREQ`` or a
+  core reset allows for that frame, and more at low SNR.
+
+The clock insertion, the port budgets and the resets are unchanged. The
+figures of the sections below are release 1.0's where a section does not
+name release 1.1.
 
 Views
 -----
