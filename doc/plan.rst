@@ -603,6 +603,14 @@ sequence, the descrambler, the lag products and sums, the normalizer, the
 smoothing and the step's divider. The other units changed little between the
 two syntheses (13,892 cells in run 01 and 14,066 now, macros aside).
 
+Release 1.1's RTL synthesizes to 41,755 cells (41,747 standard cells and the
+eight SRAMs), with 5,474 registers. Frame timing grows by 150 cells to 979 and
+the correlator by 45 to 15,059 for the search and confirmation. Synthesis
+builds the unchanged units a little differently, which adds another 129, but
+the ECO copies only the cones of the changed registers into release 1.0's
+layout, 388 cells, so the routed block grows by 276 cells net (466 added, 190
+removed) to 48,550 standard cells.
+
 Floorplan
 ---------
 

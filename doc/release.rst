@@ -1,5 +1,91 @@
-Carrier recovery block: release 1.0
-===================================
+Carrier recovery block: releases
+================================
+
+Release 1.1
+-----------
+
+Release 1.1 changes how frame timing acquires. The first correlator peak opens
+a search of 40 symbols that keeps the largest peak as the candidate header,
+and the first frame starts only where the candidate's next header gives a peak
+within two symbols of its expected place (*Carrier recovery block:
+specification and plan*, Frame timing). A partial-header or noise peak just
+over the threshold no longer starts a frame off the true header, which was
+release 1.0's first listed weakness. Lock comes one frame later, and ``ID``
+reads 0x43520002. Ports, pin timing budgets and the register map are
+unchanged.
+
+The change was made as an ECO on release 1.0's routed database. The RTL, model,
+test case and bench changes are the patch ``eco/acquisition.patch``, which
+make applies to a copy of release 1.0's sources, and the ECO stages copy the
+changed registers' cones of the patched RTL's synthesized netlist into the
+database, place and route them, and repair timing (run 12). Release 1.1 is
+commit 239db15, and the commits after it change documents alone. Its ECO
+configuration gave SIGNOFF PASS in run 12. Run 13 rebuilt both releases from a
+clean clone of commit 1473459 beside the locked limits and gave SIGNOFF PASS for
+both with the release bars, with nothing open. Commit 239db15 adds two model
+test files to the patch, which change no built file.
+
+Contents
+^^^^^^^^
+
+``make handoff`` builds release 1.1's set into ``build/eco/handoff`` beside
+release 1.0's, with the same files and a manifest of its own. The LEF and the
+six Liberty views are kept in ``eco/views``. The LEF equals release 1.0's but
+for its header line. *Carrier recovery block: integration notes*, Release 1.1,
+lists what changed for the chip: the timing views, the GDS, netlist and SPEF,
+three longer scan chains, the ``ID`` value and the later lock.
+
+Figures
+^^^^^^^
+
+All figures are those of run 12, at the slow corner (1.08 V, 125 C) with 5%
+derates unless stated, beside release 1.0's of run 10.
+
+==========================================  ======================  ======================
+figure                                      release 1.1, run 12     release 1.0, run 10
+==========================================  ======================  ======================
+setup slack (TNS)                           +1.024 ns (0)           +1.365 ns (0)
+hold slack, slow and fast corner            +0.329, +0.099 ns       +0.329, +0.097 ns
+worst slack at the symbol input             +2.982, +0.189 ns       +2.984, +0.189 ns
+worst slack at the demapper output          +2.876, +0.242 ns       +2.874, +0.242 ns
+worst slack at the register port            +14.040, +0.107 ns      +14.040, +0.107 ns
+frame timing (new path class)               +1.024, +0.149 ns       n/a
+port register skew                          0.084 ns (0.049 ns functional)                  0.086 ns
+latest ``clk`` sink                         2.119 ns                2.097 ns
+idle power against full load (typical)      10.9%                   10.8%
+static IR drop, worst rail                  0.082%                    0.083%
+hold buffers                                0.67% of cell area      0.62%
+cells added, removed, resized, moved        466, 190, 7, 1          n/a
+standard cells, synthesized and routed      41,747 and 48,550       41,423 and 48,274
+DRC markers, LVS                            0 markers, clean                   0, clean
+unlisted cells                              0                       0
+==========================================  ======================  ======================
+
+The cell counts leave out the eight SRAMs, which the netlists' instance counts
+include (41,431 and 48,282 for release 1.0). Throughput is 115.009 Msym/s
+sustained, every symbol leaves exactly 8,856 cycles after it enters, and an
+estimator update acts 23 cycles after the last pilot of its block. The timing
+views agree with the block timed alone to 0.5 ps in both modes at every
+corner.
+
+Known limitations
+^^^^^^^^^^^^^^^^^
+
+Release 1.0's limitations below hold for release 1.1 too, except the false
+lock at 3 dB, which the search and confirmation remove in every tested stream.
+In addition:
+
+* A false lock at low SNR now needs a second peak within two symbols of where a
+  false candidate's next header is due, about one chance in 1,100 for each
+  false candidate at 3 dB.
+* Lock comes one frame later than in release 1.0, and more at low SNR. In the
+  model's 3 dB streams of four headers, 18 of 24 locked on the second header,
+  4 on the third and 2 not at all.
+* The 40 new flops joined the nearest clock leaves with room, up to 765 um
+  away, and one is now the latest ``clk`` sink. Scan chain 4 grew to 690 flops.
+
+Release 1.0
+-----------
 
 Release 1.0 is the pilot-aided carrier recovery block, ``carrier_recovery``,
 as a hard macro for IHP SG13G2 at 115 MHz, built from the RTL of commit
@@ -11,7 +97,7 @@ nothing open. Run 11's layout was identical to run 10's, and the release
 commit differs from 3711dcb in documents alone.
 
 Contents
---------
+^^^^^^^^
 
 ``make handoff`` builds the set from a clean checkout, with a manifest of
 checksums:
@@ -28,7 +114,7 @@ The LEF and the six Liberty views are kept in ``views/`` of the repository.
 *Carrier recovery block: integration notes* says how the chip uses them.
 
 Figures
--------
+^^^^^^^
 
 All figures are those of run 10, at the slow corner (1.08 V, 125 C) with 5%
 derates unless stated.
@@ -57,7 +143,7 @@ cycles after it enters (bench ``+test=workload``). The timing views agree with
 the block timed alone to 0.5 ps in both modes at every corner.
 
 Known limitations
------------------
+^^^^^^^^^^^^^^^^^
 
 * DRC ran without the kit's density rules and without fill. Run 11's DRC,
   under the release bars, also left out the kit's extra rules, which run 10

@@ -130,3 +130,23 @@ help.
      - 0
      - 48,282
      - 760,197
+   * - 12 release 1.1, ECO on run 11's database, whole sign-off of the ECO
+     - 8453f02 with the acquisition patch, ECO stages of d405cd8
+     - SIGNOFF PASS (ECO configuration)
+     - +1.024
+     - 0
+     - +0.099 (fast corner)
+     - 0
+     - 0
+     - 48,558 (466 added, 190 removed)
+     - 764,673
+   * - 13 release run of both releases, clean clone
+     - tree of 1473459
+     - SIGNOFF PASS for both configurations with the release bars
+     - +1.365 (1.0), +1.024 (1.1)
+     - 0
+     - +0.097, +0.099 (fast corner)
+     - 0
+     - 0
+     - 48,282, 48,558
+     - 760,197, 764,673

@@ -12,37 +12,61 @@ The block has a request/acknowledge register port on its own 40 MHz clock.
 
 ![routed layout](doc/layout.png)
 
-**Release 1.0.** The block passes sign-off: SIGNOFF PASS in run 10 on the
-layout of commit fb1b763, and in run 11, where `make signoff` rebuilt
-everything from a clean clone of commit 3711dcb beside the locked limits and
-ran sign-off with its release bars (`--release`), with nothing open. Run 11's
-layout was identical to run 10's, and the commits after 3711dcb change
-documents alone. The cell check finds no cell outside the approved list in any
-netlist or the routed database. The figures below are those of run 10.
+**Release 1.1.** Frame timing now acquires by a search and a confirmation. The
+first correlator peak opens a search of 40 symbols that keeps the largest peak
+as the candidate header, and the first frame starts only where the candidate's
+next header gives a peak within two symbols of its expected place (plan, Frame
+timing). At 3 dB with the default threshold, the model's and the bench's
+streams start no frame off a true header, where release 1.0 locked on partial
+headers and noise peaks. Lock comes one frame later than in release 1.0, and
+`ID` reads 0x43520002. The change was made as an ECO on release 1.0's routed
+database (a patch in `eco/`, and the ECO stages `flow/eco_*.tcl`): 466 cells
+added, 190 removed, one moved, and the outline, pins and clock tree kept.
+Release 1.1 is commit 239db15, and the commits after it change documents
+alone. Its ECO configuration gave SIGNOFF PASS in run 12. Run 13 rebuilt
+release 1.0 and release 1.1 from a clean clone of commit 1473459 beside the
+locked limits and gave SIGNOFF PASS for both with the release bars, with
+nothing open. Release 1.0's database rebuilt byte for byte. Commit 239db15
+differs from 1473459 by two model test files added to the patch, a make target
+for the picture and documents, none of which changes a built file. The picture
+is release 1.1's layout (`make eco-layout-picture`).
 
-| target | limit | measured | run |
+**Release 1.0** (commit 419a3fa, tag release-1.0) stays buildable beside it:
+`make layout` rebuilds its database, and its configuration gives SIGNOFF PASS
+(runs 10, 11 and 13).
+
+| target | limit | release 1.1, run 12 | release 1.0, run 10 |
 |---|---|---|---|
-| throughput | 115 Msym/s sustained | 115.009 Msym/s | bench `+test=workload`, run 10 |
-| latency | exactly 8,856 cycles | 8,856 cycles | bench `+test=workload`, run 10 |
-| setup, slow corner with 5% OCV | WNS >= 0 at 8.695 ns | +1.365 ns (TNS 0) | sign-off, run 10 |
-| hold, slow and fast corners | >= 0 | +0.329 ns slow, +0.097 ns fast | sign-off, run 10 |
-| symbol input, 3.1 ns budget | >= 0 | +2.984 ns setup, +0.189 ns hold | `make worst-paths`, run 10 |
-| demapper output, 4.3 ns budget | >= 0 | +2.874 ns setup, +0.242 ns hold | `make worst-paths`, run 10 |
-| register port in, 10 ns budget | >= 0 | +14.063 ns setup, +0.107 ns hold | `make worst-paths`, run 10 |
-| register port out, 10 ns budget | >= 0 | +14.040 ns setup, +0.152 ns hold | `make worst-paths`, run 10 |
-| port register skew | <= 0.5 ns beside macros | 0.086 ns | sign-off, run 10 |
-| outline | 1.6:1, 53% at the start, fixed at RTL freeze | 2,391.36 x 1,496.88 um core (1.598:1), 52.9%; die 3,753,195 um2 | `make check-area`, sign-off goals, run 10 |
-| core clock insertion delay | <= 2.7 ns | 2.097 ns latest sink | `make check-clock-tree`, run 10 |
-| idle standard-cell power | <= 15% of full load | 10.8% (5.95 of 55.13 mW, typical) | `make check-idle-power`, run 10 |
-| hold buffers | < 8% of cell area | 0.62% (600 cells) | `make check-area`, run 10 |
-| static IR drop | <= 3% per rail | 0.083% (ideal supplies at the block's TopMetal1 pins) | sign-off, run 10 |
-| unlisted cells | 0 | 0 in the synthesized, placed and routed netlists and the routed database | `make check-cells`, `make handoff`, run 10 |
-| size | about 32,000 instances (early estimate) | 41,431 cells synthesized, the planned size since the plan's Size section | synthesis, run 10 |
+| throughput | 115 Msym/s sustained | 115.009 Msym/s | 115.009 Msym/s |
+| latency | exactly 8,856 cycles | 8,856 cycles | 8,856 cycles |
+| frequency update after the last pilot | <= 28 cycles | 23 cycles (bench `loop`) | asserted within 28 in every run |
+| setup, slow corner with 5% OCV | WNS >= 0 at 8.695 ns | +1.024 ns (TNS 0) | +1.365 ns |
+| hold, slow and fast corners | >= 0 | +0.329 ns slow, +0.099 ns fast | +0.329, +0.097 ns |
+| symbol input, 3.1 ns budget | >= 0 | +2.982 ns setup, +0.189 ns hold | +2.984, +0.189 ns |
+| demapper output, 4.3 ns budget | >= 0 | +2.876 ns setup, +0.242 ns hold | +2.874, +0.242 ns |
+| register port in, 10 ns budget | >= 0 | +14.063 ns setup, +0.107 ns hold | +14.063, +0.107 ns |
+| register port out, 10 ns budget | >= 0 | +14.040 ns setup, +0.152 ns hold | +14.040, +0.152 ns |
+| port register skew | <= 0.5 ns beside macros | 0.084 ns (0.049 ns functional) | 0.086 ns |
+| outline | 1.6:1, 53% at the start, fixed at RTL freeze | unchanged: 2,391.36 x 1,496.88 um core, die 3,753,195 um2 | same |
+| core clock insertion delay | <= 2.7 ns | 2.119 ns latest sink | 2.097 ns |
+| idle standard-cell power | <= 15% of full load | 10.9% (6.03 of 55.08 mW, typical) | 10.8% (5.95 of 55.13 mW) |
+| hold buffers | < 8% of cell area | 0.67% (651 cells) | 0.62% (600 cells) |
+| static IR drop | <= 3% per rail | 0.082% | 0.083% |
+| DRC, LVS | clean | 0 markers, clean | 0 markers, clean |
+| unlisted cells | 0 | 0 in every netlist and the routed database | 0 |
+| ECO size | at most 1% of release 1.0's cells (482) | 466 added, 190 removed, 7 resized, 1 moved | n/a |
+| size | about 32,000 instances (early estimate) | 41,747 standard cells and 8 SRAMs synthesized, 48,550 and 8 routed | 41,423 and 8, 48,274 and 8 |
 
-RTL freeze is declared at commit d17dbe2. One RTL change has come since, with a
-reason from a failing test: the register port serves each request level once
-(commit 8453f02, design review, second review). The outline and the locked
-limits are those of the freeze.
+Release 1.1's figures come from run 12's sign-off of the ECO configuration and
+`make eco-own-checks` on the same layout (worst paths, clock tree, idle power,
+area), and run 13 gave the same. Cell counts are of standard cells, with the
+eight SRAMs named beside them: sign-off's `synth_cells` and `placed_cells`
+count standard cells alone, where the netlists' instance counts (41,431 and
+48,282 for release 1.0) include the SRAMs. Fill cells are not counted.
+
+The RTL of release 1.0 was frozen at commit d17dbe2, with one fix since
+(commit 8453f02). Release 1.1's RTL is release 1.0's with `eco/acquisition.patch`
+applied. The outline and the locked limits are those of the freeze.
 
 ## Hand-off set
 
@@ -64,22 +88,41 @@ The set is made only once `make check-views` passes in both modes at every
 corner and the cell check finds no exception in the routed database, the routed
 netlist and the set's netlist. The LEF and Liberty views are also committed in
 `views/`, and sign-off's rebuilt check compares them with the ones just built.
-`doc/integration.rst` says how the chip uses them, and `doc/release.rst`
-lists what the release contains.
+
+`make handoff` also builds release 1.1's set, with the same files and checks,
+from the ECO's layout into `build/eco/handoff` (`make eco-handoff` builds it
+alone). Its manifest names the ECO's stages, and its LEF and Liberty views are
+committed in `eco/views`. The LEF equals release 1.0's but for its header line.
+`doc/integration.rst` says how the chip uses the views and what changed in
+release 1.1, and `doc/release.rst` lists what each release contains.
 
 ## What stays open
 
+Each item holds for both releases unless it names one.
+
 - The timing views hold for sharp edges at the block's pins. With sign-off's
   drivers at the pins they are up to 26 ps optimistic at the slow corner
-  (`make check-views`, run 10), which the integration notes ask the chip to
-  keep as margin. No view covers the capture cycle of test.
-- At 3 dB a partial-header correlation just over the default threshold locked
-  frame timing 24 symbols early in the model's tests. It recovers after
-  `MISS_LIMIT + 1` frames. The threshold is absolute, not normalized to the
-  signal level, and lock is declared on the first peak in acquisition.
-- Four mutants survive the mutants check (27 of 30 and 19 of 20 caught, above the bars of
-  85% and 70%, in run 10). None can be told apart at the pins, and none changes
-  what the interface defines there.
+  (`make check-views`, runs 10 and 12), which the integration notes ask the
+  chip to keep as margin. No view covers the capture cycle of test.
+- Release 1.0 only: at 3 dB a partial-header or noise peak just over the
+  default threshold can lock frame timing up to 40 symbols early, for
+  `MISS_LIMIT + 1` frames. Release 1.1's search and confirmation remove this in
+  every stream tested (26 headers found while acquiring in the bench's 3 dB
+  cases, 24 seeds in the model's), but a false lock is still possible there.
+  It needs a second peak within two symbols of where a false candidate's next
+  header is due, about one chance in 1,100 for each false candidate at 3 dB.
+  A noise peak two symbols ahead of the confirming header's own peak starts
+  the first frame two symbols early until the next header retimes it.
+- Release 1.1 locks one frame later than release 1.0, and at low SNR a missed
+  header or a larger noise peak costs further frames. In the model's 3 dB
+  streams of four headers, 18 of 24 locked on the second header, 4 on the
+  third and 2 not at all. The bound of one frame plus two symbols holds only
+  when both headers give peaks.
+- Four mutants survive the mutants check (27 of 30 and 19 of 20 caught, above
+  the bars of 85% and 70%, in run 10 on release 1.0 and again on release 1.1,
+  where the slot buffer's mutant is drawn as 107). None is in the new logic,
+  none can be told apart at the pins, and none changes what the interface
+  defines there.
   - The acknowledge synchronizer's first stage is not cleared while the core is
     in reset. With a request held through a core reset, `reg_ack` then rises one
     `reg_clk` edge sooner for some phases of the two clocks, but never before
@@ -106,12 +149,15 @@ lists what the release contains.
 - The edge on which a register write of `NCO_FREQ` lands cannot be seen at the
   pins, so its priority over an update on the same edge rests on the input
   derotator's unit test.
-- The header correlator's threshold case uses a threshold of 2,048 at 40
-  terms, so a fault in the comparison's upper bits would still pass.
+- Release 1.0 only: the header correlator's threshold case uses a threshold of
+  2,048 at 40 terms, so a fault in the comparison's upper bits would still
+  pass. Release 1.1's bench adds thresholds of 0x3F800, 0x20800, 0x10800 and
+  0x08800 and one just above a real peak, and a 16-bit comparison fails it.
 - DRC ran without the density rules and without fill, and LVS takes the SRAMs
   as the kit's black boxes. The integration notes (Fill and density, LVS) say
   what the chip's fill and LVS must do. The rtl check rests 489 of 18,632
-  compare points on random cycles.
+  compare points on random cycles in release 1.0 and 483 of 18,752 in release
+  1.1, most of them frame timing's window registers.
 - The RTL assertions are disabled while the core is in reset, and lint counts
   that as a synchronous use of `reset_n` beside its asynchronous one
   (SYNCASYNCNET). The whole-design lint waives that warning on the top's
@@ -119,8 +165,24 @@ lists what the release contains.
   derotator accept it on their `reset_n`, so a real misuse of that net would
   pass their lint too.
 - The tightest class of paths is the register port's input hold, +0.107 ns at
-  the fast corner (`reg_wdata[16]`). Its setup has 14 ns to spare, so the next
-  step would be a larger hold margin on those inputs alone in the ECO.
+  the fast corner (`reg_wdata[16]`). Its setup has 14 ns to spare, so a later
+  ECO could give those inputs alone a larger hold margin. Release 1.1 leaves
+  them as they are.
+- Release 1.1's 40 new flops joined the nearest clock leaves with room, since
+  the leaves near frame timing were at the fanout limit of 8. Some sit up to
+  765 um from their leaf, and one of them is now the latest `clk` sink
+  (2.119 ns against 2.7 ns). Scan chain 4 grew to 690 flops against 664, so a
+  pattern shifts 4% longer (integration notes, Release 1.1).
+- The ECO's netlist stage compares cones by its own simulation and SAT proof,
+  with registers paired by name. The equivalence checker proves the result
+  independently, and sign-off's equiv and rtl checks pass, but the equivalence
+  checker gave no verdict within 11 minutes on a gate swapped inside frame
+  timing (it found one swapped in the register port in 66 s).
+- The ECO configuration's frozen exceptions name the 190 swept cells one by
+  one. A patch that sweeps other cells needs the list written again from the
+  netlist stage's report.
+- Release 1.1's committed views in `eco/views` carry the header that the
+  release's view targets write, which names `views/`.
 - In a clone without the locked limits beside it, `lock` reads N/A.
 
 ## Documents
@@ -134,8 +196,8 @@ lists what the release contains.
 - `doc/integration.rst`: the hand-off views and how the chip times them, the
   supply straps and IR drop, clock insertion and resets, the scan chains, and
   what the chip's fill and LVS must do.
-- `doc/release.rst`: what release 1.0 contains, its figures and its known
-  limitations.
+- `doc/release.rst`: what releases 1.1 and 1.0 contain, their figures and
+  their known limitations.
 - `runs/`: the table of runs and a record of each run that decided something.
 - `tools/README.rst`: the synthesis, layout, simulation and equivalence tools,
   their versions and the step each one runs.
@@ -151,9 +213,13 @@ project's sign-off. The test command, which CI runs on a clean clone, is
 It runs the model's tests, every unit bench, the sign-off checks of the design,
 bench, coverage and mutants, synthesis with the cell and equivalence checks, the
 layout through detailed placement with its floorplan, scan and layout checks and
-their bad inputs, and the early sign-off of the placed design. On a clean clone
-with an empty home folder it took 14.6 minutes on commit 3711dcb, on a
-machine shared with other runs.
+their bad inputs, and the early sign-off of the placed design. For release
+1.1 it also applies the patch, runs the patched model's tests, and runs the
+ECO configuration's lock, design and bench checks on the patched design. On a
+clean clone with an empty home folder it took 18.4 minutes on commit
+239db15, 2.8 of them in the release 1.1 steps, on a machine shared with a
+whole sign-off run, so the ECO configuration's function checks fit within
+CI's 20 minutes.
 
     make unit                    every unit bench against the model, logs in build/unit
     make unit-faults             each unit bench failing on its bad input
@@ -165,11 +231,28 @@ machine shared with other runs.
     make own-checks-faults       each own check failing on its bad input
     make worst-paths             worst setup and hold path of each path class, in build/reports
     signoff run signoff/carrier_recovery.toml -j 8     the whole sign-off (about an hour)
-    make signoff                 all of the above from a clean checkout, in order
+    make eco-design              release 1.1's sources: the patch applied to a copy in build/eco/design
+    make eco-synth               the patched RTL synthesized with release 1.0's settings
+    make eco-layout              the ECO stages on release 1.0's routed database, in build/eco/layout
+    make eco-equiv               the ECO's netlist proved equal to the patched RTL and its synthesis
+    make eco-views, eco-own-checks, eco-handoff, eco-unit
+                                 the release's own targets on release 1.1, in a root of links in build/eco/root
+    signoff run signoff/carrier_recovery_eco.toml -j 8  the ECO's whole sign-off
+    make signoff                 all of the above for both releases from a clean checkout, in order
 
-`make signoff SIGNOFF_FLAGS=--release` runs sign-off with its release bars,
-under which nothing may stay open. From a clean clone it took 44 minutes in
-run 11.
+`make signoff SIGNOFF_FLAGS=--release` runs both sign-off configurations with
+their release bars, under which nothing may stay open. From a clean clone it
+took 44 minutes for release 1.0 alone in run 11, and 102 minutes for both
+releases in run 13.
+
+The ECO stages start from release 1.0's routed database as `make layout`
+rebuilds it. The netlist stage finds the registers whose next-state function
+changed between release 1.0's synthesized netlist and the patched one,
+copies their cones into the database and sweeps what no longer drives
+anything. The later stages place the new cells with every release cell
+locked, put each new flop on its nearest clock leaf and scan chain, route the
+changed nets again, and repair timing on extracted parasitics. Each stage saves
+its database, and the thread count is pinned, so a rebuild repeats exactly.
 
 `make unit` runs the benches of `tests/unit` four at a time, and `make
 unit-faults` runs each on a bad input, either with the bench's own option that
