@@ -109,7 +109,9 @@ scan chains 3, 4, 5                664, 663, 664              676, 690, 665
 DRC markers, LVS                   0, clean                   0 markers, clean
 =================================  =========================  =========================
 
-Sign-off's frozen check compares the layout with release 1.0's routed DEF.
+Sign-off's frozen check compares the layout with release 1.0's routed DEF. The
+ECO's configuration passed ``signoff validate`` and ``--only lock`` before its
+first run.
 
 ==================  =====  ======================================================
 figure              value  what it holds
