@@ -258,7 +258,9 @@ its database, and the thread count is pinned, so a rebuild repeats exactly.
 unit-faults` runs each on a bad input, either with the bench's own option that
 spoils its expected results or on one RTL file changed by a script in
 `tests/faults`, and requires the failure named there. CI leaves the bad inputs
-out, since they would take it past its 20 minutes.
+out, since they would take it past its 20 minutes. `make eco-unit` runs release
+1.1's unit benches, from the patch, in 3.5 minutes, and all 11 passed on
+commit 4461e7d. CI runs release 1.0's.
 
 `make worst-paths` times the routed block as sign-off does, each corner in a
 session of its own, and writes the worst setup path at the slow corner and the
