@@ -212,3 +212,6 @@ FORCE:
 
 # release 1.1, last, so that its rules in the ECO root come after the release's
 include eco.mk
+
+# release 1.2, the 140 MHz grade
+include grade.mk

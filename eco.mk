@@ -130,8 +130,8 @@ eco-handoff: eco-root
 	  $(ECO_HANDOFF_DIR)/manifest.txt
 	@cat $(ECO_HANDOFF_DIR)/manifest.txt
 
-# make handoff builds both sets.
-ifndef ECO_IN_ROOT
+# make handoff builds every release's set.
+ifeq ($(ECO_IN_ROOT)$(GRADE_IN_ROOT),)
 handoff: eco-handoff
 endif
 
