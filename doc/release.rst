@@ -41,25 +41,25 @@ Figures
 All figures are those of run 12, at the slow corner (1.08 V, 125 C) with 5%
 derates unless stated, beside release 1.0's of run 10.
 
-==========================================  ======================  ======================
-figure                                      release 1.1, run 12     release 1.0, run 10
-==========================================  ======================  ======================
-setup slack (TNS)                           +1.024 ns (0)           +1.365 ns (0)
-hold slack, slow and fast corner            +0.329, +0.099 ns       +0.329, +0.097 ns
-worst slack at the symbol input             +2.982, +0.189 ns       +2.984, +0.189 ns
-worst slack at the demapper output          +2.876, +0.242 ns       +2.874, +0.242 ns
-worst slack at the register port            +14.040, +0.107 ns      +14.040, +0.107 ns
-frame timing (new path class)               +1.024, +0.149 ns       n/a
-port register skew                          0.084 ns (0.049 ns functional)                  0.086 ns
-latest ``clk`` sink                         2.119 ns                2.097 ns
-idle power against full load (typical)      10.9%                   10.8%
-static IR drop, worst rail                  0.082%                    0.083%
-hold buffers                                0.67% of cell area      0.62%
-cells added, removed, resized, moved        466, 190, 7, 1          n/a
-standard cells, synthesized and routed      41,747 and 48,550       41,423 and 48,274
-DRC markers, LVS                            0 markers, clean                   0, clean
-unlisted cells                              0                       0
-==========================================  ======================  ======================
+======================================  ==============================  ===================
+figure                                  release 1.1, run 12             release 1.0, run 10
+======================================  ==============================  ===================
+setup slack (TNS)                       +1.024 ns (0)                   +1.365 ns (0)
+hold slack, slow and fast corner        +0.329, +0.099 ns               +0.329, +0.097 ns
+worst slack at the symbol input         +2.982, +0.189 ns               +2.984, +0.189 ns
+worst slack at the demapper output      +2.876, +0.242 ns               +2.874, +0.242 ns
+worst slack at the register port        +14.040, +0.107 ns              +14.040, +0.107 ns
+frame timing (new path class)           +1.024, +0.149 ns               n/a
+port register skew                      0.084 ns (0.049 ns functional)  0.086 ns
+latest ``clk`` sink                     2.119 ns                        2.097 ns
+idle power against full load (typical)  10.9%                           10.8%
+static IR drop, worst rail              0.082%                          0.083%
+hold buffers                            0.67% of cell area              0.62%
+cells added, removed, resized, moved    466, 190, 7, 1                  n/a
+standard cells, synthesized and routed  41,747 and 48,550               41,423 and 48,274
+DRC markers, LVS                        0 markers, clean                0, clean
+unlisted cells                          0                               0
+======================================  ==============================  ===================
 
 The cell counts leave out the eight SRAMs, which the netlists' instance counts
 include (41,431 and 48,282 for release 1.0). Throughput is 115.009 Msym/s

@@ -36,24 +36,24 @@ Causes and fixes:
 
 Figures of this run, which passed every other check:
 
-=================================  ============  ==========================
-figure                             value         limit
-=================================  ============  ==========================
-setup slack, slow corner           +1.490 ns     >= 0
-hold slack, fast corner            +0.087 ns     >= 0
-clock latency (mean), slow corner  2.069 ns      own check: 2.7 ns at most
+=================================  ==============  =========================
+figure                             value           limit
+=================================  ==============  =========================
+setup slack, slow corner           +1.490 ns       >= 0
+hold slack, fast corner            +0.087 ns       >= 0
+clock latency (mean), slow corner  2.069 ns        own check: 2.7 ns at most
 clock skew                         0.301 ns
-port register skew                 0.175 ns      2% of the period
-clock slew, typical                61.7 ps       150 ps
+port register skew                 0.175 ns        2% of the period
+clock slew, typical                61.7 ps         150 ps
 power, workload window             54.70 mW
-static IR drop                     0.097%        3%
+static IR drop                     0.097%          3%
 router violations                  0
-lines and branches covered         99.8%, 99.6%  90%
-mutants caught                     90%, 85%      85%, 70%
+lines and branches covered         99.8%, 99.6%    90%
+mutants caught                     90%, 85%        85%, 70%
 throughput                         115.009 Msym/s  115.0
-latency                            8,856 cycles  8,856
+latency                            8,856 cycles    8,856
 logic cells (size check)           40,263
-=================================  ============  ==========================
+=================================  ==============  =========================
 
 The IR figure is static, with ideal supplies on the 34 TopMetal1 pin shapes of
 each rail, so it covers only this block's own grid. LVS passed with the SRAMs as
