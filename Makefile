@@ -31,7 +31,7 @@ include flow/layout.mk
 include checks.mk
 include unit.mk
 
-.PHONY: help cells synth check-cells check-cells-fault equiv equiv-fault ci signoff FORCE
+.PHONY: help cells synth check-cells check-cells-fault equiv equiv-fault check-docs check-docs-fault ci signoff FORCE
 
 help:
 	@echo "make cells              approved cell list from the kit ($(CELLS_DIR))"
@@ -49,6 +49,8 @@ help:
 	@echo "make worst-paths        worst setup and hold path of each path class of the routed block, in $(BUILD)/reports"
 	@echo "make worst-paths-fault  the worst path report fails on the bad inputs in tests/cases"
 	@echo "make handoff            the whole hand-off set with its manifest in $(BUILD)/handoff, cell-checked"
+	@echo "make check-docs         every document in $(DOC_FOLDERS) read by docutils, failing on any warning or error"
+	@echo "make check-docs-fault   the documents check fails on a table with text in its column margin"
 	@echo "make unit               every unit bench in tests/unit against the model, logs in $(UNIT_DIR)"
 	@echo "make unit-faults        each unit bench failing on its bad input (tests/faults or its own option)"
 	@echo "make ci                 every step of continuous integration, in order (make -k ci goes on past a failure)"
@@ -135,6 +137,25 @@ equiv-fault: $(SYNTH_DIR)/$(TOP).v
 	fi
 	grep -q 'NOT-EQUIVALENT (exit 1)' $(EQUIV_DIR)/fault/run.log
 	@echo "equivalence fails on the swapped gate, as it must"
+
+# documents
+DOC_FOLDERS := doc runs
+rst_case_expect = $(shell sed -n 's/^\.\. expect: //p' $(1))
+
+check-docs:
+	python3 scripts/check_docs.py $(DOC_FOLDERS)
+
+# Each case's expected message names its file and line. The table is found by
+# the parser and the target by the transforms after it.
+# $(1) case name in tests/cases
+define docs_fault
+	$(if $(call rst_case_expect,tests/cases/$(1).rst),,@echo "tests/cases/$(1).rst has no expect line"; exit 1)
+	$(call expect_failure,$(1),$(call rst_case_expect,tests/cases/$(1).rst),python3 scripts/check_docs.py tests/cases/$(1).rst)
+endef
+
+check-docs-fault:
+	$(call docs_fault,docs_malformed_table)
+	$(call docs_fault,docs_unknown_target)
 
 # continuous integration
 # The steps run in the order listed, so never with -j. A plain make stops at
