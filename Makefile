@@ -59,12 +59,14 @@ help:
 
 # content stamp
 # The stamp is rewritten only when the inputs' content or the given words
-# change, so a stage that depends on it reruns on real changes alone.
+# change, so a stage that depends on it reruns on real changes alone. Steps
+# that run side by side remake the same stamps, so each run writes a file of
+# its own and renames it into place.
 # $(1) files, $(2) words
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(2)'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX); { echo '$(2)'; sha256sum $(1); } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else chmod 644 $$new; mv $$new $@; fi
 endef
 
 # approved cell list
