@@ -168,13 +168,16 @@ SIGNOFF_CORES := 8
 SIGNOFF_FLAGS ?=
 PLACED_DEF := $(LAYOUT_DIR)/detail_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/detail_place.v
-CI_STEPS := ci-model ci-unit ci-function ci-synth ci-place ci-placed-cells ci-placed-equiv ci-equiv-fault ci-early ci-layout-checks \
+CI_STEPS := ci-docs ci-model ci-unit ci-function ci-synth ci-place ci-placed-cells ci-placed-equiv ci-equiv-fault ci-early ci-layout-checks \
   ci-eco-model ci-eco-function
 
 .PHONY: $(CI_STEPS)
 
 ci: $(CI_STEPS)
 	@echo "ci: all $(words $(CI_STEPS)) steps passed"
+
+ci-docs:
+	$(MAKE) --no-print-directory check-docs check-docs-fault
 
 ci-model:
 	python3 -m pytest model/tests -q
