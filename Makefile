@@ -53,7 +53,7 @@ help:
 	@echo "make check-docs-fault   the documents check fails on a table with text in its column margin"
 	@echo "make unit               every unit bench in tests/unit against the model, logs in $(UNIT_DIR)"
 	@echo "make unit-faults        each unit bench failing on its bad input (tests/faults or its own option)"
-	@echo "make ci                 every step of continuous integration, in order (make -k ci goes on past a failure)"
+	@echo "make ci                 every step of continuous integration (make -k -j 3 ci, as CI runs it, goes on past a failure)"
 	@echo "make signoff            from a clean checkout: synthesis to GDS, the views, the own checks, the hand-off set and the whole sign-off,"
 	@echo "                        for release 1.0 and then for the ECO of release 1.1 (the eco-* targets)"
 
@@ -160,63 +160,108 @@ check-docs-fault:
 	$(call docs_fault,docs_unknown_target)
 
 # continuous integration
-# The steps run in the order listed, so never with -j. A plain make stops at
-# the first that fails, and make -k runs the others too.
+# Each step names the steps whose results it reads, so the steps can run side
+# by side, and make -k still runs every step whose inputs were made. CI runs
+# three at a time (make -k -j 3 ci), within the machine's 15 cores: the
+# release's function checks take 7 and no other step more than 4, the tools at
+# their pinned counts, the other sign-off runs at 4 and the unit benches two at
+# a time, each compiling with two jobs. Sub-makes share make's job slots, so
+# three jobs run at most, however the steps split their work.
 SIGNOFF_CONFIG := signoff/carrier_recovery.toml
 SIGNOFF_CORES := 8
 # extra options of the whole run, such as --release or --record
 SIGNOFF_FLAGS ?=
 PLACED_DEF := $(LAYOUT_DIR)/detail_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/detail_place.v
-CI_STEPS := ci-docs ci-model ci-unit ci-function ci-synth ci-place ci-placed-cells ci-placed-equiv ci-equiv-fault ci-early ci-layout-checks \
-  ci-eco-model ci-eco-function
+CI_DIR := $(BUILD)/ci
+CI_FUNCTION_CORES := 7
+CI_SIGNOFF_CORES := 4
+CI_UNIT_JOBS := 2
 
-.PHONY: $(CI_STEPS)
+# Make starts the steps in this order as job slots come free, so the longest
+# chains come first.
+CI_STEPS := ci-docs ci-function ci-synth ci-place ci-layout-checks ci-equiv-fault ci-placed-equiv ci-early \
+  ci-placed-cells ci-unit ci-eco-model ci-eco-function ci-grade-function ci-model
+
+.PHONY: ci-steps $(CI_STEPS)
 
 ci: $(CI_STEPS)
 	@echo "ci: all $(words $(CI_STEPS)) steps passed"
 
+ci-steps:
+	@echo $(CI_STEPS)
+
+ci-place: ci-synth
+ci-equiv-fault: ci-synth
+ci-placed-cells ci-placed-equiv ci-early ci-layout-checks: ci-place
+ci-eco-model ci-eco-function: eco-design
+ci-grade-function: grade-design
+
+# The release 1.1 and 1.2 steps copy the sources while other steps run, so
+# Python leaves no bytecode in them.
+$(CI_STEPS): export PYTHONDONTWRITEBYTECODE := 1
+
+# Each step that passes leaves a mark, so that CI can name the steps that
+# never ran because a step they need failed.
+ci_passed = @mkdir -p $(CI_DIR)/passed && touch $(CI_DIR)/passed/$@
+
 ci-docs:
 	$(MAKE) --no-print-directory check-docs check-docs-fault
+	$(ci_passed)
 
 ci-model:
 	python3 -m pytest model/tests -q
+	$(ci_passed)
 
 ci-unit:
-	$(MAKE) --no-print-directory unit
+	$(MAKE) --no-print-directory unit UNIT_JOBS=$(CI_UNIT_JOBS)
+	$(ci_passed)
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
+	$(ci_passed)
 
 ci-synth:
 	$(MAKE) --no-print-directory cells synth check-cells check-cells-fault
+	$(ci_passed)
 
 ci-place:
 	$(MAKE) --no-print-directory place
+	$(ci_passed)
 
 ci-placed-cells:
 	$(MAKE) --no-print-directory check-cells CHECK_DESIGN=$(PLACED_DEF)
+	$(ci_passed)
 
 ci-placed-equiv:
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_NAME=placed
+	$(ci_passed)
 
 ci-equiv-fault:
 	$(MAKE) --no-print-directory equiv-fault
+	$(ci_passed)
 
 ci-early:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_DEF) --out $(BUILD)/signoff/ci_early
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_SIGNOFF_CORES) --early $(PLACED_DEF) --out $(BUILD)/signoff/ci_early
+	$(ci_passed)
 
 ci-layout-checks:
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-cases check-layout-cases
+	$(ci_passed)
 
 # release 1.1: the patched model's tests, and the patched design and bench
 ci-eco-model:
-	$(MAKE) --no-print-directory eco-design
 	cd $(ECO_DESIGN) && python3 -m pytest model/tests -q
+	$(ci_passed)
 
 ci-eco-function:
-	$(MAKE) --no-print-directory eco-design
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci_eco_function
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(CI_SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci_eco_function
+	$(ci_passed)
+
+# release 1.2: the 140 MHz grade's design and bench
+ci-grade-function:
+	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(CI_SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci_grade_function
+	$(ci_passed)
 
 # sign-off from the sources
 # The steps run in order, and the first that fails stops the target.
