@@ -162,11 +162,11 @@ check-docs-fault:
 # continuous integration
 # Each step names the steps whose results it reads, so the steps can run side
 # by side, and make -k still runs every step whose inputs were made. CI runs
-# three at a time (make -k -j 3 ci), within the machine's 15 cores: the
-# release's function checks take 7 and no other step more than 4, the tools at
-# their pinned counts, the other sign-off runs at 4 and the unit benches two at
-# a time, each compiling with two jobs. Sub-makes share make's job slots, so
-# three jobs run at most, however the steps split their work.
+# three jobs at a time (make -k -j 3 ci) within the machine's 15 cores. The
+# release's function checks take 7 cores and no other job more than 4: the
+# tools at their pinned counts, the other sign-off runs at 4, and the unit
+# benches two at a time, each compiling with two jobs. The steps' own sub-makes
+# take their jobs from the same three slots.
 SIGNOFF_CONFIG := signoff/carrier_recovery.toml
 SIGNOFF_CORES := 8
 # extra options of the whole run, such as --release or --record
@@ -178,8 +178,9 @@ CI_FUNCTION_CORES := 7
 CI_SIGNOFF_CORES := 4
 CI_UNIT_JOBS := 2
 
-# Make starts the steps in this order as job slots come free, so the longest
-# chains come first.
+# Make starts the steps in the order listed while slots are free, so the two
+# longest chains, the function checks and synthesis to the placed checks, start
+# at once.
 CI_STEPS := ci-docs ci-function ci-synth ci-place ci-layout-checks ci-equiv-fault ci-placed-equiv ci-early \
   ci-placed-cells ci-unit ci-eco-model ci-eco-function ci-grade-function ci-model
 
@@ -213,6 +214,8 @@ ci-model:
 	python3 -m pytest model/tests -q
 	$(ci_passed)
 
+# The benches keep a job count of their own, outside make's shared slots, and
+# make warns that it is forced.
 ci-unit:
 	$(MAKE) --no-print-directory unit UNIT_JOBS=$(CI_UNIT_JOBS)
 	$(ci_passed)
