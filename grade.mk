@@ -38,21 +38,23 @@ grade-design: $(GRADE_DESIGN)/design.json
 # A project root for the grade, in which the release's own targets build and
 # check the grade from synthesis on. Its RTL, constraints and layout scripts
 # are links to the patched copy, its bench, model and tests links to release
-# 1.1's, and the rest links to this tree. Its build folder is its own, and the
+# 1.1's, its release layout a link to release 1.1's routed database, whose
+# pins it keeps, and the rest links to this tree. Its build folder is its own, and the
 # links are made afresh each time.
 GRADE_ROOT_SHARED := Makefile checks.mk unit.mk eco.mk grade.mk doc signoff tools views eco grade
 GRADE_ROOT_GRADE := rtl design.json constraints flow
 GRADE_ROOT_RELEASE := tb model tests
 
-grade-root: grade-design eco-design
+grade-root: grade-design eco-design $(ECO_LAYOUT_DIR)/final.def
 	mkdir -p $(GRADE_ROOT)/build/eco $(GRADE_ROOT)/build/grade
 	cd $(GRADE_ROOT) && rm -rf $(GRADE_ROOT_SHARED) $(GRADE_ROOT_GRADE) $(GRADE_ROOT_RELEASE) scripts \
-	  build/eco/design build/grade/design build/cells
+	  build/eco/design build/eco/layout build/grade/design build/cells
 	$(foreach item,$(GRADE_ROOT_SHARED),ln -s $(CURDIR)/$(item) $(GRADE_ROOT)/$(item);)
 	cp -r scripts $(GRADE_ROOT)/scripts
 	$(foreach item,$(GRADE_ROOT_GRADE),ln -s $(abspath $(GRADE_DESIGN))/$(item) $(GRADE_ROOT)/$(item);)
 	$(foreach item,$(GRADE_ROOT_RELEASE),ln -s $(abspath $(ECO_DESIGN))/$(item) $(GRADE_ROOT)/$(item);)
 	ln -s $(abspath $(ECO_DESIGN)) $(GRADE_ROOT)/build/eco/design
+	ln -s $(abspath $(ECO_LAYOUT_DIR)) $(GRADE_ROOT)/build/eco/layout
 	ln -s $(abspath $(GRADE_DESIGN)) $(GRADE_ROOT)/build/grade/design
 	cp -a $(CELLS_DIR) $(GRADE_ROOT)/build/cells
 
