@@ -759,3 +759,148 @@ on ``clk``.
 ``derotated_phase`` is ``P[31:16]`` of the symbol, for the estimator's smoothing.
 The transport registers toward and from the estimator are inside
 ``pilot_estimator``.
+
+The 140 MHz grade
+-----------------
+
+Release 1.2 is a speed grade of release 1.1 for terminals that run higher
+symbol rates. It has release 1.1's function, pins, register map and outline,
+so the chip can take either grade without a floorplan change, and it runs
+``clk`` at 140 MHz (7.142 ns). Every other limit is the 115 MHz grade's: the
+port budgets in nanoseconds, the uncertainties and derates, the 2.7 ns cap on
+insertion delay, idle power, hold buffers, IR drop and the cell list.
+
+What stays exactly as it is
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the event table of *Cycle conventions* edge for edge: decision
+at ``t + 7``, seed at ``t + 15``, update at ``t + 22``, and each output 10
+cycles after symbol ``n + 8846`` is sampled. Latency stays at exactly 8,856
+cycles, one symbol per cycle, ``ID`` reads 0x43520002, and every reset and
+register write has the outcome that *Carrier recovery block: interface* gives.
+No stage is added anywhere. The grade's bench, model and model tests are
+release 1.1's, unchanged, and sign-off runs the bench at 7.142 ns.
+
+Its sources are release 1.1's with one patch, ``grade/speed_140.patch``,
+applied to a copy in ``build/grade/design``. The patch holds everything the
+grade changes: the period in the constraints and the design description, the
+SRAM clock lead and the spare cells in the layout scripts. It changes no RTL,
+for the reasons below.
+
+Period budget by path class
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 7.142 ns every core path loses 1.553 ns against 115 MHz. The budget of a
+register-to-register path is the period less 0.3 ns of uncertainty, the
+capture flop's setup (0.32 ns for ``sg13g2_sdfrbpq_1`` at the slow corner) and
+the launch flop's clock-to-output (about 0.37 ns), with 5% added to every
+delay, which leaves about 5.9 ns of logic and wire. The table gives each
+class's worst setup slack at the slow corner, from ``make worst-paths``:
+release 1.1's routed layout at 8.695 ns (run 12, with run 10's figures for
+the classes the ECO did not touch), the same layout timed at 7.142 ns (run
+14), and the grade's layout (run 15).
+
+====================================  ==========  ==========  ==========  ==============================
+class                                 1.1, 8.695  1.1, 7.142  grade       what bounds it
+====================================  ==========  ==========  ==========  ==============================
+SRAM read to capture registers        +1.858      +0.305      +0.553      macro access, SRAM clock lead
+read mux to the output derotator      +1.769      +0.216      +0.718      eight-way select, two levels
+correlator CORDIC                     +1.365      -0.188      +0.816      three iterations a cycle
+estimator CORDIC                      +1.496      -0.058      +0.927      three iterations a cycle
+frame timing                          +1.024      -0.529      +1.291      window start arithmetic
+correlator adder tree                 +2.512      +0.959      +1.250      tree levels per stage
+NCO phase accumulator                 +1.685      +0.123      +2.082      32-bit add, one cycle
+``in_*`` to the input port registers  +2.984      +1.429      +1.856      3.1 ns input budget
+output registers to ``out_*``         +2.874      +1.323      +1.436      4.3 ns output budget
+====================================  ==========  ==========  ==========  ==============================
+
+The register port's classes keep more than 6 ns, and the SRAM inputs more
+than 3.9 ns.
+
+Why no RTL changes
+~~~~~~~~~~~~~~~~~~
+
+Three classes fail when release 1.1's layout is timed at 7.142 ns. Each was
+traced to how its logic was built for 8.695 ns, not to its depth.
+
+* Frame timing, -0.529 ns from ``derotated_delay2`` to ``frame_count[15]``.
+  The frame counter's increment in release 1.1 came from the ECO, which copied
+  the new cones of a netlist synthesized for 8.695 ns. There it is a ripple
+  chain of seven NAND and NOR pairs behind the frame start, because synthesis had
+  time to spare and spent it on area. Synthesized for 7.142 ns the same RTL
+  gives a faster increment, and the class keeps +1.29 ns.
+* The correlator's CORDIC, -0.188 ns from ``g_iteration[2].x_stage`` to
+  ``g_iteration[5].y_stage``, and the estimator's, -0.058 ns. Three chained
+  iterations a cycle fit 7.142 ns once synthesis builds the adders for that
+  clock: the synthesis estimate of the whole block misses by 0.03 ns on this
+  class, and the routed grade keeps +0.82 ns. A version of the CORDIC
+  that computes both directions of the second and third iteration of each
+  stage at once, and picks one by the sign, was proved equal to release 1.1's
+  at the design's widths. It gained only 0.03 to 0.07 ns in synthesis of the
+  module alone, so it was not taken.
+
+Release 1.1's own netlist, laid out at 7.142 ns with the release's flow,
+reached +0.29 ns at global routing, but two routing cells at the south
+channel's mouth were over capacity (run 14). Resynthesis at 7.142 ns adds
+2,673 cells (6.4%) and about 21,000 um2, and the layout then routes with no
+overflow.
+
+SRAM read budget
+~~~~~~~~~~~~~~~~
+
+The macro's clock-to-``A_DOUT`` is 6.45 ns at the slow corner with the
+capture registers' load, 6.78 ns with the 5% late derate. With 0.3 ns of
+uncertainty and 0.32 ns of setup the read needs 7.40 ns, 0.26 ns more than a
+cycle, so the SRAM clock pins must be clocked at least that much ahead of the
+capture registers, after the early and late derates of the two trees. The tree
+gives the macros their own tree beside the buffer branch's gate (see *Clocks,
+gating and idle power*), and delay stages in front of every register region
+bring the registers' mean arrival to the SRAMs' mean arrival plus the lead.
+At 115 MHz the lead was 0.8 to 1.0 ns. The grade raises it to 1.0 to 1.2 ns,
+and the tree stage stops if the measured lead leaves that band. Run 15
+measured 1.101 to 1.103 ns at the slow corner (0.47 ns at the fast one),
+which is 0.78 ns between the late SRAM clock and the early capture clock, and
+the read keeps +0.553 ns. At the old lead it kept +0.363 ns (run 15, first
+layout).
+
+The lead moves every register 0.2 ns later, so the latest ``clk`` sink is
+2.40 ns against the 2.7 ns cap. It also takes 0.2 ns from the SRAM inputs'
+setup, which keep more than 3.9 ns, and adds 0.2 ns to their hold at the slow
+corner. Port budgets count from the registers' mean arrival, so the ports are
+not affected.
+
+Spare cells
+~~~~~~~~~~~
+
+A later change to frame timing or the correlator should be possible in metal
+alone, so the grade carries spare cells beside those units in the west zone.
+Their number, kinds and places are in the integration notes.
+
+Bench at 7.142 ns
+~~~~~~~~~~~~~~~~~
+
+At 8.695 ns the bench's ``reg_clk`` and its asynchronous events never share a
+time step with a ``clk`` edge. At 7.142 ns a ``reg_clk`` edge and a ``clk``
+edge fall in the same picosecond about every 44.6 us of simulated time, a few
+times in each run. A register port input or a reset that changes in such a
+step is taken by the ``clk`` side either before or after the change, as the
+simulator orders the two events, which is one of the two outcomes a real
+synchronizer can give. Every such signal enters ``clk`` through a synchronizer
+or as data held stable by the handshake, so the outcome moves a crossing by
+one ``clk`` cycle at most. The interface allows that (an access is
+acknowledged 6 to 8 ``reg_clk`` cycles after the request), and the bench's
+checks allow it too. The simulator orders the events the same way in every
+run, so each run repeats exactly. The comparison of the two grades below runs
+both in one simulation, so both see the same order.
+
+Verification of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade must equal release 1.1 at every output on every cycle. A bench of
+its own (``make grade-compare``) runs release 1.1's RTL and the grade's RTL
+side by side on the same stimulus at 8.695 ns and at 7.142 ns and compares
+every output from the first reset on, and it is seen to fail on a copy of the
+grade's RTL with one bit changed. Since no event moves, no difference is
+allowed from the first cycle. The equivalence checker proves the grade's
+synthesized and routed netlists equal to its RTL, and sign-off runs release
+1.1's bench, coverage and mutants on the grade's design.
