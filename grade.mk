@@ -117,3 +117,6 @@ endif
 
 grade-signoff: grade-design eco-design
 	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# release 1.1 against the grade, cycle by cycle
+include compare.mk
