@@ -55,7 +55,7 @@ help:
 	@echo "make unit-faults        each unit bench failing on its bad input (tests/faults or its own option)"
 	@echo "make ci                 every step of continuous integration (make -k -j 3 ci, as CI runs it, goes on past a failure)"
 	@echo "make signoff            from a clean checkout: synthesis to GDS, the views, the own checks, the hand-off set and the whole sign-off,"
-	@echo "                        for release 1.0 and then for the ECO of release 1.1 (the eco-* targets)"
+	@echo "                        for release 1.0, the ECO of release 1.1 (the eco-* targets) and the 140 MHz grade (the grade-* targets)"
 
 # content stamp
 # The stamp is rewritten only when the inputs' content or the given words
@@ -182,7 +182,7 @@ CI_UNIT_JOBS := 2
 # longest chains, the function checks and synthesis to the placed checks, start
 # at once.
 CI_STEPS := ci-docs ci-function ci-synth ci-place ci-layout-checks ci-equiv-fault ci-placed-equiv ci-early \
-  ci-placed-cells ci-unit ci-eco-model ci-eco-function ci-grade-function ci-model
+  ci-placed-cells ci-unit ci-eco-model ci-eco-function ci-grade-function ci-grade-compare ci-model
 
 .PHONY: ci-steps $(CI_STEPS)
 
@@ -196,7 +196,7 @@ ci-place: ci-synth
 ci-equiv-fault: ci-synth
 ci-placed-cells ci-placed-equiv ci-early ci-layout-checks: ci-place
 ci-eco-model ci-eco-function: eco-design
-ci-grade-function: grade-design
+ci-grade-function ci-grade-compare: grade-design
 
 # The release 1.1 and 1.2 steps copy the sources while other steps run, so
 # Python leaves no bytecode in them.
@@ -266,10 +266,17 @@ ci-grade-function:
 	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(CI_SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci_grade_function
 	$(ci_passed)
 
+# release 1.1's RTL against the grade's, cycle by cycle at both periods, and
+# the compare failing on the grade's copy with one bit changed
+ci-grade-compare:
+	$(MAKE) --no-print-directory grade-compare grade-compare-fault
+	$(ci_passed)
+
 # sign-off from the sources
 # The steps run in order, and the first that fails stops the target.
-# Release 1.0 first, then the ECO of release 1.1 on its database. The
-# hand-off step builds both sets.
+# Release 1.0 first, then the ECO of release 1.1 on its database, then the
+# 140 MHz grade, which keeps release 1.1's pins. The hand-off step builds all
+# three sets.
 signoff:
 	$(MAKE) --no-print-directory layout
 	$(MAKE) --no-print-directory views
@@ -279,8 +286,14 @@ signoff:
 	$(MAKE) --no-print-directory eco-equiv
 	$(MAKE) --no-print-directory eco-views
 	$(MAKE) --no-print-directory eco-own-checks
+	$(MAKE) --no-print-directory grade-layout
+	$(MAKE) --no-print-directory grade-equiv
+	$(MAKE) --no-print-directory grade-views
+	$(MAKE) --no-print-directory grade-own-checks
+	$(MAKE) --no-print-directory grade-compare
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory grade-signoff
 
 FORCE:
 
