@@ -3,9 +3,11 @@ Carrier recovery block: interface
 
 The block has a symbol input from timing recovery and the register port on the
 west edge, and the symbol output to the demapper on the east edge. Symbols move on
-``clk`` (115 MHz), and the register port on ``reg_clk`` (40 MHz), which is
-asynchronous to ``clk``. The arithmetic behind the outputs is in *Carrier
-recovery block: specification and plan*.
+``clk`` (115 MHz, or 140 MHz in the speed grade of release 1.2), and the
+register port on ``reg_clk`` (40 MHz), which is asynchronous to ``clk``. The
+arithmetic behind the outputs is in *Carrier recovery block: specification
+and plan*. Both grades behave the same at every port, cycle for cycle, and
+only the ``clk`` period differs.
 
 Ports
 -----
@@ -13,7 +15,7 @@ Ports
 ===================  ====  =====  ===========  =====  ==================================
 port                 dir   width  clock        edge   function
 ===================  ====  =====  ===========  =====  ==================================
-``clk``              in    1                   west   core clock, 8.695 ns
+``clk``              in    1                   west   core clock, 8.695 ns (7.142 ns)
 ``rst_n``            in    1      async        west   core reset, active low
 ``in_valid``         in    1      ``clk``      west   a symbol is on ``in_i``, ``in_q``
 ``in_i``             in    10     ``clk``      west   in-phase, two's complement
@@ -148,7 +150,8 @@ not listed read 0 and ignore writes.
 addr     name                access  reset                  function
 =======  ==================  ======  =====================  ==================================
 0x00     ``ID``              RO      0x43520002             block and version (0x43520001
-                                                            in release 1.0)
+                                                            in release 1.0); the same in
+                                                            both grades
 0x01     ``STATUS``          RO      0                      bit 0 locked, bit 1 output
                                                             running, bits 31:16 frame starts
                                                             since reset (wraps)
@@ -175,6 +178,10 @@ addr     name                access  reset                  function
 Reference bits at and above ``CORRELATOR_TERMS`` read 0 and ignore writes. At the
 40 terms of this design, ``HEADER_REF1`` holds bits 39:32 only (0x3F after reset)
 and ``HEADER_REF2`` reads 0.
+
+``ID`` names the function and its version, not the speed grade, since both
+grades behave alike at the ports. A chip that needs to know its grade takes it
+from its own identification.
 
 Where requests meet
 -------------------
