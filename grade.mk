@@ -25,12 +25,18 @@ $(GRADE_BUILD)/design.sha: $(ECO_DESIGN)/design.json FORCE
 	$(call stamp,$(GRADE_PATCH) $(ECO_DESIGN)/design.json $(wildcard $(ECO_DESIGN)/rtl/*.sv) \
 	  $(shell git ls-files $(GRADE_SOURCES) 2> /dev/null || find $(GRADE_SOURCES) -type f))
 
+# The patched copy is made beside the old one and only files whose content
+# changed are copied over, so that the layout stages, which follow the dates
+# of their scripts, rerun only where a script really changed.
 $(GRADE_DESIGN)/design.json: $(GRADE_BUILD)/design.sha
-	rm -rf $(GRADE_DESIGN)
-	mkdir -p $(GRADE_DESIGN)
-	cp -r $(ECO_DESIGN)/rtl $(ECO_DESIGN)/design.json $(GRADE_DESIGN)/
-	cp -r $(GRADE_SOURCES) $(GRADE_DESIGN)/
-	patch -p1 -s -d $(GRADE_DESIGN) < $(GRADE_PATCH)
+	rm -rf $(GRADE_BUILD)/patched
+	mkdir -p $(GRADE_BUILD)/patched $(GRADE_DESIGN)
+	cp -r $(ECO_DESIGN)/rtl $(ECO_DESIGN)/design.json $(GRADE_BUILD)/patched/
+	cp -r $(GRADE_SOURCES) $(GRADE_BUILD)/patched/
+	patch -p1 -s -d $(GRADE_BUILD)/patched < $(GRADE_PATCH)
+	rsync -r --checksum --delete $(GRADE_BUILD)/patched/ $(GRADE_DESIGN)/
+	rm -rf $(GRADE_BUILD)/patched
+	touch $@
 	@echo "grade: $(GRADE_PATCH) applied to a copy of release 1.1 in $(GRADE_DESIGN)"
 
 grade-design: $(GRADE_DESIGN)/design.json
