@@ -373,3 +373,159 @@ of 1,658 and 33,284 symbols, the reference sequence against its reset value, the
 largest sidelobe of the reference (12 of 40), the search's length, equal peaks,
 a search that closes on a peak, window edges, the order of state changes, frame
 events well ahead of the read side, and the magnitude's width.
+
+Review of the 140 MHz grade
+---------------------------
+
+Release 1.2 runs ``clk`` at 7.142 ns (plan, The 140 MHz grade). Before the
+work began, the grade's targets were checked against the worst paths of runs
+10 and 12, the SRAM Liberty and the sign-off rules (G1 to G5). Once the plan's
+section on the grade was written, a reviewer who had no part in it checked it
+against the requirements, the plan and the interface description, with the
+grade's first layouts and their reports (G6 to G13).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - outcome
+     - test or run
+   * - G1
+     - A slack list credited release 1.0's worst path (+1.365 ns) to the
+       estimator's CORDIC. It is the correlator's, which no path class
+       covered, and at 7.142 ns it falls to -0.19 ns, so a table by class
+       would not have shown the block's worst path.
+     - high
+     - A class for the correlator's CORDIC was added to the grade's worst
+       path report.
+     - ``make grade-worst-paths`` and run 14: the correlator's CORDIC at
+       -0.188 ns on release 1.1's layout. Passing
+   * - G2
+     - Adding a CORDIC stage would move the seed from ``t + 15`` to
+       ``t + 16``, so every output after the first seed would differ from
+       release 1.1's. A read-side stage would break the output edge on inputs
+       with gaps, and a grade-specific ``ID`` would fail the unchanged bench.
+     - high
+     - The event table is kept exactly. No stage is added, and ``ID`` stays
+       0x43520002. A change that moves an event is a change of the
+       specification.
+     - ``make grade-compare`` at both periods, and release 1.1's bench on the
+       grade. Passing
+   * - G3
+     - Setting the period by a bench option fails sign-off, which adds the
+       design description's first clock period to every run, and renaming the
+       runs breaks the faults' run names.
+     - high
+     - The grade's design description gives ``clk`` 7.142 ns, and the twelve
+       runs keep their names.
+     - Sign-off's bench on the grade: 16 of 16, 140.017 Msym/s. Passing
+   * - G4
+     - Spare gates listed as allowed constant outputs match no finding,
+       because that class covers the top's output ports only, so the
+       structure check fails.
+     - medium
+     - No such entry. Spare gates drive nothing.
+     - Sign-off's structure check on the grade's layout. Passing
+   * - G5
+     - Spare flops outside the chains fail the floorplan and scan checks,
+       which flag a scan flop in no chain, a scan enable not on ``scan_en`` or
+       a flop clocked by nothing, and they break full scan.
+     - medium
+     - Spare flops are stitched into the nearest ``clk`` chain, with their
+       scan enable on ``scan_en``, their clock from a spare leaf buffer and D
+       and reset tied.
+     - ``make check-floorplan`` and ``make check-scan`` on the grade.
+       Passing
+   * - G6
+     - The plan named spare cells, but the grade's patch held none, and the
+       plan gave no count, place or test for them.
+     - medium
+     - The patch adds a spare-cell stage to the layout flow. The plan and the
+       integration notes give their number, kinds and places, and why they
+       are carried.
+     - Run 15's spare report; the cell, scan, floorplan and equivalence
+       checks and sign-off's LVS on the grade's layout. Passing
+   * - G7
+     - The larger SRAM lead moves the registers' mean ``clk`` arrival about
+       0.2 ns later than release 1.1's (0.1 ns at the fast corner). A chip
+       balanced for release 1.1 that takes the grade unchanged loses about
+       0.1 ns of ``in_*`` hold at the fast corner and 0.2 ns of the
+       ``out_*`` budget at the slow one.
+     - medium
+     - The plan no longer says the ports are unaffected. The integration
+       notes give the grade's arrivals at each corner and ask the chip to
+       time its neighbours against the grade's own views, as it must at
+       140 MHz anyway.
+     - Documents; the grade's views and their check. Passing
+   * - G8
+     - The plan's figures came from a layout whose pins the placer had
+       chosen. With release 1.1's pins the figures moved (the SRAM read from
+       +0.553 to +0.384 ns), and the runs behind them had no record.
+     - medium
+     - The plan lists every part of the patch and gives the figures of the
+       final layout, and runs 14 to 16 have records. The lead's own gain was
+       measured on one placement: +0.282 ns at 0.9 ns of lead, +0.384 ns at
+       1.1 ns.
+     - Runs 14, 15 and 16. Passing
+   * - G9
+     - The shift mode's bounds on the crossings stayed at 8.695 ns, though
+       its constraints say they follow the functional mode's.
+     - low
+     - The patch sets them to 7.142 ns.
+     - Sign-off's sdc and slack checks in both modes. Passing
+   * - G10
+     - The plan said a coinciding edge lets the ``clk`` side take a changing
+       input before or after the change. Both sides sample with nonblocking
+       assignments, so at a rising ``reg_clk`` edge each takes the value from
+       before it. Only the bench's register master changes inputs at a
+       falling edge, which no ``clk`` register samples, and a crossing from
+       ``clk`` to ``reg_clk`` moves by a ``reg_clk`` cycle, not a ``clk``
+       cycle.
+     - low
+     - The plan's paragraph is rewritten. The bench's comment, which says the
+       edges never meet, is true only at 8.695 ns, and the plan says so.
+     - ``make grade-compare`` at 7.142 ns: 41 coinciding edges, three of them
+       moving a crossing level, with both grades equal. Passing
+   * - G11
+     - The grade's RTL equals release 1.1's, so comparing the two in
+       simulation cannot find a fault of the period, the constraints or the
+       layout.
+     - low
+     - The compare stays, since it is what holds any later RTL change of the
+       grade to release 1.1. The layout is held to the RTL by the
+       equivalence checker and by sign-off's equiv, rtl and gate-level
+       bench runs.
+     - ``make grade-equiv``; sign-off's equiv, rtl and gatesim on the grade.
+       Passing
+   * - G12
+     - The interface still gave ``clk`` only at 115 MHz, and ``ID`` reads the
+       same in both grades, so software cannot tell them apart by it.
+     - low
+     - The interface gives each grade's ``clk`` and says that ``ID`` names
+       the function, not the grade, which the chip knows from its own
+       identification.
+     - Documents only
+   * - G13
+     - The plan's logic budget (5.9 ns) left out the clock tree's OCV, its
+       two columns for release 1.1 mixed runs 10 and 12, and it credited the
+       lead with 0.2 ns of SRAM input hold at the slow corner, where hold
+       does not bind.
+     - low
+     - Budget given as about 5.8 ns less the tree's OCV (about 0.07 ns), both
+       columns from release 1.1's routed layout, and the lead's gain given at
+       the fast corner, where it adds about 0.09 ns of SRAM input hold.
+     - Runs 14 and 15. Passing
+
+The reviewer also checked and found sound: the event table and the 23-cycle
+frequency loop against the unchanged RTL, the register port at 7.142 ns (an
+access still takes six ``reg_clk`` cycles in simulation and at most eight),
+the one-cycle bounds on the crossings and reset inputs, the SRAM read budget
+from the Liberty (6.453 ns to ``A_DOUT``, 7.40 ns with derate, uncertainty
+and setup), the insertion delay against the 2.7 ns cap, 140.017 Msym/s and
+8,856 cycles in the bench's log, and the classes the table leaves out
+(clock-gate enables, reset recovery), none tighter than those listed. The
+reviewer did not check the idle power and IR drop, which run 16 measures, or
+the SRAM's fast view, which the kit gives at -55 C only.

@@ -771,7 +771,7 @@ port budgets in nanoseconds, the uncertainties and derates, the 2.7 ns cap on
 insertion delay, idle power, hold buffers, IR drop and the cell list.
 
 What stays exactly as it is
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The grade keeps the event table of *Cycle conventions* edge for edge: decision
 at ``t + 7``, seed at ``t + 15``, update at ``t + 22``, and each output 10
@@ -783,42 +783,45 @@ release 1.1's, unchanged, and sign-off runs the bench at 7.142 ns.
 
 Its sources are release 1.1's with one patch, ``grade/speed_140.patch``,
 applied to a copy in ``build/grade/design``. The patch holds everything the
-grade changes: the period in the constraints and the design description, the
-SRAM clock lead and the spare cells in the layout scripts. It changes no RTL,
+grade changes: the period in both modes' constraints and in the design
+description, the SRAM clock lead, the pins taken from release 1.1's routed
+layout, a buffer on each reset input, and the spare cells. It changes no RTL,
 for the reasons below.
 
 Period budget by path class
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 At 7.142 ns every core path loses 1.553 ns against 115 MHz. The budget of a
 register-to-register path is the period less 0.3 ns of uncertainty, the
 capture flop's setup (0.32 ns for ``sg13g2_sdfrbpq_1`` at the slow corner) and
 the launch flop's clock-to-output (about 0.37 ns), with 5% added to every
-delay, which leaves about 5.9 ns of logic and wire. The table gives each
-class's worst setup slack at the slow corner, from ``make worst-paths``:
-release 1.1's routed layout at 8.695 ns (run 12, with run 10's figures for
-the classes the ECO did not touch), the same layout timed at 7.142 ns (run
-14), and the grade's layout (run 15).
+delay, which leaves about 5.8 ns of logic and wire, less the clock tree's OCV
+on the part of the tree that launch and capture do not share (about 0.07 ns
+on the CORDIC paths). The table gives each class's worst setup slack at the
+slow corner, from ``make worst-paths``: release 1.1's routed layout timed at
+8.695 ns and at 7.142 ns (run 14), and the grade's final layout (run 15).
 
 ====================================  ==========  ==========  ==========  ==============================
 class                                 1.1, 8.695  1.1, 7.142  grade       what bounds it
 ====================================  ==========  ==========  ==========  ==============================
-SRAM read to capture registers        +1.858      +0.305      +0.553      macro access, SRAM clock lead
-read mux to the output derotator      +1.769      +0.216      +0.718      eight-way select, two levels
-correlator CORDIC                     +1.365      -0.188      +0.816      three iterations a cycle
-estimator CORDIC                      +1.496      -0.058      +0.927      three iterations a cycle
-frame timing                          +1.024      -0.529      +1.291      window start arithmetic
-correlator adder tree                 +2.512      +0.959      +1.250      tree levels per stage
-NCO phase accumulator                 +1.685      +0.123      +2.082      32-bit add, one cycle
-``in_*`` to the input port registers  +2.984      +1.429      +1.856      3.1 ns input budget
-output registers to ``out_*``         +2.874      +1.323      +1.436      4.3 ns output budget
+correlator CORDIC                     +1.365      -0.188      +0.492      three iterations a cycle
+SRAM read to capture registers        +1.858      +0.305      +0.566      macro access, SRAM clock lead
+estimator CORDIC                      +1.495      -0.058      +0.846      three iterations a cycle
+read mux to the output derotator      +1.769      +0.216      +0.950      eight-way select, two levels
+correlator adder tree                 +2.512      +0.959      +1.285      tree levels per stage
+frame timing                          +1.024      -0.529      +1.371      window start arithmetic
+NCO phase accumulator                 +1.676      +0.123      +2.023      32-bit add, one cycle
+``in_*`` to the input port registers  +2.982      +1.429      +1.671      3.1 ns input budget
+output registers to ``out_*``         +2.876      +1.323      +1.349      4.3 ns output budget
+SRAM address                          +5.281      +3.728      +2.229      address select per macro
 ====================================  ==========  ==========  ==========  ==============================
 
-The register port's classes keep more than 6 ns, and the SRAM inputs more
-than 3.9 ns.
+The register port's classes and the crossings keep more than 6 ns. Hold does
+not depend on the period: the tightest is the SRAM write data at the fast
+corner, +0.096 ns against release 1.1's +0.099 ns.
 
 Why no RTL changes
-~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^
 
 Three classes fail when release 1.1's layout is timed at 7.142 ns. Each was
 traced to how its logic was built for 8.695 ns, not to its depth.
@@ -826,81 +829,144 @@ traced to how its logic was built for 8.695 ns, not to its depth.
 * Frame timing, -0.529 ns from ``derotated_delay2`` to ``frame_count[15]``.
   The frame counter's increment in release 1.1 came from the ECO, which copied
   the new cones of a netlist synthesized for 8.695 ns. There it is a ripple
-  chain of seven NAND and NOR pairs behind the frame start, because synthesis had
-  time to spare and spent it on area. Synthesized for 7.142 ns the same RTL
-  gives a faster increment, and the class keeps +1.29 ns.
+  chain of seven NAND and NOR pairs behind the frame start, because synthesis
+  had time to spare and spent it on area. Synthesized for 7.142 ns the same
+  RTL gives a faster increment, and the class keeps +1.37 ns.
 * The correlator's CORDIC, -0.188 ns from ``g_iteration[2].x_stage`` to
   ``g_iteration[5].y_stage``, and the estimator's, -0.058 ns. Three chained
   iterations a cycle fit 7.142 ns once synthesis builds the adders for that
-  clock: the synthesis estimate of the whole block misses by 0.03 ns on this
-  class, and the routed grade keeps +0.82 ns. A version of the CORDIC
-  that computes both directions of the second and third iteration of each
-  stage at once, and picks one by the sign, was proved equal to release 1.1's
-  at the design's widths. It gained only 0.03 to 0.07 ns in synthesis of the
-  module alone, so it was not taken.
+  clock. The synthesis estimate of the whole block misses by 0.03 ns on the
+  correlator's CORDIC, and the routed grade keeps +0.49 ns there, which is the
+  block's worst path. A version of the CORDIC that computes both directions of
+  the second and third iteration of each stage at once, and picks one by the
+  sign, was proved equal to release 1.1's at widths 17, 18 and 32. It gained
+  only 0.03 to 0.07 ns in synthesis of the module alone, so it was not taken.
 
 Release 1.1's own netlist, laid out at 7.142 ns with the release's flow,
 reached +0.29 ns at global routing, but two routing cells at the south
 channel's mouth were over capacity (run 14). Resynthesis at 7.142 ns adds
-2,673 cells (6.4%) and about 21,000 um2, and the layout then routes with no
-overflow.
+2,673 cells (6.4%) and about 21,000 um2 of standard cells, and the layout then
+routes with no overflow. The utilization at the start is 53.6% against
+release 1.1's 52.9%, within the band of 53% +- 1%.
 
 SRAM read budget
-~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^
 
 The macro's clock-to-``A_DOUT`` is 6.45 ns at the slow corner with the
-capture registers' load, 6.78 ns with the 5% late derate. With 0.3 ns of
+capture registers' load, 6.77 ns with the 5% late derate. With 0.3 ns of
 uncertainty and 0.32 ns of setup the read needs 7.40 ns, 0.26 ns more than a
 cycle, so the SRAM clock pins must be clocked at least that much ahead of the
-capture registers, after the early and late derates of the two trees. The tree
-gives the macros their own tree beside the buffer branch's gate (see *Clocks,
+capture registers, after the early and late derates of the two trees. The
+macros have their own tree beside the buffer branch's gate (see *Clocks,
 gating and idle power*), and delay stages in front of every register region
 bring the registers' mean arrival to the SRAMs' mean arrival plus the lead.
-At 115 MHz the lead was 0.8 to 1.0 ns. The grade raises it to 1.0 to 1.2 ns,
-and the tree stage stops if the measured lead leaves that band. Run 15
-measured 1.101 to 1.103 ns at the slow corner (0.47 ns at the fast one),
-which is 0.78 ns between the late SRAM clock and the early capture clock, and
-the read keeps +0.553 ns. At the old lead it kept +0.363 ns (run 15, first
-layout).
 
-The lead moves every register 0.2 ns later, so the latest ``clk`` sink is
-2.40 ns against the 2.7 ns cap. It also takes 0.2 ns from the SRAM inputs'
-setup, which keep more than 3.9 ns, and adds 0.2 ns to their hold at the slow
-corner. Port budgets count from the registers' mean arrival, so the ports are
-not affected.
+At 115 MHz the lead is 0.8 to 1.0 ns. The grade raises it to 1.0 to 1.2 ns,
+and the tree stage stops if the lead it measures leaves that band. The final
+layout has 1.108 to 1.111 ns at the slow corner (0.47 ns at the fast one).
+After routing, with the late SRAM clock against the early capture clock, that
+is 0.79 ns, and the read keeps +0.566 ns. On one placement with release 1.1's
+pins, the read kept +0.282 ns with the old lead and +0.384 ns with the new
+one (run 15). How much of the lead survives routing varies by about 0.13 ns
+from one placement to another, because the SRAM tree's top net crosses the
+west zone to the macro columns.
+
+The lead moves every register about 0.2 ns later than in release 1.1: the
+latest ``clk`` sink is 2.41 ns against the 2.7 ns cap, and the registers' mean
+is 2.23 ns at the slow corner and 1.01 ns at the fast one. The block's port
+budgets count from that mean, so they hold inside the block, but the chip's
+clock balance does not carry over from release 1.1. The integration notes
+give the grade's arrivals, and the chip times its neighbours against the
+grade's own views, as it must at 140 MHz in any case. The lead also takes
+0.2 ns from the SRAM inputs' setup, which keep more than 2.2 ns, and adds
+about 0.09 ns to their hold at the fast corner, where hold binds.
 
 Spare cells
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 A later change to frame timing or the correlator should be possible in metal
-alone, so the grade carries spare cells beside those units in the west zone.
-Their number, kinds and places are in the integration notes.
+alone, which release 1.1's change was not: it needed 40 flops and about 350
+gates, and the leaves near frame timing had no free fanout (run 12). The grade
+therefore carries 570 spare cells over those two units in the west zone:
+
+=====================  ======
+cell                   number
+=====================  ======
+``sg13g2_sdfrbpq_1``   50
+``sg13g2_nand2_1``     100
+``sg13g2_nor2_1``      100
+``sg13g2_inv_1``       100
+``sg13g2_a21oi_1``     60
+``sg13g2_o21ai_1``     60
+``sg13g2_a22oi_1``     60
+``sg13g2_xor2_1``      20
+``sg13g2_xnor2_1``     20
+=====================  ======
+
+A stage after global placement cuts the area over the units' placed cells into
+tiles of 120 um and puts a cluster of spares at the centre of each tile that
+holds at least 40 of their cells, 43 clusters in the final layout. The gates
+are dealt to the clusters in turn, and the flops go two to a cluster, the
+pairs alternating between the ungated ``clk`` branch and the input branch
+behind ``u_input_gate``, as the two units' own flops do.
+
+Every input of a spare gate is tied, by tie cells that each cluster shares (at
+most eight inputs each, 200 in all), and its output drives nothing. A spare
+flop has D tied low, its reset tied high (inactive), its scan enable on
+``scan_en`` and its scan input and output in the nearest ``clk`` chain, which
+the scan stitching balances with the others. After the clock tree is built,
+each pair of spare flops moves to a spare leaf buffer of its own, a copy of the
+nearest leaf buffer of its region hung on that leaf's parent net, so that it
+stands at the leaves' depth. The 25 spare leaf buffers each drive two flops
+and have six of their eight loads free, 13 on ``clk`` and 12 on the input
+branch. The spare gates, the tie cells and the spare leaves are kept from
+every repair, and ``build/layout/reports/spare_cells.rpt`` lists where each
+stands, which chain each flop joined and what each leaf drives; the report
+stops the flow if a spare is missing.
+
+The spares, their ties and leaves take 9,451 um2, 0.26% of the core. They
+serve no function until a change connects them, which is the reason they are
+carried. The cell check, the scan check and sign-off's LVS see them like any
+other cell. A spare flop has no counterpart in the RTL. In functional mode its
+output reaches only the next flop's scan input, which ``scan_en`` at 0 leaves
+unused, so the equivalence checker takes it as an unpaired register.
 
 Bench at 7.142 ns
-~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^
 
-At 8.695 ns the bench's ``reg_clk`` and its asynchronous events never share a
-time step with a ``clk`` edge. At 7.142 ns a ``reg_clk`` edge and a ``clk``
-edge fall in the same picosecond about every 44.6 us of simulated time, a few
-times in each run. A register port input or a reset that changes in such a
-step is taken by the ``clk`` side either before or after the change, as the
-simulator orders the two events, which is one of the two outcomes a real
-synchronizer can give. Every such signal enters ``clk`` through a synchronizer
-or as data held stable by the handshake, so the outcome moves a crossing by
-one ``clk`` cycle at most. The interface allows that (an access is
-acknowledged 6 to 8 ``reg_clk`` cycles after the request), and the bench's
-checks allow it too. The simulator orders the events the same way in every
-run, so each run repeats exactly. The comparison of the two grades below runs
-both in one simulation, so both see the same order.
+The bench is release 1.1's, unchanged. Its comment that no event of its own
+shares a time step with a ``clk`` edge holds at 8.695 ns only. At 7.142 ns a
+``reg_clk`` edge and a ``clk`` edge fall in the same picosecond every 44.6 us
+of simulated time, alternately a rising and a falling ``reg_clk`` edge, a few
+times in each run. Nothing changes what the runs show:
+
+* At a rising ``reg_clk`` edge every register of both clocks samples with a
+  nonblocking assignment, so each takes the value from before the edge,
+  whatever order the simulator gives the two clocks.
+* At a falling ``reg_clk`` edge only the bench's register master changes the
+  ``reg_*`` inputs, which the block samples on the rising edge alone.
+* The bench changes a reset 1.0 to 24.0 ns after a ``reg_clk`` edge, so only a
+  change at one of the two ends can meet a ``clk`` edge, about one chance in
+  3,600 each. Such a release would leave the core in reset for one more or one
+  less ``clk`` cycle, and the bench's checks already allow for either, since
+  the reset synchronizer itself can take one cycle more.
+
+A crossing from ``reg_clk`` into the core can therefore move by one ``clk``
+cycle, and one from the core into the front end by one ``reg_clk`` cycle, as
+the interface allows (an access takes 6 to 8 ``reg_clk`` cycles). The runs
+repeat exactly, and the comparison of the two grades below runs both in one
+simulation, so both see the same order.
 
 Verification of the grade
-~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The grade must equal release 1.1 at every output on every cycle. A bench of
 its own (``make grade-compare``) runs release 1.1's RTL and the grade's RTL
 side by side on the same stimulus at 8.695 ns and at 7.142 ns and compares
 every output from the first reset on, and it is seen to fail on a copy of the
 grade's RTL with one bit changed. Since no event moves, no difference is
-allowed from the first cycle. The equivalence checker proves the grade's
-synthesized and routed netlists equal to its RTL, and sign-off runs release
-1.1's bench, coverage and mutants on the grade's design.
+allowed from the first cycle. While the grade's RTL equals release 1.1's, the
+compare guards it against a later change, and the layout is held to the RTL by
+the equivalence checker and by sign-off's equivalence, RTL and gate-level
+bench runs. Sign-off runs release 1.1's bench, coverage and mutants on the
+grade's design.
