@@ -37,3 +37,22 @@ carrier_recovery-eco,setup_slack_ns,1.02361
 carrier_recovery-eco,synth_cells,41747
 carrier_recovery-eco,timed_endpoints,25462
 carrier_recovery-eco,wire_length_um,2.20844e+06
+carrier_recovery_140,bench_busy_end_ns,218281
+carrier_recovery_140,bench_busy_start_ns,63942.3
+carrier_recovery_140,bench_idle_end_ns,118286
+carrier_recovery_140,bench_idle_start_ns,100002
+carrier_recovery_140,bench_latency_cycles,8856
+carrier_recovery_140,bench_msym_per_s,140.017
+carrier_recovery_140,cell_area_um2,802460
+carrier_recovery_140,core_area_um2,3.57958e+06
+carrier_recovery_140,die_area_um2,3.7532e+06
+carrier_recovery_140,excepted_endpoints,316
+carrier_recovery_140,exceptions,16
+carrier_recovery_140,hold_slack_ns,0.095875
+carrier_recovery_140,max_delays_ns,7.142
+carrier_recovery_140,period_ns,7.142
+carrier_recovery_140,power_mw,69.6097
+carrier_recovery_140,setup_slack_ns,0.491806
+carrier_recovery_140,synth_cells,44420
+carrier_recovery_140,timed_endpoints,25562
+carrier_recovery_140,wire_length_um,2.2849e+06
