@@ -4,7 +4,89 @@ Carrier recovery block: integration notes
 The block is delivered as a hard macro. ``make views`` builds its views from the
 routed layout into ``build/views``, and the figures below come from the views
 of run 10's layout. Release 1.1 changes frame timing's acquisition as an ECO
-on release 1.0's layout, and its differences for the chip are listed first.
+on release 1.0's layout, and release 1.2 is a 140 MHz grade of release 1.1.
+Their differences for the chip are listed first, the newest first.
+
+Release 1.2, the 140 MHz grade
+------------------------------
+
+Release 1.2 behaves like release 1.1 at every port on every cycle, with
+``clk`` at 7.142 ns. It keeps release 1.1's outline, its 144 signal pins shape
+for shape and in the same order (sign-off's frozen check against release
+1.1's routed database), and its supply straps, so the chip's floorplan,
+routing to the pins and power connection stay as they are. Its abstract LEF
+equals release 1.1's but for its header line and the antenna areas of the pins, which
+the chip's antenna check takes from the grade's LEF. What changes for the chip:
+
+* The functional timing views are at 7.142 ns, and every view is written
+  again from the grade's own layout (``grade/views`` in the repository,
+  ``make grade-handoff``). They were checked like release 1.1's, to
+  0.5 ps of optimism and 0.4 ps of pessimism in both modes at every corner.
+  With sign-off's drivers at the pins the slow views are up to 39 ps
+  optimistic (``reg_rdata[7]``, against 26 ps in release 1.1), which the chip
+  keeps as margin (Timing model limits).
+* The SRAMs are clocked about 1.1 ns ahead of the registers in place of
+  0.9 ns, so the registers' clock arrival is about 0.2 ns later than release
+  1.1's. The means at the registers, which the port budgets count from, are:
+
+  =====================  =================  =================
+  corner                 ``clk`` mean (ns)  release 1.1 (ns)
+  =====================  =================  =================
+  ``slow_1p08V_125C``    2.187              1.955
+  ``typ_1p20V_25C``      1.396              1.255
+  ``fast_1p32V_m40C``    0.953              0.861
+  =====================  =================  =================
+
+  The means are timed as sign-off times the port budgets, with the block's
+  own constraints, drivers and derates on each corner's extracted
+  parasitics. The ``reg_clk`` means are 0.402, 0.259 and 0.179 ns (release
+  1.1: 0.332, 0.209 and 0.140 ns), since the register port's tree is built
+  anew too.
+
+  A chip balanced for release 1.1 that takes the grade must bring the clock of
+  the neighbouring registers to these means, or time its neighbours against
+  the grade's views, as it must at 140 MHz in any case. The latest ``clk``
+  sink is 2.366 ns after the pin at the slow corner, within the 2.7 ns
+  cap.
+* The GDS, the routed netlist and the SPEF are the grade's, laid out anew from
+  release 1.1's RTL synthesized for 7.142 ns.
+* The scan chains on ``clk`` are 675 flops each (release 1.1: 663 to 690),
+  and chain 8 keeps its 124 flops. The 50 spare flops below are on them.
+* The block carries 570 spare cells for a later change in metal alone to
+  frame timing or the correlator, in 43 clusters over those units in the west
+  zone, within 810 um of the west edge and from 90 to 1,170 um above the south
+  edge in this placement:
+
+  =====================  ======  ====================================================
+  cell                   number  connection
+  =====================  ======  ====================================================
+  ``sg13g2_sdfrbpq_1``   50      D tied low, reset tied high, on the scan chains,
+                                 two to each spare leaf buffer
+  ``sg13g2_nand2_1``     100     inputs tied, output free
+  ``sg13g2_nor2_1``      100     inputs tied, output free
+  ``sg13g2_inv_1``       100     input tied, output free
+  ``sg13g2_a21oi_1``     60      inputs tied, output free
+  ``sg13g2_o21ai_1``     60      inputs tied, output free
+  ``sg13g2_a22oi_1``     60      inputs tied, output free
+  ``sg13g2_xor2_1``      20      inputs tied, output free
+  ``sg13g2_xnor2_1``     20      inputs tied, output free
+  =====================  ======  ====================================================
+
+  The 25 spare leaf buffers stand at the depth of the ``clk`` tree's leaves,
+  13 on the ungated branch and 12 behind the input branch's clock gate, and
+  each has six of its eight loads free. Their names begin with ``spare_``, and
+  ``build/layout/reports/spare_cells.rpt`` of the grade's layout lists each
+  with its place. The chip's LVS sees them as ordinary cells.
+* Power on sign-off's workload is 69.6 mW at the typical corner (release
+  1.1: 56.2 mW at 115 MHz), and with the input idle the standard cells take
+  11.7% of full load (``make check-idle-power``). The block's static IR drop
+  is 0.12% of the supply on its worst rail (release 1.1: 0.082%), which leaves
+  2.88% of the shared 3% to the chip.
+* ``ID`` reads 0x43520002, as in release 1.1. The chip knows which grade it
+  carries from its own identification.
+
+The resets, the port budgets in nanoseconds, the pin side of every port and
+the scan protocol are unchanged.
 
 Release 1.1
 -----------

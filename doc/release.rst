@@ -1,6 +1,84 @@
 Carrier recovery block: releases
 ================================
 
+Release 1.2
+-----------
+
+Release 1.2 is a speed grade of release 1.1 at 140 MHz (``clk`` at 7.142 ns),
+for terminals that run higher symbol rates. Its function, ports, register map,
+``ID``, latency and event timing are release 1.1's, cycle for cycle, and it
+keeps release 1.1's outline and pins, so the chip can take either grade
+without a floorplan change. The RTL is release 1.1's, synthesized again for
+the faster clock and laid out anew. The grade's patch, ``grade/speed_140.patch``,
+applied to a copy of release 1.1's sources, holds all that differs: the
+period in the constraints and the design description, an SRAM clock lead of
+1.1 ns in place of 0.9 ns, pins taken from release 1.1's routed layout, a
+buffer beside each reset pin, and 570 spare cells for a later change in metal
+alone (*Carrier recovery block: specification and plan*, The 140 MHz grade).
+Release 1.2 is commit RELEASE_COMMIT. Its configuration gave SIGNOFF PASS in
+run 16. RELEASE_RUN_SENTENCE
+
+Contents
+^^^^^^^^
+
+``make handoff`` builds release 1.2's set into ``build/grade/handoff`` beside
+those of releases 1.0 and 1.1, with the same files and a manifest of its own.
+The LEF and the six Liberty views are kept in ``grade/views``.
+*Carrier recovery block: integration notes*, Release 1.2, lists what changes
+for the chip: the views at 7.142 ns, the later clock arrival at the
+registers, the GDS, netlist and SPEF, the scan chains, the spare cells and
+the power.
+
+Figures
+^^^^^^^
+
+All figures are those of run 16, at the slow corner (1.08 V, 125 C) with 5%
+derates unless stated, beside release 1.1's of run 12.
+
+======================================  ==============================  ==============================
+figure                                  release 1.2, run 16             release 1.1, run 12
+======================================  ==============================  ==============================
+``clk`` period                          7.142 ns                        8.695 ns
+setup slack (TNS)                       +0.492 ns (0)                   +1.024 ns (0)
+hold slack, slow and fast corner        +0.333, +0.096 ns               +0.329, +0.099 ns
+worst slack at the symbol input         +1.671, +0.161 ns               +2.982, +0.189 ns
+worst slack at the demapper output      +1.349, +0.258 ns               +2.876, +0.242 ns
+worst slack at the register port        +13.826, +0.099 ns              +14.040, +0.107 ns
+SRAM read into the capture registers    +0.566 ns                       +1.858 ns
+port register skew                      0.126 ns                        0.084 ns
+latest ``clk`` sink                     2.366 ns                        2.119 ns
+idle power against full load (typical)  11.7%                           10.9%
+power on the workload (typical)         69.6 mW                         56.2 mW
+static IR drop, worst rail              0.119%                          0.082%
+hold buffers                            0.60% of cell area              0.67%
+spare cells                             570, with 200 ties, 25 leaves   none
+standard cells, synthesized and routed  44,420 and 53,325               41,747 and 48,550
+DRC markers, LVS                        0 markers, clean                0 markers, clean
+unlisted cells                          0                               0
+======================================  ==============================  ==============================
+
+The routed count includes the spare cells, their tie cells and spare leaf
+buffers. Throughput is 140.017 Msym/s sustained, every symbol leaves exactly
+8,856 cycles after it enters, and an estimator update acts 23 cycles after the
+last pilot of its block. The timing views agree with the block timed alone to
+0.5 ps in both modes at every corner.
+
+Known limitations
+^^^^^^^^^^^^^^^^^
+
+Release 1.1's limitations below hold for release 1.2 too. In addition:
+
+* The registers' mean ``clk`` arrival is about 0.2 ns later than release
+  1.1's, so a chip balanced for release 1.1 retimes its neighbours with the
+  grade's views.
+* The SRAM read's margin rests on the SRAM clock lead after routing, which
+  varied by about 0.13 ns between placements of the same netlist (run 15).
+* The spare cells cover frame timing and the correlator only. A change to
+  another unit finds no spare near it and needs new cells.
+* The bench's comment that no event of its own meets a ``clk`` edge holds at
+  8.695 ns only. At 7.142 ns such edges meet every 44.6 us, which changes
+  nothing the runs check (plan, The 140 MHz grade, Bench at 7.142 ns).
+
 Release 1.1
 -----------
 

@@ -5,7 +5,8 @@ One row for each run that reached a stage worth recording. Timing is at the slow
 corner (1.08 V, 125 C) with 5% derates and 300 ps setup uncertainty, in the
 functional view. Before the clock tree the clocks are ideal and the wires are
 estimated from placement, so hold figures there only show where the tree must
-help.
+help. Runs 14 to 16 time ``clk`` at 7.142 ns, the 140 MHz grade's period, and
+the others at 8.695 ns.
 
 .. list-table::
    :header-rows: 1
@@ -150,3 +151,33 @@ help.
      - 0
      - 48,282, 48,558
      - 760,197, 764,673
+   * - 14 release 1.1 at 7.142 ns
+     - release 1.1's layout; constraints of 4180869
+     - timing of the routed layout; its netlist laid out again to global route
+     - -0.529 (frame timing)
+     - not measured
+     - +0.099 (fast corner)
+     - 2 routing cells (its netlist laid out again)
+     - n/a
+     - 48,558
+     - 764,673
+   * - 15 grade layouts 1 to 5
+     - release 1.1's RTL at 7.142 ns; patches of 4180869 to 555e2b5
+     - routed and ECO; early sign-off checks
+     - +0.363 to +0.553; +0.492 (layout 5)
+     - 0
+     - +0.089 to +0.110; +0.096 (layout 5)
+     - 0
+     - 0 (router)
+     - 53,325 (layout 5)
+     - 802,460 (layout 5)
+   * - 16 whole sign-off of the 140 MHz grade
+     - build of 0d9d76f (layout of 555e2b5)
+     - SIGNOFF PASS (grade configuration)
+     - +0.492
+     - 0
+     - +0.096 (fast corner)
+     - 0
+     - 0
+     - 53,325
+     - 802,460

@@ -1,7 +1,8 @@
 # Carrier recovery block
 
 `carrier_recovery` is the pilot-aided carrier recovery of a DVB-S2X very-low-SNR
-demodulator, built for IHP SG13G2 with the yield-approved cell list at 115 MHz.
+demodulator, built for IHP SG13G2 with the yield-approved cell list at 115 MHz,
+and at 140 MHz in a speed grade.
 It takes one 10-bit complex symbol per cycle from timing recovery, removes the
 carrier frequency and phase offset, and hands every symbol to the demapper exactly
 8,856 cycles (six pilot periods) later with slot, pilot and header flags. A header
@@ -12,61 +13,62 @@ The block has a request/acknowledge register port on its own 40 MHz clock.
 
 ![routed layout](doc/layout.png)
 
-**Release 1.1.** Frame timing now acquires by a search and a confirmation. The
-first correlator peak opens a search of 40 symbols that keeps the largest peak
-as the candidate header, and the first frame starts only where the candidate's
-next header gives a peak within two symbols of its expected place (plan, Frame
-timing). At 3 dB with the default threshold, the model's and the bench's
-streams start no frame off a true header, where release 1.0 locked on partial
-headers and noise peaks. Lock comes one frame later than in release 1.0, and
-`ID` reads 0x43520002. The change was made as an ECO on release 1.0's routed
-database (a patch in `eco/`, and the ECO stages `flow/eco_*.tcl`): 466 cells
-added, 190 removed, one moved, and the outline, pins and clock tree kept.
-Release 1.1 is commit 239db15, and the commits after it change documents
-alone. Its ECO configuration gave SIGNOFF PASS in run 12. Run 13 rebuilt
-release 1.0 and release 1.1 from a clean clone of commit 1473459 beside the
-locked limits and gave SIGNOFF PASS for both with the release bars, with
-nothing open. Release 1.0's database rebuilt byte for byte. Commit 239db15
-differs from 1473459 by two model test files added to the patch, a make target
-for the picture and documents, none of which changes a built file. The picture
-is release 1.1's layout (`make eco-layout-picture`).
+**Release 1.2** is a 140 MHz speed grade of release 1.1, for terminals that
+run higher symbol rates. It has release 1.1's function, cycle for cycle, and
+its pins, register map and outline, so the chip can take either grade without
+a floorplan change, and it runs `clk` at 7.142 ns. Its RTL is release 1.1's,
+synthesized again for the faster clock and laid out anew. The grade's patch
+(`grade/speed_140.patch`, applied to a copy of release 1.1's sources) changes
+the period, clocks the SRAMs 1.1 ns ahead of the registers in place of 0.9 ns,
+takes the pins shape for shape from release 1.1's routed layout, buffers the
+reset inputs, and adds 570 spare cells beside frame timing and the correlator
+for a later change in metal alone (plan, The 140 MHz grade). Runs 14 to 16
+record how it was closed, and run 16 is its whole sign-off. The picture is
+release 1.2's layout (`make grade-layout-picture`).
 
-**Release 1.0** (commit 419a3fa, tag release-1.0) stays buildable beside it:
-`make layout` rebuilds its database, and its configuration gives SIGNOFF PASS
-(runs 10, 11 and 13).
+| target | limit | release 1.2, run 16 | release 1.1, run 12 | release 1.0, run 10 |
+|---|---|---|---|---|
+| core clock | 7.142 ns (1.2), 8.695 ns (1.1, 1.0) | 7.142 ns | 8.695 ns | 8.695 ns |
+| throughput | one symbol per cycle sustained | 140.017 Msym/s | 115.009 Msym/s | 115.009 Msym/s |
+| latency | exactly 8,856 cycles | 8,856 cycles | 8,856 cycles | 8,856 cycles |
+| frequency update after the last pilot | <= 28 cycles | 23 cycles (bench `loop`) | 23 cycles | asserted within 28 in every run |
+| setup, slow corner with 5% OCV | WNS >= 0 | +0.492 ns (TNS 0) | +1.024 ns (TNS 0) | +1.365 ns |
+| hold, slow and fast corners | >= 0 | +0.333 ns slow, +0.096 ns fast | +0.329 ns slow, +0.099 ns fast | +0.329, +0.097 ns |
+| symbol input, 3.1 ns budget | >= 0 | +1.671 ns setup, +0.161 ns hold | +2.982 ns setup, +0.189 ns hold | +2.984, +0.189 ns |
+| demapper output, 4.3 ns budget | >= 0 | +1.349 ns setup, +0.258 ns hold | +2.876 ns setup, +0.242 ns hold | +2.874, +0.242 ns |
+| register port in, 10 ns budget | >= 0 | +13.830 ns setup, +0.099 ns hold | +14.063 ns setup, +0.107 ns hold | +14.063, +0.107 ns |
+| register port out, 10 ns budget | >= 0 | +13.826 ns setup, +0.183 ns hold | +14.040 ns setup, +0.152 ns hold | +14.040, +0.152 ns |
+| port register skew | <= 0.5 ns beside macros | 0.126 ns | 0.084 ns (0.049 ns functional) | 0.086 ns |
+| outline | 1.6:1, 53% at the start, fixed at RTL freeze | release 1.1's, with its pins (frozen check); 53.6% at the start | 2,391.36 x 1,496.88 um core, die 3,753,195 um2 | same |
+| core clock insertion delay | <= 2.7 ns | 2.366 ns latest sink | 2.119 ns latest sink | 2.097 ns |
+| idle standard-cell power | <= 15% of full load | 11.7% (8.00 of 68.28 mW, typical) | 10.9% (6.03 of 55.08 mW, typical) | 10.8% (5.95 of 55.13 mW) |
+| hold buffers | < 8% of cell area | 0.60% (588 cells) | 0.67% (651 cells) | 0.62% (600 cells) |
+| static IR drop | <= 3% per rail | 0.119% | 0.082% | 0.083% |
+| DRC, LVS | clean | 0 markers, clean | 0 markers, clean | 0 markers, clean |
+| unlisted cells | 0 | 0 in every netlist and the routed database | 0 in every netlist and the routed database | 0 |
+| size | about 32,000 instances (early estimate) | 44,420 standard cells and 8 SRAMs synthesized, 53,325 and 8 routed | 41,747 and 8, 48,550 and 8 | 41,423 and 8, 48,274 and 8 |
 
-| target | limit | release 1.1, run 12 | release 1.0, run 10 |
-|---|---|---|---|
-| throughput | 115 Msym/s sustained | 115.009 Msym/s | 115.009 Msym/s |
-| latency | exactly 8,856 cycles | 8,856 cycles | 8,856 cycles |
-| frequency update after the last pilot | <= 28 cycles | 23 cycles (bench `loop`) | asserted within 28 in every run |
-| setup, slow corner with 5% OCV | WNS >= 0 at 8.695 ns | +1.024 ns (TNS 0) | +1.365 ns |
-| hold, slow and fast corners | >= 0 | +0.329 ns slow, +0.099 ns fast | +0.329, +0.097 ns |
-| symbol input, 3.1 ns budget | >= 0 | +2.982 ns setup, +0.189 ns hold | +2.984, +0.189 ns |
-| demapper output, 4.3 ns budget | >= 0 | +2.876 ns setup, +0.242 ns hold | +2.874, +0.242 ns |
-| register port in, 10 ns budget | >= 0 | +14.063 ns setup, +0.107 ns hold | +14.063, +0.107 ns |
-| register port out, 10 ns budget | >= 0 | +14.040 ns setup, +0.152 ns hold | +14.040, +0.152 ns |
-| port register skew | <= 0.5 ns beside macros | 0.084 ns (0.049 ns functional) | 0.086 ns |
-| outline | 1.6:1, 53% at the start, fixed at RTL freeze | unchanged: 2,391.36 x 1,496.88 um core, die 3,753,195 um2 | same |
-| core clock insertion delay | <= 2.7 ns | 2.119 ns latest sink | 2.097 ns |
-| idle standard-cell power | <= 15% of full load | 10.9% (6.03 of 55.08 mW, typical) | 10.8% (5.95 of 55.13 mW) |
-| hold buffers | < 8% of cell area | 0.67% (651 cells) | 0.62% (600 cells) |
-| static IR drop | <= 3% per rail | 0.082% | 0.083% |
-| DRC, LVS | clean | 0 markers, clean | 0 markers, clean |
-| unlisted cells | 0 | 0 in every netlist and the routed database | 0 |
-| ECO size | at most 1% of release 1.0's cells (482) | 466 added, 190 removed, 7 resized, 1 moved | n/a |
-| size | about 32,000 instances (early estimate) | 41,747 standard cells and 8 SRAMs synthesized, 48,550 and 8 routed | 41,423 and 8, 48,274 and 8 |
+Release 1.2's figures come from run 16's whole sign-off of the grade's
+configuration and `make grade-own-checks` on the same layout. Cell counts are
+of standard cells, with the eight SRAMs named beside them, and the routed
+count of release 1.2 includes its 570 spare cells, their 200 tie cells and 25
+spare leaf buffers.
 
-Release 1.1's figures come from run 12's sign-off of the ECO configuration and
-`make eco-own-checks` on the same layout (worst paths, clock tree, idle power,
-area), and run 13 gave the same. Cell counts are of standard cells, with the
-eight SRAMs named beside them: sign-off's `synth_cells` and `placed_cells`
-count standard cells alone, where the netlists' instance counts (41,431 and
-48,282 for release 1.0) include the SRAMs. Fill cells are not counted.
+**Release 1.1** (commit 239db15) changed frame timing's acquisition to a
+search and a confirmation, as an ECO on release 1.0's routed database (a patch
+in `eco/`, and the ECO stages `flow/eco_*.tcl`): 466 cells added, 190 removed,
+one moved, and the outline, pins and clock tree kept. Its ECO configuration
+gave SIGNOFF PASS in run 12, and run 13 rebuilt releases 1.0 and 1.1 from a
+clean clone of commit 1473459 and gave SIGNOFF PASS for both with the release
+bars.
 
-The RTL of release 1.0 was frozen at commit d17dbe2, with one fix since
-(commit 8453f02). Release 1.1's RTL is release 1.0's with `eco/acquisition.patch`
-applied. The outline and the locked limits are those of the freeze.
+**Release 1.0** (commit 419a3fa) stays buildable beside them: `make layout`
+rebuilds its database, and its configuration gives SIGNOFF PASS (runs 10, 11
+and 13). The RTL of release 1.0 was frozen at commit d17dbe2, with one fix
+since (commit 8453f02). Release 1.1's RTL is release 1.0's with
+`eco/acquisition.patch` applied, and release 1.2's RTL is release 1.1's. The
+outline and the locked limits are those of the freeze, and the 140 MHz
+grade's limits are the 115 MHz grade's with the faster clock.
 
 ## Hand-off set
 
@@ -93,16 +95,22 @@ netlist and the set's netlist. The LEF and Liberty views are also committed in
 from the ECO's layout into `build/eco/handoff` (`make eco-handoff` builds it
 alone). Its manifest names the ECO's stages, and its LEF and Liberty views are
 committed in `eco/views`. The LEF equals release 1.0's but for its header line.
-`doc/integration.rst` says how the chip uses the views and what changed in
-release 1.1, and `doc/release.rst` lists what each release contains.
+`make handoff` builds release 1.2's set too, from the grade's layout into
+`build/grade/handoff` (`make grade-handoff` builds it alone), with its
+functional views at 7.142 ns and its shift views, each checked to 2 ps in both
+modes at every corner. Its LEF and Liberty views are committed in
+`grade/views`. `doc/integration.rst` says how the chip uses the views and what
+changed in releases 1.1 and 1.2, and `doc/release.rst` lists what each release
+contains.
 
 ## What stays open
 
-Each item holds for both releases unless it names one.
+Each item holds for every release unless it names one.
 
 - The timing views hold for sharp edges at the block's pins. With sign-off's
-  drivers at the pins they are up to 26 ps optimistic at the slow corner
-  (`make check-views`, runs 10 and 12), which the integration notes ask the
+  drivers at the pins they are up to 26 ps optimistic at the slow corner in
+  releases 1.0 and 1.1 (`make check-views`, runs 10 and 12) and up to 39 ps in
+  release 1.2 (`reg_rdata[7]`, run 16), which the integration notes ask the
   chip to keep as margin. No view covers the capture cycle of test.
 - Release 1.0 only: at 3 dB a partial-header or noise peak just over the
   default threshold can lock frame timing up to 40 symbols early, for
@@ -119,8 +127,8 @@ Each item holds for both releases unless it names one.
   third and 2 not at all. The bound of one frame plus two symbols holds only
   when both headers give peaks.
 - Four mutants survive the mutants check (27 of 30 and 19 of 20 caught, above
-  the bars of 85% and 70%, in run 10 on release 1.0 and again on release 1.1,
-  where the slot buffer's mutant is drawn as 107). None is in the new logic,
+  the bars of 85% and 70%, in run 10 on release 1.0 and again on releases 1.1
+  and 1.2, where the slot buffer's mutant is drawn as 107). None is in the new logic,
   none can be told apart at the pins, and none changes what the interface
   defines there.
   - The acknowledge synchronizer's first stage is not cleared while the core is
@@ -156,8 +164,9 @@ Each item holds for both releases unless it names one.
 - DRC ran without the density rules and without fill, and LVS takes the SRAMs
   as the kit's black boxes. The integration notes (Fill and density, LVS) say
   what the chip's fill and LVS must do. The rtl check rests 489 of 18,632
-  compare points on random cycles in release 1.0 and 483 of 18,752 in release
-  1.1, most of them frame timing's window registers.
+  compare points on random cycles in release 1.0, 483 of 18,752 in release
+  1.1 and 491 of 18,752 in release 1.2, most of them frame timing's window
+  registers.
 - The RTL assertions are disabled while the core is in reset, and lint counts
   that as a synchronous use of `reset_n` beside its asynchronous one
   (SYNCASYNCNET). The whole-design lint waives that warning on the top's
@@ -165,9 +174,10 @@ Each item holds for both releases unless it names one.
   derotator accept it on their `reset_n`, so a real misuse of that net would
   pass their lint too.
 - The tightest class of paths is the register port's input hold, +0.107 ns at
-  the fast corner (`reg_wdata[16]`). Its setup has 14 ns to spare, so a later
-  ECO could give those inputs alone a larger hold margin. Release 1.1 leaves
-  them as they are.
+  the fast corner (`reg_wdata[16]`) in releases 1.0 and 1.1 and +0.099 ns in
+  release 1.2. Its setup has 14 ns to spare, so a later ECO could give those
+  inputs alone a larger hold margin. Releases 1.1 and 1.2 leave them as they
+  are.
 - Release 1.1's 40 new flops joined the nearest clock leaves with room, since
   the leaves near frame timing were at the fanout limit of 8. Some sit up to
   765 um from their leaf, and one of them is now the latest `clk` sink
@@ -183,6 +193,30 @@ Each item holds for both releases unless it names one.
   netlist stage's report.
 - Release 1.1's committed views in `eco/views` carry the header that the
   release's view targets write, which names `views/`.
+- Release 1.2 only: the SRAM read into the capture registers keeps +0.566 ns
+  at 7.142 ns, and its margin rests on how much of the SRAM clock lead survives
+  routing. On another placement of the same netlist the same lead left
+  +0.384 ns (run 15). A later relayout of the grade can move it by about
+  0.13 ns either way.
+- Release 1.2 only: the larger SRAM lead puts the registers' mean `clk`
+  arrival about 0.2 ns later than release 1.1's, so a chip balanced for
+  release 1.1 retimes its neighbours with the grade's views (integration
+  notes, Release 1.2).
+- Release 1.2 only: the spare cells cover frame timing and the correlator,
+  over the part of the west zone where placement put those units, and a
+  change to another unit finds no spare near it. They hang on 200 tie cells, some
+  of which serve one or two inputs, and some spare leaf buffers are
+  `sg13g2_buf_16` for two flops, since each copies its neighbouring leaf. The
+  spare flops widen the spread of the registers' arrivals at the tree stage
+  from 0.107 to 0.152 ns.
+- Release 1.2 only: the grade's RTL equals release 1.1's, so `make
+  grade-compare` cannot find a fault of the layout. The equivalence checker
+  and sign-off's equiv, rtl and gate-level bench runs hold the layout to the
+  RTL.
+- Release 1.2 only: the bench is release 1.1's, and its comment that its own
+  events never meet a `clk` edge holds at 8.695 ns only. At 7.142 ns they
+  meet every 44.6 us, which changes nothing the runs check (plan, The 140 MHz
+  grade, Bench at 7.142 ns).
 - In a clone without the locked limits beside it, `lock` reads N/A.
 
 ## Documents
@@ -213,13 +247,16 @@ project's sign-off. The test command, which CI runs on a clean clone, is
 It runs the model's tests, every unit bench, the sign-off checks of the design,
 bench, coverage and mutants, synthesis with the cell and equivalence checks, the
 layout through detailed placement with its floorplan, scan and layout checks and
-their bad inputs, and the early sign-off of the placed design. For release
-1.1 it also applies the patch, runs the patched model's tests, and runs the
-ECO configuration's lock, design and bench checks on the patched design. On a
-clean clone with an empty home folder it took 18.4 minutes on commit
-239db15, 2.8 of them in the release 1.1 steps, on a machine shared with a
-whole sign-off run, so the ECO configuration's function checks fit within
-CI's 20 minutes.
+their bad inputs, the early sign-off of the placed design, and the documents
+check of `doc/` and `runs/` (any docutils warning fails it) with its bad
+inputs. For release 1.1 it also applies the patch, runs the patched model's
+tests, and runs the ECO configuration's lock, design and bench checks. For
+release 1.2 it applies the grade's patch, runs the grade's configuration's
+lock, design and bench checks at 7.142 ns, and compares release 1.1's RTL with
+the grade's cycle by cycle at both periods, with its bad inputs. `.ci/run`
+runs the steps three at a time (`make -k -j 3 ci`), each naming the steps
+whose results it reads, with thread counts pinned to stay within 15 cores. On
+a clean clone with an empty home folder it took 6.8 minutes on commit 89c4810.
 
     make unit                    every unit bench against the model, logs in build/unit
     make unit-faults             each unit bench failing on its bad input
@@ -238,12 +275,19 @@ CI's 20 minutes.
     make eco-views, eco-own-checks, eco-handoff, eco-unit
                                  the release's own targets on release 1.1, in a root of links in build/eco/root
     signoff run signoff/carrier_recovery_eco.toml -j 8  the ECO's whole sign-off
-    make signoff                 all of the above for both releases from a clean checkout, in order
+    make grade-design            release 1.2's sources: the grade's patch applied to a copy of release 1.1's
+    make grade-synth, grade-layout, grade-equiv, grade-views, grade-update-views, grade-own-checks,
+      grade-worst-paths, grade-handoff, grade-unit, grade-layout-picture
+                                 the release's own targets on the grade, in a root of links in build/grade/root
+    make grade-compare           release 1.1's RTL and the grade's side by side, every output on every cycle,
+                                 at 8.695 and 7.142 ns (grade-compare-fault: on a copy with one bit changed)
+    signoff run signoff/carrier_recovery_140.toml -j 8  the grade's whole sign-off
+    make signoff                 all of the above for the three releases from a clean checkout, in order
 
-`make signoff SIGNOFF_FLAGS=--release` runs both sign-off configurations with
-their release bars, under which nothing may stay open. From a clean clone it
-took 44 minutes for release 1.0 alone in run 11, and 102 minutes for both
-releases in run 13.
+`make signoff SIGNOFF_FLAGS=--release` runs the three sign-off configurations
+with their release bars, under which nothing may stay open. From a clean clone
+it took 44 minutes for release 1.0 alone in run 11, and 102 minutes for
+releases 1.0 and 1.1 in run 13. RELEASE_RUN_README
 
 The ECO stages start from release 1.0's routed database as `make layout`
 rebuilds it. The netlist stage finds the registers whose next-state function
@@ -258,9 +302,10 @@ its database, and the thread count is pinned, so a rebuild repeats exactly.
 unit-faults` runs each on a bad input, either with the bench's own option that
 spoils its expected results or on one RTL file changed by a script in
 `tests/faults`, and requires the failure named there. CI leaves the bad inputs
-out, since they would take it past its 20 minutes. `make eco-unit` runs release
-1.1's unit benches, from the patch, in 3.5 minutes, and all 11 passed on
-commit 4461e7d. CI runs release 1.0's.
+out. `make eco-unit` runs release 1.1's unit benches, from the patch, in 3.5
+minutes, and all 11 passed on commit 4461e7d. `make grade-unit` runs them on
+the grade's sources, which change no RTL, and all 11 passed in 3.1 minutes on
+commit 84a1f88. CI runs release 1.0's.
 
 `make worst-paths` times the routed block as sign-off does, each corner in a
 session of its own, and writes the worst setup path at the slow corner and the
