@@ -290,6 +290,7 @@ signoff:
 	$(MAKE) --no-print-directory grade-equiv
 	$(MAKE) --no-print-directory grade-views
 	$(MAKE) --no-print-directory grade-own-checks
+	$(MAKE) --no-print-directory grade-check-floorplan
 	$(MAKE) --no-print-directory grade-compare
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory eco-signoff

@@ -14,7 +14,7 @@ GRADE_SIGNOFF_CONFIG := signoff/carrier_recovery_140.toml
 GRADE_CLASSES := grade/worst_paths_classes.tcl
 
 .PHONY: grade-design grade-root grade-synth grade-place grade-layout grade-equiv grade-unit grade-views \
-  grade-update-views grade-own-checks grade-worst-paths grade-layout-picture grade-handoff grade-signoff \
+  grade-update-views grade-own-checks grade-check-floorplan grade-worst-paths grade-layout-picture grade-handoff grade-signoff \
   grade-compare
 
 # patched sources
@@ -100,6 +100,11 @@ grade-update-views: grade-views
 
 grade-own-checks: grade-layout
 	$(GRADE_ROOT_MAKE) own-checks
+
+# The floorplan and scan targets, which CI holds release 1.0's placement to,
+# on the grade's placement with its spare cells.
+grade-check-floorplan: grade-layout
+	$(GRADE_ROOT_MAKE) check-floorplan
 
 grade-worst-paths: grade-layout
 	$(GRADE_ROOT_MAKE) worst-paths

@@ -872,8 +872,9 @@ from one placement to another, because the SRAM tree's top net crosses the
 west zone to the macro columns.
 
 The lead moves every register about 0.2 ns later than in release 1.1: the
-latest ``clk`` sink is 2.41 ns against the 2.7 ns cap, and the registers' mean
-is 2.23 ns at the slow corner and 1.01 ns at the fast one. The block's port
+latest ``clk`` sink is 2.37 ns against the 2.7 ns cap, and the registers' mean
+is 2.19 ns at the slow corner and 0.95 ns at the fast one, against release
+1.1's 1.96 and 0.86 ns (run 16, as sign-off times the ports). The block's port
 budgets count from that mean, so they hold inside the block, but the chip's
 clock balance does not carry over from release 1.1. The integration notes
 give the grade's arrivals, and the chip times its neighbours against the

@@ -79,7 +79,9 @@ The equivalence checker proved the grade's synthesized netlist and its routed
 netlist equal to its RTL (EQUIVALENT, exit 0, with ``scan_en`` at 0). It
 matches registers freely, so the spare flops need no partner in the RTL. ``make grade-compare`` passed at
 both periods and its two bad inputs failed it, and ``make grade-unit`` passed
-all 11 unit benches. ``make grade-handoff`` built the set in
+all 11 unit benches. The floorplan and scan check that CI holds release 1.0's
+placement to passed unchanged on the grade's (``make grade-check-floorplan``:
+start 53.6%, placed 54.9%, chains of 675 flops and 124). ``make grade-handoff`` built the set in
 ``build/grade/handoff`` after the views check, and the cell check found no
 unlisted cell in the routed database (177,641 instances with fill), the routed
 netlist and the set's netlist (53,333 instances each).

@@ -2,10 +2,10 @@
 
 `carrier_recovery` is the pilot-aided carrier recovery of a DVB-S2X very-low-SNR
 demodulator, built for IHP SG13G2 with the yield-approved cell list at 115 MHz,
-and at 140 MHz in a speed grade.
-It takes one 10-bit complex symbol per cycle from timing recovery, removes the
-carrier frequency and phase offset, and hands every symbol to the demapper exactly
-8,856 cycles (six pilot periods) later with slot, pilot and header flags. A header
+and at 140 MHz in a speed grade. It takes one 10-bit complex symbol per cycle
+from timing recovery, removes the carrier frequency and phase offset, and hands
+every symbol to the demapper exactly 8,856 cycles (six pilot periods) later
+with slot, pilot and header flags. A header
 correlator seeds the NCO, a nine-lag Luise-Reggiannini estimator on the pilot
 blocks closes the frequency loop within 28 cycles, and the output phase is
 interpolated between pilot blocks while the symbols wait in eight 512x64 SRAMs.
@@ -277,7 +277,7 @@ a clean clone with an empty home folder it took 6.8 minutes on commit 89c4810.
     signoff run signoff/carrier_recovery_eco.toml -j 8  the ECO's whole sign-off
     make grade-design            release 1.2's sources: the grade's patch applied to a copy of release 1.1's
     make grade-synth, grade-layout, grade-equiv, grade-views, grade-update-views, grade-own-checks,
-      grade-worst-paths, grade-handoff, grade-unit, grade-layout-picture
+      grade-check-floorplan, grade-worst-paths, grade-handoff, grade-unit, grade-layout-picture
                                  the release's own targets on the grade, in a root of links in build/grade/root
     make grade-compare           release 1.1's RTL and the grade's side by side, every output on every cycle,
                                  at 8.695 and 7.142 ns (grade-compare-fault: on a copy with one bit changed)
