@@ -15,8 +15,9 @@ Release 1.2 behaves like release 1.1 at every port on every cycle, with
 for shape and in the same order (sign-off's frozen check against release
 1.1's routed database), and its supply straps, so the chip's floorplan,
 routing to the pins and power connection stay as they are. Its abstract LEF
-equals release 1.1's but for its header line and the antenna areas of the pins, which
-the chip's antenna check takes from the grade's LEF. What changes for the chip:
+equals release 1.1's but for its header line and the antenna areas of the
+pins, which the chip's antenna check takes from the grade's LEF. What changes
+for the chip:
 
 * The functional timing views are at 7.142 ns, and every view is written
   again from the grade's own layout (``grade/views`` in the repository,
