@@ -15,8 +15,11 @@ period in the constraints and the design description, an SRAM clock lead of
 1.1 ns in place of 0.9 ns, pins taken from release 1.1's routed layout, a
 buffer beside each reset pin, and 570 spare cells for a later change in metal
 alone (*Carrier recovery block: specification and plan*, The 140 MHz grade).
-Release 1.2 is commit RELEASE_COMMIT. Its configuration gave SIGNOFF PASS in
-run 16. RELEASE_RUN_SENTENCE
+Release 1.2 is commit 0d9d76f, and the commits after it change documents and
+add one make target for a check, none of which changes a built file. Its
+configuration gave SIGNOFF PASS in run 16. Run 17 rebuilt the three releases
+from a clean clone of commit 0d9d76f beside the locked limits and gave SIGNOFF
+PASS for all three with the release bars, with nothing open, in 157 minutes.
 
 Contents
 ^^^^^^^^

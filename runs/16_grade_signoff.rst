@@ -95,5 +95,6 @@ pins the slow views are up to 39 ps optimistic, at ``reg_rdata[7]``, against
 What was not run
 ----------------
 
-The whole sign-off was run in the working tree, not from a clean clone. DRC
-ran without the density rules and without fill, as for releases 1.0 and 1.1.
+The whole sign-off was run in the working tree, not from a clean clone; run 17
+repeated it from one with the release bars. DRC ran without the density rules
+and without fill, as for releases 1.0 and 1.1.

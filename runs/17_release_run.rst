@@ -25,10 +25,26 @@ to its RTL (EQUIVALENT, exit 0).
 Sign-off
 --------
 
-RUN17_SIGNOFF
+The whole run took 157 minutes (9,416 s) and ended with exit status 0. Each
+of the three configurations gave SIGNOFF PASS with the release bars: release
+1.0's with 32 checks passed (frozen and levels not applicable), release 1.1's
+ECO configuration with 33 and release 1.2's with 33 (levels not applicable),
+and each record check found its 21 figures within 2% of ``runs/signoff.csv``.
+Under the release bars the DRC step leaves out the kit's extra rules for a
+block of this size, which runs 10, 12 and 16 ran on the same GDS without a
+marker. The last lines of release 1.2's sign-off in the make run:
 
-While the make run went on with release 1.1's sign-off, release 1.2's
-configuration was also run by hand on the same build with the same bars
+.. code-block:: text
+
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 364 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS carrier_recovery_140: 33 passed; not applicable: levels
+   release run exit 0 in 9416 s
+
+While the make run went on with the own checks and release 1.1's sign-off,
+release 1.2's configuration was also run by hand on the same build with the
+same bars
 (``signoff run signoff/carrier_recovery_140.toml -j 6 --release --out
 build/signoff/grade_release``), as an early result. It gave SIGNOFF PASS with
 33 checks passed in 28 minutes. Under the release bars the DRC step leaves out

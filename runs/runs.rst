@@ -181,3 +181,13 @@ the others at 8.695 ns.
      - 0
      - 53,325
      - 802,460
+   * - 17 release run of the three releases, clean clone
+     - tree of 0d9d76f
+     - SIGNOFF PASS for the three configurations with the release bars
+     - +1.365 (1.0), +1.024 (1.1), +0.492 (1.2)
+     - 0
+     - +0.097, +0.099, +0.096 (fast corner)
+     - 0
+     - 0
+     - 48,282, 48,558, 53,325
+     - 760,197, 764,673, 802,460

@@ -22,9 +22,14 @@ synthesized again for the faster clock and laid out anew. The grade's patch
 the period, clocks the SRAMs 1.1 ns ahead of the registers in place of 0.9 ns,
 takes the pins shape for shape from release 1.1's routed layout, buffers the
 reset inputs, and adds 570 spare cells beside frame timing and the correlator
-for a later change in metal alone (plan, The 140 MHz grade). Runs 14 to 16
-record how it was closed, and run 16 is its whole sign-off. The picture is
-release 1.2's layout (`make grade-layout-picture`).
+for a later change in metal alone (plan, The 140 MHz grade). Release 1.2 is
+commit 0d9d76f, and the commits after it change documents and add one make
+target for a check, none of which changes a built file. Runs 14 to 16 record
+how it was closed, and run 16 is its whole sign-off, SIGNOFF PASS. Run 17
+rebuilt releases 1.0, 1.1 and 1.2 from a clean clone of commit 0d9d76f beside
+the locked limits and gave SIGNOFF PASS for all three with the release bars,
+with nothing open and every database equal to the working build's. The
+picture is release 1.2's layout (`make grade-layout-picture`).
 
 | target | limit | release 1.2, run 16 | release 1.1, run 12 | release 1.0, run 10 |
 |---|---|---|---|---|
@@ -287,7 +292,7 @@ a clean clone with an empty home folder it took 6.8 minutes on commit 89c4810.
 `make signoff SIGNOFF_FLAGS=--release` runs the three sign-off configurations
 with their release bars, under which nothing may stay open. From a clean clone
 it took 44 minutes for release 1.0 alone in run 11, and 102 minutes for
-releases 1.0 and 1.1 in run 13. RELEASE_RUN_README
+releases 1.0 and 1.1 in run 13. It took 157 minutes for the three releases in run 17.
 
 The ECO stages start from release 1.0's routed database as `make layout`
 rebuilds it. The netlist stage finds the registers whose next-state function
