@@ -65,11 +65,11 @@ in `eco/`, and the ECO stages `flow/eco_*.tcl`): 466 cells added, 190 removed,
 one moved, and the outline, pins and clock tree kept. Its ECO configuration
 gave SIGNOFF PASS in run 12, and run 13 rebuilt releases 1.0 and 1.1 from a
 clean clone of commit 1473459 and gave SIGNOFF PASS for both with the release
-bars.
+bars, as run 17 did again.
 
 **Release 1.0** (commit 419a3fa) stays buildable beside them: `make layout`
-rebuilds its database, and its configuration gives SIGNOFF PASS (runs 10, 11
-and 13). The RTL of release 1.0 was frozen at commit d17dbe2, with one fix
+rebuilds its database, and its configuration gives SIGNOFF PASS (runs 10, 11,
+13 and 17). The RTL of release 1.0 was frozen at commit d17dbe2, with one fix
 since (commit 8453f02). Release 1.1's RTL is release 1.0's with
 `eco/acquisition.patch` applied, and release 1.2's RTL is release 1.1's. The
 outline and the locked limits are those of the freeze, and the 140 MHz
