@@ -261,7 +261,7 @@ lock, design and bench checks at 7.142 ns, and compares release 1.1's RTL with
 the grade's cycle by cycle at both periods, with its bad inputs. `.ci/run`
 runs the steps three at a time (`make -k -j 3 ci`), each naming the steps
 whose results it reads, with thread counts pinned to stay within 15 cores. On
-a clean clone with an empty home folder it took 6.8 minutes on commit 89c4810.
+a clean clone with an empty home folder it took 7.2 minutes on commit 3b91e0b.
 
     make unit                    every unit bench against the model, logs in build/unit
     make unit-faults             each unit bench failing on its bad input
