@@ -303,3 +303,6 @@ include eco.mk
 
 # release 1.2, the 140 MHz grade
 include grade.mk
+
+# release 1.3, the largest peak in a header window, a metal-only ECO on release 1.2
+include metal.mk

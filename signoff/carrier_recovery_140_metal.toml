@@ -1,0 +1,174 @@
+include = "signoff/carrier_recovery_140.limits.toml"
+name = "carrier_recovery_140-metal"
+design = "build/metal/design/design.json"
+
+# Release 1.3: the largest peak in a header window, as a metal-only ECO on
+# release 1.2's routed database. Its sources are release 1.2's with the ECO's
+# patch, in build/metal/design. The synthesized netlist is that of the patched
+# RTL, which the equivalence check compares with the ECO's netlist.
+[files]
+synth = "build/metal/synth/carrier_recovery.v"
+def = "build/metal/layout/final.def"
+gds = "build/metal/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["build/metal/design/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/metal/design/constraints/shift.sdc"]
+
+# Scan inputs carry nothing in the functional mode, and the constraints give
+# them the budgets of the functional inputs on their chain's clock.
+[[timing.port]]
+name = ["scan_in[8]"]
+modes = ["func"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 3.1]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# A metal-only change: every cell of release 1.2's routed database, fill and
+# spares included, stays where it is, and only the metal and via layers change.
+# The new logic is release 1.2's spare cells, rewired.
+[frozen]
+start = "build/grade/root/build/layout/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "release 1.3 is a metal-only change on release 1.2's routed database, with its pins, outline and clock tree"
+
+# release 1.3's hand-off views, committed beside the ones make metal-views builds
+[[rebuilt]]
+committed = "eco/largest_peak/views/carrier_recovery.lef"
+built = "build/metal/root/build/views/carrier_recovery.lef"
+
+[[rebuilt]]
+committed = "eco/largest_peak/views/carrier_recovery_func_slow_1p08V_125C.lib"
+built = "build/metal/root/build/views/carrier_recovery_func_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "eco/largest_peak/views/carrier_recovery_func_typ_1p20V_25C.lib"
+built = "build/metal/root/build/views/carrier_recovery_func_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "eco/largest_peak/views/carrier_recovery_func_fast_1p32V_m40C.lib"
+built = "build/metal/root/build/views/carrier_recovery_func_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "eco/largest_peak/views/carrier_recovery_shift_slow_1p08V_125C.lib"
+built = "build/metal/root/build/views/carrier_recovery_shift_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "eco/largest_peak/views/carrier_recovery_shift_typ_1p20V_25C.lib"
+built = "build/metal/root/build/views/carrier_recovery_shift_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "eco/largest_peak/views/carrier_recovery_shift_fast_1p32V_m40C.lib"
+built = "build/metal/root/build/views/carrier_recovery_shift_fast_1p32V_m40C.lib"
+
+# scan chains and their ports are stitched by the layout flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained after the floorplan and the first global placement"
+
+[power]
+workload = "test=workload"
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
+
+# clock-domain crossings, all inside the register port
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through the two-stage reset synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset_sync.first_stage", "u_reg_reset_sync.second_stage"]
+modes = ["func"]
+reason = "register port reset pin, asserted asynchronously and released through the two-stage reset synchronizer on reg_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_register_port.core_active"]
+reason = "core-in-reset level into the front end; its synchronizer clears the acknowledge synchronizer and holds reg_ack low while the core is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request"]
+reason = "request level from the front end into the core, a four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.acknowledge"]
+gated_by = ["u_register_port.u_core_running_sync.second_stage"]
+reason = "acknowledge level from the core into the front end, cleared while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.capture_write", "u_register_port.capture_address", "u_register_port.capture_data"]
+to = ["u_register_port.core_write", "u_register_port.core_address", "u_register_port.core_data"]
+reason = "held by the handshake from the request until the acknowledge is seen low, taken on the synchronized request's rising edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.read_data"]
+to = ["u_register_port.reg_rdata"]
+reason = "held by the core while its acknowledge is high, taken when the synchronized acknowledge completes the access"
+
+# bench checks of the second review of the plan, on release 1.3's design
+[[fault]]
+patch = "eco/largest_peak/faults/false_peak_retimes.patch"
+fails = "bench:run/test=false_peaks"
+
+[[fault]]
+patch = "eco/largest_peak/faults/estimator_sums_gated.patch"
+fails = "bench:run/test=idle_strobes"
+
+[[fault]]
+patch = "eco/largest_peak/faults/phase_event_gate.patch"
+fails = "bench:run/test=idle_strobes"
+
+[[fault]]
+patch = "eco/largest_peak/faults/frame_event_gate.patch"
+fails = "bench:run/test=idle_strobes"
+
+[[fault]]
+patch = "eco/largest_peak/faults/ack_async_reset.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "eco/largest_peak/faults/request_served_again.patch"
+fails = "bench:run/test=ack_reset"
+
+[[fault]]
+patch = "eco/largest_peak/faults/smoothing_residual.patch"
+fails = "bench:run/test=loop"
+
+[[fault]]
+patch = "eco/largest_peak/faults/lag_sums_kept.patch"
+fails = "bench:run/test=loop"
+
+# bench checks of release 1.1's acquisition change, on release 1.3's design
+[[fault]]
+patch = "eco/largest_peak/faults/search_keeps_first_peak.patch"
+fails = "bench:run/test=acquisition"
+
+[[fault]]
+patch = "eco/largest_peak/faults/unconfirmed_lock.patch"
+fails = "bench:run/test=acquisition"
+
+# bench check of release 1.3's window rule
+[[fault]]
+patch = "eco/largest_peak/faults/window_keeps_first_peak.patch"
+fails = "bench:run/test=largest_peak"
