@@ -82,6 +82,7 @@ metal-signoff: metal-design
 
 # layout stages of the ECO
 METAL_PATCH_CHANGES := $(METAL_NETLIST_DIR)/changes.txt
+METAL_SDC := $(METAL_DESIGN)/constraints/func.sdc
 include metal_layout.mk
 
 # the ECO's routed netlist against the patched RTL and its synthesis

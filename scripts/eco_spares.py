@@ -106,6 +106,7 @@ Move = collections.namedtuple('Move', 'instance pin net line')
 
 def read_patch(path):
     gates, registers, moves = [], [], []
+    weights = {}
     for number, raw in enumerate(Path(path).read_text().splitlines(), 1):
         line = raw.split('#', 1)[0].split()
         where = f'{path}:{number}'
@@ -113,6 +114,10 @@ def read_patch(path):
             continue
         if line[0] == 'gate' and len(line) >= 5 and line[2] == '=':
             pins = dict(item.split('=', 1) for item in line[4:])
+            weight = pins.pop('weight', '1')
+            if not weight.isdigit() or int(weight) < 1:
+                raise PatchError(f'{where}: weight must be a whole number from 1')
+            weights[line[1]] = int(weight)
             gates.append(Gate(line[1], line[3], pins, where))
         elif line[0] == 'register' and len(line) == 6 and line[2] == '=':
             fields = dict(item.split('=', 1) for item in line[4:])
@@ -123,7 +128,7 @@ def read_patch(path):
             moves.append(Move(line[1], line[2], line[3], where))
         else:
             raise PatchError(f'{where}: cannot read "{raw.strip()}"')
-    return gates, registers, moves
+    return gates, registers, moves, weights
 
 
 # spares
@@ -176,7 +181,7 @@ def distance(a, b):
 def build(args):
     netlist = Netlist(args.netlist)
     places = read_placement(args.def_file)
-    gates, registers, moves = read_patch(args.patch)
+    gates, registers, moves, weights = read_patch(args.patch)
 
     # @D:FLOP names the net on a flop's D pin in the release
     def resolve(net, where):
@@ -303,13 +308,15 @@ def build(args):
         for net in nets:
             members[net].add(item)
 
+    # A gate's weight scales its output net, so that gates on tight paths
+    # stand close to their loads.
     def net_cost(net):
         points = fixed[net] + [places[taken[item]] for item in members[net]]
         if len(points) < 2:
             return 0
         xs = [point[0] for point in points]
         ys = [point[1] for point in points]
-        return max(xs) - min(xs) + max(ys) - min(ys)
+        return (max(xs) - min(xs) + max(ys) - min(ys)) * weights.get(net, 1)
 
     def item_cost(*items):
         return sum(net_cost(net) for net in set().union(*(item_nets[item] for item in items)))
@@ -348,9 +355,17 @@ def build(args):
         if not improved:
             break
 
-    for (net, pin), names in choices.items():
+    added = collections.Counter()
+    for gate in gates:
+        for pin, net in gate.pins.items():
+            if (gate.net, pin) not in choices:
+                added[net] += 1
+    for (net, pin), names in sorted(choices.items()):
         spare = places[taken[net]]
-        gate_by_net[net].pins[pin] = min(names, key=lambda name: distance(places[netlist.driver[name][0]], spare))
+        room = [name for name in names if len(netlist.loads[name]) + added[name] < args.max_fanout] or names
+        choice = min(room, key=lambda name: distance(places[netlist.driver[name][0]], spare))
+        gate_by_net[net].pins[pin] = choice
+        added[choice] += 1
 
     # register outputs are the spare flops' Q nets, which stay on their scan chains
     rename = {register.net: netlist.instances[taken[register.net]][1]['Q'] for register in registers}
@@ -365,13 +380,21 @@ def build(args):
     unit = lambda name: name.split('.', 1)[0]
     changes = []
     changed = set()
+    # The nearest reset net of the unit that has a load to spare.
+    reset_loads = collections.Counter()
     for register in registers:
         spare = taken[register.net]
         same_unit = [name for name, (master, pins) in netlist.instances.items()
                      if unit(name) == unit(register.like) and 'sdfrbpq' in master and pins.get('RESET_B')]
-        nearest = min(same_unit, key=lambda name: distance(places[name], places[spare]))
+        for name in sorted(same_unit, key=lambda name: distance(places[name], places[spare])):
+            net = netlist.instances[name][1]['RESET_B']
+            if len(netlist.loads[net]) + reset_loads[net] < args.max_fanout:
+                break
+        else:
+            raise PatchError(f'{register.line}: no reset net of {unit(register.like)} has a load to spare')
+        reset_loads[net] += 1
         changes.append((spare, 'D', real(register.d)))
-        changes.append((spare, 'RESET_B', netlist.instances[nearest][1]['RESET_B']))
+        changes.append((spare, 'RESET_B', net))
     for gate in gates:
         spare = taken[gate.net]
         master, pins = netlist.instances[spare]
@@ -391,6 +414,17 @@ def build(args):
         seen.add((instance, pin))
         netlist.instances[instance][1][pin] = net
         changed.add(instance)
+
+    # No net may drive more loads than the kit's fanout limit.
+    loads = collections.Counter()
+    for name, (master, pins) in netlist.instances.items():
+        for pin, net in pins.items():
+            if net and pin not in OUTPUT_PINS:
+                loads[net] += 1
+    touched = {net for _, _, net in changes}
+    over = sorted(f'{net} ({loads[net]})' for net in touched if loads[net] > args.max_fanout)
+    if over:
+        raise PatchError(f'nets over the fanout limit of {args.max_fanout}: ' + ', '.join(over))
 
     netlist.write(args.out_netlist, {gate.net for gate in gates}, changed)
     with open(args.out_changes, 'w') as handle:
@@ -462,6 +496,7 @@ def main():
     parser.add_argument('--out-netlist', required=True)
     parser.add_argument('--out-changes', required=True)
     parser.add_argument('--report', required=True)
+    parser.add_argument('--max-fanout', type=int, default=8, help='loads a net may drive')
     args = parser.parse_args()
     try:
         build(args)

@@ -9,18 +9,24 @@
 # spare of its type.
 
 # window state, held while a window is open
-gate eco_confirming_or_locked_n = nor2 A=u_frame_timing.confirming B=_0419_
-gate eco_holding_n = o21ai A1=u_frame_timing.confirming A2=_0419_ B1=u_frame_timing.in_window
+gate eco_confirming_or_locked_n = nor2 A=u_frame_timing.confirming B=_0419_|net1137
+gate eco_holding_n = o21ai A1=u_frame_timing.confirming A2=_0419_|net1137 B1=u_frame_timing.in_window
 gate eco_holding = inv A=eco_holding_n
 gate eco_peak_outside_n = nand2 A=_0422_ B=u_frame_timing.in_window
 gate eco_held_peak = nor2 A=eco_peak_outside_n B=eco_confirming_or_locked_n
 gate eco_held_peak_n = inv A=eco_held_peak
+gate eco_window_peak_n = inv A=eco_window_peak
 
-# a window peak that is not larger than the window's best
-gate eco_weaker_n = nand2 A=eco_window_peak B=net9813
-gate eco_take_n = nand2 A=eco_held_peak B=eco_weaker_n
-gate eco_take = inv A=eco_take_n
-gate eco_seed_drop = nor2 A=eco_held_peak_n B=eco_weaker_n
+# A held peak is taken as the window's best unless it is not larger than the
+# best so far. The comparator's output arrives late and the stream's restart
+# follows it through deep release logic, so the take is made next to each
+# group of loads, in both polarities, from the comparator's net directly.
+gate eco_larger_n = inv A=u_frame_timing._0254_ weight=6
+gate eco_take_stream = a21oi A1=eco_window_peak A2=eco_larger_n B1=eco_held_peak_n weight=6
+gate eco_take_n_stream = o21ai A1=eco_window_peak_n A2=u_frame_timing._0254_ B1=eco_held_peak weight=6
+gate eco_take = a21oi A1=eco_window_peak A2=eco_larger_n B1=eco_held_peak_n weight=2
+gate eco_take_n = o21ai A1=eco_window_peak_n A2=u_frame_timing._0254_ B1=eco_held_peak weight=2
+gate eco_seed_drop = nor2 A=eco_held_peak_n B=eco_take
 
 # decided peak: the raw peak outside windows, the noted best at a window's close
 gate eco_close_n = nand2 A=u_frame_timing._0141_|net1516|net4749 B=_0423_|net10366|net12465
@@ -37,30 +43,34 @@ move u_header_correlator._10414_ A2 eco_decided_peak
 # stream and frame position restart on a new best or a flywheel
 # The release logic of both takes a frame start as its ~frame_start net, or as
 # a detected start (u_frame_timing._0021_, low) beside a flywheel.
-gate eco_restart = nand2 A=eco_take_n B=u_frame_timing._0018_
-gate eco_restart_n = inv A=eco_restart
-move u_frame_timing._1013_ C eco_take_n
+gate eco_restart_stream_a = nand2 A=eco_take_n_stream B=u_frame_timing._0018_ weight=6
+gate eco_restart_stream_b = nand2 A=eco_take_n_stream B=u_frame_timing._0018_ weight=6
+gate eco_restart_n_stream = nor2 A=eco_take_stream B=u_frame_timing._0567_ weight=6
+gate eco_flywheel_n = inv A=u_frame_timing._0567_ weight=3
+gate eco_restart_position = nand2 A=eco_take_n B=eco_flywheel_n weight=3
+gate eco_restart_n_position = inv A=eco_restart_position weight=3
+move u_frame_timing._1013_ C eco_take_n_stream
+move u_frame_timing._1053_ A eco_restart_stream_a
+move u_frame_timing._1497_ A eco_restart_stream_a
+move u_frame_timing._1585_ B1 eco_restart_stream_a
+move u_frame_timing._1590_ B2 eco_restart_stream_a
+move u_frame_timing._1599_ B eco_restart_stream_b
+move u_frame_timing._1604_ A eco_restart_stream_b
+move u_frame_timing._1723_ B1 eco_restart_stream_b
+move u_frame_timing._1579_ B1 eco_restart_stream_b
+move u_frame_timing._1585_ A1 eco_restart_n_stream
+move u_frame_timing._1596_ B eco_restart_n_stream
+move u_frame_timing._1602_ B eco_restart_n_stream
+move u_frame_timing._1725_ A2 eco_restart_n_stream
 move u_frame_timing._1163_ A2 eco_take_n
-move u_frame_timing._1156_ A eco_restart
-move u_frame_timing._1167_ A eco_restart
-move u_frame_timing._1168_ A2 eco_restart
-move u_frame_timing._1162_ A2 eco_restart_n
-move u_frame_timing._1053_ A eco_restart
-move u_frame_timing._1497_ A eco_restart
-move u_frame_timing._1585_ B1 eco_restart
-move u_frame_timing._1590_ B2 eco_restart
-move u_frame_timing._1599_ B eco_restart
-move u_frame_timing._1604_ A eco_restart
-move u_frame_timing._1723_ B1 eco_restart
-move u_frame_timing._1579_ B1 eco_restart
-move u_frame_timing._1585_ A1 eco_restart_n
-move u_frame_timing._1596_ B eco_restart_n
-move u_frame_timing._1602_ B eco_restart_n
-move u_frame_timing._1725_ A2 eco_restart_n
+move u_frame_timing._1156_ A eco_restart_position
+move u_frame_timing._1167_ A eco_restart_position
+move u_frame_timing._1168_ A2 eco_restart_position
+move u_frame_timing._1162_ A2 eco_restart_n_position
 
 # decision index of a frame that starts at the window's best
-gate eco_held_not_taken_n = nand2 A=eco_window_peak B=eco_take_n
-gate eco_from_best = nor2 A=u_frame_timing._0024_|u_frame_timing._0025_|u_frame_timing._0303_ B=eco_held_not_taken_n
+gate eco_held_not_taken_n = nand2 A=eco_window_peak B=eco_take_n weight=2
+gate eco_from_best = nor2 weight=2 A=u_frame_timing._0024_|u_frame_timing._0025_|u_frame_timing._0303_ B=eco_held_not_taken_n
 gate eco_from_best_n = inv A=eco_from_best
 gate eco_index0_n = a22oi A1=eco_from_best A2=eco_since_best0 B1=eco_from_best_n B2=@D:u_frame_timing.decision_index[0]$_DFFE_PP0P_
 gate eco_index0 = inv A=eco_index0_n
