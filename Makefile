@@ -55,7 +55,8 @@ help:
 	@echo "make unit-faults        each unit bench failing on its bad input (tests/faults or its own option)"
 	@echo "make ci                 every step of continuous integration (make -k -j 3 ci, as CI runs it, goes on past a failure)"
 	@echo "make signoff            from a clean checkout: synthesis to GDS, the views, the own checks, the hand-off set and the whole sign-off,"
-	@echo "                        for release 1.0, the ECO of release 1.1 (the eco-* targets) and the 140 MHz grade (the grade-* targets)"
+	@echo "                        for release 1.0, the ECO of release 1.1 (the eco-* targets), the 140 MHz grade (the grade-* targets)"
+	@echo "                        and the metal-only ECO of release 1.3 (the metal-* targets)"
 
 # content stamp
 # The stamp is rewritten only when the inputs' content or the given words
@@ -182,7 +183,8 @@ CI_UNIT_JOBS := 2
 # longest chains, the function checks and synthesis to the placed checks, start
 # at once.
 CI_STEPS := ci-docs ci-function ci-synth ci-place ci-layout-checks ci-equiv-fault ci-placed-equiv ci-early \
-  ci-placed-cells ci-unit ci-eco-model ci-eco-function ci-grade-function ci-grade-compare ci-model
+  ci-placed-cells ci-unit ci-eco-model ci-eco-function ci-grade-function ci-grade-compare ci-metal-function \
+  ci-metal-compare ci-metal-model ci-model
 
 .PHONY: ci-steps $(CI_STEPS)
 
@@ -197,6 +199,7 @@ ci-equiv-fault: ci-synth
 ci-placed-cells ci-placed-equiv ci-early ci-layout-checks: ci-place
 ci-eco-model ci-eco-function: eco-design
 ci-grade-function ci-grade-compare: grade-design
+ci-metal-function ci-metal-compare ci-metal-model: metal-design
 
 # The release 1.1 and 1.2 steps copy the sources while other steps run, so
 # Python leaves no bytecode in them.
@@ -272,11 +275,25 @@ ci-grade-compare:
 	$(MAKE) --no-print-directory grade-compare grade-compare-fault
 	$(ci_passed)
 
+# release 1.3: the patched model's tests, the ECO's design and bench, and the
+# compare of release 1.2's RTL with release 1.3's, with its bad inputs
+ci-metal-model:
+	cd $(METAL_DESIGN) && python3 -m pytest model/tests -q
+	$(ci_passed)
+
+ci-metal-function:
+	signoff run $(METAL_SIGNOFF_CONFIG) -j $(CI_SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci_metal_function
+	$(ci_passed)
+
+ci-metal-compare:
+	$(MAKE) --no-print-directory metal-compare metal-compare-fault
+	$(ci_passed)
+
 # sign-off from the sources
 # The steps run in order, and the first that fails stops the target.
 # Release 1.0 first, then the ECO of release 1.1 on its database, then the
-# 140 MHz grade, which keeps release 1.1's pins. The hand-off step builds all
-# three sets.
+# 140 MHz grade, which keeps release 1.1's pins, then release 1.3's metal-only
+# ECO on the grade's database. The hand-off step builds all four sets.
 signoff:
 	$(MAKE) --no-print-directory layout
 	$(MAKE) --no-print-directory views
@@ -292,9 +309,17 @@ signoff:
 	$(MAKE) --no-print-directory grade-own-checks
 	$(MAKE) --no-print-directory grade-check-floorplan
 	$(MAKE) --no-print-directory grade-compare
+	$(MAKE) --no-print-directory metal-layout
+	$(MAKE) --no-print-directory metal-netlist-equiv
+	$(MAKE) --no-print-directory metal-equiv
+	$(MAKE) --no-print-directory metal-compare-gds
+	$(MAKE) --no-print-directory metal-views
+	$(MAKE) --no-print-directory metal-own-checks
+	$(MAKE) --no-print-directory metal-compare
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory grade-signoff
+	$(MAKE) --no-print-directory metal-signoff
 
 FORCE:
 
@@ -306,3 +331,4 @@ include grade.mk
 
 # release 1.3, the largest peak in a header window, a metal-only ECO on release 1.2
 include metal.mk
+include metal_compare.mk

@@ -97,14 +97,20 @@ metal-equiv: metal-synth
 # synthesis recipe stops rather than remake anything.
 METAL_ROOT_SHARED := Makefile checks.mk unit.mk eco.mk grade.mk compare.mk metal.mk metal_layout.mk metal_gds.mk \
   metal_compare.mk doc signoff tools views eco grade
-METAL_ROOT_DESIGN := rtl design.json constraints flow tb model tests
+METAL_ROOT_DESIGN := rtl design.json tb model tests
+# The ECO changes no constraint or layout script, and the root's layout files
+# are release 1.2's, so these are the grade's, whose dates are older than the
+# layout they made.
+METAL_ROOT_GRADE := constraints flow
 
-metal-root-sources: metal-design
+metal-root-sources: metal-design grade-design
 	mkdir -p $(METAL_ROOT)/build/metal
-	cd $(METAL_ROOT) && rm -rf $(METAL_ROOT_SHARED) $(METAL_ROOT_DESIGN) scripts build/metal/design build/cells
+	cd $(METAL_ROOT) && rm -rf $(METAL_ROOT_SHARED) $(METAL_ROOT_DESIGN) $(METAL_ROOT_GRADE) scripts \
+	  build/metal/design build/cells
 	$(foreach item,$(METAL_ROOT_SHARED),ln -s $(CURDIR)/$(item) $(METAL_ROOT)/$(item);)
 	cp -r scripts $(METAL_ROOT)/scripts
 	$(foreach item,$(METAL_ROOT_DESIGN),ln -s $(abspath $(METAL_DESIGN))/$(item) $(METAL_ROOT)/$(item);)
+	$(foreach item,$(METAL_ROOT_GRADE),ln -s $(abspath $(GRADE_DESIGN))/$(item) $(METAL_ROOT)/$(item);)
 	ln -s $(abspath $(METAL_DESIGN)) $(METAL_ROOT)/build/metal/design
 	cp -a $(CELLS_DIR) $(METAL_ROOT)/build/cells
 

@@ -172,3 +172,7 @@ fails = "bench:run/test=acquisition"
 [[fault]]
 patch = "eco/largest_peak/faults/window_keeps_first_peak.patch"
 fails = "bench:run/test=largest_peak"
+
+[[fault]]
+patch = "eco/largest_peak/faults/seed_after_close.patch"
+fails = "bench:run/test=window_same"
