@@ -469,9 +469,12 @@ def build(args):
         for kind in sorted(spares):
             key = 'sdfrbpq' if kind == 'flop' else kind
             handle.write(f'{key:<16} {by_type.get(key, 0):>4} {len(spares[kind]):>13} {remaining[kind]:>6}\n')
-        handle.write(f'\nspares used by tile of {TILE_UM:.0f} um (lower left corner, um)\n')
+        free_by_tile = collections.Counter(tile(name) for names in spares.values() for name in names)
+        handle.write(f'\nspares used by tile of {TILE_UM:.0f} um (lower left corner, um), against the free spares '
+                     'of the tile\n')
+        handle.write('     x      y  used  free before\n')
         for (x, y), count in sorted(by_tile.items()):
-            handle.write(f'{x:>6} {y:>6} {count:>4}\n')
+            handle.write(f'{x:>6} {y:>6} {count:>5} {free_by_tile[(x, y)]:>12}\n')
         handle.write('\nregisters\n')
         for register in registers:
             spare = taken[register.net]
