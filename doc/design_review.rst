@@ -529,3 +529,215 @@ and setup), the insertion delay against the 2.7 ns cap, 140.017 Msym/s and
 (clock-gate enables, reset recovery), none tighter than those listed. The
 reviewer did not check the idle power and IR drop, which run 16 measures, or
 the SRAM's fast view, which the kit gives at -55 C only.
+
+Review of the window rule (release 1.3)
+---------------------------------------
+
+Release 1.3 takes the largest peak in a header window instead of the first,
+as a metal-only change on release 1.2 (plan, Release 1.3). Its job was
+reviewed before the work began, and five faults were fixed in it (M1 to M5).
+Once the plan's section and the interface's were written, a reviewer who had
+no part in the change worked the rule's cases through them, cycle by cycle,
+against the requirements (N1 to N12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - outcome
+     - test or run
+   * - M1
+     - Building the change as release 1.1's netlist stage does, by copying
+       the whole cone of each changed register and sweeping the old cells,
+       needs frame timing's counters and comparators (release 1.1 copied 388
+       cells for much the same registers) against 520 spare gates, and the
+       sweep removes cells, which a metal-only change may not.
+     - high
+     - A netlist patch at named nets of release 1.2's routed netlist that
+       keeps every unchanged cone and leaves no release cell unconnected,
+       counted against the spares by type and cluster before layout: 52
+       gates and 4 flops.
+     - ``make metal-netlist`` (the spare table), the equivalence checker on
+       the patched netlist, and sign-off's frozen check with base layers.
+       Run 18: 52 gates and 4 flops, proved equal before and after layout,
+       no cell added, removed or moved. Passing
+   * - M2
+     - In confirmation the window's closing decision is usually not a peak.
+       A peak on the next symbol is decided on the edge after the close
+       while frame timing still reads confirmation, so its seed would be
+       written after lock.
+     - medium
+     - The decision after a close that locks sees frame timing locked and
+       does not seed.
+     - Bench cases ``same_after_close`` (run ``false_peaks``) and
+       ``largest_after_close`` (run ``largest_peak``), the unit bench of frame
+       timing and the model's tests. Passing
+   * - M3
+     - A compare test that wants equal outputs wherever no window holds two
+       peaks fails on correct RTL: ``ID`` reads differ, a single peak at the
+       window's first position followed by a gap changes ``STATUS`` and the
+       effect of an ``NCO_FREQ`` write in the gap, and once the rules choose
+       differently the seed and the estimator's pilots differ for the rest of
+       the stream.
+     - medium
+     - ``ID`` reads masked, a stop point for each stream named from the
+       model, and the rest of the stream checked against the model.
+     - ``make metal-compare`` and ``make metal-compare-fault``. Passing, and
+       failing on a changed CORDIC step and on the first-peak rule
+   * - M4
+     - Five of the nine bench cases of the job give equal pins under both
+       rules, so they could not fail on release 1.2, and the case that the
+       new rule makes worse (a larger noise peak after the header's own) was
+       missing.
+     - medium
+     - The cases are split into a run that must fail on release 1.2
+       (``largest_peak``) and cases that must pass on both, with the larger
+       peak after the header's own added. Sign-off takes twelve runs at
+       most, so the second group runs at the end of ``false_peaks``, and
+       ``idle`` at the end of ``gaps``.
+     - Release 1.3's bench on release 1.2's RTL: each of the seven cases of
+       ``largest_peak`` fails and the five others pass. Passing on release
+       1.3
+   * - M5
+     - At 3 dB with the default threshold the first-peak rule's event is too
+       rare for a run of the plan's size, so "better" could not be shown.
+     - low
+     - A direct count at a lowered threshold, and the default threshold's
+       figures derived from measured rates and magnitudes, with the run
+       lengths stated.
+     - The model's measurement (plan, Release 1.3, Measured in the model).
+       The event turned out far rarer still (N11)
+   * - N1
+     - With peaks of 3,000 and 2,500 on window offsets 0 and 2 in
+       confirmation, three passages (plan, Header correlator and Frame
+       timing, and the interface's Acquisition) still said that every peak
+       decided while acquiring seeds, so ``F`` would end at the second
+       peak's angle, where the rule keeps the first's.
+     - medium
+     - All three now say that a window peak in confirmation seeds only when
+       it becomes the window's best.
+     - Bench case ``largest_ahead`` reads ``NCO_FREQ`` after lock, and the
+       unit benches of frame timing and the correlator check every dropped
+       seed. Passing
+   * - N2
+     - The case of a peak on the symbol after the close in confirmation
+       cannot fail on release 1.2: with a peak in the window release 1.2
+       locked earlier and the peak is decided while locked, and without one
+       both releases reject and seed alike. The job listed it among the cases
+       that must differ.
+     - medium
+     - Moved to the cases that must pass on both, with a locked variant, and
+       a deliberate fault that takes the correlator's acquiring level from the
+       raw peak (so the decision after the close seeds) must fail them.
+     - ``same_after_close``, and the fault ``seed_after_close``, which must
+       fail the run ``false_peaks`` in sign-off. Passing
+   * - N3
+     - One peak on window offset 0, a gap and a write of ``FRAME_SLOTS`` from
+       360 to 17 in the gap: release 1.2 reads 360 on the peak and release
+       1.3 reads 17 on the close, so the frames differ from symbol
+       ``h + 1,656`` on. The job listed the write among the cases with equal
+       pins.
+     - medium
+     - The write between a peak and the close is a case that must differ,
+       and the equal-pin case writes before the first peak.
+     - ``largest_slots_write`` and ``same_slots_write``. Passing
+   * - N4
+     - The plan called the best-peak register free while confirming, but it
+       holds the candidate's magnitude until the window, and a window whose
+       only peak is smaller than the candidate must still lock. When the
+       window flag and count clear was not written down.
+     - medium
+     - The plan says that the window's first peak loads the register whatever
+       its size, and when the flag and the count clear.
+     - The unit bench of frame timing (windows whose peaks are smaller than
+       the candidate) and the model's tests. Passing
+   * - N5
+     - Two passages disagreed on when the derotated counters take their
+       frame: at each new best or at the close. With ``FRAME_SLOTS`` written
+       between the best and the close, the estimator and the read side could
+       see different frame lengths.
+     - low
+     - The counters restart at each new best, and their geometry comes from
+       the ``S`` that the close captures, two edges after it.
+     - ``largest_slots_write`` checks the pilot flags through the outputs.
+       Passing
+   * - N6
+     - The edge on which the close reads ``FRAME_SLOTS`` was not given.
+     - low
+     - The interface says the close reads the register's value on its
+       decision edge, and that a write's edge relative to the symbols is not
+       defined, as for every write.
+     - Model tests of a write on the peak's decision edge and two edges
+       later
+   * - N7
+     - No run for a ``PEAK_THRESHOLD`` raise above the held best, a
+       ``MISS_LIMIT`` change before an empty window's close, an
+       ``NCO_FREQ`` write landing on the close's edge or the edge after it, a
+       register port reset in an open window, or a larger peak just before
+       the window followed by a smaller one in it.
+     - medium
+     - Writes of ``NCO_FREQ`` on the close's edge and on the edge after it
+       are in the unit bench of frame timing, where the edge can be chosen.
+       Through the register port's synchronizer the top-level bench cannot
+       place a write on an exact edge. The other four cases have no run, and
+       the README lists them.
+     - Unit bench of frame timing, passing. The rest open
+   * - N8
+     - The interface said that from the first window holding two peaks the
+       releases differ, but equal peaks or a larger peak first give equal
+       pins.
+     - low
+     - It now says they can differ only from the first window where the
+       rules choose different peaks.
+     - ``make metal-compare`` runs the streams of equal pins to their end
+   * - N9
+     - The output derotator's section said at most seven frame events wait,
+       and the release 1.3 section six.
+     - low
+     - Six in both: waiting events span at most 8,805 symbols, and frames
+       start at least 1,654 symbols apart.
+     - Document review
+   * - N10
+     - Stale text: confirmation's first peak and ``S`` on that decision with
+       no release named, the added time to lock given at 115 MHz only, the
+       next decision said to come two edges after a decision, the
+       acquisition table's ``FRAME_SLOTS`` row, and the interface saying that
+       both grades behave alike.
+     - low
+     - Each now names releases 1.1 and 1.2 or gives release 1.3's rule, and
+       the time to lock is given at both rates.
+     - Document review
+   * - N11
+     - The plan's "about 1.8 headers in 10,000" for a noise peak two symbols
+       ahead of the header's own came from the peak rate of random data,
+       which does not hold beside a header, where the correlator holds the
+       header's products.
+     - low
+     - Measured in the model: about 2.7 headers in a million for the
+       first-peak rule at 3 dB and the default threshold, so the first-peak
+       rule loses one frame every 88 s, not three every four seconds.
+     - ``model/measure_window_rule.py`` (plan, Release 1.3, Measured in the
+       model)
+   * - N12
+     - A frame two symbols early also moves the scrambler's start, so most of
+       its pilots are descrambled wrongly and its updates push ``F`` by
+       close to random steps that outlast the frame. The plan understated
+       the damage.
+     - low
+     - Stated in the plan's Why the change.
+     - Document review
+
+The reviewer also checked and found sound: the event table and the latency,
+the frame event at most ``N + 13`` symbols after the frame's first symbol,
+the event queue with at most six events at 17 slots and one at 1,023, the
+estimator's first flag at least 42 symbols after the close with gaps too,
+the seed after the close against release 1.2's seed after a loss of lock,
+seeds landing in decision order so that the best's stands, the outcomes of
+``NCO_FREQ`` writes on every edge against the rule for edge ``w``, and that
+the interface's condition for when the releases can differ is complete. The
+reviewer did not check the RTL, the timing of the new logic, the spare count
+or the decision index arithmetic, which the equivalence checker, the unit
+benches and the layout cover.

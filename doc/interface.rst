@@ -6,8 +6,9 @@ west edge, and the symbol output to the demapper on the east edge. Symbols move 
 ``clk`` (115 MHz, or 140 MHz in the speed grade of release 1.2), and the
 register port on ``reg_clk`` (40 MHz), which is asynchronous to ``clk``. The
 arithmetic behind the outputs is in *Carrier recovery block: specification
-and plan*. Both grades behave the same at every port, cycle for cycle, and
-only the ``clk`` period differs.
+and plan*. Releases 1.1 and 1.2 behave the same at every port, cycle for
+cycle, and only the ``clk`` period differs. Release 1.3, at 140 MHz, differs
+from release 1.2 in the header window rule and ``ID`` alone.
 
 Ports
 -----
@@ -93,6 +94,12 @@ peak larger than the candidate's, before its window, starts it over at once.
 The plan (Frame timing) gives the edges and what each register write and reset
 does during acquisition.
 
+Releases 1.1 and 1.2 take the first peak in a header window, both in
+confirmation and while locked. Release 1.3 takes the largest, the earliest of
+equal ones, and decides on the window's last symbol, so a smaller noise peak
+two symbols ahead of the header's own no longer starts the frame early. Its
+window rule is given below (Header windows in release 1.3).
+
 For software this means:
 
 * ``STATUS`` bit 0 rises one frame after the first header found, where release
@@ -103,7 +110,8 @@ For software this means:
   frames.
 * ``NCO_FREQ`` is seeded from every peak found while acquiring, so during
   acquisition it may change several times. Its value at lock is the seed of the
-  confirming header.
+  confirming header. In release 1.3 a peak in the confirmation window seeds
+  only when it is larger than every earlier peak of the window.
 * The frame count in ``STATUS`` counts frame starts only, so the candidate
   header adds nothing to it.
 * ``FRAME_SLOTS`` sets where the candidate's next header is expected. Write it
@@ -149,9 +157,10 @@ not listed read 0 and ignore writes.
 =======  ==================  ======  =====================  ==================================
 addr     name                access  reset                  function
 =======  ==================  ======  =====================  ==================================
-0x00     ``ID``              RO      0x43520002             block and version (0x43520001
-                                                            in release 1.0); the same in
-                                                            both grades
+0x00     ``ID``              RO      0x43520003             block and version: 0x43520001
+                                                            in release 1.0, 0x43520002 in
+                                                            releases 1.1 and 1.2,
+                                                            0x43520003 in release 1.3
 0x01     ``STATUS``          RO      0                      bit 0 locked, bit 1 output
                                                             running, bits 31:16 frame starts
                                                             since reset (wraps)
@@ -181,7 +190,8 @@ and ``HEADER_REF2`` reads 0.
 
 ``ID`` names the function and its version, not the speed grade, since both
 grades behave alike at the ports. A chip that needs to know its grade takes it
-from its own identification.
+from its own identification. Release 1.3 changes the window rule of frame
+timing, which software can see, so its ``ID`` differs.
 
 Where requests meet
 -------------------
@@ -203,6 +213,64 @@ whatever state the units are. A decision or an update already in flight may use
 the old or the new value, and for four cycles after a ``HEADER_REF*`` write the
 correlation mixes old and new signs. A read of ``NCO_FREQ`` in the cycle of a
 seed or update returns either the old or the new value.
+
+Header windows in release 1.3
+-----------------------------
+
+A header window is the five peak decisions on the symbols from two before to
+two after the position where a header's own peak is due, in confirmation and
+while locked. In release 1.3 a peak in the window only becomes the window's
+best when it is the first one or larger than the best so far. The window's
+last decision (its close) then starts the frame at the best peak, locking in
+confirmation, or flywheels or rejects as before when the window holds no
+peak. The frame event and the ``STATUS`` change come one edge after the close,
+up to four decisions later than in release 1.2, and the frame's slots are
+read from ``FRAME_SLOTS`` on the close. In confirmation, only a peak that
+becomes the window's best seeds ``NCO_FREQ``, so the seed that stands at lock
+is that of the peak that starts the frame. The decision after a close that
+locked already sees the lock and does not seed.
+
+=====================================  =========================================
+in an open window, after a peak        outcome in release 1.3
+=====================================  =========================================
+a second peak, larger                  it becomes the best, and its seed stands
+                                       in confirmation
+a second peak, equal or smaller        the earlier peak stays the best, and no
+                                       seed is written for the second
+register write of ``NCO_FREQ``         the held peak is dropped with the
+                                       candidate or the lock. No frame event is
+                                       pushed for the window, and acquisition
+                                       is idle from the edge after the write.
+                                       A close decided before the write's edge
+                                       still pushes its frame
+register write of ``FRAME_SLOTS``      the close reads the value the register
+                                       holds on its decision edge, so the new
+                                       value sets the length of the frame the
+                                       window starts (release 1.2 read it on
+                                       the first peak). The write's edge
+                                       relative to the symbols is not defined,
+                                       as for every write
+register write of ``PEAK_THRESHOLD``   later decisions use it. The held peak
+                                       stays, even below the new threshold
+register write of ``MISS_LIMIT``       no effect on a window with a peak. A
+                                       window without one compares the miss
+                                       count with the value at its close
+read of ``STATUS``                     shows the state before the window's
+                                       decision: bit 0 low in confirmation,
+                                       and the frame count without the
+                                       window's frame
+core reset                             everything is cleared, as at any time
+register port reset                    no effect
+input gap                              the window waits for its decisions, and
+                                       the outcome is that of the same symbols
+                                       without the gap
+=====================================  =========================================
+
+Where release 1.2 and release 1.3 see the same peaks, their outputs can differ
+only where a window holds two peaks or a register access lands between a
+window's first peak and its close. From the first window where the two rules
+choose different peaks, the seed, the frame positions and the estimator's
+pilots of the two releases differ for the rest of the stream.
 
 Resets
 ------

@@ -164,9 +164,13 @@ The decision is made when the next valid symbol has been sampled, on edge ``t +
 7`` after that symbol's sampling edge ``t``. For every peak decided while frame
 timing is in acquisition, the angle ``alpha = atan2(B, A)`` is computed with the
 vectoring CORDIC below, giving a 16-bit angle in units of 2^-16 turn, and the seed
-``F = alpha << 16`` is written on edge ``t + 15``. Two adjacent symbols are never
-both peaks, so the next decision comes two edges later at the earliest, and frame
-timing's state must change on the edge after a decision. A register write of
+``F = alpha << 16`` is written on edge ``t + 15``. Release 1.3 drops the seed of
+a peak in a confirmation window that does not become the window's best
+(section Release 1.3). Two adjacent symbols are never both peaks, so the next
+peak decision comes two edges later at the earliest, and frame timing's state
+must change on the edge after a decision. In release 1.3 a window's close,
+which need not be a peak, can be followed by a peak on the next edge, and that
+decision already sees the state the close left. A register write of
 ``NCO_FREQ`` that reaches the core on a decision edge drops that decision.
 
 Arctangent
@@ -210,10 +214,12 @@ them in time but never changes their outcome.
    header is due at ``h1 + L1``, with ``L1`` the length of a frame of ``S1``
    slots.
 #. *Confirmation.* The window of the candidate's next header holds the
-   decisions on symbols ``h1 + L1 + N - 2`` to ``h1 + L1 + N + 2``. The first
-   peak in it, on symbol ``n``, acquires: the first frame starts at ``h = n -
-   N``, ``S`` is captured from ``FRAME_SLOTS`` on that decision, and frame
-   timing is locked. If the window closes with no peak, acquisition returns to
+   decisions on symbols ``h1 + L1 + N - 2`` to ``h1 + L1 + N + 2``. In
+   releases 1.1 and 1.2 the first peak in it, on symbol ``n``, acquires: the
+   first frame starts at ``h = n - N``, ``S`` is captured from
+   ``FRAME_SLOTS`` on that decision, and frame timing is locked. In release
+   1.3 the window's largest peak acquires on the window's last decision, and
+   ``S`` is captured there (section Release 1.3). If the window closes with no peak, acquisition returns to
    idle, and the next peak opens a new search. A peak before the window that is
    larger than the candidate's drops the candidate and opens a new search, as
    in idle. Smaller peaks before the window are not used.
@@ -234,16 +240,24 @@ confirmation. The frame event is pushed on the edge after the decision on the
 second header's peak, which is ``L1 + e`` valid symbols after the decision on
 the first header's own peak, with ``e`` in -2..2. The added time to lock is
 therefore at most ``L1 + 2`` valid symbols, 1,658 at 17 slots and 33,284 at the
-reset value of 360 (about 290 us at full rate). The first frame found, whose
+reset value of 360 (about 290 us at 115 Msym/s and 238 us at 140 Msym/s). In
+release 1.3 the event comes on the window's last decision, ``L1 + 2`` valid
+symbols after the decision on the first header's own peak whatever ``e``
+is, and the bound is the same. The first frame found, whose
 header gave the candidate, has no frame event, and its symbols leave with all
 flags 0. At low SNR a missed header or a larger noise peak adds further frames.
 The model's 3 dB tests give the spread (section Verification of acquisition
 below).
 
-Confirmation takes the first peak in its window, as the locked state does. A
-noise peak two symbols ahead of the header's own peak, about three chances in
-10,000, then starts the first frame two symbols early, and the next header's
-window retimes it.
+In releases 1.1 and 1.2, confirmation takes the first peak in its window, as
+the locked state does. A noise peak two symbols ahead of the header's own
+peak then starts the frame two symbols early, and the next header's window
+retimes it. At 3 dB with the default threshold this happens to about 2.7
+headers in a million, in confirmation and while locked alike, far fewer than
+the noise-peak rate of random data suggests, because near a header's own peak
+the correlation holds the header's products and only the noise varies.
+Release 1.3 takes the largest peak in the window instead (section Release
+1.3, Measured in the model).
 
 When locked, the next header is expected at ``h + L`` where ``L`` is the captured
 frame length. Locking clears the miss count. A peak at ``n = h_expected + N + e``
@@ -251,15 +265,16 @@ with ``e`` in -2..2 retimes the frame to ``h = h_expected + e``, and the miss
 count is cleared. If no peak falls
 in that window, the frame start is flywheeled at ``h_expected`` and the miss
 count increments. When the miss count would exceed ``MISS_LIMIT``, frame timing
-returns to acquisition (idle) instead and no frame starts. The first peak in the
-window wins. The window closes with the decision on symbol ``h_expected + N +
+returns to acquisition (idle) instead and no frame starts. In releases 1.1 and
+1.2 the first peak in the window wins. The window closes with the decision on symbol ``h_expected + N +
 2``, and a flywheeled frame starts then. Peaks outside the window are ignored
 while locked. ``S`` is read only at each frame start, so a register change
 affects neither the frame being received nor frames in the buffer.
 
 A peak seeds exactly when frame timing takes its decision while acquiring, in
 any of the three steps, and the seed is written on edge ``t + 15`` under the
-priority rules of the NCO. The confirming peak seeds, and so does a peak decided
+priority rules of the NCO. In release 1.3 a peak in the confirmation window
+seeds only when it becomes the window's best. The confirming peak seeds, and so does a peak decided
 just after a loss of lock. The frequency word therefore follows each candidate,
 and the seed that stands at lock is that of the confirming peak. Seeds in
 acquisition have nothing to disturb, since the estimator takes pilots only from
@@ -286,7 +301,9 @@ register write of                  read at each later decision. A best peak or
                                    threshold above it drops nothing
 register write of ``FRAME_SLOTS``  read on the closing decision for the
                                    confirmation window, and again on the
-                                   confirming decision for the first frame.
+                                   confirming decision for the first frame
+                                   (in release 1.3 the window's last
+                                   decision).
                                    A candidate already waiting keeps its
                                    window
 register write of ``MISS_LIMIT``   no effect until locked
@@ -445,8 +462,10 @@ first event ``phi`` is zero. The symbol is derotated with the top ten bits of
 ``phi`` by the derotator arithmetic above.
 
 Both event queues hold eight entries. At most seven pilot events fall in 8,856
-symbols, and with frames of at least 17 slots (1,656 symbols) at most seven frame
-events wait at once. An event that finds its queue full is dropped. Every event is
+symbols. Frame events wait from their push, at most ``N + 13`` symbols after
+the frame's first symbol, until the read side reaches that symbol, and frames
+of at least 17 slots start at least 1,654 symbols apart (1,656 less a retime
+of two), so at most six frame events wait at once. An event that finds its queue full is dropped. Every event is
 pushed long before the read side reaches its position, so none is passed.
 
 Resets
@@ -971,3 +990,263 @@ compare guards it against a later change, and the layout is held to the RTL by
 the equivalence checker and by sign-off's equivalence, RTL and gate-level
 bench runs. Sign-off runs release 1.1's bench, coverage and mutants on the
 grade's design.
+
+Release 1.3
+-----------
+
+Release 1.3 changes one rule of frame timing on release 1.2's 140 MHz layout,
+as a change in metal alone. A header window, in confirmation and while
+locked, now takes its largest peak instead of its first. Everything else is
+release 1.2's: the pins, outline, clock tree, register map but ``ID``, the
+event table of *Cycle conventions* and the latency of exactly 8,856 cycles.
+
+Why the change
+^^^^^^^^^^^^^^
+
+A peak is a local maximum of the correlator's magnitude, so a noise peak two
+symbols ahead of the header's own is a peak too, and under the first-peak rule
+it wins. The frame then starts two symbols early. Every slot, pilot and header
+flag of that frame is two symbols off, and the demapper loses the frame. The
+estimator takes two data symbols into every pilot block of it and starts the
+scrambling sequence two symbols early, so most of the frame's pilots are
+descrambled wrongly, and the frame's updates push ``F`` by close to random
+steps that outlast the frame, until the next header's window retimes it. A noise peak one symbol ahead cannot stand beside
+the header's own peak, since adjacent symbols are never both peaks. At 140
+Msym/s and 360 slots a locked terminal sees about 4,200 headers a second, and
+at 3 dB with the default threshold the first-peak rule loses one frame every
+88 s or so to this (Measured in the model, below).
+
+The rule
+^^^^^^^^
+
+The window holds the decisions on the symbols ``h_expected + N - 2`` to
+``h_expected + N + 2``, as before. Inside it:
+
+#. A peak becomes the window's best when it is the window's first peak or
+   larger than the best so far. The largest peak is therefore the best, and
+   of equal ones the earliest.
+#. Nothing acts on a peak when it is decided. The window's last decision (the
+   close, on symbol ``h_expected + N + 2``) acts for the window: with a best
+   peak on symbol ``n`` the frame starts at ``h = n - N``, which locks in
+   confirmation and retimes while locked, and clears the miss count. ``S`` is
+   captured from ``FRAME_SLOTS`` on the close, and the frame event is pushed on
+   the edge after it. Without a peak the close rejects the candidate,
+   flywheels or loses lock as before.
+#. In confirmation, a peak in the window seeds only when it becomes the best,
+   so the seed that stands at lock is that of the peak that starts the frame.
+#. The close is usually not a peak, so the symbol after it can be one. When
+   the close locks, the decision on that symbol already sees frame timing
+   locked, so it does not seed and lies outside any window. Under the
+   first-peak rule this could not happen, since a window peak that locked was
+   itself the decision before.
+
+Peaks before the window, the search, idle, the loss of lock and the other
+rules of *Frame timing* stay as they are. ``ID`` reads 0x43520003.
+
+The event table is unchanged. A flywheeled frame already started on the close,
+and a detected frame now starts there too, so its frame event comes up to
+four decisions later than in release 1.2. Both consumers of the frame take it
+in time:
+
+* Frame timing's own counters of the derotated stream, which give the
+  estimator its pilot flags and the scrambler start, restart at each new best
+  as if the frame started there, because a new best always lies inside the
+  header. The last restart is the frame's start, so the counters are right
+  when the close comes. Their frame geometry (pilot blocks, the last slot)
+  comes from the ``S`` that the close captures, two edges after it, long
+  before the first pilot. The best is the peak on symbol ``h + N``, and the
+  first flag after the header is due on symbol ``h + 90``, 50 symbols later,
+  counted in valid symbols, so input gaps do not matter.
+* The read side takes a frame event when it reads the frame's first symbol,
+  8,846 symbols after that symbol was sampled, and the event is pushed at
+  most ``N + 13`` symbols after it at full rate. The queue holds eight events. At 17 slots a
+  frame is 1,656 symbols, so at most six events wait, as before, and at the
+  largest frame of 1,023 slots at most one does. With gaps the read side
+  advances with the input, so the margin in symbols is the same.
+
+The outcome of every request that lands in an open window is given in
+*Carrier recovery block: interface* (Header windows in release 1.3).
+
+How the RTL builds it
+^^^^^^^^^^^^^^^^^^^^^
+
+The change reuses the search's best-peak register and its comparator. In
+confirmation the register holds the candidate's magnitude until the window's
+first peak, which loads it whatever its size, and from then on it holds the
+window's best. While locked the register is free. The comparator's "larger"
+gives a new best. Four registers are new: a flag that the window holds a
+peak, and a three-bit count of the decisions since the best (plus one), which
+gives the low bits of the decision index when the close starts the frame at
+the best. The flag clears on every frame start (every close that starts a
+frame, and a flywheel), on every new search and on a write of ``NCO_FREQ``,
+and a window that closes without a peak never set it. The count restarts at
+each new best and is read only at a close with the flag set. A core reset
+clears both. Release 1.2's logic of the window stays
+as it is, with its peak input replaced by a decided peak: outside a window the
+correlator's peak, and inside one a peak only on the close, when the window
+holds one. A seed of a window peak that is not the best is dropped in the
+correlator's seed pipeline on the edge after its decision.
+
+Measured in the model
+^^^^^^^^^^^^^^^^^^^^^
+
+The model runs both rules (``window_rule``), and ``model/measure_window_rule.py``
+in the ECO's sources measures them at 3 dB, 256 amplitude, 40 terms and 17
+slots, on 400,000 headers (seeds 1001 to 1080, 40,000,800 symbols), in about 6
+minutes on four processes. Each header is followed by 10 data symbols. The window's decisions
+depend only on the symbols from three before the header to three after its
+own peak, and locked frame timing ignores every decision outside its
+windows, so the frames started while locked are exact.
+
+With the threshold lowered to 1,600, random data gives a peak every 286
+symbols, and frame timing was counted directly over 399,836 locked windows:
+
+=======================  ======================  ==============================
+rule                     frames off the header   rate per header
+=======================  ======================  ==============================
+first peak (1.1, 1.2)    59                      1.48e-4, +-13%
+largest peak (1.3)       0                       below 7.5e-6 (95%)
+=======================  ======================  ==============================
+
+The largest-peak rule started no frame off its header there, so its figure is
+only a bound. At 1 dB, with the same threshold, both rules start enough
+frames off to be counted directly (100,000 headers, seeds 2001 to 2020, a
+minute of the script's 6):
+
+======================  =====================  ========================  ===========
+rule                    incidents per header   smaller noise peak ahead  no own peak
+======================  =====================  ========================  ===========
+first peak (1.1, 1.2)   3.97e-3, +-5%          353 of 397                40
+largest peak (1.3)      4.7e-4, +-15%          0 of 47                   40
+======================  =====================  ========================  ===========
+
+Under the largest-peak rule the rest were 4 noise peaks ahead of the header's
+own that were not smaller and 3 larger ones after it. The first-peak rule
+also misplaced 43 more frames after its incidents, because the next window
+was misplaced with them, and lost lock 8 times, where the largest-peak rule
+never did.
+
+At the default threshold of 2,048 the counts are too small to compare
+directly (one frame off for the first-peak rule, none for the largest, in
+400,000 headers). The rates come from the measured rate of noise peaks at
+each window offset, fitted as an exponential tail of the window's local
+maxima above 1,400 (the fit matches the direct counts at 1,600, 1,800 and
+1,900), and from the measured magnitudes of the header's own peaks (mean
+2,686, standard deviation 373, missing in 8.8% of headers). Offsets one
+symbol from the header's own peak never hold a peak.
+
+=====================================  ==========  ==========  ===============
+window at 2,048                        offset 0    offset 4    result
+=====================================  ==========  ==========  ===============
+noise peaks per header (fit)           2.2e-6      5.5e-6
+noise peak at least the own peak       0.064       0.066
+frames off per header, first peak                              2.7e-6
+frames off per header, largest peak                            1.1e-6
+=====================================  ==========  ==========  ===============
+
+At 140 Msym/s and 360 slots a locked terminal sees 4,206 headers a second, so
+the first-peak rule loses one frame every 88 s or so and the largest-peak
+rule one every 210 s. The case that the new rule makes worse, a noise peak
+two symbols after the header's own and larger than it, comes to about 3.3e-7
+per header at 2,048 and was not seen at 1,600. Noise peaks are about twice as
+frequent two symbols after the own peak as two symbols before it, because the
+clean correlation is larger there (252 against 125), so part of the gain goes
+to that case. Both rules lost lock 30 times in 399,734 locked windows, about
+0.3 times a second at 360 slots and ``MISS_LIMIT`` 3, which the window rule
+does not change.
+
+Acquisition is no worse. In the cycle model's 3 dB streams of four headers,
+both rules lock on the second header in 18 of 24 seeds, on the third in 4 and
+not within the stream in 2, and over 400 seeds both give 323, 35, 29 (on the
+fourth) and 13, with the same header of lock for every seed and no frame off
+a true header.
+
+The metal-only change
+^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.1's ECO copied the whole cone of every changed register and swept
+the old cells. Here that would need several hundred gates for frame timing's
+counters and comparators, more than the spares, and the sweep removes cells,
+which a metal-only change may not. The change is therefore a netlist patch at
+named nets of release 1.2's routed netlist (``eco/largest_peak/netlist_patch.txt``):
+it adds the new logic on spare cells, moves some input pins of release cells
+onto the new nets, and keeps every unchanged cone. No release cell is left
+unconnected.
+
+The patch needs 52 gates and 4 flops. ``scripts/eco_spares.py`` maps each onto
+the nearest free spare of its type, moves gates among the spares of a type
+while the estimated wire falls, and weights the nets on the tight paths
+below. Each new flop is a spare flop on a ``clk`` leaf, as frame timing's
+state registers are, and keeps its leaf and its place in its scan chain. Its
+D input leaves its tie for the new logic and its reset input leaves its tie
+for the nearest frame timing reset net with a load to spare. The ``ID`` bit
+is two spare gates in the register port's read path.
+
+===================  ======  ======  ======
+spare type           used    before  left
+===================  ======  ======  ======
+``sdfrbpq_1``        4       50      46
+``nand2_1``          10      100     90
+``nor2_1``           16      100     84
+``inv_1``            14      100     86
+``a21oi_1``          2       60      58
+``o21ai_1``          3       60      57
+``a22oi_1``          4       60      56
+``xor2_1``           1       20      19
+``xnor2_1``          2       20      18
+===================  ======  ======  ======
+
+The gates come from seven clusters over frame timing and the correlator's
+peak registers. The two clusters beside frame timing's state logic, in the
+tiles whose lower left corners are at (240, 720) and (240, 960) um, gave 12 of
+their 14 and 17 of their 21 free spares, so a later change there finds few spares left beside those
+registers, while 438 gates and 46 flops stay free over the two units.
+
+Timing sets the structure in three places. The comparator's "larger" is late
+(about 3.1 ns after the clock edge at the slow corner), and the derotated
+counters' restart follows it through release 1.2's deep frame-start logic,
+so the take is made twice, next to each group of loads, in both polarities
+straight from the comparator's two outputs, and five gates share the
+restart's 16 release loads. A first mapping with one take gate of fanout six missed
+by 1.04 ns. No net may exceed the fanout of eight that the kit's Liberty
+sets, which also chose the reset nets of the new flops.
+
+The layout stages rewire the 192 pins on release 1.2's routed database and
+route only the 116 nets whose pins changed, 8.7 mm of new wire in all, the
+longest net 423 um. The router also rewired two neighbours. Every cell, fill
+included, stays where it was. The routed block keeps +0.243 ns of setup at
+the slow corner, on a path from the decision strobe through the decided peak
+to the frame position, and release 1.2's hold of +0.333 and +0.096 ns. Nine
+masks change, Metal1 to Metal5 and Via1 to Via4, and no base layer (``make
+metal-compare-gds``). Holding the new wires below Metal5 would have saved two
+masks, but the router then rewired 4,458 neighbours, changed Metal5 anyway
+and left +0.061 ns of setup and +0.043 ns of hold, so it was not taken.
+
+Verification of release 1.3
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* The model runs both rules and its tests cover each case of the rule.
+* The bench's run ``largest_peak`` holds the cases whose pins differ between
+  the rules: a smaller noise peak two symbols ahead of the header's own, in
+  confirmation and while locked, a larger noise peak two symbols after it,
+  in both states, a single peak at the window's first position followed by an
+  input gap with a ``STATUS`` read and a write of ``NCO_FREQ`` in the gap, a
+  single peak there followed by a write of ``FRAME_SLOTS``, and a smaller
+  noise peak ahead together with a peak on the symbol after the close. Each
+  fails on release 1.2's RTL. The cases whose pins are equal under both rules
+  run at the end of the run ``false_peaks``, since sign-off takes twelve runs
+  at most: a larger noise peak ahead of the header's own, two equal peaks, a
+  single peak at each edge of the window, a window without a peak, a write of
+  ``FRAME_SLOTS`` before the window's peak, a peak on the symbol after the
+  close, in confirmation (where it must not seed) and while locked, and a
+  core reset in an open window. They pass on both releases. The bench's
+  option ``+case=NAME`` runs one case alone.
+* Deliberate faults that restore the first-peak rule and that let the
+  decision after a close seed must fail the runs ``largest_peak`` and
+  ``false_peaks`` in sign-off.
+* ``make metal-compare`` runs release 1.2's RTL and release 1.3's side by
+  side at 7.142 ns and compares every output on every cycle, with ``ID``
+  reads masked, up to a stop point that the model gives for each stream, and
+  checks the rest of the stream against the model.
+* The equivalence checker proves the patched netlist equal to the patched RTL
+  before layout, and the routed netlist after it.
