@@ -170,9 +170,9 @@ METAL_HANDOFF_DIR := $(METAL_BUILD)/handoff
 metal-handoff: metal-root
 	$(METAL_ROOT_MAKE) handoff HANDOFF_DIR=$(abspath $(METAL_HANDOFF_DIR)) > /dev/null
 	sed -i -e '1s/.*/$(TOP) release 1.3 hand-off set, the metal-only ECO of release 1.2, made by make metal-handoff/' \
-	  -e 's/make layout (flow\/gds.py)/make metal-layout (flow\/gds.py)/' \
-	  -e 's/make layout (flow\/eco.tcl)/make metal-layout (metal_final)/' \
-	  -e 's/make layout (flow\/extract.tcl)/make metal-layout (metal_final)/' \
+	  -e 's/make grade-layout (flow\/eco.tcl)/make metal-layout (metal_final)/' \
+	  -e 's/make grade-layout (flow\/extract.tcl)/make metal-layout (metal_final)/' \
+	  -e 's/make grade-layout/make metal-layout/' -e 's/grade-views/metal-views/g' \
 	  $(METAL_HANDOFF_DIR)/manifest.txt
 	@cat $(METAL_HANDOFF_DIR)/manifest.txt
 
