@@ -83,6 +83,8 @@ metal-signoff: metal-design
 # layout stages of the ECO
 METAL_PATCH_CHANGES := $(METAL_NETLIST_DIR)/changes.txt
 METAL_SDC := $(METAL_DESIGN)/constraints/func.sdc
+
+$(METAL_SDC): $(METAL_DESIGN)/design.json ;
 include metal_layout.mk
 
 # the ECO's routed netlist against the patched RTL and its synthesis
