@@ -56,3 +56,22 @@ carrier_recovery_140,setup_slack_ns,0.491806
 carrier_recovery_140,synth_cells,44420
 carrier_recovery_140,timed_endpoints,25562
 carrier_recovery_140,wire_length_um,2.2849e+06
+carrier_recovery_140-metal,bench_busy_end_ns,218281
+carrier_recovery_140-metal,bench_busy_start_ns,63942.3
+carrier_recovery_140-metal,bench_idle_end_ns,391917
+carrier_recovery_140-metal,bench_idle_start_ns,373634
+carrier_recovery_140-metal,bench_latency_cycles,8856
+carrier_recovery_140-metal,bench_msym_per_s,140.017
+carrier_recovery_140-metal,cell_area_um2,802460
+carrier_recovery_140-metal,core_area_um2,3.57958e+06
+carrier_recovery_140-metal,die_area_um2,3.7532e+06
+carrier_recovery_140-metal,excepted_endpoints,316
+carrier_recovery_140-metal,exceptions,16
+carrier_recovery_140-metal,hold_slack_ns,0.095882
+carrier_recovery_140-metal,max_delays_ns,7.142
+carrier_recovery_140-metal,period_ns,7.142
+carrier_recovery_140-metal,power_mw,69.649
+carrier_recovery_140-metal,setup_slack_ns,0.243772
+carrier_recovery_140-metal,synth_cells,44587
+carrier_recovery_140-metal,timed_endpoints,25574
+carrier_recovery_140-metal,wire_length_um,2.29364e+06
