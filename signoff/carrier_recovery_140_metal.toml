@@ -168,11 +168,11 @@ fails = "bench:run/test=acquisition"
 patch = "eco/largest_peak/faults/unconfirmed_lock.patch"
 fails = "bench:run/test=acquisition"
 
-# bench check of release 1.3's window rule
+# bench checks of release 1.3's window rule
 [[fault]]
 patch = "eco/largest_peak/faults/window_keeps_first_peak.patch"
 fails = "bench:run/test=largest_peak"
 
 [[fault]]
 patch = "eco/largest_peak/faults/seed_after_close.patch"
-fails = "bench:run/test=window_same"
+fails = "bench:run/test=false_peaks"
