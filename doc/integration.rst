@@ -4,8 +4,48 @@ Carrier recovery block: integration notes
 The block is delivered as a hard macro. ``make views`` builds its views from the
 routed layout into ``build/views``, and the figures below come from the views
 of run 10's layout. Release 1.1 changes frame timing's acquisition as an ECO
-on release 1.0's layout, and release 1.2 is a 140 MHz grade of release 1.1.
-Their differences for the chip are listed first, the newest first.
+on release 1.0's layout, release 1.2 is a 140 MHz grade of release 1.1, and
+release 1.3 changes frame timing's header window as a metal-only ECO on
+release 1.2's layout. Their differences for the chip are listed first, the
+newest first.
+
+Release 1.3, the window rule in metal
+-------------------------------------
+
+Release 1.3 is release 1.2's layout with 52 spare gates and 4 spare flops
+rewired in metal. Every cell, fill included, stands where release 1.2 put it,
+and the pins, outline, supply straps and clock tree are release 1.2's
+(sign-off's frozen check against release 1.2's routed database, with base
+layers, ports, pins, pin order, outline and clock tree). For a chip that
+carries release 1.2:
+
+* Nine masks change: Metal1 to Metal5 and Via1 to Via4 (``make
+  metal-compare-gds``). Every base layer, from the wells to the contacts, is
+  release 1.2's, so wafers held before the metal can take the change.
+* The abstract LEF is release 1.2's but for its header line, so the chip's
+  floorplan, routing to the pins and power connection stay as they are.
+* The timing views are written again from release 1.3's layout
+  (``eco/largest_peak/views``, ``make metal-handoff``) and checked in the same
+  way, in both modes at every corner, to 0.5 ps of optimism. Against release
+  1.2's views they moved by at most 14.7 ps at the slow corner, 7.9 ps at the
+  typical and 4.2 ps at the fast one, on the register port's pins, where the
+  new wires pass close to the port's registers; most values moved by less
+  than 1 ps. A chip timed with release 1.2's views keeps its margins within
+  those figures.
+* The clock arrivals at the registers, the latest ``clk`` sink (2.366 ns at
+  the slow corner) and the scan chains (675 flops on each ``clk`` chain, 124 on
+  chain 8) are release 1.2's. The four flops that the change uses were spare
+  flops on those chains and keep their places in them.
+* Of the 570 spare cells, 514 stay free, 46 flops and 468 gates, which the
+  plan (Release 1.3) lists by type. The two clusters beside frame timing's state registers have 2 and 4 free
+  spares left, so a later change there draws on clusters further away.
+* ``ID`` reads 0x43520003, and software that checks it must take the new
+  value. The window rule is what software can see: ``STATUS`` bit 0 and the
+  frame count change on the window's last decision (*Carrier recovery block:
+  interface*, Header windows in release 1.3).
+* Power on sign-off's workload is 69.65 mW at the typical corner (release
+  1.2: 69.6 mW), idle power 11.7% of full load as before, and the static IR
+  drop 0.119% on the worst rail, as in release 1.2.
 
 Release 1.2, the 140 MHz grade
 ------------------------------

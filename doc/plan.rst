@@ -1200,7 +1200,7 @@ The gates come from seven clusters over frame timing and the correlator's
 peak registers. The two clusters beside frame timing's state logic, in the
 tiles whose lower left corners are at (240, 720) and (240, 960) um, gave 12 of
 their 14 and 17 of their 21 free spares, so a later change there finds few spares left beside those
-registers, while 438 gates and 46 flops stay free over the two units.
+registers, while 468 gates and 46 flops stay free over the two units.
 
 Timing sets the structure in three places. The comparator's "larger" is late
 (about 3.1 ns after the clock edge at the slow corner), and the derotated

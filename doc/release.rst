@@ -1,6 +1,86 @@
 Carrier recovery block: releases
 ================================
 
+Release 1.3
+-----------
+
+Release 1.3 changes one rule of frame timing: a header window, in
+confirmation and while locked, takes its largest peak (the first of equal
+ones) on its last decision, where releases 1.1 and 1.2 took its first peak.
+A smaller noise peak two symbols ahead of a header's own no longer starts the
+frame two symbols early. ``ID`` reads 0x43520003. Everything else is release
+1.2's, at 140 MHz: the pins, outline, clock tree, register map, event timing
+and latency (*Carrier recovery block: specification and plan*, Release 1.3,
+and *Carrier recovery block: interface*, Header windows in release 1.3).
+
+The change is a metal-only ECO on release 1.2's routed database: 52 spare
+gates and 4 spare flops are rewired, every cell stays where it was, and nine
+masks change, Metal1 to Metal5 and Via1 to Via4. ``eco/largest_peak.patch``,
+applied to a copy of release 1.2's sources, holds the RTL, model, bench and
+test changes, and ``eco/largest_peak/netlist_patch.txt`` the same change at
+named nets of release 1.2's routed netlist. There is no 115 MHz release with
+the new rule: release 1.1 keeps the first-peak rule at 115 MHz, as release 1.2
+does at 140 MHz. RELEASE_13_COMMIT_TEXT
+
+Contents
+^^^^^^^^
+
+``make handoff`` builds release 1.3's set into ``build/metal/handoff`` beside
+those of the earlier releases, with the same files and a manifest of its own.
+The LEF and the six Liberty views are kept in ``eco/largest_peak/views``.
+*Carrier recovery block: integration notes*, Release 1.3, lists what changes
+for the chip: the masks, the views, the spare cells left and ``ID``.
+
+Figures
+^^^^^^^
+
+All figures are those of run 19, at the slow corner (1.08 V, 125 C) with 5%
+derates unless stated, beside release 1.2's of run 16.
+
+======================================  ==============================  ==============================
+figure                                  release 1.3, run 19             release 1.2, run 16
+======================================  ==============================  ==============================
+``clk`` period                          7.142 ns                        7.142 ns
+setup slack (TNS)                       +0.244 ns (0)                   +0.492 ns (0)
+hold slack, slow and fast corner        +0.333, +0.096 ns               +0.333, +0.096 ns
+worst slack at the symbol input         +1.671, +0.162 ns               +1.671, +0.161 ns
+worst slack at the demapper output      +1.349, +0.258 ns               +1.349, +0.258 ns
+worst slack at the register port        +13.826, +0.099 ns              +13.826, +0.099 ns
+port register skew                      0.126 ns                        0.126 ns
+latest ``clk`` sink                     2.366 ns                        2.366 ns
+idle power against full load (typical)  11.7%                           11.7%
+power on the workload (typical)         69.65 mW                        69.6 mW
+static IR drop, worst rail              0.119%                          0.119%
+spare cells used                        52 gates and 4 flops            none
+cells added, removed, moved             0, 0, 0 (frozen check)          laid out anew
+masks changed against release 1.2       Metal1 to Metal5, Via1 to Via4  n/a
+standard cells, synthesized and routed  44,587 and 53,325               44,420 and 53,325
+DRC markers, LVS                        0 markers, clean                0 markers, clean
+unlisted cells                          0                               0
+======================================  ==============================  ==============================
+
+Throughput is 140.017 Msym/s sustained, every symbol leaves exactly 8,856
+cycles after it enters, and an estimator update acts 23 cycles after the last
+pilot of its block. The timing views agree with the block timed alone to
+0.5 ps in both modes at every corner, and moved from release 1.2's by at most
+14.7 ps.
+
+Known limitations
+^^^^^^^^^^^^^^^^^
+
+Release 1.2's limitations below hold for release 1.3 too, but for the first
+peak of the window. In addition:
+
+* A noise peak larger than the header's own inside its window now wins. At
+  3 dB with the default threshold that is about 3.3e-7 headers, against the
+  2.7e-6 that the first-peak rule lost to smaller peaks ahead.
+* The clusters of spare cells beside frame timing's state registers are
+  nearly used up (2 and 4 free), so a later change there draws on spares
+  further away, with longer wires.
+* Frame timing keeps +0.243 ns of setup at 7.142 ns, against release 1.2's
+  +1.37 ns, on a path through the new logic, and it is now the block's worst
+  path, where release 1.2's was the correlator's CORDIC (+0.492 ns).
+
 Release 1.2
 -----------
 

@@ -100,5 +100,5 @@ x       y       used  free before
 ======  ======  ====  ===========
 
 The longest new net is the window's take (``eco_take_n``, 423 um routed).
-Left for a later change: 438 gates and 46 flops, but only 2 and 4 free spares
+Left for a later change: 468 gates and 46 flops, but only 2 and 4 free spares
 in the two tiles beside frame timing's state registers.

@@ -5,8 +5,8 @@ One row for each run that reached a stage worth recording. Timing is at the slow
 corner (1.08 V, 125 C) with 5% derates and 300 ps setup uncertainty, in the
 functional view. Before the clock tree the clocks are ideal and the wires are
 estimated from placement, so hold figures there only show where the tree must
-help. Runs 14 to 16 time ``clk`` at 7.142 ns, the 140 MHz grade's period, and
-the others at 8.695 ns.
+help. Runs 14 to 16 and from 18 on time ``clk`` at 7.142 ns, the 140 MHz
+grade's period, run 17 both periods, and the others 8.695 ns.
 
 .. list-table::
    :header-rows: 1
@@ -191,3 +191,23 @@ the others at 8.695 ns.
      - 0
      - 48,282, 48,558, 53,325
      - 760,197, 764,673, 802,460
+   * - 18 release 1.3 patch and metal layouts 1 to 4
+     - release 1.2's database; patches of eb50dee to 3ee0515
+     - patched netlist proved; metal route, extraction and GDS
+     - -0.836, -1.038, +0.243, +0.061; +0.243 (layout 3)
+     - -9.5, -12.9, 0, 0
+     - +0.096, +0.096, +0.096, +0.043 (fast corner)
+     - 0
+     - 0 (router)
+     - 53,325 (no cell added)
+     - 802,460
+   * - 19 whole sign-off of release 1.3
+     - build of e1033ca (layout 3 of run 18)
+     - SIGNOFF PASS (release 1.3 configuration, figures recorded)
+     - +0.244
+     - 0
+     - +0.096 (fast corner)
+     - 0
+     - 0
+     - 53,325
+     - 802,460

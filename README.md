@@ -2,7 +2,7 @@
 
 `carrier_recovery` is the pilot-aided carrier recovery of a DVB-S2X very-low-SNR
 demodulator, built for IHP SG13G2 with the yield-approved cell list at 115 MHz,
-and at 140 MHz in a speed grade. It takes one 10-bit complex symbol per cycle
+and at 140 MHz in a speed grade and its metal-only revision. It takes one 10-bit complex symbol per cycle
 from timing recovery, removes the carrier frequency and phase offset, and hands
 every symbol to the demapper exactly 8,856 cycles (six pilot periods) later
 with slot, pilot and header flags. A header
@@ -12,6 +12,25 @@ interpolated between pilot blocks while the symbols wait in eight 512x64 SRAMs.
 The block has a request/acknowledge register port on its own 40 MHz clock.
 
 ![routed layout](doc/layout.png)
+
+**Release 1.3** changes one rule of frame timing on release 1.2's 140 MHz
+layout, in metal alone. A header window, in confirmation and while locked,
+now takes its largest peak (the first of equal ones) on its last decision,
+where releases 1.1 and 1.2 take its first peak, so a smaller noise peak two
+symbols ahead of a header's own no longer starts the frame two symbols early
+(plan, Release 1.3). In the model at 3 dB that happens to 2.7 headers in a
+million under the first-peak rule and 1.1 under the new one (one frame lost
+every 88 s against every 210 s for a locked terminal at 140 Msym/s), and at
+1 dB to 3.97 in 1,000 against 0.47. `ID` reads 0x43520003. The change is a
+netlist patch at named nets of release 1.2's routed netlist
+(`eco/largest_peak/netlist_patch.txt`) mapped onto 52 spare gates and 4 spare
+flops, with the RTL, model and bench changes in one patch
+(`eco/largest_peak.patch`). Every cell, fill included, stays where release
+1.2 put it, the pins, outline and clock tree are release 1.2's, and nine masks
+change: Metal1 to Metal5 and Via1 to Via4. There is no 115 MHz release with
+the new rule: release 1.1 keeps the first-peak rule at 115 MHz, as release 1.2
+does at 140 MHz. RELEASE_13_STATUS The picture is release 1.3's layout (`make
+metal-layout-picture`).
 
 **Release 1.2** is a 140 MHz speed grade of release 1.1, for terminals that
 run higher symbol rates. It has release 1.1's function, cycle for cycle, and
@@ -28,36 +47,38 @@ target for a check, none of which changes a built file. Runs 14 to 16 record
 how it was closed, and run 16 is its whole sign-off, SIGNOFF PASS. Run 17
 rebuilt releases 1.0, 1.1 and 1.2 from a clean clone of commit 0d9d76f beside
 the locked limits and gave SIGNOFF PASS for all three with the release bars,
-with nothing open and every database equal to the working build's. The
-picture is release 1.2's layout (`make grade-layout-picture`).
+with nothing open and every database equal to the working build's.
 
-| target | limit | release 1.2, run 16 | release 1.1, run 12 | release 1.0, run 10 |
-|---|---|---|---|---|
-| core clock | 7.142 ns (1.2), 8.695 ns (1.1, 1.0) | 7.142 ns | 8.695 ns | 8.695 ns |
-| throughput | one symbol per cycle sustained | 140.017 Msym/s | 115.009 Msym/s | 115.009 Msym/s |
-| latency | exactly 8,856 cycles | 8,856 cycles | 8,856 cycles | 8,856 cycles |
-| frequency update after the last pilot | <= 28 cycles | 23 cycles (bench `loop`) | 23 cycles | asserted within 28 in every run |
-| setup, slow corner with 5% OCV | WNS >= 0 | +0.492 ns (TNS 0) | +1.024 ns (TNS 0) | +1.365 ns |
-| hold, slow and fast corners | >= 0 | +0.333 ns slow, +0.096 ns fast | +0.329 ns slow, +0.099 ns fast | +0.329, +0.097 ns |
-| symbol input, 3.1 ns budget | >= 0 | +1.671 ns setup, +0.161 ns hold | +2.982 ns setup, +0.189 ns hold | +2.984, +0.189 ns |
-| demapper output, 4.3 ns budget | >= 0 | +1.349 ns setup, +0.258 ns hold | +2.876 ns setup, +0.242 ns hold | +2.874, +0.242 ns |
-| register port in, 10 ns budget | >= 0 | +13.830 ns setup, +0.099 ns hold | +14.063 ns setup, +0.107 ns hold | +14.063, +0.107 ns |
-| register port out, 10 ns budget | >= 0 | +13.826 ns setup, +0.183 ns hold | +14.040 ns setup, +0.152 ns hold | +14.040, +0.152 ns |
-| port register skew | <= 0.5 ns beside macros | 0.126 ns | 0.084 ns (0.049 ns functional) | 0.086 ns |
-| outline | 1.6:1, 53% at the start, fixed at RTL freeze | release 1.1's, with its pins (frozen check); 53.6% at the start | 2,391.36 x 1,496.88 um core, die 3,753,195 um2 | same |
-| core clock insertion delay | <= 2.7 ns | 2.366 ns latest sink | 2.119 ns latest sink | 2.097 ns |
-| idle standard-cell power | <= 15% of full load | 11.7% (8.00 of 68.28 mW, typical) | 10.9% (6.03 of 55.08 mW, typical) | 10.8% (5.95 of 55.13 mW) |
-| hold buffers | < 8% of cell area | 0.60% (588 cells) | 0.67% (651 cells) | 0.62% (600 cells) |
-| static IR drop | <= 3% per rail | 0.119% | 0.082% | 0.083% |
-| DRC, LVS | clean | 0 markers, clean | 0 markers, clean | 0 markers, clean |
-| unlisted cells | 0 | 0 in every netlist and the routed database | 0 in every netlist and the routed database | 0 |
-| size | about 32,000 instances (early estimate) | 44,420 standard cells and 8 SRAMs synthesized, 53,325 and 8 routed | 41,747 and 8, 48,550 and 8 | 41,423 and 8, 48,274 and 8 |
+| target | limit | release 1.3, run 19 | release 1.2, run 16 | release 1.1, run 12 | release 1.0, run 10 |
+|---|---|---|---|---|---|
+| core clock | 7.142 ns (1.3, 1.2), 8.695 ns (1.1, 1.0) | 7.142 ns | 7.142 ns | 8.695 ns | 8.695 ns |
+| throughput | one symbol per cycle sustained | 140.017 Msym/s | 140.017 Msym/s | 115.009 Msym/s | 115.009 Msym/s |
+| latency | exactly 8,856 cycles | 8,856 cycles | 8,856 cycles | 8,856 cycles | 8,856 cycles |
+| frequency update after the last pilot | <= 28 cycles | 23 cycles | 23 cycles (bench `loop`) | 23 cycles | asserted within 28 in every run |
+| setup, slow corner with 5% OCV | WNS >= 0 | +0.244 ns (TNS 0) | +0.492 ns (TNS 0) | +1.024 ns (TNS 0) | +1.365 ns |
+| hold, slow and fast corners | >= 0 | +0.333 ns slow, +0.096 ns fast | +0.333 ns slow, +0.096 ns fast | +0.329 ns slow, +0.099 ns fast | +0.329, +0.097 ns |
+| symbol input, 3.1 ns budget | >= 0 | +1.671 ns setup, +0.162 ns hold | +1.671 ns setup, +0.161 ns hold | +2.982 ns setup, +0.189 ns hold | +2.984, +0.189 ns |
+| demapper output, 4.3 ns budget | >= 0 | +1.349 ns setup, +0.258 ns hold | +1.349 ns setup, +0.258 ns hold | +2.876 ns setup, +0.242 ns hold | +2.874, +0.242 ns |
+| register port in, 10 ns budget | >= 0 | +13.830 ns setup, +0.099 ns hold | +13.830 ns setup, +0.099 ns hold | +14.063 ns setup, +0.107 ns hold | +14.063, +0.107 ns |
+| register port out, 10 ns budget | >= 0 | +13.826 ns setup, +0.183 ns hold | +13.826 ns setup, +0.183 ns hold | +14.040 ns setup, +0.152 ns hold | +14.040, +0.152 ns |
+| port register skew | <= 0.5 ns beside macros | 0.126 ns | 0.126 ns | 0.084 ns (0.049 ns functional) | 0.086 ns |
+| outline | 1.6:1, 53% at the start, fixed at RTL freeze | release 1.2's, every cell in place (frozen check with base layers) | release 1.1's, with its pins (frozen check); 53.6% at the start | 2,391.36 x 1,496.88 um core, die 3,753,195 um2 | same |
+| core clock insertion delay | <= 2.7 ns | 2.366 ns latest sink | 2.366 ns latest sink | 2.119 ns latest sink | 2.097 ns |
+| idle standard-cell power | <= 15% of full load | 11.7% (8.00 of 68.32 mW, typical) | 11.7% (8.00 of 68.28 mW, typical) | 10.9% (6.03 of 55.08 mW, typical) | 10.8% (5.95 of 55.13 mW) |
+| hold buffers | < 8% of cell area | 0.60% (588 cells) | 0.60% (588 cells) | 0.67% (651 cells) | 0.62% (600 cells) |
+| static IR drop | <= 3% per rail | 0.119% | 0.119% | 0.082% | 0.083% |
+| DRC, LVS | clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean |
+| unlisted cells | 0 | 0 in every netlist and the routed database | 0 in every netlist and the routed database | 0 in every netlist and the routed database | 0 |
+| size | about 32,000 instances (early estimate) | 44,587 standard cells and 8 SRAMs synthesized, 53,325 and 8 routed (release 1.2's cells) | 44,420 standard cells and 8 SRAMs synthesized, 53,325 and 8 routed | 41,747 and 8, 48,550 and 8 | 41,423 and 8, 48,274 and 8 |
 
-Release 1.2's figures come from run 16's whole sign-off of the grade's
-configuration and `make grade-own-checks` on the same layout. Cell counts are
-of standard cells, with the eight SRAMs named beside them, and the routed
-count of release 1.2 includes its 570 spare cells, their 200 tie cells and 25
-spare leaf buffers.
+Release 1.3's figures come from run 19's whole sign-off and `make
+metal-own-checks` on the same layout, and release 1.2's from run 16's whole
+sign-off of the grade's configuration and `make grade-own-checks`. Cell counts
+are of standard cells, with the eight SRAMs named beside them. The routed
+count of releases 1.2 and 1.3 includes the 570 spare cells, their 200 tie
+cells and 25 spare leaf buffers, and release 1.3's synthesized count is that
+of its patched RTL, which sign-off's equivalence check compares with the
+routed netlist.
 
 **Release 1.1** (commit 239db15) changed frame timing's acquisition to a
 search and a confirmation, as an ECO on release 1.0's routed database (a patch
@@ -104,9 +125,12 @@ committed in `eco/views`. The LEF equals release 1.0's but for its header line.
 `build/grade/handoff` (`make grade-handoff` builds it alone), with its
 functional views at 7.142 ns and its shift views, each checked to 2 ps in both
 modes at every corner. Its LEF and Liberty views are committed in
-`grade/views`. `doc/integration.rst` says how the chip uses the views and what
-changed in releases 1.1 and 1.2, and `doc/release.rst` lists what each release
-contains.
+`grade/views`. It builds release 1.3's set as well, from the metal-only
+layout into `build/metal/handoff` (`make metal-handoff` builds it alone),
+checked in the same way, with its LEF and Liberty views committed in
+`eco/largest_peak/views`; the LEF equals release 1.2's but for its header.
+`doc/integration.rst` says how the chip uses the views and what changed in
+releases 1.1 to 1.3, and `doc/release.rst` lists what each release contains.
 
 ## What stays open
 
@@ -222,6 +246,38 @@ Each item holds for every release unless it names one.
   events never meet a `clk` edge holds at 8.695 ns only. At 7.142 ns they
   meet every 44.6 us, which changes nothing the runs check (plan, The 140 MHz
   grade, Bench at 7.142 ns).
+- Release 1.3 only: a noise peak larger than the header's own in its window
+  now wins and starts the frame off the header. At 3 dB with the default
+  threshold the model puts that at 3.3e-7 headers, against the 2.7e-6 that
+  the first-peak rule lost to smaller noise peaks ahead (plan, Release 1.3).
+  The job's estimate for the old rule, 1.8 headers in 10,000, came from the
+  noise-peak rate of random data, which does not hold beside a header.
+- Release 1.3 only: frame timing is now the block's tightest class,
+  +0.243 ns of setup at 7.142 ns on a path through the new logic, against
+  +1.37 ns in release 1.2. A later change in frame timing has little time to
+  spend there.
+- Release 1.3 only: the clusters of spares beside frame timing's state
+  registers have 2 and 4 free spares left. 468 gates and 46 flops stay free
+  over frame timing and the correlator, further away.
+- Release 1.3 only: no run covers a write of `PEAK_THRESHOLD` above a window's
+  held best, a write of `MISS_LIMIT` before an empty window's close, a
+  register port reset in an open window, or a larger peak just before a
+  confirmation window followed by a smaller one in it. The interface gives
+  their outcomes, and the first and last follow from rules that other cases
+  test. Writes of `NCO_FREQ` on a close's edge and the edge after it are
+  covered by the unit bench of frame timing alone, since the register port's
+  synchronizer does not let the top-level bench choose the edge.
+- Release 1.3 only: the compare with release 1.2 plays release 1.3's case
+  streams with a core reset before each, so it sees no reset in mid-traffic,
+  and at the points of `acquire_port_reset` it writes `MISS_LIMIT` without the
+  port reset that the top-level bench applies there.
+- Release 1.3 only: frame timing drives the correlator's seed drop for every
+  window peak that does not become the best, locked or not. While locked no
+  seed is in flight, so it has no effect, and the unit bench checks it as
+  driven.
+- Release 1.3 only: the router rewired two neighbouring nets with the 116
+  nets of the change, and the timing views moved by up to 14.7 ps at the slow
+  corner (register port pins), against release 1.2's.
 - In a clone without the locked limits beside it, `lock` reads N/A.
 
 ## Documents
@@ -235,8 +291,8 @@ Each item holds for every release unless it names one.
 - `doc/integration.rst`: the hand-off views and how the chip times them, the
   supply straps and IR drop, clock insertion and resets, the scan chains, and
   what the chip's fill and LVS must do.
-- `doc/release.rst`: what releases 1.1 and 1.0 contain, their figures and
-  their known limitations.
+- `doc/release.rst`: what each release contains, its figures and its known
+  limitations.
 - `runs/`: the table of runs and a record of each run that decided something.
 - `tools/README.rst`: the synthesis, layout, simulation and equivalence tools,
   their versions and the step each one runs.
@@ -258,10 +314,12 @@ inputs. For release 1.1 it also applies the patch, runs the patched model's
 tests, and runs the ECO configuration's lock, design and bench checks. For
 release 1.2 it applies the grade's patch, runs the grade's configuration's
 lock, design and bench checks at 7.142 ns, and compares release 1.1's RTL with
-the grade's cycle by cycle at both periods, with its bad inputs. `.ci/run`
-runs the steps three at a time (`make -k -j 3 ci`), each naming the steps
-whose results it reads, with thread counts pinned to stay within 15 cores. On
-a clean clone with an empty home folder it took 7.2 minutes on commit 3b91e0b.
+the grade's cycle by cycle at both periods, with its bad inputs. For release
+1.3 it applies the ECO's patch, runs the patched model's tests and the ECO
+configuration's lock, design and bench checks, and compares release 1.2's
+RTL with release 1.3's, with its bad inputs. `.ci/run` runs the steps three
+at a time (`make -k -j 3 ci`), each naming the steps whose results it reads,
+with thread counts pinned to stay within 15 cores. CI_TIME_TEXT
 
     make unit                    every unit bench against the model, logs in build/unit
     make unit-faults             each unit bench failing on its bad input
@@ -287,12 +345,26 @@ a clean clone with an empty home folder it took 7.2 minutes on commit 3b91e0b.
     make grade-compare           release 1.1's RTL and the grade's side by side, every output on every cycle,
                                  at 8.695 and 7.142 ns (grade-compare-fault: on a copy with one bit changed)
     signoff run signoff/carrier_recovery_140.toml -j 8  the grade's whole sign-off
-    make signoff                 all of the above for the three releases from a clean checkout, in order
+    make metal-design            release 1.3's sources: the ECO's patch applied to a copy of release 1.2's
+    make metal-synth             the patched RTL synthesized with the grade's settings
+    make metal-netlist           the netlist patch mapped onto release 1.2's spare cells, with its spare table
+    make metal-netlist-equiv     the patched netlist proved equal to the patched RTL, before layout
+    make metal-layout            the metal stages on release 1.2's routed database, in build/metal/layout
+    make metal-equiv             the routed netlist proved equal to the patched RTL
+    make metal-compare-gds       the GDS layers that differ from release 1.2's, failing on a base layer
+                                 (metal-compare-gds-fault: on a copy with one cell moved)
+    make metal-views, metal-update-views, metal-own-checks, metal-worst-paths, metal-handoff, metal-unit,
+      metal-layout-picture       the release's own targets on release 1.3, in a root of links in build/metal/root
+    make metal-compare           release 1.2's RTL and release 1.3's side by side up to each stream's stop point,
+                                 the rest against the model (metal-compare-fault: two bad copies)
+    signoff run signoff/carrier_recovery_140_metal.toml -j 8  release 1.3's whole sign-off
+    make signoff                 all of the above for the four releases from a clean checkout, in order
 
-`make signoff SIGNOFF_FLAGS=--release` runs the three sign-off configurations
+`make signoff SIGNOFF_FLAGS=--release` runs the four sign-off configurations
 with their release bars, under which nothing may stay open. From a clean clone
 it took 44 minutes for release 1.0 alone in run 11, and 102 minutes for
-releases 1.0 and 1.1 in run 13. It took 157 minutes for the three releases in run 17.
+releases 1.0 and 1.1 in run 13. It took 157 minutes for the three releases in
+run 17. RELEASE_RUN_TEXT
 
 The ECO stages start from release 1.0's routed database as `make layout`
 rebuilds it. The netlist stage finds the registers whose next-state function
