@@ -20,7 +20,10 @@ applied to a copy of release 1.2's sources, holds the RTL, model, bench and
 test changes, and ``eco/largest_peak/netlist_patch.txt`` the same change at
 named nets of release 1.2's routed netlist. There is no 115 MHz release with
 the new rule: release 1.1 keeps the first-peak rule at 115 MHz, as release 1.2
-does at 140 MHz. RELEASE_13_COMMIT_TEXT
+does at 140 MHz. Release 1.3 is commit cfc8b93, and the commits after it
+change documents only. Its configuration gave SIGNOFF PASS in run 19. Run 20
+rebuilt the four releases from a clean clone beside the locked limits and gave
+SIGNOFF PASS for all four with the release bars, with nothing open.
 
 Contents
 ^^^^^^^^

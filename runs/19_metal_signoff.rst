@@ -35,6 +35,12 @@ than compare them, since the configuration is new. Its last lines:
    N/A   record       19 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS carrier_recovery_140-metal: 32 passed; not applicable: levels, record
 
+The rebuilt check passed against the working build's views, whose three
+shift views still carried the grade's header from a build of the views that
+had been stopped. The clean build of run 20 writes release 1.3's header into
+them, and commit cfc8b93 commits those, with the same content below the
+header.
+
 The frozen check found 0 changes in base layers, ports, pins, pin order,
 outline and clock tree, with 0 cells added, removed, resized or moved and 118
 nets rerouted. The equiv check proved all 5,479 registers and 57 outputs of

@@ -211,3 +211,13 @@ grade's period, run 17 both periods, and the others 8.695 ns.
      - 0
      - 53,325
      - 802,460
+   * - 20 release run of the four releases, clean clone
+     - tree of cfc8b93
+     - SIGNOFF PASS for the four configurations with the release bars
+     - +1.365 (1.0), +1.024 (1.1), +0.492 (1.2), +0.244 (1.3)
+     - 0
+     - +0.097, +0.099, +0.096, +0.096 (fast corner)
+     - 0
+     - 0
+     - 48,282, 48,558, 53,325, 53,325
+     - 760,197, 764,673, 802,460, 802,460

@@ -2,11 +2,11 @@
 
 `carrier_recovery` is the pilot-aided carrier recovery of a DVB-S2X very-low-SNR
 demodulator, built for IHP SG13G2 with the yield-approved cell list at 115 MHz,
-and at 140 MHz in a speed grade and its metal-only revision. It takes one 10-bit complex symbol per cycle
-from timing recovery, removes the carrier frequency and phase offset, and hands
-every symbol to the demapper exactly 8,856 cycles (six pilot periods) later
-with slot, pilot and header flags. A header
-correlator seeds the NCO, a nine-lag Luise-Reggiannini estimator on the pilot
+and at 140 MHz in a speed grade and its metal-only revision. It takes one
+10-bit complex symbol per cycle from timing recovery, removes the carrier
+frequency and phase offset, and hands every symbol to the demapper exactly
+8,856 cycles (six pilot periods) later with slot, pilot and header flags. A
+header correlator seeds the NCO, a nine-lag Luise-Reggiannini estimator on the pilot
 blocks closes the frequency loop within 28 cycles, and the output phase is
 interpolated between pilot blocks while the symbols wait in eight 512x64 SRAMs.
 The block has a request/acknowledge register port on its own 40 MHz clock.
@@ -29,7 +29,12 @@ flops, with the RTL, model and bench changes in one patch
 1.2 put it, the pins, outline and clock tree are release 1.2's, and nine masks
 change: Metal1 to Metal5 and Via1 to Via4. There is no 115 MHz release with
 the new rule: release 1.1 keeps the first-peak rule at 115 MHz, as release 1.2
-does at 140 MHz. RELEASE_13_STATUS The picture is release 1.3's layout (`make
+does at 140 MHz. Release 1.3 is commit cfc8b93, and the commits after it
+change documents only. Run 18 records how the patch and its layout were made,
+and run 19 is its whole sign-off, SIGNOFF PASS. Run 20 rebuilt releases 1.0
+to 1.3 from a clean clone beside the locked limits and gave SIGNOFF PASS for
+all four with the release bars, with nothing open and every database equal to
+the working build's. The picture is release 1.3's layout (`make
 metal-layout-picture`).
 
 **Release 1.2** is a 140 MHz speed grade of release 1.1, for terminals that
@@ -319,7 +324,9 @@ the grade's cycle by cycle at both periods, with its bad inputs. For release
 configuration's lock, design and bench checks, and compares release 1.2's
 RTL with release 1.3's, with its bad inputs. `.ci/run` runs the steps three
 at a time (`make -k -j 3 ci`), each naming the steps whose results it reads,
-with thread counts pinned to stay within 15 cores. CI_TIME_TEXT
+with thread counts pinned to stay within 15 cores. On a clean clone with an
+empty home folder it took 16.7 minutes on commit e1033ca, while a release run
+and its sign-offs held most of the machine's cores.
 
     make unit                    every unit bench against the model, logs in build/unit
     make unit-faults             each unit bench failing on its bad input
@@ -364,7 +371,9 @@ with thread counts pinned to stay within 15 cores. CI_TIME_TEXT
 with their release bars, under which nothing may stay open. From a clean clone
 it took 44 minutes for release 1.0 alone in run 11, and 102 minutes for
 releases 1.0 and 1.1 in run 13. It took 157 minutes for the three releases in
-run 17. RELEASE_RUN_TEXT
+run 17. Run 20 took 187 minutes for the four releases, with the last three
+sign-offs side by side and a stop of two minutes to fix the ECO root's
+links.
 
 The ECO stages start from release 1.0's routed database as `make layout`
 rebuilds it. The netlist stage finds the registers whose next-state function
