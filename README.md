@@ -143,9 +143,9 @@ Each item holds for every release unless it names one.
 
 - The timing views hold for sharp edges at the block's pins. With sign-off's
   drivers at the pins they are up to 26 ps optimistic at the slow corner in
-  releases 1.0 and 1.1 (`make check-views`, runs 10 and 12) and up to 39 ps in
-  release 1.2 (`reg_rdata[7]`, run 16), which the integration notes ask the
-  chip to keep as margin. No view covers the capture cycle of test.
+  releases 1.0 and 1.1 (`make check-views`, runs 10 and 12) and up to 39 ps
+  in releases 1.2 and 1.3 (`reg_rdata[7]`, runs 16 and 19), which the
+  integration notes ask the chip to keep as margin. No view covers the capture cycle of test.
 - Release 1.0 only: at 3 dB a partial-header or noise peak just over the
   default threshold can lock frame timing up to 40 symbols early, for
   `MISS_LIMIT + 1` frames. Release 1.1's search and confirmation remove this in
@@ -227,16 +227,16 @@ Each item holds for every release unless it names one.
   netlist stage's report.
 - Release 1.1's committed views in `eco/views` carry the header that the
   release's view targets write, which names `views/`.
-- Release 1.2 only: the SRAM read into the capture registers keeps +0.566 ns
-  at 7.142 ns, and its margin rests on how much of the SRAM clock lead survives
+- Releases 1.2 and 1.3: the SRAM read into the capture registers keeps
+  +0.566 ns at 7.142 ns, and its margin rests on how much of the SRAM clock lead survives
   routing. On another placement of the same netlist the same lead left
   +0.384 ns (run 15). A later relayout of the grade can move it by about
   0.13 ns either way.
-- Release 1.2 only: the larger SRAM lead puts the registers' mean `clk`
+- Releases 1.2 and 1.3: the larger SRAM lead puts the registers' mean `clk`
   arrival about 0.2 ns later than release 1.1's, so a chip balanced for
   release 1.1 retimes its neighbours with the grade's views (integration
   notes, Release 1.2).
-- Release 1.2 only: the spare cells cover frame timing and the correlator,
+- Releases 1.2 and 1.3: the spare cells cover frame timing and the correlator,
   over the part of the west zone where placement put those units, and a
   change to another unit finds no spare near it. They hang on 200 tie cells, some
   of which serve one or two inputs, and some spare leaf buffers are
@@ -247,8 +247,9 @@ Each item holds for every release unless it names one.
   grade-compare` cannot find a fault of the layout. The equivalence checker
   and sign-off's equiv, rtl and gate-level bench runs hold the layout to the
   RTL.
-- Release 1.2 only: the bench is release 1.1's, and its comment that its own
-  events never meet a `clk` edge holds at 8.695 ns only. At 7.142 ns they
+- Releases 1.2 and 1.3: the bench is release 1.1's (release 1.3's a patched
+  copy of it), and its comment that its own events never meet a `clk` edge
+  holds at 8.695 ns only. At 7.142 ns they
   meet every 44.6 us, which changes nothing the runs check (plan, The 140 MHz
   grade, Bench at 7.142 ns).
 - Release 1.3 only: a noise peak larger than the header's own in its window
