@@ -326,8 +326,8 @@ configuration's lock, design and bench checks, and compares release 1.2's
 RTL with release 1.3's, with its bad inputs. `.ci/run` runs the steps three
 at a time (`make -k -j 3 ci`), each naming the steps whose results it reads,
 with thread counts pinned to stay within 15 cores. On a clean clone with an
-empty home folder it took 16.7 minutes on commit e1033ca, while a release run
-and its sign-offs held most of the machine's cores.
+empty home folder it took 11.4 minutes on commit eaf9815 (16.7 minutes on
+commit e1033ca while a release run held most of the machine's cores).
 
     make unit                    every unit bench against the model, logs in build/unit
     make unit-faults             each unit bench failing on its bad input
