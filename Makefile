@@ -332,3 +332,6 @@ include grade.mk
 # release 1.3, the largest peak in a header window, a metal-only ECO on release 1.2
 include metal.mk
 include metal_compare.mk
+
+# release 1.4, the 115 MHz product at lower power
+include low_power.mk

@@ -66,8 +66,8 @@ eco-unit: eco-root-sources
 # keep their dates, so that make finds the layout up to date, and in the root
 # every layout and synthesis recipe stops rather than remake anything.
 # The scripts are copied, as they find the root from their own resolved path.
-ECO_ROOT_SHARED := Makefile checks.mk unit.mk eco.mk grade.mk compare.mk metal.mk metal_layout.mk metal_gds.mk metal_compare.mk \
-  constraints doc flow signoff tools views eco grade
+ECO_ROOT_SHARED := Makefile checks.mk unit.mk eco.mk grade.mk compare.mk metal.mk metal_layout.mk metal_gds.mk metal_compare.mk low_power.mk \
+  constraints doc flow signoff tools views eco grade low_power
 ECO_ROOT_DESIGN := rtl tb model tests design.json
 
 # The links are made afresh each time, and the root's own build results stay.

@@ -1,0 +1,42 @@
+# Release 1.4: the 115 MHz product at lower power, with release 1.3's frame rule
+#
+# A new base-layer release of the 115 MHz product in release 1.1's outline and
+# pins. Its sources are release 1.3's (release 1.1's with the grade's patch
+# and release 1.3's patch) with one more patch, applied here to a copy in
+# build/low_power/design. That patch sets clk back to 8.695 ns and makes the
+# power changes: clock gates in the RTL, the release's own clock tree stage
+# and the spare cells over every unit. Release 1.3's bench, model and test
+# cases are taken unchanged.
+
+LOW_POWER_BUILD := $(BUILD)/low_power
+LOW_POWER_DESIGN := $(LOW_POWER_BUILD)/design
+LOW_POWER_PATCH := low_power/low_power.patch
+LOW_POWER_SOURCES := rtl design.json constraints flow tb model tests
+LOW_POWER_SIGNOFF_CONFIG := signoff/carrier_recovery_lp.toml
+
+.PHONY: low-power-design low-power-signoff
+
+# patched sources
+# The copy is made beside the old one and only files whose content changed are
+# copied over, so that the stages after it rerun only for a real change. The
+# test cases are release 1.3's, generated from the same model.
+$(LOW_POWER_BUILD)/design.sha: $(METAL_DESIGN)/design.json FORCE
+	$(call stamp,$(LOW_POWER_PATCH) \
+	  $(shell cd $(METAL_DESIGN) && find $(LOW_POWER_SOURCES) -type f -not -path '*__pycache__*' \
+	    | sort | sed 's|^|$(METAL_DESIGN)/|'))
+
+$(LOW_POWER_DESIGN)/design.json: $(LOW_POWER_BUILD)/design.sha
+	rm -rf $(LOW_POWER_BUILD)/patched
+	mkdir -p $(LOW_POWER_BUILD)/patched $(LOW_POWER_DESIGN)
+	cd $(METAL_DESIGN) && cp -r $(LOW_POWER_SOURCES) $(abspath $(LOW_POWER_BUILD))/patched/
+	find $(LOW_POWER_BUILD)/patched -name __pycache__ -prune -exec rm -rf {} +
+	patch -p1 -s -d $(LOW_POWER_BUILD)/patched < $(LOW_POWER_PATCH)
+	rsync -r --checksum --delete --exclude __pycache__ $(LOW_POWER_BUILD)/patched/ $(LOW_POWER_DESIGN)/
+	rm -rf $(LOW_POWER_BUILD)/patched
+	touch $@
+	@echo "low-power: $(LOW_POWER_PATCH) applied to a copy of release 1.3 in $(LOW_POWER_DESIGN)"
+
+low-power-design: $(LOW_POWER_DESIGN)/design.json
+
+low-power-signoff: low-power-design
+	signoff run $(LOW_POWER_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)

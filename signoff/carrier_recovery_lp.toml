@@ -1,0 +1,148 @@
+include = "signoff/carrier_recovery_lp.limits.toml"
+name = "carrier_recovery_lp"
+design = "build/low_power/design/design.json"
+
+# Release 1.4: the 115 MHz product at lower power, with release 1.3's frame
+# rule. Its sources are release 1.3's with the release's own patch, in
+# build/low_power/design, and it is built in the root build/low_power/root.
+[files]
+synth = "build/low_power/root/build/synth/carrier_recovery.v"
+def = "build/low_power/root/build/layout/final.def"
+gds = "build/low_power/root/build/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["build/low_power/design/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/low_power/design/constraints/shift.sdc"]
+
+# Scan inputs carry nothing in the functional mode, and the constraints give
+# them the budgets of the functional inputs on their chain's clock.
+[[timing.port]]
+name = ["scan_in[8]"]
+modes = ["func"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 3.1]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# The chip takes release 1.4 in place of release 1.1 without a floorplan
+# change, so the ports, their pin shapes and order and the outline are those
+# of release 1.1's routed database. Everything inside is laid out anew.
+[frozen]
+start = "build/eco/layout/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.4 keeps release 1.1's outline and pins, so that the chip takes it without a floorplan change"
+
+# scan chains and their ports are stitched by the layout flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained after the floorplan and the first global placement"
+
+[power]
+workload = "test=workload"
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
+
+# clock-domain crossings, all inside the register port
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through the two-stage reset synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset_sync.first_stage", "u_reg_reset_sync.second_stage"]
+modes = ["func"]
+reason = "register port reset pin, asserted asynchronously and released through the two-stage reset synchronizer on reg_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_register_port.core_active"]
+reason = "core-in-reset level into the front end; its synchronizer clears the acknowledge synchronizer and holds reg_ack low while the core is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request"]
+reason = "request level from the front end into the core, a four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.acknowledge"]
+gated_by = ["u_register_port.u_core_running_sync.second_stage"]
+reason = "acknowledge level from the core into the front end, cleared while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.capture_write", "u_register_port.capture_address", "u_register_port.capture_data"]
+to = ["u_register_port.core_write", "u_register_port.core_address", "u_register_port.core_data"]
+reason = "held by the handshake from the request until the acknowledge is seen low, taken on the synchronized request's rising edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.read_data"]
+to = ["u_register_port.reg_rdata"]
+reason = "held by the core while its acknowledge is high, taken when the synchronized acknowledge completes the access"
+
+# bench checks of the second review of the plan, on release 1.4's design
+[[fault]]
+patch = "low_power/faults/false_peak_retimes.patch"
+fails = "bench:run/test=false_peaks"
+
+[[fault]]
+patch = "low_power/faults/estimator_sums_gated.patch"
+fails = "bench:run/test=idle_strobes"
+
+[[fault]]
+patch = "low_power/faults/phase_event_gate.patch"
+fails = "bench:run/test=idle_strobes"
+
+[[fault]]
+patch = "low_power/faults/frame_event_gate.patch"
+fails = "bench:run/test=idle_strobes"
+
+[[fault]]
+patch = "low_power/faults/ack_async_reset.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "low_power/faults/request_served_again.patch"
+fails = "bench:run/test=ack_reset"
+
+[[fault]]
+patch = "low_power/faults/smoothing_residual.patch"
+fails = "bench:run/test=loop"
+
+[[fault]]
+patch = "low_power/faults/lag_sums_kept.patch"
+fails = "bench:run/test=loop"
+
+# bench checks of release 1.1's acquisition change, on release 1.4's design
+[[fault]]
+patch = "low_power/faults/search_keeps_first_peak.patch"
+fails = "bench:run/test=acquisition"
+
+[[fault]]
+patch = "low_power/faults/unconfirmed_lock.patch"
+fails = "bench:run/test=acquisition"
+
+# bench checks of release 1.3's window rule, on release 1.4's design
+[[fault]]
+patch = "low_power/faults/window_keeps_first_peak.patch"
+fails = "bench:run/test=largest_peak"
+
+[[fault]]
+patch = "low_power/faults/seed_after_close.patch"
+fails = "bench:run/test=false_peaks"
