@@ -40,3 +40,31 @@ low-power-design: $(LOW_POWER_DESIGN)/design.json
 
 low-power-signoff: low-power-design
 	signoff run $(LOW_POWER_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# power by class and by unit
+# Release 1.1's table comes from sign-off's power check alone on its routed
+# database, the same analysis as its whole run.
+RELEASE_POWER_DIR := $(BUILD)/signoff/eco_power
+POWER_BREAKDOWN := doc/power_breakdown.rst
+POWER_BREAKDOWN_TABLES = "release 1.1=$(RELEASE_POWER_DIR)/power/instances.tsv:$(RELEASE_POWER_DIR)/report.json"
+
+.PHONY: low-power-breakdown low-power-breakdown-fault
+
+$(RELEASE_POWER_DIR)/report.json: $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.gds eco-design
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only power --out $(RELEASE_POWER_DIR)
+	grep -q '"power_mw"' $@
+
+low-power-breakdown: $(RELEASE_POWER_DIR)/report.json
+	python3 scripts/power_breakdown.py --table $(POWER_BREAKDOWN_TABLES) --rst $(POWER_BREAKDOWN) \
+	  --tsv $(LOW_POWER_BUILD)/power_breakdown.tsv
+
+# The breakdown must fail on a row whose power is not a number and on a cell
+# that belongs to no class.
+low-power-breakdown-fault:
+	@mkdir -p $(LOW_POWER_BUILD)
+	$(call expect_failure,power_breakdown_bad_row,a power column is not a number,\
+	  python3 scripts/power_breakdown.py --table bad=tests/cases/power_breakdown_bad_row.tsv \
+	  --rst $(LOW_POWER_BUILD)/fault.rst --tsv $(LOW_POWER_BUILD)/fault.tsv)
+	$(call expect_failure,power_breakdown_latch,cell sg13g2_dllrq_1 belongs to no class,\
+	  python3 scripts/power_breakdown.py --table bad=tests/cases/power_breakdown_latch.tsv \
+	  --rst $(LOW_POWER_BUILD)/fault.rst --tsv $(LOW_POWER_BUILD)/fault.tsv)
