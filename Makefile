@@ -57,6 +57,11 @@ help:
 	@echo "make signoff            from a clean checkout: synthesis to GDS, the views, the own checks, the hand-off set and the whole sign-off,"
 	@echo "                        for release 1.0, the ECO of release 1.1 (the eco-* targets), the 140 MHz grade (the grade-* targets)"
 	@echo "                        and the metal-only ECO of release 1.3 (the metal-* targets)"
+	@echo "make low-power-design   release 1.4's sources: release 1.3's with low_power/low_power.patch, in build/low_power/design"
+	@echo "make low-power-breakdown       power by class and unit from sign-off's power table, in doc/power_breakdown.rst"
+	@echo "make low-power-activity        how often each register group of release 1.4's RTL changes in the workload, in build/activity"
+	@echo "make low-power-compare  release 1.3's RTL against release 1.4's, every output on every edge of every case stream"
+	@echo "make low-power-compare-fault   the compare fails on the bad copies in tests/cases"
 
 # content stamp
 # The stamp is rewritten only when the inputs' content or the given words
@@ -184,7 +189,7 @@ CI_UNIT_JOBS := 2
 # at once.
 CI_STEPS := ci-docs ci-function ci-synth ci-place ci-layout-checks ci-equiv-fault ci-placed-equiv ci-early \
   ci-placed-cells ci-unit ci-eco-model ci-eco-function ci-grade-function ci-grade-compare ci-metal-function \
-  ci-metal-compare ci-metal-model ci-model
+  ci-metal-compare ci-metal-model ci-low-power-function ci-low-power-compare ci-low-power-checks ci-model
 
 .PHONY: ci-steps $(CI_STEPS)
 
@@ -200,6 +205,7 @@ ci-placed-cells ci-placed-equiv ci-early ci-layout-checks: ci-place
 ci-eco-model ci-eco-function: eco-design
 ci-grade-function ci-grade-compare: grade-design
 ci-metal-function ci-metal-compare ci-metal-model: metal-design
+ci-low-power-function ci-low-power-compare ci-low-power-checks: low-power-design
 
 # The release 1.1 and 1.2 steps copy the sources while other steps run, so
 # Python leaves no bytecode in them.
@@ -289,6 +295,23 @@ ci-metal-compare:
 	$(MAKE) --no-print-directory metal-compare metal-compare-fault
 	$(ci_passed)
 
+# release 1.4: the design and bench, the compare of release 1.3's RTL with
+# release 1.4's and its bad copies, and the bad inputs of the power breakdown
+# and of the activity measurement
+ci-low-power-function:
+	signoff run $(LOW_POWER_SIGNOFF_CONFIG) -j $(CI_SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci_low_power_function
+	$(ci_passed)
+
+ci-low-power-compare:
+	$(MAKE) --no-print-directory low-power-compare
+	$(MAKE) --no-print-directory low-power-compare-fault
+	$(ci_passed)
+
+ci-low-power-checks:
+	$(MAKE) --no-print-directory low-power-breakdown-fault
+	$(MAKE) --no-print-directory low-power-activity-fault
+	$(ci_passed)
+
 # sign-off from the sources
 # The steps run in order, and the first that fails stops the target.
 # Release 1.0 first, then the ECO of release 1.1 on its database, then the
@@ -335,3 +358,5 @@ include metal_compare.mk
 
 # release 1.4, the 115 MHz product at lower power
 include low_power.mk
+include low_power_compare.mk
+include low_power_activity.mk

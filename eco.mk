@@ -66,7 +66,7 @@ eco-unit: eco-root-sources
 # keep their dates, so that make finds the layout up to date, and in the root
 # every layout and synthesis recipe stops rather than remake anything.
 # The scripts are copied, as they find the root from their own resolved path.
-ECO_ROOT_SHARED := Makefile checks.mk unit.mk eco.mk grade.mk compare.mk metal.mk metal_layout.mk metal_gds.mk metal_compare.mk low_power.mk \
+ECO_ROOT_SHARED := Makefile checks.mk unit.mk eco.mk grade.mk compare.mk metal.mk metal_layout.mk metal_gds.mk metal_compare.mk low_power.mk low_power_compare.mk low_power_activity.mk \
   constraints doc flow signoff tools views eco grade low_power
 ECO_ROOT_DESIGN := rtl tb model tests design.json
 

@@ -47,7 +47,7 @@ grade-design: $(GRADE_DESIGN)/design.json
 # 1.1's, its release layout a link to release 1.1's routed database, whose
 # pins it keeps, and the rest links to this tree. Its build folder is its own, and the
 # links are made afresh each time.
-GRADE_ROOT_SHARED := Makefile checks.mk unit.mk eco.mk grade.mk compare.mk metal.mk metal_layout.mk metal_gds.mk metal_compare.mk low_power.mk \
+GRADE_ROOT_SHARED := Makefile checks.mk unit.mk eco.mk grade.mk compare.mk metal.mk metal_layout.mk metal_gds.mk metal_compare.mk low_power.mk low_power_compare.mk low_power_activity.mk \
   doc signoff tools views eco grade low_power
 GRADE_ROOT_GRADE := rtl design.json constraints flow
 GRADE_ROOT_RELEASE := tb model tests

@@ -98,7 +98,7 @@ metal-equiv: metal-synth
 # built there. The copies keep their dates, and in the root every layout and
 # synthesis recipe stops rather than remake anything.
 METAL_ROOT_SHARED := Makefile checks.mk unit.mk eco.mk grade.mk compare.mk metal.mk metal_layout.mk metal_gds.mk \
-  metal_compare.mk low_power.mk doc signoff tools views eco grade low_power
+  metal_compare.mk low_power.mk low_power_compare.mk low_power_activity.mk doc signoff tools views eco grade low_power
 METAL_ROOT_DESIGN := rtl design.json tb model tests
 # The ECO changes no constraint or layout script, and the root's layout files
 # are release 1.2's, so these are the grade's, whose dates are older than the
