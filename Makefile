@@ -60,6 +60,7 @@ help:
 	@echo "make low-power-design   release 1.4's sources: release 1.3's with low_power/low_power.patch, in build/low_power/design"
 	@echo "make low-power-breakdown       power by class and unit from sign-off's power table, in doc/power_breakdown.rst"
 	@echo "make low-power-activity        how often each register group of release 1.4's RTL changes in the workload, in build/activity"
+	@echo "make low-power-estimate        estimated saving of each planned leaf clock gate, in doc/gating_estimate.rst"
 	@echo "make low-power-compare  release 1.3's RTL against release 1.4's, every output on every edge of every case stream"
 	@echo "make low-power-compare-fault   the compare fails on the bad copies in tests/cases"
 
@@ -310,6 +311,7 @@ ci-low-power-compare:
 ci-low-power-checks:
 	$(MAKE) --no-print-directory low-power-breakdown-fault
 	$(MAKE) --no-print-directory low-power-activity-fault
+	$(MAKE) --no-print-directory low-power-estimate-fault
 	$(ci_passed)
 
 # sign-off from the sources

@@ -68,3 +68,4 @@ low-power-breakdown-fault:
 	$(call expect_failure,power_breakdown_latch,cell sg13g2_dllrq_1 belongs to no class,\
 	  python3 scripts/power_breakdown.py --table bad=tests/cases/power_breakdown_latch.tsv \
 	  --rst $(LOW_POWER_BUILD)/fault.rst --tsv $(LOW_POWER_BUILD)/fault.tsv)
+

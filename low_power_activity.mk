@@ -79,3 +79,21 @@ low-power-activity-fault: low-power-design $(ACTIVITY_DUMP) $(ACTIVITY_LOG)
 	$(call activity_fault,activity_empty_window,$(ACTIVITY_LOG),$(ACTIVITY_SCRIPT),$(ACTIVITY_DUMP),$(ACTIVITY_CASES_DIR)/activity_empty_window.input)
 	$(call activity_fault,activity_no_group_rule,$(ACTIVITY_SCRIPT),$(ACTIVITY_CASES_DIR)/activity_no_group_rule.input,$(ACTIVITY_DUMP),$(ACTIVITY_LOG))
 	$(call activity_fault,activity_no_unit,$(ACTIVITY_SCRIPT),$(ACTIVITY_CASES_DIR)/activity_no_unit.input,$(ACTIVITY_DUMP),$(ACTIVITY_LOG))
+
+# estimated saving of each planned leaf clock gate
+GATING_PLAN := low_power/gating_plan.tsv
+GATING_ESTIMATE := doc/gating_estimate.rst
+
+.PHONY: low-power-estimate low-power-estimate-fault
+
+low-power-estimate: $(RELEASE_POWER_DIR)/report.json $(ACTIVITY_TABLE)
+	python3 scripts/gating_estimate.py --plan $(GATING_PLAN) --activity $(ACTIVITY_TABLE) \
+	  --instances $(RELEASE_POWER_DIR)/power/instances.tsv --rst $(GATING_ESTIMATE)
+
+# The estimate must fail on a plan that names an activity group that does
+# not exist.
+low-power-estimate-fault: $(RELEASE_POWER_DIR)/report.json $(ACTIVITY_TABLE)
+	@mkdir -p $(LOW_POWER_BUILD)
+	$(call expect_failure,gating_plan_unknown_group,no activity group u_header_correlator peak_height,\
+	  python3 scripts/gating_estimate.py --plan tests/cases/gating_plan_unknown_group.tsv --activity $(ACTIVITY_TABLE) \
+	  --instances $(RELEASE_POWER_DIR)/power/instances.tsv --rst $(LOW_POWER_BUILD)/fault.rst)
