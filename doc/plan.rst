@@ -1250,3 +1250,258 @@ Verification of release 1.3
   checks the rest of the stream against the model.
 * The equivalence checker proves the patched netlist equal to the patched RTL
   before layout, and the routed netlist after it.
+
+Release 1.4
+-----------
+
+Release 1.4 is the 115 MHz product at about one fifth less power, in release
+1.1's outline and pins, so that the chip's floorplan does not change. It is a
+new base-layer release, so it also takes in the function released since,
+release 1.3's window rule, and reads ``ID`` 0x43520003 as release 1.3 does.
+``clk`` runs at 8.695 ns again. The bench, the event table of *Cycle
+conventions*, the latency of exactly 8,856 cycles and the frequency update 23
+cycles after the last pilot are release 1.3's. The goal is at most 45.0 mW on
+sign-off's workload at the typical corner, 20% below release 1.1's 56.17 mW.
+
+Its sources are release 1.3's with one more patch (``low_power/low_power.patch``),
+applied to a copy in ``build/low_power/design``. The patch sets the clock back
+to 8.695 ns, adds the clock gates below to the RTL and gives the release its own
+clock tree stage and spare cells.
+
+Where the power goes
+^^^^^^^^^^^^^^^^^^^^
+
+``make low-power-breakdown`` runs sign-off's power check alone on release
+1.1's routed database and classes each instance of its table by cell and unit
+(``scripts/power_breakdown.py``). Power is that of the workload's busy window,
+with extracted parasitics, at the typical corner. A buffer is in the clock
+tree when the tree stages named it. The flops of a unit are counted apart from
+its logic.
+
+.. include:: power_breakdown.rst
+
+Flops and the clock tree take 45.3 mW of the 56.17. No flop draws less than
+1.30 uW, and a flop whose data never changes draws about 4 uW, which is its
+clock pin. The 764 leaf buffers take 8.75 mW of the tree's 13.52, about 11.5 uW
+each with their nets. At full rate the four branch gates open on every edge, so
+every register's clock pin toggles on every cycle whether or not it loads.
+The fifth has to come from the clock network and the flops' clock pins.
+
+How often registers load
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make low-power-activity`` runs the bench's workload on release 1.3's RTL at
+8.695 ns in Verilator with a dump of every register, and counts on how many
+rising edges of the busy window (21,610 ``clk`` cycles) each register group
+changes (``scripts/register_activity.py``). A load that writes the value
+already held does not count, so the figure is the least duty that a gate's
+enable must cover. Of the 5,676 register bits of the RTL, 3,409 are in groups
+that change on fewer than 20% of cycles.
+
+==================  =====  ==========  ===========  ==========
+unit                bits   under 10%   10 to 50%    over 50%
+==================  =====  ==========  ===========  ==========
+header correlator   1,746  29%         43%          28%
+pilot estimator     1,319  86%         9%           5%
+output derotator    903    80%         14%          7%
+slot buffer         881    83%         15%          3%
+input derotator     328    19%         52%          30%
+register port       295    100%        0%           0%
+frame timing        179    89%         8%           3%
+top                 25     20%         44%          36%
+==================  =====  ==========  ===========  ==========
+
+The groups that the gating plan turns on:
+
+* The estimator's accumulators (history, weighted and phase sums, block sums)
+  change on 2.5% of cycles, once for each pilot (36 of 1,476 symbols), and
+  the totals on 0.07%. Its waiting-block, smoothing, divider and event
+  registers change on 0.03 to 0.8%.
+* The estimator's CORDIC stages (350 bits) change on 2.5% of cycles, because
+  they have no enable and pass along their inputs on every pilot. The
+  correlator's CORDIC (340 bits), its inputs and the seed angle do not change
+  at all once the frame is locked.
+* The output derotator's event queues (608 bits) change on 0.1% of cycles and
+  its step and frame tracker on under 1%.
+* Each bank's 60 read capture registers change on 2.3 to 4.6% of cycles, the
+  write channels on 15 to 18%, the held word on 33% and each lane of the word
+  packing on 33%.
+* The register port's registers change on under 0.6% of their clock's
+  cycles, and frame timing's event, count and window registers on under 0.01%.
+
+The correlator's window (880 bits), its adder tree and products, the
+derotators' data paths, the estimator's scrambler and the slot buffer's
+strobes and read data change on nearly every cycle, as do about 1,350 flops
+that have a load enable today, 1,025 of them in the correlator. Gating them
+would gain nothing, since a gate costs power too.
+
+The levers
+^^^^^^^^^^
+
+Leaf clock gates
+  Each group that holds on most cycles gets a clock gate of its own, whether
+  or not its RTL has a load enable. The gating plan (``low_power/gating_plan.tsv``)
+  lists 33 RTL gates over 3,122 flops of release 1.1's netlist, and ``make
+  low-power-estimate`` (``scripts/gating_estimate.py``) estimates each
+  one's saving from release 1.1's power table and the measured duty. A gated
+  flop saves its power in the cycles when its gate is closed. Its leaf buffer
+  (11.5 uW for 7.2 flops in release 1.1) goes, and a gate cell for each seven
+  flops comes in its place, at 2.5 uW with its clock pin and input load when
+  closed, and about 5 uW more for its output net in the cycles when it is
+  open. These figures come from the kit's typical Liberty.
+
+  .. include:: gating_estimate.rst
+
+  The smallest group worth a gate follows from the same figures. One gate
+  cell over seven flops saves about 6 uW per flop less 2.5 uW for the cell at
+  a duty near zero, and breaks even at a duty of about 85%. Each RTL gate also
+  brings its enable's logic and fanout, so we gate groups of 14 flops or more
+  that load on fewer than half of the cycles, and leave single control flags
+  on their branch clock. The spare flops go behind gates of their own held
+  closed (*Spare cells* below).
+
+  The estimate takes the least duty, so it is optimistic where an enable is
+  wider than the changes it covers, as for the estimator's CORDIC, whose
+  sequence runs for 16 edges in each block. The enable groups alone (the
+  estimator's accumulators, the output derotator's per-block registers, the
+  word packing, the register port and frame timing) give 7.1 mW of the 17.4.
+  The rest is in the read capture registers, both CORDIC pipelines, the
+  estimator's pilot data and smoothing, which have no enable today or one
+  that sits elsewhere.
+
+How the gates are built
+  Each gate is a ``clock_gate`` in the RTL with its test enable on
+  ``test_mode``, as the four branch gates have it, so the compare test, the
+  gate faults and the scan check all see it. A unit in a gated branch takes
+  its branch clock into its leaf gates, so that a leaf gate passes an edge only
+  when both gates are open, and every leaf enable must be high whenever the
+  registers under it must load. The registers keep their load conditions, so a
+  gate that opens on more edges than needed changes nothing and one that
+  closes early shows at the pins. Where a group has no enable today, the gate's
+  enable is the valid flag of the stage that feeds it, one cycle ahead, and the
+  registers then hold their value in cycles that no reader uses. The
+  estimator's CORDIC is the exception: its stage valid flags follow the update
+  sequence alone, while the block phase passes through the same stages two
+  edges earlier, so its gate takes both sequences.
+
+  The kit has one gate size, ``sg13g2_slgcp_1``. Driving seven flops (20.6 fF
+  of clock pins and about 9 fF of wire) its output slew at the typical corner
+  is about 130 ps, within sign-off's 150 ps, and the kit's fanout limit of
+  eight holds on every clock net. So the tree stage makes each RTL gate a
+  leaf driver: it clones the gate over groups of at most seven nearby flops,
+  and hangs each clone on the parent net of a nearby leaf buffer with a free
+  load, in place of the leaf buffer that those flops would have had. The
+  clones share the RTL gate's enable and test enable, and add no stage.
+
+A clock tree built for power
+  The leaf fanout cannot rise above eight, so the gain is in buffer size. A
+  ``buf_16`` draws about 16.8 uW open, a ``buf_8`` 8.5 uW and a ``buf_4`` 4.3
+  uW. The tree stage sizes each buffer it built down to the smallest one that
+  keeps the slew at its loads within 120 ps at the typical corner, removes the
+  ``buf_16`` leaves that drove two spare flops, and uses as few delay stages
+  as the balance needs. With about 330 leaves left after gating, sizing the
+  ``buf_8`` and ``buf_16`` leaves to ``buf_4`` and the 69 ``buf_16`` upper
+  buffers to ``buf_8`` gives about 2.4 mW, from release 1.1's table.
+
+  The SRAM clock lead goes back to release 1.1's 0.8 to 1.0 ns. Release 1.3's
+  sources carry the grade's 1.0 to 1.2 ns, which 8.695 ns does not need and
+  which puts release 1.3's latest sink at 2.366 ns.
+
+  Release 1.4's tree stage is its own copy. The released stage takes every
+  gate on the ``clk`` net as a branch gate beside the ``clk`` pin and builds
+  no tree behind a gate. Release 1.4's takes the four branch gates by name and
+  every other gate as a leaf gate.
+
+Sizing
+  Repair downsizes cells and removes buffers on paths with slack, keeping the
+  design's own setup margin of at least +0.25 ns at the slow corner after
+  routing. Release 1.1 has +1.024 ns, so release 1.4 may give up as much as
+  0.77 ns of it. Other logic takes 9.59 mW, and we expect 0.3 to 0.5 mW here.
+
+SRAM enables
+  The eight macros take 1.29 mW. Each macro's chip enable must be active
+  only on its own reads and writes, which the activity dump shows. Only a
+  fault would be worth a change here.
+
+The budget
+^^^^^^^^^^
+
+=====================================  ==============  =====================================
+lever                                  estimate (mW)   cost in the estimate
+=====================================  ==============  =====================================
+leaf clock gates                       17.4            459 gate cells, 1.2 mW
+clock tree sizing                      2.4             none
+logic sizing                           0.3 to 0.5      setup margin down to +0.25 ns
+spares behind closed gates             -0.1            25 gate cells and 50 idle flops
+enable fanout buffers                  -0.3            about 60 buffers at the enables' duty
+all                                    19.7            against 11.2 mW to be found
+=====================================  ==============  =====================================
+
+The estimate is 36.5 mW against the goal of 45.0 mW. The enable groups and the
+tree alone give about 9.5 mW, which is not enough, so the plan rests on the
+groups without an enable too. Each lever is measured at the clock tree stage
+with the workload's activity on that database before any routing, and the run
+record keeps the measured gains beside these estimates.
+
+Clock tree timing
+^^^^^^^^^^^^^^^^^
+
+The released stage balances each region to the SRAMs' mean arrival plus the
+lead, so the SRAM lead of 0.9 ns sets the register mean: 2.018 ns at the slow
+corner and 0.926 ns at the fast one in release 1.0's tree, with the latest
+register at 2.168 ns. A gate clone is slower than the ``buf_4`` leaf it
+replaces: 0.28 against 0.18 ns at the slow corner with 30 fF on its output,
+and 0.13 against 0.09 ns at the fast one. Gated flops therefore arrive about
+0.10 ns later at the slow corner and 0.04 ns later at the fast one than the
+flops beside them. We plan the latest ``clk`` sink at 2.3 ns against the 2.7 ns
+cap, within 0.4 ns of it. The port registers (the input samples, the output
+registers and the register port's pin registers) are not gated, so their
+skew stays as in release 1.1, 0.084 ns against 0.5 ns.
+
+A gate samples its enable at the rising edge of its own clock pin, which
+comes one leaf earlier than its flops' clock pins. Its setup at the slow
+corner is about 0.1 ns, and the deepest enable in the plan is about nine logic
+levels, so the enables have several nanoseconds to spare at 8.695 ns. Hold on
+the enables is repaired with the rest at both corners.
+
+Spare cells
+^^^^^^^^^^^
+
+Release 1.4 carries the grade's 570 spare cells, dealt over every logic unit
+in proportion to its cells, so that a later metal change anywhere finds spares
+near it. Release 1.3 found frame timing's clusters nearly used up and none
+near the other units. The spare flops stand in pairs behind a gate of their
+own, whose enable is tied low and whose test enable is on ``test_mode``, in
+place of the grade's spare leaf buffer. In functional mode they draw no clock
+power, in shift mode they shift like the rest, and a metal change can open the
+gate by tying its enable high or to a new enable. Their power counts in the
+figure.
+
+Register port hold
+^^^^^^^^^^^^^^^^^^
+
+The register port's inputs and the SRAM write data are the block's two
+tightest hold classes since release 1.0 (+0.099 and +0.096 ns in release 1.3).
+The port inputs have 14 ns of setup to spare, so hold repair gives them 0.2 ns
+more than its margin elsewhere, and the target is +0.2 ns at the fast corner.
+
+Verification of release 1.4
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* All twelve bench runs pass on the RTL and on both netlists, unchanged.
+* ``make low-power-compare`` runs release 1.3's RTL and release 1.4's side by
+  side at 8.695 ns on all 48 case streams, and compares every output on every
+  edge with no mask. It must fail on a copy with one gate's enable dropped a
+  cycle early.
+* Sign-off's faults are release 1.3's twelve, redone on release 1.4's sources,
+  and a gate that closes one cycle early in each gated unit that a bench run
+  can see, each failing a named run.
+* The scan shift check must fail with one gate's test enable cut. It is the
+  check that sees the test enable, since sign-off's equivalence runs in the
+  functional mode alone, where a gate whose test enable is tied low would
+  pass.
+* The unit benches pass on release 1.4's sources, frame timing's with the four
+  window cases that release 1.3 left without a test. Mutants and coverage meet
+  the same bars, and a survivor in new logic gets a better test.
+* The equivalence checker proves the routed netlist equal to release 1.4's
+  RTL, and sign-off's equiv and rtl checks pass.
