@@ -69,3 +69,64 @@ low-power-breakdown-fault:
 	  python3 scripts/power_breakdown.py --table bad=tests/cases/power_breakdown_latch.tsv \
 	  --rst $(LOW_POWER_BUILD)/fault.rst --tsv $(LOW_POWER_BUILD)/fault.tsv)
 
+
+# A project root for release 1.4, in which the release's own targets build and
+# check it from synthesis on. Its sources are links to the patched copy, its
+# release layout a link to release 1.1's routed database, whose pins it keeps,
+# release 1.3's design a link for the bench's case files, and the rest links
+# to this tree. Its build folder is its own, and the links
+# are made afresh each time.
+LOW_POWER_ROOT := $(LOW_POWER_BUILD)/root
+LOW_POWER_ROOT_SHARED := Makefile checks.mk unit.mk eco.mk grade.mk compare.mk metal.mk metal_layout.mk metal_gds.mk \
+  metal_compare.mk low_power.mk low_power_compare.mk low_power_activity.mk doc signoff tools views eco grade low_power
+LOW_POWER_ROOT_DESIGN := rtl design.json constraints flow tb model tests
+LOW_POWER_CLASSES := grade/worst_paths_classes.tcl
+
+.PHONY: low-power-root low-power-synth low-power-place low-power-clock-tree low-power-layout low-power-equiv \
+  low-power-unit low-power-own-checks low-power-check-floorplan low-power-layout-picture
+
+low-power-root: low-power-design eco-design metal-design $(ECO_LAYOUT_DIR)/final.def
+	mkdir -p $(LOW_POWER_ROOT)/build/eco $(LOW_POWER_ROOT)/build/low_power $(LOW_POWER_ROOT)/build/metal
+	cd $(LOW_POWER_ROOT) && rm -rf $(LOW_POWER_ROOT_SHARED) $(LOW_POWER_ROOT_DESIGN) scripts \
+	  build/eco/design build/eco/layout build/low_power/design build/metal/design build/cells
+	$(foreach item,$(LOW_POWER_ROOT_SHARED),ln -s $(CURDIR)/$(item) $(LOW_POWER_ROOT)/$(item);)
+	cp -r scripts $(LOW_POWER_ROOT)/scripts
+	$(foreach item,$(LOW_POWER_ROOT_DESIGN),ln -s $(abspath $(LOW_POWER_DESIGN))/$(item) $(LOW_POWER_ROOT)/$(item);)
+	ln -s $(abspath $(ECO_DESIGN)) $(LOW_POWER_ROOT)/build/eco/design
+	ln -s $(abspath $(ECO_LAYOUT_DIR)) $(LOW_POWER_ROOT)/build/eco/layout
+	ln -s $(abspath $(LOW_POWER_DESIGN)) $(LOW_POWER_ROOT)/build/low_power/design
+	ln -s $(abspath $(METAL_DESIGN)) $(LOW_POWER_ROOT)/build/metal/design
+	cp -a $(CELLS_DIR) $(LOW_POWER_ROOT)/build/cells
+
+LOW_POWER_ROOT_MAKE = GIT_DIR=$(CURDIR)/.git GIT_WORK_TREE=$(CURDIR) $(MAKE) --no-print-directory -C $(LOW_POWER_ROOT) \
+  LOW_POWER_IN_ROOT=1 WORST_PATHS_CLASSES=$(LOW_POWER_CLASSES)
+LOW_POWER_LAYOUT_DIR := $(LOW_POWER_ROOT)/build/layout
+
+low-power-synth: low-power-root
+	$(LOW_POWER_ROOT_MAKE) synth
+
+low-power-place: low-power-root
+	$(LOW_POWER_ROOT_MAKE) place
+
+low-power-clock-tree: low-power-root
+	$(LOW_POWER_ROOT_MAKE) clock-tree
+
+low-power-layout: low-power-root
+	$(LOW_POWER_ROOT_MAKE) layout
+
+# release 1.4's netlists against its RTL
+low-power-equiv: low-power-layout
+	$(LOW_POWER_ROOT_MAKE) equiv EQUIV_NAME=synth
+	$(LOW_POWER_ROOT_MAKE) equiv EQUIV_NETLIST=build/layout/final.v EQUIV_NAME=final
+
+low-power-unit: low-power-root
+	$(LOW_POWER_ROOT_MAKE) unit
+
+low-power-own-checks: low-power-layout
+	$(LOW_POWER_ROOT_MAKE) own-checks
+
+low-power-check-floorplan: low-power-layout
+	$(LOW_POWER_ROOT_MAKE) check-floorplan
+
+low-power-layout-picture: low-power-layout
+	$(LOW_POWER_ROOT_MAKE) layout-picture
