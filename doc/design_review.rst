@@ -741,3 +741,183 @@ the interface's condition for when the releases can differ is complete. The
 reviewer did not check the RTL, the timing of the new logic, the spare count
 or the decision index arithmetic, which the equivalence checker, the unit
 benches and the layout cover.
+
+Review of the power release (release 1.4)
+-----------------------------------------
+
+Release 1.4 recovers a fifth of the 115 MHz product's power with leaf clock
+gates, a clock tree sized for power and spares behind closed gates (plan,
+Release 1.4). Its job was read against release 1.1's measured power table, the
+clock tree stage, sign-off's rules and the synthesis notes before the work
+began, and five faults were fixed in it (P1 to P5). Once the plan's section
+was written, a reviewer who had no part in it recomputed its budgets and
+worked its gates, tree and spares through the RTL, the kit's Liberty and
+sign-off's checks (Q1 to Q12). The RTL was changed only after that review.
+Where the last column says "planned", the test or run has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - outcome
+     - test or run
+   * - P1
+     - The tree lever asked for a larger leaf fanout, which sign-off's limit
+       of eight loads on every net forbids, and one ``sg13g2_slgcp_1``
+       drives only about seven flops within the 150 ps clock slew at the
+       typical corner.
+     - high
+     - Each RTL gate is copied over groups of at most seven flops as a leaf
+       driver, and the tree's buffers are sized for their loads.
+     - Tree stage report and sign-off's clocks and electrical checks, planned
+   * - P2
+     - The named enable groups and the tree add up to about 11 mW against
+       the 11.2 mW to be found. About 5.9 mW of quiet flops with no enable
+       fell outside the survey.
+     - high
+     - Every register group's load duty is measured on the workload (``make
+       low-power-activity``), and the budget is written per lever over
+       every quiet group.
+     - ``make low-power-estimate``; measured at the clock tree stage
+   * - P3
+     - A gate added as a stage takes the latest sink to 2.65 to 2.72 ns on
+       the grade's SRAM lead, and the released tree stage takes every gate
+       on the ``clk`` net for a branch gate beside the root.
+     - high
+     - The SRAM lead goes back to 0.8 to 1.0 ns, the gates stand at the
+       leaves' depth, and release 1.4 has a tree stage of its own that takes
+       the branch gates by name.
+     - Tree stage report, latest sink against 2.7 ns, planned
+   * - P4
+     - Inferred gates cannot be checked by the compare test, the gate faults
+       or the scan check, and sign-off's equivalence, which runs with
+       ``test_mode`` at 0, would pass a gate whose test enable is tied low.
+     - high
+     - The gates are in the RTL behind ``clock_gate`` with the test enable on
+       ``test_mode``, and the scan shift check must fail with one test
+       enable cut.
+     - ``make low-power-compare``; the scan check's fault, planned
+   * - P5
+     - With a pending row the release run cannot end SIGNOFF OPEN under
+       ``--release``, and ``make signoff`` stops at its first failure.
+     - medium
+     - ``make signoff`` runs release 1.4's configuration last, so the four
+       earlier releases still give their verdicts.
+     - Release run, planned
+   * - Q1
+     - A gate for each read channel over ``read_select``: when the read moves
+       from bank 3 to bank 4, 14,750 symbols after reset, only the north gate
+       opens, bank 3's address mux stays on the stale south read address,
+       and all 492 writes of bank 3's next pass land on word 491. The pins
+       are wrong from 25,082 symbols on.
+     - high
+     - ``read_select`` stays on the branch clock, and one gate on
+       ``read_issue`` takes both channels' read addresses.
+     - ``make low-power-compare`` on the workload stream, which runs past
+       25,082 symbols
+   * - Q2
+     - Frame timing's geometry (``pilot_blocks``, ``last_end``,
+       ``window_start``) loads from ``frame_event_slots`` on the edge after
+       it loads, which the planned enable did not cover, and that enable
+       also missed the search's close. After a core reset the geometry stays
+       that of one slot, and lock comes one header late, or never.
+     - high
+     - The geometry stays ungated, and the enable of the event registers
+       takes the close.
+     - ``make low-power-compare`` on the acquisition streams
+   * - Q3
+     - Spare gates with their enable tied low leave the spare flops
+       unclocked in the timer in both modes, about 50 unconstrained scan
+       endpoints, which sign-off's constrained check fails.
+     - high
+     - Each spare gate's enable comes from a hold flop of its unit with D
+       tied low, which the timer does not take as a constant. In the
+       functional mode it loads 0 on its first edge and keeps the gates
+       closed.
+     - The layout's scan stitch check (it failed on the tied version with
+       194 unclocked pins); sign-off's constrained check, planned
+   * - Q4
+     - Five enables were worded so that a literal reading closes a gate on an
+       edge that must load: the estimator's CORDIC without ``phase_start``,
+       the correlator's seed without ``seed_start``, the pilot data without
+       ``pilot_c``, the frame tracker without ``frame_pop`` and the capture
+       registers on ``capture_select[3]``.
+     - medium
+     - The gating plan gives each enable as signals, and each gate has an
+       RTL assertion that its registers' old load condition implies its
+       enable.
+     - The assertions in every bench run; ``make low-power-compare``
+   * - Q5
+     - Tree sizing cannot give 2.4 mW from release 1.1's table (at most
+       about 1.3 mW), and with release 1.1's leaf clusters the gates need
+       623 copies, not 459, so the gating saving is nearer 16.2 mW. The
+       estimate is about 38.8 mW, not 36.5.
+     - medium
+     - The budget is corrected, and the clock tree stage measures each
+       lever.
+     - Clock tree stage measurements
+   * - Q6
+     - A copy over seven flops spread farther than the tree builder's
+       clusters reaches 150 ps of slew at typical at 34.7 fF. About 61 of
+       some 450 copies would exceed it, among them the pilot data's.
+     - medium
+     - Each copy's group is split until its estimated load is within 31 fF.
+     - Tree stage and sign-off's clocks check, planned
+   * - Q7
+     - The released region balance stops at the first cell that is no
+       buffer, so it counts a gate copy as one register at the leaf's input,
+       reads the region mean about 0.09 ns early and adds a delay stage too
+       many.
+     - medium
+     - The balance counts the flops behind a leaf gate.
+     - Tree stage report
+   * - Q8
+     - The plan had no idle target. With full load near 35 mW, idle must be
+       at most 5.3 mW for 15%, and the levers give about 13% or more.
+     - medium
+     - The plan states the idle target, at most 15% of full load and no
+       more than release 1.1's 6.03 mW, and the idle check runs on release
+       1.4's layout.
+     - Idle power check, planned
+   * - Q9
+     - The compare is the only check of an enable's exactness, and its reach
+       depends on stream length. A widened enable cannot be caught by a
+       bench, and the plan did not say that the scan check runs on the
+       routed netlist, where the copies are.
+     - medium
+     - Per-gate assertions, the scan check on the routed netlist, and the
+       four-state, idle, views and integration checks listed in the plan.
+     - Own checks on release 1.4's layout, planned
+   * - Q10
+     - ``reg_rdata`` is a port register and was in the plan's gates, where
+       the plan said port registers are not gated.
+     - low
+     - ``reg_rdata`` stays ungated.
+     - Sign-off's port skew check, planned
+   * - Q11
+     - The latest sink estimate started from release 1.0's tree. Release
+       1.4's own tree is at 2.233 ns before leaf gates, so 2.35 to 2.45 ns is
+       nearer.
+     - low
+     - The plan's figure now starts from release 1.4's tree.
+     - Tree stage report
+   * - Q12
+     - The estimate is pessimistic for the estimator's CORDIC, whose gate
+       opens on under 0.6% of cycles against the 2.54% used, not
+       optimistic, and the per-unit duty table did not say that it counts
+       each bit by its own rate.
+     - low
+     - Both statements are corrected.
+     - Document review
+
+The reviewer also checked and found sound: the budget's arithmetic as
+written, the estimate script, the other enables of the plan, a gate's slew
+with seven flops (132 ps) and its delay against a ``buf_4`` leaf, the free
+loads above release 1.1's leaves, enable setup and hold, port skew on
+``clk``, the crossing check with a gate behind a synchronizer and the test
+enable's reasoning. The reviewer did not check anything that needs a layout
+or a sign-off run, how gate-level simulation orders a leaf gate behind a
+branch gate, mutants, coverage, the register port's hold repair or IR drop.

@@ -1296,7 +1296,8 @@ rising edges of the busy window (21,610 ``clk`` cycles) each register group
 changes (``scripts/register_activity.py``). A load that writes the value
 already held does not count, so the figure is the least duty that a gate's
 enable must cover. Of the 5,676 register bits of the RTL, 3,409 are in groups
-that change on fewer than 20% of cycles.
+that change on fewer than 20% of cycles. The table counts each bit by the
+share of cycles on which that bit alone changes.
 
 ==================  =====  ==========  ===========  ==========
 unit                bits   under 10%   10 to 50%    over 50%
@@ -1341,7 +1342,7 @@ The levers
 Leaf clock gates
   Each group that holds on most cycles gets a clock gate of its own, whether
   or not its RTL has a load enable. The gating plan (``low_power/gating_plan.tsv``)
-  lists 33 RTL gates over 3,122 flops of release 1.1's netlist, and ``make
+  lists 24 RTL gates over 3,048 flops of release 1.1's netlist, and ``make
   low-power-estimate`` (``scripts/gating_estimate.py``) estimates each
   one's saving from release 1.1's power table and the measured duty. A gated
   flop saves its power in the cycles when its gate is closed. Its leaf buffer
@@ -1360,14 +1361,25 @@ Leaf clock gates
   on their branch clock. The spare flops go behind gates of their own held
   closed (*Spare cells* below).
 
-  The estimate takes the least duty, so it is optimistic where an enable is
-  wider than the changes it covers, as for the estimator's CORDIC, whose
-  sequence runs for 16 edges in each block. The enable groups alone (the
+  The estimate takes each group's measured change duty as its gate's duty.
+  That is optimistic where an enable is wider than the changes it covers,
+  and pessimistic for the estimator's CORDIC, whose gate opens on under 0.6%
+  of cycles against the 2.54% of changes counted. It counts one gate copy for
+  each seven flops, where release 1.1's placement gives about 620 copies in
+  all, so the gating saving is nearer 16 mW. The enable groups alone (the
   estimator's accumulators, the output derotator's per-block registers, the
-  word packing, the register port and frame timing) give 7.1 mW of the 17.4.
+  word packing, the register port and frame timing) give about 7 mW of it.
   The rest is in the read capture registers, both CORDIC pipelines, the
   estimator's pilot data and smoothing, which have no enable today or one
   that sits elsewhere.
+
+  Three groups stay on their branch clocks. ``read_select`` loads on every
+  read whichever channel it is on, so a gate for each channel over it would
+  leave a bank's address on the other channel's stale read address, and one
+  gate on ``read_issue`` takes both channels' read addresses instead. Frame
+  timing's geometry (``pilot_blocks``, ``last_end``, ``window_start``) loads
+  from ``frame_event_slots`` on the edge after it, which the event registers'
+  enable does not cover. ``reg_rdata`` is a port register.
 
 How the gates are built
   Each gate is a ``clock_gate`` in the RTL with its test enable on
@@ -1379,8 +1391,10 @@ How the gates are built
   gate that opens on more edges than needed changes nothing and one that
   closes early shows at the pins. Where a group has no enable today, the gate's
   enable is the valid flag of the stage that feeds it, one cycle ahead, and the
-  registers then hold their value in cycles that no reader uses. The
-  estimator's CORDIC is the exception: its stage valid flags follow the update
+  registers then hold their value in cycles that no reader uses. Each gate
+  has an RTL assertion that its registers' old load condition implies its
+  enable, which every bench run checks. The estimator's CORDIC is the
+  exception: its stage valid flags follow the update
   sequence alone, while the block phase passes through the same stages two
   edges earlier, so its gate takes both sequences.
 
@@ -1392,6 +1406,11 @@ How the gates are built
   and hangs each clone on the parent net of a nearby leaf buffer with a free
   load, in place of the leaf buffer that those flops would have had. The
   clones share the RTL gate's enable and test enable, and add no stage.
+  A group's flops may lie farther apart than the tree builder's own
+  clusters, so each copy's group is split until its estimated load (clock
+  pins, and the clock wire's capacitance over 1.2 times the group's half
+  perimeter) is within 31 fF, at which the slew is about 135 ps. The region
+  balance counts the flops behind a leaf gate, not the gate's clock pin.
 
 A clock tree built for power
   The leaf fanout cannot rise above eight, so the gain is in buffer size. A
@@ -1399,9 +1418,9 @@ A clock tree built for power
   uW. The tree stage sizes each buffer it built down to the smallest one that
   keeps the slew at its loads within 120 ps at the typical corner, removes the
   ``buf_16`` leaves that drove two spare flops, and uses as few delay stages
-  as the balance needs. With about 330 leaves left after gating, sizing the
+  as the balance needs. From release 1.1's table, sizing the remaining
   ``buf_8`` and ``buf_16`` leaves to ``buf_4`` and the 69 ``buf_16`` upper
-  buffers to ``buf_8`` gives about 2.4 mW, from release 1.1's table.
+  buffers to ``buf_8`` gives about 1.3 mW.
 
   The SRAM clock lead goes back to release 1.1's 0.8 to 1.0 ns. Release 1.3's
   sources carry the grade's 1.0 to 1.2 ns, which 8.695 ns does not need and
@@ -1429,19 +1448,25 @@ The budget
 =====================================  ==============  =====================================
 lever                                  estimate (mW)   cost in the estimate
 =====================================  ==============  =====================================
-leaf clock gates                       17.4            459 gate cells, 1.2 mW
-clock tree sizing                      2.4             none
+leaf clock gates                       16.2            about 620 gate copies, 1.6 mW
+clock tree sizing                      1.3             none
 logic sizing                           0.3 to 0.5      setup margin down to +0.25 ns
-spares behind closed gates             -0.1            25 gate cells and 50 idle flops
+spares behind closed gates             0.4             28 gate cells and 9 hold flops
 enable fanout buffers                  -0.3            about 60 buffers at the enables' duty
-all                                    19.7            against 11.2 mW to be found
+all                                    18.0            against 11.2 mW to be found
 =====================================  ==============  =====================================
 
-The estimate is 36.5 mW against the goal of 45.0 mW. The enable groups and the
-tree alone give about 9.5 mW, which is not enough, so the plan rests on the
+The estimate is about 38 mW against the goal of 45.0 mW. The enable groups and
+the tree alone give about 8 mW, which is not enough, so the plan rests on the
 groups without an enable too. Each lever is measured at the clock tree stage
 with the workload's activity on that database before any routing, and the run
 record keeps the measured gains beside these estimates.
+
+Idle power must stay within 15% of full load and at no more than release
+1.1's 6.03 mW. The leaf gates close in idle too, but the free-running
+registers and the ungated tree stay, so the idle share rises, and with full
+load near 38 mW it must come under about 5.7 mW. ``make low-power-own-checks``
+runs the idle check on release 1.4's layout.
 
 Clock tree timing
 ^^^^^^^^^^^^^^^^^
@@ -1449,14 +1474,16 @@ Clock tree timing
 The released stage balances each region to the SRAMs' mean arrival plus the
 lead, so the SRAM lead of 0.9 ns sets the register mean: 2.018 ns at the slow
 corner and 0.926 ns at the fast one in release 1.0's tree, with the latest
-register at 2.168 ns. A gate clone is slower than the ``buf_4`` leaf it
-replaces: 0.28 against 0.18 ns at the slow corner with 30 fF on its output,
-and 0.13 against 0.09 ns at the fast one. Gated flops therefore arrive about
-0.10 ns later at the slow corner and 0.04 ns later at the fast one than the
-flops beside them. We plan the latest ``clk`` sink at 2.3 ns against the 2.7 ns
-cap, within 0.4 ns of it. The port registers (the input samples, the output
-registers and the register port's pin registers) are not gated, so their
-skew stays as in release 1.1, 0.084 ns against 0.5 ns.
+register at 2.168 ns. Release 1.4's own tree on release 1.3's RTL puts the
+latest register at 2.233 ns before any leaf gate. A gate copy is slower than
+the ``buf_4`` leaf it replaces: 0.28 against 0.18 ns at the slow corner with
+30 fF on its output, and 0.13 against 0.09 ns at the fast one. Gated flops
+therefore arrive about 0.10 ns later at the slow corner and 0.04 ns later at
+the fast one than the flops beside them. We plan the latest ``clk`` sink at
+2.35 to 2.45 ns against the 2.7 ns cap. The port registers (the input
+samples, the output registers, the register port's pin registers and
+``reg_rdata``) are not gated, so their skew stays near release 1.1's 0.084
+ns, against 0.5 ns.
 
 A gate samples its enable at the rising edge of its own clock pin, which
 comes one leaf earlier than its flops' clock pins. Its setup at the slow
@@ -1471,11 +1498,14 @@ Release 1.4 carries the grade's 570 spare cells, dealt over every logic unit
 in proportion to its cells, so that a later metal change anywhere finds spares
 near it. Release 1.3 found frame timing's clusters nearly used up and none
 near the other units. The spare flops stand in pairs behind a gate of their
-own, whose enable is tied low and whose test enable is on ``test_mode``, in
-place of the grade's spare leaf buffer. In functional mode they draw no clock
-power, in shift mode they shift like the rest, and a metal change can open the
-gate by tying its enable high or to a new enable. Their power counts in the
-figure.
+own, with its test enable on ``test_mode``, in place of the grade's spare leaf
+buffer. A gate's enable tied low would leave its flops unclocked in the timer,
+which sign-off's constrained check fails, so each enable comes from a hold
+flop of the unit with D tied low, on the ungated clock and in a scan chain,
+which drives the enables of up to six spare gates. The hold flop loads 0 on
+its first edge, so in the functional mode the spare flops draw no clock
+power, in shift mode they shift like the rest, and a metal change opens a
+gate by moving its enable to a new net. Their power counts in the figure.
 
 Register port hold
 ^^^^^^^^^^^^^^^^^^
@@ -1496,10 +1526,13 @@ Verification of release 1.4
 * Sign-off's faults are release 1.3's twelve, redone on release 1.4's sources,
   and a gate that closes one cycle early in each gated unit that a bench run
   can see, each failing a named run.
-* The scan shift check must fail with one gate's test enable cut. It is the
-  check that sees the test enable, since sign-off's equivalence runs in the
-  functional mode alone, where a gate whose test enable is tied low would
-  pass.
+* The scan shift check runs on the routed netlist, where the gate copies
+  are, and must fail with one gate's test enable cut. It is the check that
+  sees the test enable, since sign-off's equivalence runs in the functional
+  mode alone, where a gate whose test enable is tied low would pass.
+* Every gate's assertion holds in every bench run, and the own checks (scan,
+  four-state reset, clock tree, area, idle power, views, worst paths) run on
+  release 1.4's layout.
 * The unit benches pass on release 1.4's sources, frame timing's with the four
   window cases that release 1.3 left without a test. Mutants and coverage meet
   the same bars, and a survivor in new logic gets a better test.
