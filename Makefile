@@ -55,8 +55,8 @@ help:
 	@echo "make unit-faults        each unit bench failing on its bad input (tests/faults or its own option)"
 	@echo "make ci                 every step of continuous integration (make -k -j 3 ci, as CI runs it, goes on past a failure)"
 	@echo "make signoff            from a clean checkout: synthesis to GDS, the views, the own checks, the hand-off set and the whole sign-off,"
-	@echo "                        for release 1.0, the ECO of release 1.1 (the eco-* targets), the 140 MHz grade (the grade-* targets)"
-	@echo "                        and the metal-only ECO of release 1.3 (the metal-* targets)"
+	@echo "                        for release 1.0, the ECO of release 1.1 (the eco-* targets), the 140 MHz grade (the grade-* targets),"
+	@echo "                        the metal-only ECO of release 1.3 (the metal-* targets) and release 1.4 (the low-power-* targets), last"
 	@echo "make low-power-design   release 1.4's sources: release 1.3's with low_power/low_power.patch, in build/low_power/design"
 	@echo "make low-power-breakdown       power by class and unit from sign-off's power table, in doc/power_breakdown.rst"
 	@echo "make low-power-activity        how often each register group of release 1.4's RTL changes in the workload, in build/activity"
@@ -318,7 +318,10 @@ ci-low-power-checks:
 # The steps run in order, and the first that fails stops the target.
 # Release 1.0 first, then the ECO of release 1.1 on its database, then the
 # 140 MHz grade, which keeps release 1.1's pins, then release 1.3's metal-only
-# ECO on the grade's database. The hand-off step builds all four sets.
+# ECO on the grade's database, then release 1.4, which keeps release 1.1's
+# pins. The hand-off step builds all five sets. Release 1.4's sign-off runs
+# last, so that the four earlier releases give their verdicts even where its
+# own does not pass.
 signoff:
 	$(MAKE) --no-print-directory layout
 	$(MAKE) --no-print-directory views
@@ -341,10 +344,17 @@ signoff:
 	$(MAKE) --no-print-directory metal-views
 	$(MAKE) --no-print-directory metal-own-checks
 	$(MAKE) --no-print-directory metal-compare
+	$(MAKE) --no-print-directory low-power-layout
+	$(MAKE) --no-print-directory low-power-equiv
+	$(MAKE) --no-print-directory low-power-views
+	$(MAKE) --no-print-directory low-power-own-checks
+	$(MAKE) --no-print-directory low-power-check-floorplan
+	$(MAKE) --no-print-directory low-power-compare
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory grade-signoff
 	$(MAKE) --no-print-directory metal-signoff
+	$(MAKE) --no-print-directory low-power-signoff
 
 FORCE:
 

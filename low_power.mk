@@ -130,3 +130,37 @@ low-power-check-floorplan: low-power-layout
 
 low-power-layout-picture: low-power-layout
 	$(LOW_POWER_ROOT_MAKE) layout-picture
+
+low-power-views: low-power-layout
+	$(LOW_POWER_ROOT_MAKE) views
+
+# Release 1.4's LEF and Liberty views are kept in low_power/views, where its
+# sign-off compares them with the ones just built.
+LOW_POWER_VIEWS_DIR := $(LOW_POWER_ROOT)/build/views
+LOW_POWER_VIEWS := low_power/views
+
+.PHONY: low-power-views low-power-update-views low-power-worst-paths low-power-handoff
+
+low-power-update-views: low-power-views
+	$(LOW_POWER_ROOT_MAKE) check-views
+	mkdir -p $(LOW_POWER_VIEWS)
+	rm -f $(LOW_POWER_VIEWS)/*.lef $(LOW_POWER_VIEWS)/*.lib
+	cp $(LOW_POWER_VIEWS_DIR)/$(TOP).lef $(VIEW_MODE_CORNERS:%=$(LOW_POWER_VIEWS_DIR)/$(TOP)_%.lib) $(LOW_POWER_VIEWS)/
+
+low-power-worst-paths: low-power-layout
+	$(LOW_POWER_ROOT_MAKE) worst-paths
+
+# Release 1.4's hand-off set, in a folder of its own.
+LOW_POWER_HANDOFF_DIR := $(LOW_POWER_BUILD)/handoff
+
+low-power-handoff: low-power-layout
+	$(LOW_POWER_ROOT_MAKE) handoff HANDOFF_DIR=$(abspath $(LOW_POWER_HANDOFF_DIR)) > /dev/null
+	sed -i -e '1s/.*/$(TOP) release 1.4 hand-off set, the 115 MHz product at lower power, made by make low-power-handoff/' \
+	  -e 's/make grade-layout/make low-power-layout/' -e 's/grade-views/low-power-views/g' \
+	  $(LOW_POWER_HANDOFF_DIR)/manifest.txt
+	@cat $(LOW_POWER_HANDOFF_DIR)/manifest.txt
+
+# make handoff builds every release's set.
+ifeq ($(ECO_IN_ROOT)$(GRADE_IN_ROOT)$(METAL_IN_ROOT)$(LOW_POWER_IN_ROOT),)
+handoff: low-power-handoff
+endif
