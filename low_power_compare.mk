@@ -15,7 +15,7 @@ LOW_POWER_COMPARE_THREADS := 4
 # Faults in a copy of release 1.4, each a sed script tests/cases/NAME.sed
 # that names the file it edits and the line the compare must give.
 LOW_POWER_COMPARE_FAULTS := low_power_compare_output_rounding low_power_compare_block_id \
-  low_power_compare_output_gate_early
+  low_power_compare_output_gate_early low_power_compare_capture_gate_early
 
 # A stream list with one stream left out, which the check of the played
 # streams must refuse.

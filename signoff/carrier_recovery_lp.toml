@@ -146,3 +146,32 @@ fails = "bench:run/test=largest_peak"
 [[fault]]
 patch = "low_power/faults/seed_after_close.patch"
 fails = "bench:run/test=false_peaks"
+
+# a leaf clock gate that closes one cycle early, in each gated unit
+[[fault]]
+patch = "low_power/faults/slot_buffer_gate_early.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "low_power/faults/input_derotator_gate_early.patch"
+fails = "bench:run/test=loop"
+
+[[fault]]
+patch = "low_power/faults/pilot_estimator_gate_early.patch"
+fails = "bench:run/test=loop"
+
+[[fault]]
+patch = "low_power/faults/register_port_gate_early.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "low_power/faults/output_derotator_gate_early.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "low_power/faults/frame_timing_gate_early.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "low_power/faults/header_correlator_gate_early.patch"
+fails = "bench:run/test=workload"
