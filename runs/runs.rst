@@ -221,3 +221,13 @@ grade's period, run 17 both periods, and the others 8.695 ns.
      - 0
      - 48,282, 48,558, 53,325, 53,325
      - 760,197, 764,673, 802,460, 802,460
+   * - 21 release 1.4 levers at the clock tree stage (L0 to L3), and L2 routed
+     - 864f535, release 1.4 patch
+     - clock tree for each lever; L2 to the final ECO
+     - +1.124 (L0), +1.187 (L1b), +0.764 (L2) at the tree; +1.373 routed (flow)
+     - 0
+     - +0.098, +0.097, +0.095 at the tree; +0.083 routed (fast corner)
+     - n/a at the tree; 0 routed
+     - 0
+     - 42,113 synthesized
+     - 794,812 routed
