@@ -164,3 +164,17 @@ low-power-handoff: low-power-layout
 ifeq ($(ECO_IN_ROOT)$(GRADE_IN_ROOT)$(METAL_IN_ROOT)$(LOW_POWER_IN_ROOT),)
 handoff: low-power-handoff
 endif
+
+# The scan shift check must fail with one leaf gate's test enable cut, since
+# sign-off's equivalence runs in the functional mode alone and would pass it.
+SCAN_TEST_ENABLE_CASE ?= tests/cases/scan_test_enable_cut.sed
+
+.PHONY: low-power-scan-fault scan-test-enable-fault
+
+low-power-scan-fault: low-power-layout
+	$(LOW_POWER_ROOT_MAKE) scan-test-enable-fault SCAN_TEST_ENABLE_CASE=$(CURDIR)/$(SCAN_TEST_ENABLE_CASE)
+
+scan-test-enable-fault:
+	$(call edited_copy,$(SCAN_TEST_ENABLE_CASE),$(CHECK_NETLIST),$(CHECK_CASES_DIR)/scan_test_enable_cut.v)
+	$(call expect_failure,scan_test_enable_cut,$(call case_expect,$(SCAN_TEST_ENABLE_CASE)),$(PYTHON) scripts/check_scan.py \
+	  --def $(CHECK_NETLIST_DEF) --netlist $(CHECK_CASES_DIR)/scan_test_enable_cut.v --out $(CHECK_CASES_DIR)/scan_test_enable_cut)

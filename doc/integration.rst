@@ -6,8 +6,58 @@ routed layout into ``build/views``, and the figures below come from the views
 of run 10's layout. Release 1.1 changes frame timing's acquisition as an ECO
 on release 1.0's layout, release 1.2 is a 140 MHz grade of release 1.1, and
 release 1.3 changes frame timing's header window as a metal-only ECO on
-release 1.2's layout. Their differences for the chip are listed first, the
-newest first.
+release 1.2's layout, and release 1.4 is the 115 MHz product at lower power
+with release 1.3's function. Their differences for the chip are listed first,
+the newest first.
+
+Release 1.4, the 115 MHz product at lower power
+-----------------------------------------------
+
+Release 1.4 takes the place of release 1.1 at 115 MHz. It keeps release 1.1's
+outline and its 144 signal pins shape for shape and in the same order
+(sign-off's frozen check against release 1.1's routed database), and its
+supply straps, so the chip's floorplan, routing to the pins and power
+connection stay as they are. Everything inside is laid out anew. Against
+release 1.1:
+
+* The function is release 1.3's: a header window takes its largest peak
+  (*Carrier recovery block: interface*, Header windows in release 1.3), and
+  ``ID`` reads 0x43520003 where release 1.1 reads 0x43520002. Software that
+  checks ``ID`` must take the new value.
+* The timing views are written again from release 1.4's layout
+  (``low_power/views``, ``make low-power-handoff``) and checked in the same
+  way, in both modes at every corner.
+* The means of the ``clk`` arrival at the registers, which the port budgets
+  count from, moved a little earlier (run 22):
+
+  =====================  =================  =================
+  corner                 ``clk`` mean (ns)  release 1.1 (ns)
+  =====================  =================  =================
+  ``slow_1p08V_125C``    1.927              1.955
+  ``typ_1p20V_25C``      1.225              1.255
+  ``fast_1p32V_m40C``    0.825              0.861
+  =====================  =================  =================
+
+  The ``reg_clk`` means are 0.544, 0.341 and 0.228 ns. The registers behind
+  leaf clock gates arrive later than those beside them, so the spread of
+  ``clk`` arrivals is wider than release 1.1's. The port registers stay
+  within 0.18 ns of the mean.
+* 32 clock gates in the RTL stop the clocks of registers that hold on most
+  cycles. The layout copies them into 700 leaf gates of at most seven flops
+  each, every one a ``sg13g2_slgcp_1`` with its test enable on
+  ``test_mode``. In scan shift ``test_mode`` is 1 and every gate passes the
+  clock, as the four branch gates do.
+* The scan chains are laid out anew: eight ``clk`` chains of 676 or 677
+  flops and the ``reg_clk`` chain of 124, where release 1.1 has chains of the
+  same ports. A tester program written for release 1.1's chains must be
+  generated again from release 1.4's netlist.
+* Power on sign-off's workload is 37.91 mW at the typical corner against
+  release 1.1's 56.17 mW, and the static IR drop 0.067% on the worst rail.
+* The block carries 570 spare cells over all seven units for later metal
+  changes, 50 of them flops in pairs behind 28 spare clock gates. The gates'
+  enables come from nine hold flops that load 0 on the first edge, so the
+  spare flops take no clock in the functional mode. Release 1.1 has no
+  spares.
 
 Release 1.3, the window rule in metal
 -------------------------------------

@@ -41,6 +41,35 @@ start = "build/eco/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.4 keeps release 1.1's outline and pins, so that the chip takes it without a floorplan change"
 
+# release 1.4's hand-off views, committed beside the ones make low-power-views builds
+[[rebuilt]]
+committed = "low_power/views/carrier_recovery.lef"
+built = "build/low_power/root/build/views/carrier_recovery.lef"
+
+[[rebuilt]]
+committed = "low_power/views/carrier_recovery_func_slow_1p08V_125C.lib"
+built = "build/low_power/root/build/views/carrier_recovery_func_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "low_power/views/carrier_recovery_func_typ_1p20V_25C.lib"
+built = "build/low_power/root/build/views/carrier_recovery_func_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "low_power/views/carrier_recovery_func_fast_1p32V_m40C.lib"
+built = "build/low_power/root/build/views/carrier_recovery_func_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "low_power/views/carrier_recovery_shift_slow_1p08V_125C.lib"
+built = "build/low_power/root/build/views/carrier_recovery_shift_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "low_power/views/carrier_recovery_shift_typ_1p20V_25C.lib"
+built = "build/low_power/root/build/views/carrier_recovery_shift_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "low_power/views/carrier_recovery_shift_fast_1p32V_m40C.lib"
+built = "build/low_power/root/build/views/carrier_recovery_shift_fast_1p32V_m40C.lib"
+
 # scan chains and their ports are stitched by the layout flow
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
