@@ -132,7 +132,7 @@ eco-handoff: eco-root
 	@cat $(ECO_HANDOFF_DIR)/manifest.txt
 
 # make handoff builds every release's set.
-ifeq ($(ECO_IN_ROOT)$(GRADE_IN_ROOT)$(METAL_IN_ROOT),)
+ifeq ($(ECO_IN_ROOT)$(GRADE_IN_ROOT)$(METAL_IN_ROOT)$(LOW_POWER_IN_ROOT),)
 handoff: eco-handoff
 endif
 

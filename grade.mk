@@ -123,7 +123,7 @@ grade-handoff: grade-layout
 	@cat $(GRADE_HANDOFF_DIR)/manifest.txt
 
 # make handoff builds every release's set.
-ifeq ($(ECO_IN_ROOT)$(GRADE_IN_ROOT)$(METAL_IN_ROOT),)
+ifeq ($(ECO_IN_ROOT)$(GRADE_IN_ROOT)$(METAL_IN_ROOT)$(LOW_POWER_IN_ROOT),)
 handoff: grade-handoff
 endif
 

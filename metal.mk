@@ -179,7 +179,7 @@ metal-handoff: metal-root
 	@cat $(METAL_HANDOFF_DIR)/manifest.txt
 
 # make handoff builds every release's set.
-ifeq ($(ECO_IN_ROOT)$(GRADE_IN_ROOT)$(METAL_IN_ROOT),)
+ifeq ($(ECO_IN_ROOT)$(GRADE_IN_ROOT)$(METAL_IN_ROOT)$(LOW_POWER_IN_ROOT),)
 handoff: metal-handoff
 endif
 
