@@ -44,9 +44,12 @@ low-power-signoff: low-power-design
 # power by class and by unit
 # Release 1.1's table comes from sign-off's power check alone on its routed
 # database, the same analysis as its whole run.
+# Release 1.4's comes from its whole sign-off.
 RELEASE_POWER_DIR := $(BUILD)/signoff/eco_power
+LOW_POWER_POWER_DIR := $(BUILD)/signoff/carrier_recovery_lp
 POWER_BREAKDOWN := doc/power_breakdown.rst
-POWER_BREAKDOWN_TABLES = "release 1.1=$(RELEASE_POWER_DIR)/power/instances.tsv:$(RELEASE_POWER_DIR)/report.json"
+POWER_BREAKDOWN_TABLES = "release 1.1=$(RELEASE_POWER_DIR)/power/instances.tsv:$(RELEASE_POWER_DIR)/report.json" \
+  "release 1.4=$(LOW_POWER_POWER_DIR)/power/instances.tsv:$(LOW_POWER_POWER_DIR)/report.json"
 
 .PHONY: low-power-breakdown low-power-breakdown-fault
 
@@ -55,7 +58,8 @@ $(RELEASE_POWER_DIR)/report.json: $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/
 	grep -q '"power_mw"' $@
 
 low-power-breakdown: $(RELEASE_POWER_DIR)/report.json
-	python3 scripts/power_breakdown.py --table $(POWER_BREAKDOWN_TABLES) --rst $(POWER_BREAKDOWN) \
+	@test -f $(LOW_POWER_POWER_DIR)/report.json || { echo "no whole sign-off of release 1.4 in $(LOW_POWER_POWER_DIR)"; exit 1; }
+	python3 scripts/power_breakdown.py $(addprefix --table ,$(POWER_BREAKDOWN_TABLES)) --rst $(POWER_BREAKDOWN) \
 	  --tsv $(LOW_POWER_BUILD)/power_breakdown.tsv
 
 # The breakdown must fail on a row whose power is not a number and on a cell
@@ -80,7 +84,7 @@ LOW_POWER_ROOT := $(LOW_POWER_BUILD)/root
 LOW_POWER_ROOT_SHARED := Makefile checks.mk unit.mk eco.mk grade.mk compare.mk metal.mk metal_layout.mk metal_gds.mk \
   metal_compare.mk low_power.mk low_power_compare.mk low_power_activity.mk doc signoff tools views eco grade low_power
 LOW_POWER_ROOT_DESIGN := rtl design.json constraints flow tb model tests
-LOW_POWER_CLASSES := grade/worst_paths_classes.tcl
+LOW_POWER_CLASSES := low_power/worst_paths_classes.tcl
 
 .PHONY: low-power-root low-power-synth low-power-place low-power-clock-tree low-power-layout low-power-equiv \
   low-power-unit low-power-own-checks low-power-check-floorplan low-power-layout-picture

@@ -97,8 +97,10 @@ def read_table(path):
                 internal, switching, leakage, total = (float(value) for value in fields[2:])
             except ValueError:
                 raise TableError(f'{path}:{number}: a power column is not a number: {line.strip()}') from None
-            if min(internal, switching, leakage, total) < 0:
-                raise TableError(f'{path}:{number}: negative power: {line.strip()}')
+            # Liberty's internal energy may be slightly negative, so only a
+            # value that is no number at all is refused.
+            if any(value != value or abs(value) == float('inf') for value in (internal, switching, leakage, total)):
+                raise TableError(f'{path}:{number}: a power column is not a finite number: {line.strip()}')
             if abs(internal + switching + leakage - total) > 1e-6 * max(total, 1e-9) + 1e-12:
                 raise TableError(f'{path}:{number}: total is not the sum of its parts: {line.strip()}')
             rows.append((instance, cell, total))
