@@ -1,7 +1,9 @@
-# Register load duty of release 1.4's RTL in the bench's workload run
+# Register load duty in the bench's workload run, on release 1.3's RTL, whose
+# function release 1.4 keeps, at release 1.4's clock period
 
 ACTIVITY_DIR := $(BUILD)/activity
-ACTIVITY_DESIGN := $(LOW_POWER_DESIGN)/design.json
+ACTIVITY_DESIGN := $(METAL_DESIGN)/design.json
+ACTIVITY_PERIOD_DESIGN := $(LOW_POWER_DESIGN)/design.json
 ACTIVITY_WRAPPER := tests/activity/activity_dump_tb.sv
 ACTIVITY_TOP := activity_dump_tb
 ACTIVITY_SCOPE := $(ACTIVITY_TOP).bench.dut
@@ -13,7 +15,7 @@ ACTIVITY_CASES_DIR := $(ACTIVITY_DIR)/cases
 ACTIVITY_KIT_MODELS := $(SRAM_KIT)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   $(SRAM_KIT)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(STDCELL_KIT)/verilog/sg13g2_stdcell.v $(STDCELL_KIT)/verilog/sg13g2_udp.v
-ACTIVITY_SOURCES := $(wildcard $(LOW_POWER_DESIGN)/rtl/*.sv $(LOW_POWER_DESIGN)/tb/*.sv)
+ACTIVITY_SOURCES := $(wildcard $(METAL_DESIGN)/rtl/*.sv $(METAL_DESIGN)/tb/*.sv)
 
 .PHONY: low-power-activity low-power-activity-fault
 
@@ -39,7 +41,7 @@ $(ACTIVITY_MODEL): $(ACTIVITY_DIR)/files.f $(ACTIVITY_SOURCES)
 
 # workload run with the dump of the block
 $(ACTIVITY_DUMP) $(ACTIVITY_LOG) &: $(ACTIVITY_MODEL)
-	period=$$($(PYTHON) -c 'import json; print(json.load(open("$(ACTIVITY_DESIGN)"))["clocks"][0]["period_ns"])'); \
+	period=$$($(PYTHON) -c 'import json; print(json.load(open("$(ACTIVITY_PERIOD_DESIGN)"))["clocks"][0]["period_ns"])'); \
 	$(ACTIVITY_MODEL) +test=workload +period_ns=$$period +dump=$(ACTIVITY_DUMP) > $(ACTIVITY_LOG) 2>&1 || true
 	@if [ "$$(grep -v '^- ' $(ACTIVITY_LOG) | grep -v '^$$' | tail -1)" != "BENCH PASS" ] \
 	  || grep -qE 'BENCH FAIL|%Error|Assertion failed' $(ACTIVITY_LOG); then \
@@ -51,7 +53,7 @@ $(ACTIVITY_TABLE): $(ACTIVITY_DUMP) $(ACTIVITY_LOG) scripts/register_activity.py
 	$(PYTHON) scripts/register_activity.py --design $(ACTIVITY_DESIGN) --dump $(ACTIVITY_DUMP) \
 	  --log $(ACTIVITY_LOG) --scope $(ACTIVITY_SCOPE) --out $(ACTIVITY_DIR)
 
-low-power-activity: low-power-design $(ACTIVITY_TABLE)
+low-power-activity: metal-design low-power-design $(ACTIVITY_TABLE)
 
 # bad inputs
 # Each case is a sed script on the dump, the bench log or the script itself,
@@ -73,7 +75,7 @@ endef
 
 ACTIVITY_SCRIPT := scripts/register_activity.py
 
-low-power-activity-fault: low-power-design $(ACTIVITY_DUMP) $(ACTIVITY_LOG)
+low-power-activity-fault: metal-design low-power-design $(ACTIVITY_DUMP) $(ACTIVITY_LOG)
 	$(call activity_fault,activity_malformed,$(ACTIVITY_DUMP),$(ACTIVITY_SCRIPT),$(ACTIVITY_CASES_DIR)/activity_malformed.input,$(ACTIVITY_LOG))
 	$(call activity_fault,activity_truncated,$(ACTIVITY_DUMP),$(ACTIVITY_SCRIPT),$(ACTIVITY_CASES_DIR)/activity_truncated.input,$(ACTIVITY_LOG))
 	$(call activity_fault,activity_empty_window,$(ACTIVITY_LOG),$(ACTIVITY_SCRIPT),$(ACTIVITY_DUMP),$(ACTIVITY_CASES_DIR)/activity_empty_window.input)

@@ -753,7 +753,7 @@ began, and five faults were fixed in it (P1 to P5). Once the plan's section
 was written, a reviewer who had no part in it recomputed its budgets and
 worked its gates, tree and spares through the RTL, the kit's Liberty and
 sign-off's checks (Q1 to Q12). The RTL was changed only after that review.
-Where the last column says "planned", the test or run has not been made yet.
+The last column names the run that covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -772,7 +772,7 @@ Where the last column says "planned", the test or run has not been made yet.
      - high
      - Each RTL gate is copied over groups of at most seven flops as a leaf
        driver, and the tree's buffers are sized for their loads.
-     - Tree stage report and sign-off's clocks and electrical checks, planned
+     - Tree stage report; sign-off's clocks and electrical checks, passing in run 22
    * - P2
      - The named enable groups and the tree add up to about 11 mW against
        the 11.2 mW to be found. About 5.9 mW of quiet flops with no enable
@@ -790,7 +790,8 @@ Where the last column says "planned", the test or run has not been made yet.
      - The SRAM lead goes back to 0.8 to 1.0 ns, the gates stand at the
        leaves' depth, and release 1.4 has a tree stage of its own that takes
        the branch gates by name.
-     - Tree stage report, latest sink against 2.7 ns, planned
+     - Clock tree check: latest sink 2.346 ns against 2.7 ns (run 22). 395
+       of 737 gate copies still stand a stage deeper, listed as open
    * - P4
      - Inferred gates cannot be checked by the compare test, the gate faults
        or the scan check, and sign-off's equivalence, which runs with
@@ -799,14 +800,15 @@ Where the last column says "planned", the test or run has not been made yet.
      - The gates are in the RTL behind ``clock_gate`` with the test enable on
        ``test_mode``, and the scan shift check must fail with one test
        enable cut.
-     - ``make low-power-compare``; the scan check's fault, planned
+     - ``make low-power-compare``; ``make low-power-scan-fault``, failing as
+       it must (run 22)
    * - P5
      - With a pending row the release run cannot end SIGNOFF OPEN under
        ``--release``, and ``make signoff`` stops at its first failure.
      - medium
      - ``make signoff`` runs release 1.4's configuration last, so the four
        earlier releases still give their verdicts.
-     - Release run, planned
+     - ``make signoff`` runs it last; the release run is still to be made
    * - Q1
      - A gate for each read channel over ``read_select``: when the read moves
        from bank 3 to bank 4, 14,750 symbols after reset, only the north gate
@@ -838,7 +840,7 @@ Where the last column says "planned", the test or run has not been made yet.
        functional mode it loads 0 on its first edge and keeps the gates
        closed.
      - The layout's scan stitch check (it failed on the tied version with
-       194 unclocked pins); sign-off's constrained check, planned
+       194 unclocked pins); sign-off's constrained check, passing in run 22
    * - Q4
      - Five enables were worded so that a literal reading closes a gate on an
        edge that must load: the estimator's CORDIC without ``phase_start``,
@@ -865,7 +867,8 @@ Where the last column says "planned", the test or run has not been made yet.
        some 450 copies would exceed it, among them the pilot data's.
      - medium
      - Each copy's group is split until its estimated load is within 31 fF.
-     - Tree stage and sign-off's clocks check, planned
+     - Sign-off's clocks check: clock pin slew within 150 ps at typical
+       (run 22)
    * - Q7
      - The released region balance stops at the first cell that is no
        buffer, so it counts a gate copy as one register at the leaf's input,
@@ -881,7 +884,7 @@ Where the last column says "planned", the test or run has not been made yet.
      - The plan states the idle target, at most 15% of full load and no
        more than release 1.1's 6.03 mW, and the idle check runs on release
        1.4's layout.
-     - Idle power check, planned
+     - Idle power check: 12.3%, 4.515 of 36.831 mW (run 22)
    * - Q9
      - The compare is the only check of an enable's exactness, and its reach
        depends on stream length. A widened enable cannot be caught by a
@@ -890,13 +893,13 @@ Where the last column says "planned", the test or run has not been made yet.
      - medium
      - Per-gate assertions, the scan check on the routed netlist, and the
        four-state, idle, views and integration checks listed in the plan.
-     - Own checks on release 1.4's layout, planned
+     - Own checks on release 1.4's layout, all passing (run 22)
    * - Q10
      - ``reg_rdata`` is a port register and was in the plan's gates, where
        the plan said port registers are not gated.
      - low
      - ``reg_rdata`` stays ungated.
-     - Sign-off's port skew check, planned
+     - Sign-off's clocks check, port skew within its bound (run 22)
    * - Q11
      - The latest sink estimate started from release 1.0's tree. Release
        1.4's own tree is at 2.233 ns before leaf gates, so 2.35 to 2.45 ns is

@@ -1,6 +1,40 @@
 Carrier recovery block: releases
 ================================
 
+Release 1.4
+-----------
+
+Release 1.4 is the 115 MHz product at lower power, in release 1.1's outline and
+pins, with release 1.3's function. ``clk`` runs at 8.695 ns, ``ID`` reads
+0x43520003, and every output equals release 1.3's RTL on every cycle of every
+bench stream. 32 clock gates in the RTL, behind the ``clock_gate`` wrapper with
+their test enables on ``test_mode``, stop the clocks of register groups that
+hold on most cycles, and the layout copies them into 709 leaf gates of at most
+seven flops. The release has its own clock tree stage, which sizes the tree's
+buffers for their loads, and 570 spare cells over all seven units, the spare
+flops behind spare clock gates held closed (*Carrier recovery block:
+specification and plan*, Release 1.4). ``low_power/low_power.patch``, applied
+to a copy of release 1.3's sources, holds every change. It is a new layout,
+laid out from synthesis on.
+
+Contents
+^^^^^^^^
+
+``make handoff`` builds release 1.4's set into ``build/low_power/handoff``
+beside those of the earlier releases, with the same files and a manifest of
+its own. The LEF and the six Liberty views are kept in ``low_power/views``.
+*Carrier recovery block: integration notes*, Release 1.4, lists what changes
+for the chip against release 1.1.
+
+Power
+^^^^^
+
+By class and by unit on sign-off's workload at the typical corner, from
+release 1.1's power check and release 1.4's whole sign-off (run 22), as
+``make low-power-breakdown`` writes them:
+
+.. include:: power_breakdown.rst
+
 Release 1.3
 -----------
 

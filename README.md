@@ -2,7 +2,8 @@
 
 `carrier_recovery` is the pilot-aided carrier recovery of a DVB-S2X very-low-SNR
 demodulator, built for IHP SG13G2 with the yield-approved cell list at 115 MHz,
-and at 140 MHz in a speed grade and its metal-only revision. It takes one
+at 140 MHz in a speed grade and its metal-only revision, and at 115 MHz again
+at lower power. It takes one
 10-bit complex symbol per cycle from timing recovery, removes the carrier
 frequency and phase offset, and hands every symbol to the demapper exactly
 8,856 cycles (six pilot periods) later with slot, pilot and header flags. A
@@ -12,6 +13,33 @@ interpolated between pilot blocks while the symbols wait in eight 512x64 SRAMs.
 The block has a request/acknowledge register port on its own 40 MHz clock.
 
 ![routed layout](doc/layout.png)
+
+**Release 1.4** is the 115 MHz product at one third less power, with release
+1.3's frame rule. It replaces release 1.1 in the same outline and pins, so the
+chip's floorplan does not change, and runs `clk` at 8.695 ns again. Its
+function is release 1.3's at every pin on every cycle (`make
+low-power-compare`), and `ID` reads 0x43520003. 32 clock gates in the RTL stop
+the clocks of register groups that hold on most cycles: the estimator's
+accumulators and CORDIC, the output derotator's event queues, the slot
+buffer's read capture registers, the register port and others. The layout
+copies them into 709 leaf gates of at most seven flops. The release's own
+clock tree stage sizes every tree buffer for its load, and 570 spare cells
+stand over all seven units, their flops behind spare clock gates held closed
+(plan, Release 1.4). Power on sign-off's workload is 37.85 mW at the typical
+corner against release 1.1's 56.17 mW, below the 45.0 mW goal. Release 1.4's
+sources are release 1.3's with one patch (`low_power/low_power.patch`),
+applied to a copy in `build/low_power/design`. Run 21 measured each lever at
+the clock tree stage, and run 22 is the whole sign-off of its layout.
+
+| power on the workload (typical) | release 1.1 | release 1.4 |
+|---|---|---|
+| all | 56.17 mW | 37.85 mW |
+| scan flops | 31.74 mW | 18.91 mW |
+| clock tree buffers | 13.52 mW | 7.73 mW |
+| clock gates | 0.03 mW | 1.48 mW |
+| other logic | 9.59 mW | 8.33 mW |
+| SRAMs | 1.29 mW | 1.29 mW |
+| spare cells | none | 0.11 mW |
 
 **Release 1.3** changes one rule of frame timing on release 1.2's 140 MHz
 layout, in metal alone. A header window, in confirmation and while locked,
