@@ -93,9 +93,9 @@ low-power-estimate: $(RELEASE_POWER_DIR)/report.json $(ACTIVITY_TABLE)
 	  --instances $(RELEASE_POWER_DIR)/power/instances.tsv --rst $(GATING_ESTIMATE)
 
 # The estimate must fail on a plan that names an activity group that does
-# not exist.
-low-power-estimate-fault: $(RELEASE_POWER_DIR)/report.json $(ACTIVITY_TABLE)
+# not exist. A few rows of release 1.1's power table stand in for the whole.
+low-power-estimate-fault: $(ACTIVITY_TABLE)
 	@mkdir -p $(LOW_POWER_BUILD)
 	$(call expect_failure,gating_plan_unknown_group,no activity group u_header_correlator peak_height,\
 	  python3 scripts/gating_estimate.py --plan tests/cases/gating_plan_unknown_group.tsv --activity $(ACTIVITY_TABLE) \
-	  --instances $(RELEASE_POWER_DIR)/power/instances.tsv --rst $(LOW_POWER_BUILD)/fault.rst)
+	  --instances tests/cases/gating_estimate_instances.tsv --rst $(LOW_POWER_BUILD)/fault.rst)
