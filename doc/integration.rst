@@ -43,7 +43,7 @@ release 1.1:
   ``clk`` arrivals is wider than release 1.1's. The port registers stay
   within 0.18 ns of the mean.
 * 32 clock gates in the RTL stop the clocks of registers that hold on most
-  cycles. The layout copies them into 700 leaf gates of at most seven flops
+  cycles. The layout copies them into 709 leaf gates of at most seven flops
   each, every one a ``sg13g2_slgcp_1`` with its test enable on
   ``test_mode``. In scan shift ``test_mode`` is 1 and every gate passes the
   clock, as the four branch gates do.
@@ -51,8 +51,8 @@ release 1.1:
   flops and the ``reg_clk`` chain of 124, where release 1.1 has chains of the
   same ports. A tester program written for release 1.1's chains must be
   generated again from release 1.4's netlist.
-* Power on sign-off's workload is 37.91 mW at the typical corner against
-  release 1.1's 56.17 mW, and the static IR drop 0.067% on the worst rail.
+* Power on sign-off's workload is 37.85 mW at the typical corner against
+  release 1.1's 56.17 mW, and the static IR drop 0.080% on the worst rail.
 * The block carries 570 spare cells over all seven units for later metal
   changes, 50 of them flops in pairs behind 28 spare clock gates. The gates'
   enables come from nine hold flops that load 0 on the first edge, so the

@@ -1515,6 +1515,22 @@ tightest hold classes since release 1.0 (+0.099 and +0.096 ns in release 1.3).
 The port inputs have 14 ns of setup to spare, so hold repair gives them 0.2 ns
 more than its margin elsewhere, and the target is +0.2 ns at the fast corner.
 
+The layout of release 1.4
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each lever was measured at the clock tree stage (run 21): the leaf gates saved
+14.4 mW against the 16.2 estimated, the tree sizing 3.4 mW against 1.3, the
+spares behind closed gates 0.4 mW, and logic sizing 0.04 mW, which was not
+taken. The tree's slew target went from 0.20 to 0.12 ns at the slow corner,
+since the smaller buffers of the first target spread the registers over
+0.54 ns. The routed layout gives 37.85 mW on sign-off's workload, one third
+below release 1.1, with setup +1.41 ns at the slow corner, so no margin is
+given up against release 1.1's +1.024 ns, and the register port's inputs have
++0.306 ns of hold at the fast corner (run 22). The 32 RTL gates became 709
+gate copies, and 395 of all 737 copies stand a stage below a leaf buffer
+where the parent nets had no free load, which the latest sink of 2.346 ns
+absorbs. Utilization is 53.1% at the start and 55.8% routed.
+
 Verification of release 1.4
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 

@@ -82,27 +82,28 @@ rebuilt releases 1.0, 1.1 and 1.2 from a clean clone of commit 0d9d76f beside
 the locked limits and gave SIGNOFF PASS for all three with the release bars,
 with nothing open and every database equal to the working build's.
 
-| target | limit | release 1.3, run 19 | release 1.2, run 16 | release 1.1, run 12 | release 1.0, run 10 |
-|---|---|---|---|---|---|
-| core clock | 7.142 ns (1.3, 1.2), 8.695 ns (1.1, 1.0) | 7.142 ns | 7.142 ns | 8.695 ns | 8.695 ns |
-| throughput | one symbol per cycle sustained | 140.017 Msym/s | 140.017 Msym/s | 115.009 Msym/s | 115.009 Msym/s |
-| latency | exactly 8,856 cycles | 8,856 cycles | 8,856 cycles | 8,856 cycles | 8,856 cycles |
-| frequency update after the last pilot | <= 28 cycles | 23 cycles | 23 cycles (bench `loop`) | 23 cycles | asserted within 28 in every run |
-| setup, slow corner with 5% OCV | WNS >= 0 | +0.244 ns (TNS 0) | +0.492 ns (TNS 0) | +1.024 ns (TNS 0) | +1.365 ns |
-| hold, slow and fast corners | >= 0 | +0.333 ns slow, +0.096 ns fast | +0.333 ns slow, +0.096 ns fast | +0.329 ns slow, +0.099 ns fast | +0.329, +0.097 ns |
-| symbol input, 3.1 ns budget | >= 0 | +1.671 ns setup, +0.162 ns hold | +1.671 ns setup, +0.161 ns hold | +2.982 ns setup, +0.189 ns hold | +2.984, +0.189 ns |
-| demapper output, 4.3 ns budget | >= 0 | +1.349 ns setup, +0.258 ns hold | +1.349 ns setup, +0.258 ns hold | +2.876 ns setup, +0.242 ns hold | +2.874, +0.242 ns |
-| register port in, 10 ns budget | >= 0 | +13.830 ns setup, +0.099 ns hold | +13.830 ns setup, +0.099 ns hold | +14.063 ns setup, +0.107 ns hold | +14.063, +0.107 ns |
-| register port out, 10 ns budget | >= 0 | +13.826 ns setup, +0.183 ns hold | +13.826 ns setup, +0.183 ns hold | +14.040 ns setup, +0.152 ns hold | +14.040, +0.152 ns |
-| port register skew | <= 0.5 ns beside macros | 0.126 ns | 0.126 ns | 0.084 ns (0.049 ns functional) | 0.086 ns |
-| outline | 1.6:1, 53% at the start, fixed at RTL freeze | release 1.2's, every cell in place (frozen check with base layers) | release 1.1's, with its pins (frozen check); 53.6% at the start | 2,391.36 x 1,496.88 um core, die 3,753,195 um2 | same |
-| core clock insertion delay | <= 2.7 ns | 2.366 ns latest sink | 2.366 ns latest sink | 2.119 ns latest sink | 2.097 ns |
-| idle standard-cell power | <= 15% of full load | 11.7% (8.00 of 68.32 mW, typical) | 11.7% (8.00 of 68.28 mW, typical) | 10.9% (6.03 of 55.08 mW, typical) | 10.8% (5.95 of 55.13 mW) |
-| hold buffers | < 8% of cell area | 0.60% (588 cells) | 0.60% (588 cells) | 0.67% (651 cells) | 0.62% (600 cells) |
-| static IR drop | <= 3% per rail | 0.119% | 0.119% | 0.082% | 0.083% |
-| DRC, LVS | clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean |
-| unlisted cells | 0 | 0 in every netlist and the routed database | 0 in every netlist and the routed database | 0 in every netlist and the routed database | 0 |
-| size | about 32,000 instances (early estimate) | 44,587 standard cells and 8 SRAMs synthesized, 53,325 and 8 routed (release 1.2's cells) | 44,420 standard cells and 8 SRAMs synthesized, 53,325 and 8 routed | 41,747 and 8, 48,550 and 8 | 41,423 and 8, 48,274 and 8 |
+| target | limit | release 1.4, run 22 | release 1.3, run 19 | release 1.2, run 16 | release 1.1, run 12 | release 1.0, run 10 |
+|---|---|---|---|---|---|---|
+| core clock | 7.142 ns (1.3, 1.2), 8.695 ns (1.4, 1.1, 1.0) | 8.695 ns | 7.142 ns | 7.142 ns | 8.695 ns | 8.695 ns |
+| throughput | one symbol per cycle sustained | 115.01 Msym/s | 140.017 Msym/s | 140.017 Msym/s | 115.009 Msym/s | 115.009 Msym/s |
+| latency | exactly 8,856 cycles | 8,856 cycles | 8,856 cycles | 8,856 cycles | 8,856 cycles | 8,856 cycles |
+| frequency update after the last pilot | <= 28 cycles | 23 cycles, as release 1.3 | 23 cycles | 23 cycles (bench `loop`) | 23 cycles | asserted within 28 in every run |
+| setup, slow corner with 5% OCV | WNS >= 0 | SETUP | +0.244 ns (TNS 0) | +0.492 ns (TNS 0) | +1.024 ns (TNS 0) | +1.365 ns |
+| hold, slow and fast corners | >= 0 | +0.280 ns slow, +0.092 ns fast | +0.333 ns slow, +0.096 ns fast | +0.333 ns slow, +0.096 ns fast | +0.329 ns slow, +0.099 ns fast | +0.329, +0.097 ns |
+| symbol input, 3.1 ns budget | >= 0 | +2.549 ns setup, +0.249 ns hold | +1.671 ns setup, +0.162 ns hold | +1.671 ns setup, +0.161 ns hold | +2.982 ns setup, +0.189 ns hold | +2.984, +0.189 ns |
+| demapper output, 4.3 ns budget | >= 0 | +2.239 ns setup, +0.252 ns hold | +1.349 ns setup, +0.258 ns hold | +1.349 ns setup, +0.258 ns hold | +2.876 ns setup, +0.242 ns hold | +2.874, +0.242 ns |
+| register port in, 10 ns budget | >= 0 | +13.366 ns setup, +0.306 ns hold | +13.830 ns setup, +0.099 ns hold | +13.830 ns setup, +0.099 ns hold | +14.063 ns setup, +0.107 ns hold | +14.063, +0.107 ns |
+| register port out, 10 ns budget | >= 0 | +13.679 ns setup, +0.195 ns hold | +13.826 ns setup, +0.183 ns hold | +13.826 ns setup, +0.183 ns hold | +14.040 ns setup, +0.152 ns hold | +14.040, +0.152 ns |
+| port register skew | <= 0.5 ns beside macros | 0.222 ns | 0.126 ns | 0.126 ns | 0.084 ns (0.049 ns functional) | 0.086 ns |
+| outline | 1.6:1, 53% at the start, fixed at RTL freeze | release 1.1's, with its pins (frozen check); 53.1% at the start | release 1.2's, every cell in place (frozen check with base layers) | release 1.1's, with its pins (frozen check); 53.6% at the start | 2,391.36 x 1,496.88 um core, die 3,753,195 um2 | same |
+| core clock insertion delay | <= 2.7 ns | 2.346 ns latest sink | 2.366 ns latest sink | 2.366 ns latest sink | 2.119 ns latest sink | 2.097 ns |
+| idle standard-cell power | <= 15% of full load | 12.3% (4.52 of 36.83 mW, typical) | 11.7% (8.00 of 68.32 mW, typical) | 11.7% (8.00 of 68.28 mW, typical) | 10.9% (6.03 of 55.08 mW, typical) | 10.8% (5.95 of 55.13 mW) |
+| hold buffers | < 8% of cell area | 0.83% (676 cells) | 0.60% (588 cells) | 0.60% (588 cells) | 0.67% (651 cells) | 0.62% (600 cells) |
+| static IR drop | <= 3% per rail | 0.080% | 0.119% | 0.119% | 0.082% | 0.083% |
+| DRC, LVS | clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean |
+| unlisted cells | 0 | 0 in every netlist and the routed database | 0 in every netlist and the routed database | 0 in every netlist and the routed database | 0 in every netlist and the routed database | 0 |
+| power on the workload | at most 45.0 mW (release 1.4's goal) | 37.85 mW (release 1.1: 56.17 mW) | 69.65 mW | 69.6 mW | 56.17 mW | within 0.2 mW of release 1.1 |
+| size | about 32,000 instances (early estimate) | 42,105 standard cells and 8 SRAMs synthesized, 50,907 and 8 routed | 44,587 standard cells and 8 SRAMs synthesized, 53,325 and 8 routed (release 1.2's cells) | 44,420 standard cells and 8 SRAMs synthesized, 53,325 and 8 routed | 41,747 and 8, 48,550 and 8 | 41,423 and 8, 48,274 and 8 |
 
 Release 1.3's figures come from run 19's whole sign-off and `make
 metal-own-checks` on the same layout, and release 1.2's from run 16's whole
@@ -168,6 +169,28 @@ releases 1.1 to 1.3, and `doc/release.rst` lists what each release contains.
 ## What stays open
 
 Each item holds for every release unless it names one.
+
+- Release 1.4 only: the equivalence checker proved synthesis's netlist equal
+  to release 1.4's RTL, but on the routed netlist it ended INCONCLUSIVE after
+  its 3,600 s budget with 43 compare points undecided, in the CORDIC
+  pipelines, whose stage registers now hold while their gate is closed.
+  Sign-off's equiv check (the routed netlist against synthesis's) and its rtl
+  check (against the RTL) pass (run 22).
+- Release 1.4 only: 395 of the 737 leaf gate copies stand one stage below a
+  leaf buffer, because the parent nets of the tree builder's leaves had no
+  free load, where the plan puts every copy at the leaves' depth. The latest
+  sink is still 2.346 ns against 2.7 ns, and the clock pin slew at typical is
+  within sign-off's 150 ps, with little to spare (146 ps on the first layout).
+- Release 1.4 only: `make signoff` now builds and signs off release 1.4 after
+  the four earlier releases, but it still runs its steps in order, and no
+  release run with `--release` from a clean clone has been made for the five
+  releases. The job asks for one `make -j` call that ends within about four
+  hours, with the independent steps and the later sign-offs side by side.
+- Release 1.4 only: a gate enable made wider than needed reproduces release
+  1.3 exactly, so no bench can catch it; the per-gate assertions catch only
+  an enable that closes early. The mutant that inverts bit 12 of the slot
+  buffer's priming count survives because it changes nothing at the pins
+  (run 22).
 
 - The timing views hold for sharp edges at the block's pins. With sign-off's
   drivers at the pins they are up to 26 ps optimistic at the slow corner in
