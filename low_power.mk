@@ -48,8 +48,8 @@ low-power-signoff: low-power-design
 RELEASE_POWER_DIR := $(BUILD)/signoff/eco_power
 LOW_POWER_POWER_DIR := $(BUILD)/signoff/carrier_recovery_lp
 POWER_BREAKDOWN := doc/power_breakdown.rst
-POWER_BREAKDOWN_TABLES = "release 1.1=$(RELEASE_POWER_DIR)/power/instances.tsv:$(RELEASE_POWER_DIR)/report.json" \
-  "release 1.4=$(LOW_POWER_POWER_DIR)/power/instances.tsv:$(LOW_POWER_POWER_DIR)/report.json"
+POWER_BREAKDOWN_TABLES = --table "release 1.1=$(RELEASE_POWER_DIR)/power/instances.tsv:$(RELEASE_POWER_DIR)/report.json" \
+  --table "release 1.4=$(LOW_POWER_POWER_DIR)/power/instances.tsv:$(LOW_POWER_POWER_DIR)/report.json"
 
 .PHONY: low-power-breakdown low-power-breakdown-fault
 
@@ -59,7 +59,7 @@ $(RELEASE_POWER_DIR)/report.json: $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/
 
 low-power-breakdown: $(RELEASE_POWER_DIR)/report.json
 	@test -f $(LOW_POWER_POWER_DIR)/report.json || { echo "no whole sign-off of release 1.4 in $(LOW_POWER_POWER_DIR)"; exit 1; }
-	python3 scripts/power_breakdown.py $(addprefix --table ,$(POWER_BREAKDOWN_TABLES)) --rst $(POWER_BREAKDOWN) \
+	python3 scripts/power_breakdown.py $(POWER_BREAKDOWN_TABLES) --rst $(POWER_BREAKDOWN) \
 	  --tsv $(LOW_POWER_BUILD)/power_breakdown.tsv
 
 # The breakdown must fail on a row whose power is not a number and on a cell

@@ -28,20 +28,21 @@ release 1.1:
   (``low_power/views``, ``make low-power-handoff``) and checked in the same
   way, in both modes at every corner.
 * The means of the ``clk`` arrival at the registers, which the port budgets
-  count from, moved a little earlier (run 22):
+  count from, stay within 0.02 ns of release 1.1's (run 22):
 
   =====================  =================  =================
   corner                 ``clk`` mean (ns)  release 1.1 (ns)
   =====================  =================  =================
-  ``slow_1p08V_125C``    1.927              1.955
-  ``typ_1p20V_25C``      1.225              1.255
-  ``fast_1p32V_m40C``    0.825              0.861
+  ``slow_1p08V_125C``    1.960              1.955
+  ``typ_1p20V_25C``      1.251              1.255
+  ``fast_1p32V_m40C``    0.843              0.861
   =====================  =================  =================
 
-  The ``reg_clk`` means are 0.544, 0.341 and 0.228 ns. The registers behind
+  The ``reg_clk`` means are 0.532, 0.330 and 0.216 ns. The registers behind
   leaf clock gates arrive later than those beside them, so the spread of
-  ``clk`` arrivals is wider than release 1.1's. The port registers stay
-  within 0.18 ns of the mean.
+  ``clk`` arrivals is wider than release 1.1's, and the latest ``clk`` sink is
+  at 2.346 ns at the slow corner. The port registers stay within 0.31 ns of
+  the mean.
 * 32 clock gates in the RTL stop the clocks of registers that hold on most
   cycles. The layout copies them into 709 leaf gates of at most seven flops
   each, every one a ``sg13g2_slgcp_1`` with its test enable on

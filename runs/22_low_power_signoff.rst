@@ -43,7 +43,7 @@ spare gates, 342 of the 737 raised to the leaves' depth.
 check                             result
 ================================  ==========================================
 power on the workload (typical)   37.85 mW against 45.0 mW (release 1.1: 56.17)
-setup, slow corner                +1.371 ns (release 1.1: +1.024)
+setup, slow corner                +1.411 ns (release 1.1: +1.024)
 hold, fast corner                 +0.092 ns
 register port inputs, hold        +0.306 ns at the fast corner (target +0.2)
 latest ``clk`` sink               2.346 ns (clock tree check), limit 2.7
@@ -63,6 +63,33 @@ true count on every odd step, so ``reading`` rises on the same edge. No test can
 catch it, and the prover gave up on the counter's 8,846 steps.
 
 The equivalence checker proved synthesis's netlist equal to release 1.4's RTL
-in about two minutes. On the routed netlist it had not decided after 2,340 s of
-its 3,600 s budget on the first layout, and the second layout's proof is
-recorded below.
+in about two minutes. On the routed netlist of the first layout it ended
+INCONCLUSIVE when its 3,600 s budget ran out, with 43 compare points in the
+CORDIC pipelines undecided, and it was not run again on the second. That
+proof stays open. Sign-off's equiv check (the routed netlist against
+synthesis's) and its rtl check (against the RTL) passed.
+
+The whole run ended:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4572 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       19 of 19 items passed, 685 s
+   SIGNOFF PASS carrier_recovery_lp: 32 passed; not applicable: levels, record
+
+with power 37.852 mW, setup +1.411 ns, hold +0.092 ns, port skew 0.313 ns,
+clock pin slew 146.8 ps at typical against 150 ps, and IR drop 0.080%. The
+nineteen faults are release 1.3's twelve, redone on release 1.4's sources
+(one, the smoothing fault, refreshed for the estimator's new lines), and a
+gate that closes a cycle early in each of the seven gated units. The views
+check passed in both modes at every corner, to 0.5 ps of optimism, the scan
+shift check passed on all nine chains and failed, as it must, with the held
+word's gate's test enable cut (``make low-power-scan-fault``: chain 5, 21 of
+64 bits wrong), and the floorplan check passed. ``runs/signoff.csv`` holds the
+run's figures.
+
+Not done in this run: the release run of the five configurations from a clean
+clone with ``--release``, and ``make signoff`` as one call. The run took 75
+minutes, most of it the DRC deck (4,572 s) on a machine shared with other
+runs.

@@ -231,3 +231,13 @@ grade's period, run 17 both periods, and the others 8.695 ns.
      - 0
      - 42,113 synthesized
      - 794,812 routed
+   * - 22 whole sign-off of release 1.4
+     - patch of f236d22
+     - SIGNOFF PASS, 32 passed (``carrier_recovery_lp``)
+     - +1.411
+     - 0
+     - +0.092 (fast corner)
+     - 0
+     - 0
+     - 42,105 synthesized, 50,907 routed
+     - 795,221

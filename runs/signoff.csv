@@ -75,3 +75,22 @@ carrier_recovery_140-metal,setup_slack_ns,0.243772
 carrier_recovery_140-metal,synth_cells,44587
 carrier_recovery_140-metal,timed_endpoints,25574
 carrier_recovery_140-metal,wire_length_um,2.29364e+06
+carrier_recovery_lp,bench_busy_end_ns,265676
+carrier_recovery_lp,bench_busy_start_ns,77776.8
+carrier_recovery_lp,bench_idle_end_ns,476964
+carrier_recovery_lp,bench_idle_start_ns,454705
+carrier_recovery_lp,bench_latency_cycles,8856
+carrier_recovery_lp,bench_msym_per_s,115.009
+carrier_recovery_lp,cell_area_um2,795221
+carrier_recovery_lp,core_area_um2,3.57958e+06
+carrier_recovery_lp,die_area_um2,3.7532e+06
+carrier_recovery_lp,excepted_endpoints,316
+carrier_recovery_lp,exceptions,16
+carrier_recovery_lp,hold_slack_ns,0.091845
+carrier_recovery_lp,max_delays_ns,8.695
+carrier_recovery_lp,period_ns,8.695
+carrier_recovery_lp,power_mw,37.852
+carrier_recovery_lp,setup_slack_ns,1.41058
+carrier_recovery_lp,synth_cells,42105
+carrier_recovery_lp,timed_endpoints,27090
+carrier_recovery_lp,wire_length_um,2.32202e+06

@@ -88,13 +88,13 @@ with nothing open and every database equal to the working build's.
 | throughput | one symbol per cycle sustained | 115.01 Msym/s | 140.017 Msym/s | 140.017 Msym/s | 115.009 Msym/s | 115.009 Msym/s |
 | latency | exactly 8,856 cycles | 8,856 cycles | 8,856 cycles | 8,856 cycles | 8,856 cycles | 8,856 cycles |
 | frequency update after the last pilot | <= 28 cycles | 23 cycles, as release 1.3 | 23 cycles | 23 cycles (bench `loop`) | 23 cycles | asserted within 28 in every run |
-| setup, slow corner with 5% OCV | WNS >= 0 | SETUP | +0.244 ns (TNS 0) | +0.492 ns (TNS 0) | +1.024 ns (TNS 0) | +1.365 ns |
+| setup, slow corner with 5% OCV | WNS >= 0 | +1.411 ns (TNS 0) | +0.244 ns (TNS 0) | +0.492 ns (TNS 0) | +1.024 ns (TNS 0) | +1.365 ns |
 | hold, slow and fast corners | >= 0 | +0.280 ns slow, +0.092 ns fast | +0.333 ns slow, +0.096 ns fast | +0.333 ns slow, +0.096 ns fast | +0.329 ns slow, +0.099 ns fast | +0.329, +0.097 ns |
 | symbol input, 3.1 ns budget | >= 0 | +2.549 ns setup, +0.249 ns hold | +1.671 ns setup, +0.162 ns hold | +1.671 ns setup, +0.161 ns hold | +2.982 ns setup, +0.189 ns hold | +2.984, +0.189 ns |
 | demapper output, 4.3 ns budget | >= 0 | +2.239 ns setup, +0.252 ns hold | +1.349 ns setup, +0.258 ns hold | +1.349 ns setup, +0.258 ns hold | +2.876 ns setup, +0.242 ns hold | +2.874, +0.242 ns |
 | register port in, 10 ns budget | >= 0 | +13.366 ns setup, +0.306 ns hold | +13.830 ns setup, +0.099 ns hold | +13.830 ns setup, +0.099 ns hold | +14.063 ns setup, +0.107 ns hold | +14.063, +0.107 ns |
 | register port out, 10 ns budget | >= 0 | +13.679 ns setup, +0.195 ns hold | +13.826 ns setup, +0.183 ns hold | +13.826 ns setup, +0.183 ns hold | +14.040 ns setup, +0.152 ns hold | +14.040, +0.152 ns |
-| port register skew | <= 0.5 ns beside macros | 0.222 ns | 0.126 ns | 0.126 ns | 0.084 ns (0.049 ns functional) | 0.086 ns |
+| port register skew | <= 0.5 ns beside macros | 0.313 ns | 0.126 ns | 0.126 ns | 0.084 ns (0.049 ns functional) | 0.086 ns |
 | outline | 1.6:1, 53% at the start, fixed at RTL freeze | release 1.1's, with its pins (frozen check); 53.1% at the start | release 1.2's, every cell in place (frozen check with base layers) | release 1.1's, with its pins (frozen check); 53.6% at the start | 2,391.36 x 1,496.88 um core, die 3,753,195 um2 | same |
 | core clock insertion delay | <= 2.7 ns | 2.346 ns latest sink | 2.366 ns latest sink | 2.366 ns latest sink | 2.119 ns latest sink | 2.097 ns |
 | idle standard-cell power | <= 15% of full load | 12.3% (4.52 of 36.83 mW, typical) | 11.7% (8.00 of 68.32 mW, typical) | 11.7% (8.00 of 68.28 mW, typical) | 10.9% (6.03 of 55.08 mW, typical) | 10.8% (5.95 of 55.13 mW) |
