@@ -374,11 +374,15 @@ lock, design and bench checks at 7.142 ns, and compares release 1.1's RTL with
 the grade's cycle by cycle at both periods, with its bad inputs. For release
 1.3 it applies the ECO's patch, runs the patched model's tests and the ECO
 configuration's lock, design and bench checks, and compares release 1.2's
-RTL with release 1.3's, with its bad inputs. `.ci/run` runs the steps three
-at a time (`make -k -j 3 ci`), each naming the steps whose results it reads,
-with thread counts pinned to stay within 15 cores. On a clean clone with an
-empty home folder it took 11.4 minutes on commit eaf9815 (16.7 minutes on
-commit e1033ca while a release run held most of the machine's cores).
+RTL with release 1.3's, with its bad inputs. For release 1.4 it applies its
+patch, runs the configuration's lock, design and bench checks, compares
+release 1.3's RTL with release 1.4's on every case stream with its bad
+inputs, and runs the bad inputs of the power breakdown, the register activity
+and the gating estimate. `.ci/run` runs the steps three at a time (`make -k
+-j 3 ci`), each naming the steps whose results it reads, with thread counts
+pinned to stay within 15 cores. On a clean clone with an empty home folder it
+took 12.6 minutes on commit 335bdf7, while a sign-off held most of the
+machine's cores (11.4 minutes on commit eaf9815 before release 1.4).
 
     make unit                    every unit bench against the model, logs in build/unit
     make unit-faults             each unit bench failing on its bad input
@@ -417,6 +421,18 @@ commit e1033ca while a release run held most of the machine's cores).
     make metal-compare           release 1.2's RTL and release 1.3's side by side up to each stream's stop point,
                                  the rest against the model (metal-compare-fault: two bad copies)
     signoff run signoff/carrier_recovery_140_metal.toml -j 8  release 1.3's whole sign-off
+    make low-power-design        release 1.4's sources: its patch applied to a copy of release 1.3's
+    make low-power-synth, low-power-layout, low-power-equiv, low-power-views, low-power-update-views,
+      low-power-own-checks, low-power-check-floorplan, low-power-worst-paths, low-power-handoff,
+      low-power-unit, low-power-layout-picture
+                                 the release's own targets on release 1.4, in a root of links in build/low_power/root
+    make low-power-compare       release 1.3's RTL and release 1.4's side by side, every output on every edge
+                                 (low-power-compare-fault: on the bad copies in tests/cases)
+    make low-power-breakdown     power by class and unit of releases 1.1 and 1.4 (doc/power_breakdown.rst)
+    make low-power-activity      how often each register group changes in the workload, in build/activity
+    make low-power-estimate      the estimated saving of each planned clock gate (doc/gating_estimate.rst)
+    make low-power-scan-fault    the scan shift check failing with one leaf gate's test enable cut
+    signoff run signoff/carrier_recovery_lp.toml -j 8   release 1.4's whole sign-off
     make signoff                 all of the above for the four releases from a clean checkout, in order
 
 `make signoff SIGNOFF_FLAGS=--release` runs the four sign-off configurations
