@@ -433,15 +433,15 @@ machine's cores (11.4 minutes on commit eaf9815 before release 1.4).
     make low-power-estimate      the estimated saving of each planned clock gate (doc/gating_estimate.rst)
     make low-power-scan-fault    the scan shift check failing with one leaf gate's test enable cut
     signoff run signoff/carrier_recovery_lp.toml -j 8   release 1.4's whole sign-off
-    make signoff                 all of the above for the four releases from a clean checkout, in order
+    make signoff                 all of the above for the five releases from a clean checkout, in order
 
-`make signoff SIGNOFF_FLAGS=--release` runs the four sign-off configurations
-with their release bars, under which nothing may stay open. From a clean clone
+`make signoff SIGNOFF_FLAGS=--release` runs the five sign-off configurations,
+release 1.4's last, with their release bars, under which nothing may stay open. From a clean clone
 it took 44 minutes for release 1.0 alone in run 11, and 102 minutes for
 releases 1.0 and 1.1 in run 13. It took 157 minutes for the three releases in
 run 17. Run 20 took 187 minutes for the four releases, with the last three
 sign-offs side by side and a stop of two minutes to fix the ECO root's
-links.
+links. No release run of the five releases has been made yet.
 
 The ECO stages start from release 1.0's routed database as `make layout`
 rebuilds it. The netlist stage finds the registers whose next-state function
