@@ -29,7 +29,9 @@ stand over all seven units, their flops behind spare clock gates held closed
 corner against release 1.1's 56.17 mW, below the 45.0 mW goal. Release 1.4's
 sources are release 1.3's with one patch (`low_power/low_power.patch`),
 applied to a copy in `build/low_power/design`. Run 21 measured each lever at
-the clock tree stage, and run 22 is the whole sign-off of its layout.
+the clock tree stage, and run 22 is the whole sign-off of its layout, SIGNOFF
+PASS with 32 checks. The picture is release 1.4's layout (`make
+low-power-layout-picture`).
 
 | power on the workload (typical) | release 1.1 | release 1.4 |
 |---|---|---|
@@ -62,8 +64,7 @@ change documents only. Run 18 records how the patch and its layout were made,
 and run 19 is its whole sign-off, SIGNOFF PASS. Run 20 rebuilt releases 1.0
 to 1.3 from a clean clone beside the locked limits and gave SIGNOFF PASS for
 all four with the release bars, with nothing open and every database equal to
-the working build's. The picture is release 1.3's layout (`make
-metal-layout-picture`).
+the working build's.
 
 **Release 1.2** is a 140 MHz speed grade of release 1.1, for terminals that
 run higher symbol rates. It has release 1.1's function, cycle for cycle, and
