@@ -15,7 +15,10 @@ buffers for their loads, and 570 spare cells over all seven units, the spare
 flops behind spare clock gates held closed (*Carrier recovery block:
 specification and plan*, Release 1.4). ``low_power/low_power.patch``, applied
 to a copy of release 1.3's sources, holds every change. It is a new layout,
-laid out from synthesis on.
+laid out from synthesis on. Its configuration gave SIGNOFF PASS in run 22,
+with 37.85 mW on the workload against the 45.0 mW goal, setup +1.411 ns and
+hold +0.092 ns. No release run of the five releases has been made yet, so no
+commit is named as release 1.4.
 
 Contents
 ^^^^^^^^
