@@ -99,19 +99,31 @@ reason = "register port reset pin, asserted asynchronously and released through 
 
 [[crossing]]
 scheme = "reset"
+from = ["u_core_reset_sync.second_stage"]
+to = ["u_register_port.u_core_ready_sync.first_stage", "u_register_port.u_core_ready_sync.second_stage"]
+modes = ["func"]
+reason = "core reset into the front end, asserted at once and released through the two-stage reset synchronizer on reg_clk. Its assertion comes between reg_clk edges, a reset-domain crossing that only the reg_ack register reads: reg_ack does not rise from the first edge after the assertion until the second after the core's release, and the request stays raised for the core to perform after the reset"
+
+[[crossing]]
+scheme = "reset"
 from = ["u_register_port.core_active"]
-reason = "core-in-reset level into the front end; its synchronizer clears the acknowledge synchronizer and holds reg_ack low while the core is in reset"
+reason = "core-in-reset level into the front end. Its synchronizer lowers reg_ack on the third reg_clk edge after the core reset's assertion and clears the acknowledge synchronizer from then until the core has left reset. Before that edge, the core reset's own synchronizer on reg_clk keeps reg_ack from rising"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_register_port.request"]
-reason = "request level from the front end into the core, a four-phase handshake"
+reason = "request level from the front end into the core, a four-phase handshake. It falls one reg_clk edge after reg_ack rises"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.reg_ack"]
+reason = "reg_ack into the core, where it ends the request. It reconverges with the request's synchronizer, and the two levels never change on the same reg_clk edge except in a register port reset, which drops both and starts no access"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_register_port.acknowledge"]
-gated_by = ["u_register_port.u_core_running_sync.second_stage"]
-reason = "acknowledge level from the core into the front end, cleared while the core is in reset"
+gated_by = ["u_register_port.u_core_running_sync.second_stage", "u_register_port.u_core_ready_sync.second_stage"]
+reason = "acknowledge level from the core into the front end, cleared from the third reg_clk edge after the core reset's assertion until the core has left reset. An acknowledge seen before that completes no access, since the core reset's own synchronizer on reg_clk blocks reg_ack at once"
 
 [[crossing]]
 scheme = "qualified"
