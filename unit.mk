@@ -35,7 +35,9 @@ $(UNIT_TARGETS): unit-%:
 
 # bad inputs
 # Each bad input runs its bench in a copy of the sources of its own, so that
-# they can run side by side and leave the benches' own builds alone. A bench
+# they can run side by side and leave the benches' own builds alone. The copy
+# follows links, since a release's root links its sources and an edit must not
+# write through them. A bench
 # with an option that spoils its expected results runs with that option. Every
 # other bench runs on one RTL file changed by a script in tests/faults, whose
 # "# file:" line names the file and "# expect:" line the failure. The script is
@@ -56,6 +58,7 @@ fault_expect_output_derotator_short_frame := Assertion failed
 
 fault_bench_header_correlator_threshold := header_correlator
 fault_bench_header_correlator_below_threshold := header_correlator
+fault_bench_register_port_core_reset := register_port
 
 UNIT_OPTION_FAULTS := slot_buffer_corrupt output_derotator_corrupt output_derotator_short_frame
 UNIT_RTL_FAULTS := $(patsubst tests/faults/%.sed,%,$(wildcard tests/faults/*.sed))
@@ -74,7 +77,7 @@ unit-faults:
 
 $(UNIT_FAULT_TARGETS): unit-fault-%:
 	@rm -rf $(UNIT_FAULTS_DIR)/$* && mkdir -p $(UNIT_FAULTS_DIR)/$*/tests
-	@cp -r rtl model scripts $(UNIT_FAULTS_DIR)/$*/ && cp -r tests/unit tests/cases $(UNIT_FAULTS_DIR)/$*/tests/
+	@cp -rL rtl model scripts $(UNIT_FAULTS_DIR)/$*/ && cp -rL tests/unit tests/cases $(UNIT_FAULTS_DIR)/$*/tests/
 	$(if $(call fault_expect,$*),,@echo "unit fault $*: no expected failure given"; exit 1)
 	$(if $(call fault_patch,$*),@sed -f $(call fault_patch,$*) $(call fault_file,$*) > $(UNIT_FAULTS_DIR)/$*/$(call fault_file,$*))
 	$(if $(call fault_patch,$*),@if cmp -s $(call fault_file,$*) $(UNIT_FAULTS_DIR)/$*/$(call fault_file,$*); then \
