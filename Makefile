@@ -312,6 +312,7 @@ ci-low-power-checks:
 	$(MAKE) --no-print-directory low-power-breakdown-fault
 	$(MAKE) --no-print-directory low-power-activity-fault
 	$(MAKE) --no-print-directory low-power-estimate-fault
+	$(MAKE) --no-print-directory low-power-register-port
 	$(ci_passed)
 
 # sign-off from the sources

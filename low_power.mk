@@ -164,6 +164,29 @@ low-power-handoff: low-power-layout
 	  $(LOW_POWER_HANDOFF_DIR)/manifest.txt
 	@cat $(LOW_POWER_HANDOFF_DIR)/manifest.txt
 
+# The register port's unit bench on a copy of release 1.4's sources, with the
+# core reset swept over the cycles before reg_ack rises, and again on a copy
+# with the core reset's own synchronizer taken out of reg_ack, which must fail
+# that sweep.
+LOW_POWER_PORT_DIR := $(LOW_POWER_BUILD)/register_port
+LOW_POWER_PORT_FAULT := tests/faults/register_port_core_reset.sed
+
+.PHONY: low-power-register-port
+
+low-power-register-port: low-power-design
+	rm -rf $(LOW_POWER_PORT_DIR)
+	mkdir -p $(LOW_POWER_PORT_DIR)/sources $(LOW_POWER_PORT_DIR)/fault
+	cp -r $(LOW_POWER_DESIGN)/rtl $(LOW_POWER_DESIGN)/tests $(LOW_POWER_PORT_DIR)/sources/
+	cp -r $(LOW_POWER_DESIGN)/rtl $(LOW_POWER_DESIGN)/tests $(LOW_POWER_PORT_DIR)/fault/
+	cd $(LOW_POWER_PORT_DIR)/sources && tests/unit/register_port_run.sh > ../sources.log 2>&1 \
+	  || { cat $(LOW_POWER_PORT_DIR)/sources.log; echo "low-power-register-port: the bench fails on release 1.4"; exit 1; }
+	grep -h '^core reset sweep: [0-9]* cases' $(LOW_POWER_PORT_DIR)/sources/build/unit/register_port/terms_*/run_*.log
+	cd $(LOW_POWER_PORT_DIR)/fault && file=$$(sed -n 's/^# file: //p' $(LOW_POWER_PORT_FAULT)) \
+	  && sed -f $(LOW_POWER_PORT_FAULT) $$file > $$file.edited && ! cmp -s $$file $$file.edited && mv $$file.edited $$file \
+	  || { echo "low-power-register-port: $(LOW_POWER_PORT_FAULT) changed nothing"; exit 1; }
+	$(call expect_failure,register_port_core_reset,$(call case_expect,$(LOW_POWER_DESIGN)/$(LOW_POWER_PORT_FAULT)),\
+	  (cd $(LOW_POWER_PORT_DIR)/fault && tests/unit/register_port_run.sh))
+
 # make handoff builds every release's set.
 ifeq ($(ECO_IN_ROOT)$(GRADE_IN_ROOT)$(METAL_IN_ROOT)$(LOW_POWER_IN_ROOT),)
 handoff: low-power-handoff

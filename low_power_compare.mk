@@ -2,7 +2,11 @@
 #
 # Both RTL sets are copied with suffixed module names into one simulation.
 # Every output, the register port's included, must be equal on every clock
-# edge from the first reset on. test_mode and scan_en are held low.
+# edge from the first reset on. test_mode and scan_en are held low. The two
+# releases differ only where a core reset is asserted between the core
+# performing a register access and reg_ack rising. The bench holds the
+# register port idle through every core reset, so it never plays that case,
+# which the register port's unit bench covers (make low-power-register-port).
 
 LOW_POWER_COMPARE_DIR := $(LOW_POWER_BUILD)/compare
 LOW_POWER_COMPARE_BENCH := tests/compare/low_power_compare_tb.sv
