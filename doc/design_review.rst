@@ -73,10 +73,19 @@ covers the finding, and its state.
      - high
      - A core-in-reset level clears the acknowledge synchronizer and holds
        ``reg_ack`` low, and the capture registers hold until the core's
-       acknowledge is seen low.
+       acknowledge is seen low. From release 1.4 a reset synchronizer on
+       ``reg_clk`` also keeps ``reg_ack`` from rising from the moment the core
+       reset is asserted.
      - ``core_reset`` and ``port_reset``: each domain reset one cycle after a
        request is captured and one cycle after ``reg_ack`` rises, then an
-       access in the first cycle after the reset, passing
+       access in the first cycle after the reset, passing. In release 1.4,
+       the register port's unit bench (``make low-power-register-port``) also
+       sweeps a core reset over the two ``reg_clk`` cycles between the core
+       performing an access and ``reg_ack`` rising, for a write and a read,
+       2 to 6 ``clk`` cycles long or pulses of 2, 5 and 12 ns, and reads the
+       register back after each: 800 cases at the nominal clocks, passing,
+       and failing in all 800 on release 1.4 before the change (run 23).
+       Releases 1.0 to 1.3 are not covered and keep the fault.
    * - R7
      - A register write or seed of the frequency during an update was
        overwritten by the update, and a frequency step between pilot blocks

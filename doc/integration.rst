@@ -569,7 +569,8 @@ two-stage synchronizer on their own clock.
 * ``rst_n`` low clears the synchronizer and, at once and without a clock, every
   core register that has a reset. Its release reaches the core on the second
   rising edge of ``clk`` after ``rst_n`` rises, or the third when it rises close
-  to an edge, so ``clk`` must run for the core to leave reset.
+  to an edge, so ``clk`` must run for the core to leave reset. The first symbol
+  taken is the one sampled on the edge after that.
 * ``reg_rst_n`` does the same for the register port's front end on ``reg_clk``
   and leaves the core alone.
 

@@ -128,25 +128,34 @@ Each access is a four-phase handshake, synchronous to ``reg_clk`` at the pins:
 #. The block performs the access in the core and raises ``reg_ack``. For a read,
    ``reg_rdata`` is valid from the same edge. For a write it is 0.
 #. The master lowers ``reg_req``.
-#. The block lowers ``reg_ack``. The master may start the next access on the
-   next edge after it sees ``reg_ack`` low.
+#. The block lowers ``reg_ack`` two ``reg_clk`` cycles after ``reg_req``
+   falls. The master may start the next access on the next edge after it sees
+   ``reg_ack`` low.
 
 ``reg_rdata`` changes only on the ``reg_clk`` edge that raises ``reg_ack``, and
-holds its value until the next access is acknowledged. While ``reg_ack`` is low
+holds its value until the next access is acknowledged. The one exception is a
+core reset that meets an access (Resets, below). While ``reg_ack`` is low
 it therefore shows the data of the last access, which is 0 after a write. A
 register port reset clears it to 0, and a core reset leaves it as it is.
 
 The request level crosses into the core through a synchronizer, the address and
 data are crossed as qualified data held by the handshake, and the acknowledge
-returns through a synchronizer. An access takes 6 to 8 ``reg_clk`` cycles from
-``reg_req`` to ``reg_ack`` at the nominal clocks, depending on their phases. A write takes effect in
-the core before ``reg_ack`` rises, and a read returns the value at one core cycle
-before ``reg_ack`` rises.
+returns through a synchronizer. At the nominal clocks an access takes 6
+``reg_clk`` cycles, counted from the ``reg_clk`` edge after which ``reg_req`` is
+high to the edge that raises ``reg_ack``. A late acknowledge synchronizer adds
+one, and a late request synchronizer at most one. A write takes effect, and a
+read takes its value, on the core edge on which the core performs the access,
+one ``clk`` cycle plus two to three ``reg_clk`` cycles before ``reg_ack`` rises.
+A write of ``NCO_FREQ`` reaches ``F`` one ``clk`` cycle later.
 
 ``reg_ack`` and ``reg_rdata`` are synchronous to ``reg_clk`` in every case, a core
-reset included, and change only on a rising edge of ``reg_clk``. The core-in-reset
-level reaches the front end through a two-stage synchronizer for this. Only the
-register port's own reset clears them at once.
+reset included, and change only on a rising edge of ``reg_clk``. The core reset
+reaches the front end twice for this: at once, through a reset synchronizer on
+``reg_clk`` that keeps ``reg_ack`` from rising and clears the acknowledge
+synchronizer, and as a core-in-reset level through a two-stage synchronizer
+that lowers ``reg_ack``. Only the register port's own reset clears them at
+once. ``reg_clk`` may stop between accesses while ``clk`` runs, and the core is
+not affected.
 
 Register map
 ------------
@@ -162,7 +171,10 @@ addr     name                access  reset                  function
                                                             releases 1.1 and 1.2,
                                                             0x43520003 in release 1.3
 0x01     ``STATUS``          RO      0                      bit 0 locked, bit 1 output
-                                                            running, bits 31:16 frame starts
+                                                            running, set with the first
+                                                            ``out_valid`` after a core reset
+                                                            and cleared only by a core
+                                                            reset, bits 31:16 frame starts
                                                             since reset (wraps)
 0x02     ``NCO_FREQ``        RW      0                      frequency word ``F`` in 2^-32
                                                             turn per symbol; reads the
@@ -201,7 +213,8 @@ over a seed and an update on the same edge, a seed wins over an update, and the
 loser is dropped. A register write of ``NCO_FREQ`` also cancels a pending seed and
 an update in flight, clears the lag sums and returns frame timing to acquisition,
 which drops a search or candidate in progress, so the next header found seeds
-``F`` again. A seed cancels an update in flight.
+``F`` again. The plan (Input derotator and NCO) gives which pilot blocks keep
+their phase across the write. A seed cancels an update in flight.
 Because the register write reaches the core through a synchronizer, its edge
 relative to the symbol stream is not defined. Software that needs a known
 frequency writes ``NCO_FREQ`` while the input is idle.
@@ -209,10 +222,12 @@ frequency writes ``NCO_FREQ`` while the input is idle.
 A write of ``FRAME_SLOTS`` affects the next frame start only, a detected or a
 flywheeled one, and, during acquisition, the next search to close. A write of ``PEAK_THRESHOLD``, ``HEADER_REF*``, ``MISS_LIMIT``,
 ``UPDATE_BLOCKS`` or ``LOOP_GAIN`` takes effect within a few core cycles, in
-whatever state the units are. A decision or an update already in flight may use
-the old or the new value, and for four cycles after a ``HEADER_REF*`` write the
-correlation mixes old and new signs. A read of ``NCO_FREQ`` in the cycle of a
-seed or update returns either the old or the new value.
+whatever state the units are. A decision or an update already in flight (one
+whose symbol, or whose block's last pilot, has been sampled and whose edge in
+the plan's cycle table has not yet come) may use the old or the new value, and
+for four cycles after a ``HEADER_REF*`` write the correlation mixes old and new
+signs. A read of ``NCO_FREQ`` in the cycle of a seed or update returns either
+the old or the new value.
 
 Header windows in release 1.3
 -----------------------------
@@ -286,30 +301,38 @@ event                              outcome
                                    acknowledged is served
 ``reg_rst_n`` low                  ``reg_ack`` is 0, the front end ignores ``reg_req``,
                                    and the core is not affected
-``reg_rst_n`` released             the next rising ``reg_req`` starts a new access
+``reg_rst_n`` released             a request that is high after the release, whether
+                                   held through the reset or raised later, starts a
+                                   new access
 =================================  ======================================================
 
 A reset of one domain alone in the middle of an access ends as follows.
 
 * Core reset after the request is captured: the access has either not reached the
-  core, or it was performed and its effect was then cleared by the reset. The
-  acknowledge synchronizer is cleared and ``reg_ack`` stays low while the core is
-  in reset. Once the core leaves reset, the request, if still raised, is performed
-  and acknowledged. A write is therefore applied after the reset, never lost
-  silently.
+  core, or it was performed and its effect was then cleared by the reset.
+  ``reg_ack`` does not rise from the first rising edge of ``reg_clk`` after
+  ``rst_n`` falls until the second edge after the core leaves reset, however
+  short the reset, and the acknowledge synchronizer is cleared. Once the core
+  leaves reset, the request, if still raised, is performed once and
+  acknowledged. A write is therefore applied after the reset, never lost
+  silently, and a read returns the value from after the reset. If the core had
+  performed a read before the reset, ``reg_rdata`` may take that value on the
+  edge where ``reg_ack`` would have risen, while ``reg_ack`` stays low.
 * Core reset after ``reg_ack`` rose: ``reg_ack`` falls on the third rising edge
   of ``reg_clk`` after ``rst_n`` falls, as the bench measures with the reset 1 ns
   before and 1 ns after an edge (``ack_reset`` run). A synchronizer that resolves
-  late in silicon adds one edge. The access is complete and is never performed
-  again, even while the master still holds ``reg_req``. The front end starts an
-  access only on a request level that it has not yet acknowledged, so the master
-  lowers ``reg_req`` as usual and its next request starts a new access. The
-  reset clears the effect of a write like that of any earlier write.
+  late in silicon adds one edge, and a reset too short for it to sample can
+  leave ``reg_ack`` high until ``reg_req`` falls. The access is complete and is
+  never performed again, even while the master still holds ``reg_req``. The
+  front end starts an access only on a request level that it has not yet
+  acknowledged, so the master lowers ``reg_req`` as usual and its next request
+  starts a new access. The reset clears the effect of a write like that of any
+  earlier write.
 * Front-end reset after the request is captured: ``reg_ack`` stays 0. The address
   and data that the core may already be using are held until the core's
   acknowledge is seen low, so the core performs the access exactly once with the
-  captured address and data, or not at all. The master cannot tell which, and
-  repeats the access after the reset.
+  captured address and data, before any access started after the reset, or not
+  at all. The master cannot tell which, and repeats the access after the reset.
 * Front-end reset after ``reg_ack`` rose: ``reg_ack`` falls at once. The access has
   been performed exactly once.
 

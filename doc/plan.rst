@@ -114,8 +114,12 @@ write is applied and the others are dropped. A seed that meets an update applies
 and the update is dropped. A register write of ``NCO_FREQ`` also cancels a seed
 whose peak has been decided but not yet applied, cancels an update in flight,
 clears the estimator's lag sums and block count, and returns frame timing to
-acquisition. A seed cancels an update in flight and clears the lag sums and block
-count. These rules make the result independent of how close the writers come.
+acquisition. For a write on edge ``w``, a block whose last pilot is sampled on
+or before edge ``w - 6``, and so was derotated before ``F`` changed, keeps its
+block phase, and its event is pushed with the loss of lock. Its lag sums are
+cleared with the others. A block still open is dropped. A seed cancels an
+update in flight and clears the lag sums and block count. These rules make the
+result independent of how close the writers come.
 
 Header correlator
 -----------------
@@ -418,9 +422,10 @@ after the last pilot of block ``k + 2`` is sampled, at most about 4,500 symbols
 after its node and well ahead of the read side. A step that would not fit in 22
 bits (only for nodes closer than a pilot period, which lock never gives) is held
 at the largest value of its sign. When frame timing leaves the
-locked state, two blocks are waiting. Within 64 cycles of the loss, or of the
+locked state, up to two blocks are waiting. Within 64 cycles of the loss, or of the
 last pilot of the newer block if that comes later, the older is pushed with its smoothed phase and a step toward the newer's
-unsmoothed phase, and then the newer with ``s = theta`` and step 0.
+unsmoothed phase, and then the newer with ``s = theta`` and step 0. A single
+waiting block is pushed with ``s = theta`` and step 0.
 
 Slot buffer
 -----------
@@ -973,7 +978,7 @@ times in each run. Nothing changes what the runs show:
 
 A crossing from ``reg_clk`` into the core can therefore move by one ``clk``
 cycle, and one from the core into the front end by one ``reg_clk`` cycle, as
-the interface allows (an access takes 6 to 8 ``reg_clk`` cycles). The runs
+the interface allows (a late synchronizer adds a ``reg_clk`` cycle to an access). The runs
 repeat exactly, and the comparison of the two grades below runs both in one
 simulation, so both see the same order.
 
@@ -1265,8 +1270,9 @@ sign-off's workload at the typical corner, 20% below release 1.1's 56.17 mW.
 
 Its sources are release 1.3's with one more patch (``low_power/low_power.patch``),
 applied to a copy in ``build/low_power/design``. The patch sets the clock back
-to 8.695 ns, adds the clock gates below to the RTL and gives the release its own
-clock tree stage and spare cells.
+to 8.695 ns, adds the clock gates below to the RTL, gives the release its own
+clock tree stage and spare cells, and holds ``reg_ack`` low from the moment a
+core reset is asserted (Register port under a core reset).
 
 Where the power goes
 ^^^^^^^^^^^^^^^^^^^^
@@ -1515,6 +1521,34 @@ tightest hold classes since release 1.0 (+0.099 and +0.096 ns in release 1.3).
 The port inputs have 14 ns of setup to spare, so hold repair gives them 0.2 ns
 more than its margin elsewhere, and the target is +0.2 ns at the fast corner.
 
+Register port under a core reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The core reset reaches the front end twice. The core-in-reset level crosses
+through a plain two-stage synchronizer, which lowers ``reg_ack`` on the third
+``reg_clk`` edge after the reset and clears the acknowledge synchronizer from
+then until the core has left reset. That is two edges late for an access whose
+acknowledge is already in its synchronizer, and a reset shorter than a
+``reg_clk`` period may never reach it. So the core reset also drives a reset
+synchronizer on ``reg_clk`` (``u_core_ready_sync``), asserted at once and
+released on the second ``reg_clk`` edge after the core's release, and
+``reg_ack`` rises only while its output is high. The request then stays raised,
+and the core performs the access once after its reset.
+
+The reset's assertion comes between ``reg_clk`` edges, so only the ``reg_ack``
+register reads it. Two registers reading it could disagree on the edge it
+meets. The request therefore falls one edge after ``reg_ack`` rises, instead of
+on the same edge, and the core sees the request end through a synchronizer of
+``reg_ack`` (``u_completion_sync``), as early as before. The core takes an
+access only on a rising request with ``reg_ack`` low, so a front-end reset that
+drops both levels at once starts nothing. ``served``, which keeps a request
+level from being served twice, follows ``reg_ack``, and ``reg_rdata`` loads when
+the access finishes in the front end whether or not ``reg_ack`` may rise. At
+the pins release 1.4 therefore differs from release 1.3 only where a core reset
+is asserted between the core performing an access and ``reg_ack`` rising, as
+the interface description states under Resets. The register port's unit bench
+sweeps that window (Verification of release 1.4).
+
 The layout of release 1.4
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -1538,7 +1572,15 @@ Verification of release 1.4
 * ``make low-power-compare`` runs release 1.3's RTL and release 1.4's side by
   side at 8.695 ns on all 48 case streams, and compares every output on every
   edge with no mask. It must fail on a copy with one gate's enable dropped a
-  cycle early.
+  cycle early. Its bench holds the register port idle through every core
+  reset, so it never plays the window in which the two releases differ.
+* ``make low-power-register-port`` runs the register port's unit bench, in
+  which a core reset falls at every point of the two ``reg_clk`` cycles before
+  ``reg_ack`` would rise, in steps of 1 ns at the nominal clocks, for a write
+  and a read of ``LOOP_GAIN``, lasting two to six ``clk`` cycles or 2, 5 and
+  12 ns. After each, the held request must be acknowledged once after the
+  reset and the register read back. It must fail on a copy whose ``reg_ack``
+  ignores the core reset's own synchronizer.
 * Sign-off's faults are release 1.3's twelve, redone on release 1.4's sources,
   and a gate that closes one cycle early in each gated unit that a bench run
   can see, each failing a named run.

@@ -7,7 +7,9 @@ Release 1.4
 Release 1.4 is the 115 MHz product at lower power, in release 1.1's outline and
 pins, with release 1.3's function. ``clk`` runs at 8.695 ns, ``ID`` reads
 0x43520003, and every output equals release 1.3's RTL on every cycle of every
-bench stream. 32 clock gates in the RTL, behind the ``clock_gate`` wrapper with
+bench stream. At the pins it differs from release 1.3 only where a core reset
+meets a register access (Register port under a core reset, below). 32 clock
+gates in the RTL, behind the ``clock_gate`` wrapper with
 their test enables on ``test_mode``, stop the clocks of register groups that
 hold on most cycles, and the layout copies them into 709 leaf gates of at most
 seven flops. The release has its own clock tree stage, which sizes the tree's
@@ -19,6 +21,20 @@ laid out from synthesis on. Its configuration gave SIGNOFF PASS in run 22,
 with 37.85 mW on the workload against the 45.0 mW goal, setup +1.411 ns and
 hold +0.092 ns. No release run of the five releases has been made yet, so no
 commit is named as release 1.4.
+
+Register port under a core reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In releases 1.0 to 1.3, a core reset asserted in the two ``reg_clk`` cycles
+between the core performing a register access and ``reg_ack`` rising lets
+``reg_ack`` rise while the core is still in reset. A write is then lost,
+since the reset clears it, and a read returns the value from before the reset,
+while the master sees a completed access. Those releases are released and
+keep this. Release 1.4 keeps ``reg_ack`` low through the reset, however short,
+and performs the held request once after it, so a write is applied after the
+reset and a read returns the value from after it (*Carrier recovery block:
+interface*, Resets). A core reset that comes after ``reg_ack`` rose still
+lowers it on the third ``reg_clk`` edge, as in release 1.3.
 
 Contents
 ^^^^^^^^
