@@ -933,3 +933,97 @@ loads above release 1.1's leaves, enable setup and hold, port skew on
 enable's reasoning. The reviewer did not check anything that needs a layout
 or a sign-off run, how gate-level simulation orders a leaf gate behind a
 branch gate, mutants, coverage, the register port's hold repair or IR drop.
+
+Review of the register port's core reset change (release 1.4)
+-------------------------------------------------------------
+
+Release 1.4 keeps ``reg_ack`` low from the moment a core reset is asserted
+and ends the request one edge after ``reg_ack`` rises (plan, Register port
+under a core reset). A reviewer who had no part in the change worked it
+through the RTL, the interface and the crossing declarations, and ran the old
+and new front ends side by side in simulation at every phase of several clock
+ratios, with resets of both domains at random times. The faults below were
+fixed before the layout of run 23, and a second pass on the fixed RTL ran the
+failing cases and the side-by-side runs again (1,480 runs, no difference from
+release 1.3 in normal operation or around a register port reset, and no
+access acknowledged with a value from before a core reset).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - outcome
+     - test or run
+   * - C1
+     - ``served`` was set whenever ``reg_ack`` was high, even with the request
+       pin already low. After a register port reset, a master that raised
+       its next request in the cycle when the repeated access's ``reg_ack``
+       rose found that request marked served, and it was never performed.
+     - medium
+     - ``served`` is set only while the request pin is high.
+     - The reviewer's case and 9,450 variations of it match release 1.3 on
+       the fixed RTL; unit bench passing
+   * - C2
+     - After a core reset too short for the core-in-reset synchronizer, the
+       acknowledge synchronizer kept its value from before the reset for two
+       edges, and ``reg_rdata`` could load the read data on the edge on which
+       the core rewrote it for the repeated read (a 1 ns pulse, 24 ps apart at
+       8.695 ns).
+     - medium
+     - The core reset's own synchronizer on ``reg_clk`` clears the acknowledge
+       synchronizer too. The load can still meet the rewrite when six ``clk``
+       cycles are shorter than a ``reg_clk`` period (``clk`` under about
+       4.2 ns, outside every release), with ``reg_ack`` low and the right
+       value loaded again before it rises.
+     - The reviewer's cases pass on the fixed RTL, and its sweeps found no
+       such load at 8.695 ns or slower
+   * - C3
+     - Two crossing reasons and two sentences of the interface were false of
+       the change: ``reg_ack`` and the request can fall on the same edge,
+       ``reg_rdata`` can load while ``reg_ack`` stays low, and the acknowledge
+       synchronizer was not cleared by a reset too short for the core-in-reset
+       synchronizer.
+     - low
+     - The reasons and the interface say what the fixed RTL does.
+     - Crossings check (run 23); document review
+   * - C4
+     - The unit bench read ``+reg_phase`` after its clock had started its
+       first delay, so its phase run used the default phase.
+     - medium
+     - Each clock reads its own plusargs before its first delay.
+     - Unit bench, the phase run now starts ``reg_clk`` 11.9 ns in
+   * - C5
+     - In every release, after a register port reset with ``reg_req`` held, the
+       access that the held level starts can raise ``reg_ack`` just as a
+       master that had already seen the earlier acknowledge raises its next
+       request. That master takes the ``reg_ack`` as the answer to its new
+       request, which is never performed.
+     - medium
+     - Not mended: it needs a rule for the master after a register port
+       reset, a change of the interface outside this release. Listed among
+       the open items of the README.
+     - The reviewer's directed case, failing alike on releases 1.3 and 1.4
+   * - C6
+     - With C2's fix, the acknowledge synchronizer's second stage samples the
+       core reset's assertion through its clear, and its output feeds the
+       front end's decisions directly, so an assertion inside that
+       register's sampling window settles there and not in a first stage.
+     - low
+     - Kept. Either settled value is safe, within the same one-period
+       budget as ``reg_ack``'s. Clearing the synchronizer asynchronously
+       instead would let ``reg_ack`` and the 32 ``reg_rdata`` registers
+       disagree on that edge and acknowledge a torn read.
+     - Reasoning only; no simulation can show it
+
+Checked by the reviewer and found sound: every pin and core output of the
+old and new front ends in normal operation with the fastest legal master,
+back-to-back accesses and random holds; the reconvergence of the request and
+``reg_ack`` synchronizers in the core, since the request rises at least two
+``reg_clk`` edges after ``reg_ack`` falls; ``core_ready`` reaching, besides the
+acknowledge synchronizer's clear, only the ``reg_ack`` register. Not checked:
+gate-level simulation, the timing of the new reset path (sign-off's slack
+check covers it), ``test_mode``, and metastability beyond a model that
+resolves each synchronizer at random within 1.5 ns.
