@@ -102,7 +102,7 @@ scheme = "reset"
 from = ["u_core_reset_sync.second_stage"]
 to = ["u_register_port.u_core_ready_sync.first_stage", "u_register_port.u_core_ready_sync.second_stage"]
 modes = ["func"]
-reason = "core reset into the front end, asserted at once and released through the two-stage reset synchronizer on reg_clk. Its assertion comes between reg_clk edges, a reset-domain crossing that only the reg_ack register reads: reg_ack does not rise from the first edge after the assertion until the second after the core's release, and the request stays raised for the core to perform after the reset"
+reason = "core reset into the front end, asserted at once and released through the two-stage reset synchronizer on reg_clk. Its assertion comes between reg_clk edges, a reset-domain crossing read by the reg_ack register and, as a clear, by the acknowledge synchronizer: from the first edge after the assertion until the second after the core's release reg_ack does not rise and no acknowledge is seen, and the request stays raised for the core to perform after the reset. Either value that a register settles to on the edge the assertion meets is safe"
 
 [[crossing]]
 scheme = "reset"
@@ -117,7 +117,7 @@ reason = "request level from the front end into the core, a four-phase handshake
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_register_port.reg_ack"]
-reason = "reg_ack into the core, where it ends the request. It reconverges with the request's synchronizer, and the two levels never change on the same reg_clk edge except in a register port reset, which drops both and starts no access"
+reason = "reg_ack into the core, where it ends the request. It reconverges with the request's synchronizer: the request rises only while reg_ack is low, at least two reg_clk edges after it falls, and the core takes an access only on a rising request with reg_ack low, so the two levels falling together start nothing"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -135,7 +135,7 @@ reason = "held by the handshake from the request until the acknowledge is seen l
 scheme = "qualified"
 from = ["u_register_port.read_data"]
 to = ["u_register_port.reg_rdata"]
-reason = "held by the core while its acknowledge is high, taken when the synchronized acknowledge completes the access"
+reason = "held by the core from the access until its acknowledge falls, and taken only while the synchronized acknowledge is high, which the core reset clears at once. With a clk period above about 4.2 ns, six clk cycles outlast a reg_clk period, so no load meets the core rewriting it after a short core reset"
 
 # bench checks of the second review of the plan, on release 1.4's design
 [[fault]]
