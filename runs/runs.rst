@@ -241,3 +241,13 @@ grade's period, run 17 both periods, and the others 8.695 ns.
      - 0
      - 42,105 synthesized, 50,907 routed
      - 795,221
+   * - 23 release 1.4 with the register port mended
+     - patch of 759b10f
+     - SIGNOFF PASS, 32 passed (``carrier_recovery_lp``)
+     - +1.385
+     - 0
+     - +0.098 (fast corner)
+     - 0
+     - 0
+     - 42,319 synthesized, 50,463 routed
+     - 786,559

@@ -81,16 +81,16 @@ carrier_recovery_lp,bench_idle_end_ns,476964
 carrier_recovery_lp,bench_idle_start_ns,454705
 carrier_recovery_lp,bench_latency_cycles,8856
 carrier_recovery_lp,bench_msym_per_s,115.009
-carrier_recovery_lp,cell_area_um2,795221
+carrier_recovery_lp,cell_area_um2,786559
 carrier_recovery_lp,core_area_um2,3.57958e+06
 carrier_recovery_lp,die_area_um2,3.7532e+06
-carrier_recovery_lp,excepted_endpoints,316
+carrier_recovery_lp,excepted_endpoints,326
 carrier_recovery_lp,exceptions,16
-carrier_recovery_lp,hold_slack_ns,0.091845
+carrier_recovery_lp,hold_slack_ns,0.097713
 carrier_recovery_lp,max_delays_ns,8.695
 carrier_recovery_lp,period_ns,8.695
-carrier_recovery_lp,power_mw,37.852
-carrier_recovery_lp,setup_slack_ns,1.41058
-carrier_recovery_lp,synth_cells,42105
-carrier_recovery_lp,timed_endpoints,27090
-carrier_recovery_lp,wire_length_um,2.32202e+06
+carrier_recovery_lp,power_mw,37.6655
+carrier_recovery_lp,setup_slack_ns,1.3847
+carrier_recovery_lp,synth_cells,42319
+carrier_recovery_lp,timed_endpoints,27093
+carrier_recovery_lp,wire_length_um,2.28944e+06
