@@ -781,7 +781,7 @@ The last column names the run that covers each finding.
      - high
      - Each RTL gate is copied over groups of at most seven flops as a leaf
        driver, and the tree's buffers are sized for their loads.
-     - Tree stage report; sign-off's clocks and electrical checks, passing in run 22
+     - Tree stage report; sign-off's clocks and electrical checks, passing in runs 22 and 23
    * - P2
      - The named enable groups and the tree add up to about 11 mW against
        the 11.2 mW to be found. About 5.9 mW of quiet flops with no enable
@@ -799,8 +799,8 @@ The last column names the run that covers each finding.
      - The SRAM lead goes back to 0.8 to 1.0 ns, the gates stand at the
        leaves' depth, and release 1.4 has a tree stage of its own that takes
        the branch gates by name.
-     - Clock tree check: latest sink 2.346 ns against 2.7 ns (run 22). 395
-       of 737 gate copies still stand a stage deeper, listed as open
+     - Clock tree check: latest sink 2.315 ns against 2.7 ns (run 23). 353
+       of 729 gate copies still stand a stage deeper, listed as open
    * - P4
      - Inferred gates cannot be checked by the compare test, the gate faults
        or the scan check, and sign-off's equivalence, which runs with
@@ -810,7 +810,8 @@ The last column names the run that covers each finding.
        ``test_mode``, and the scan shift check must fail with one test
        enable cut.
      - ``make low-power-compare``; ``make low-power-scan-fault``, failing as
-       it must (run 22)
+       it must (runs 22 and 23, on run 23's layout with every copy of the
+       register port's settings gate cut)
    * - P5
      - With a pending row the release run cannot end SIGNOFF OPEN under
        ``--release``, and ``make signoff`` stops at its first failure.
@@ -849,7 +850,8 @@ The last column names the run that covers each finding.
        functional mode it loads 0 on its first edge and keeps the gates
        closed.
      - The layout's scan stitch check (it failed on the tied version with
-       194 unclocked pins); sign-off's constrained check, passing in run 22
+       194 unclocked pins); sign-off's constrained check, passing in runs 22
+       and 23
    * - Q4
      - Five enables were worded so that a literal reading closes a gate on an
        edge that must load: the estimator's CORDIC without ``phase_start``,
@@ -877,7 +879,7 @@ The last column names the run that covers each finding.
      - medium
      - Each copy's group is split until its estimated load is within 31 fF.
      - Sign-off's clocks check: clock pin slew within 150 ps at typical
-       (run 22)
+       (147.3 ps, run 23)
    * - Q7
      - The released region balance stops at the first cell that is no
        buffer, so it counts a gate copy as one register at the leaf's input,
@@ -893,7 +895,7 @@ The last column names the run that covers each finding.
      - The plan states the idle target, at most 15% of full load and no
        more than release 1.1's 6.03 mW, and the idle check runs on release
        1.4's layout.
-     - Idle power check: 12.3%, 4.515 of 36.831 mW (run 22)
+     - Idle power check: 11.8%, 4.325 of 36.645 mW (run 23)
    * - Q9
      - The compare is the only check of an enable's exactness, and its reach
        depends on stream length. A widened enable cannot be caught by a
@@ -902,13 +904,13 @@ The last column names the run that covers each finding.
      - medium
      - Per-gate assertions, the scan check on the routed netlist, and the
        four-state, idle, views and integration checks listed in the plan.
-     - Own checks on release 1.4's layout, all passing (run 22)
+     - Own checks on release 1.4's layout, all passing (runs 22 and 23)
    * - Q10
      - ``reg_rdata`` is a port register and was in the plan's gates, where
        the plan said port registers are not gated.
      - low
      - ``reg_rdata`` stays ungated.
-     - Sign-off's clocks check, port skew within its bound (run 22)
+     - Sign-off's clocks check, port skew within its bound (runs 22 and 23)
    * - Q11
      - The latest sink estimate started from release 1.0's tree. Release
        1.4's own tree is at 2.233 ns before leaf gates, so 2.35 to 2.45 ns is

@@ -24,36 +24,44 @@ release 1.1:
   (*Carrier recovery block: interface*, Header windows in release 1.3), and
   ``ID`` reads 0x43520003 where release 1.1 reads 0x43520002. Software that
   checks ``ID`` must take the new value.
+* A core reset asserted between the core performing a register access and
+  ``reg_ack`` rising keeps ``reg_ack`` low through the reset, and the held
+  request is performed once after it, where releases 1.0 to 1.3 can raise
+  ``reg_ack`` inside the reset and lose a write (*Carrier recovery block:
+  interface*, Resets). Software that resets the core while the register port
+  is busy sees that access acknowledged later, after the reset, with a read
+  returning the value from after the reset. Nothing else on the register port
+  changes.
 * The timing views are written again from release 1.4's layout
   (``low_power/views``, ``make low-power-handoff``) and checked in the same
   way, in both modes at every corner.
 * The means of the ``clk`` arrival at the registers, which the port budgets
-  count from, stay within 0.02 ns of release 1.1's (run 22):
+  count from, stay within 0.04 ns of release 1.1's (run 23):
 
   =====================  =================  =================
   corner                 ``clk`` mean (ns)  release 1.1 (ns)
   =====================  =================  =================
-  ``slow_1p08V_125C``    1.960              1.955
-  ``typ_1p20V_25C``      1.251              1.255
-  ``fast_1p32V_m40C``    0.843              0.861
+  ``slow_1p08V_125C``    1.931              1.955
+  ``typ_1p20V_25C``      1.229              1.255
+  ``fast_1p32V_m40C``    0.826              0.861
   =====================  =================  =================
 
-  The ``reg_clk`` means are 0.532, 0.330 and 0.216 ns. The registers behind
+  The ``reg_clk`` means are 0.475, 0.296 and 0.195 ns. The registers behind
   leaf clock gates arrive later than those beside them, so the spread of
   ``clk`` arrivals is wider than release 1.1's, and the latest ``clk`` sink is
-  at 2.346 ns at the slow corner. The port registers stay within 0.31 ns of
+  at 2.315 ns at the slow corner. The port registers stay within 0.32 ns of
   the mean.
 * 32 clock gates in the RTL stop the clocks of registers that hold on most
-  cycles. The layout copies them into 709 leaf gates of at most seven flops
+  cycles. The layout copies them into 701 leaf gates of at most seven flops
   each, every one a ``sg13g2_slgcp_1`` with its test enable on
   ``test_mode``. In scan shift ``test_mode`` is 1 and every gate passes the
   clock, as the four branch gates do.
 * The scan chains are laid out anew: eight ``clk`` chains of 676 or 677
-  flops and the ``reg_clk`` chain of 124, where release 1.1 has chains of the
+  flops and the ``reg_clk`` chain of 126, where release 1.1 has chains of the
   same ports. A tester program written for release 1.1's chains must be
   generated again from release 1.4's netlist.
-* Power on sign-off's workload is 37.85 mW at the typical corner against
-  release 1.1's 56.17 mW, and the static IR drop 0.080% on the worst rail.
+* Power on sign-off's workload is 37.67 mW at the typical corner against
+  release 1.1's 56.17 mW, and the static IR drop 0.079% on the worst rail.
 * The block carries 570 spare cells over all seven units for later metal
   changes, 50 of them flops in pairs behind 28 spare clock gates. The gates'
   enables come from nine hold flops that load 0 on the first edge, so the

@@ -1557,13 +1557,13 @@ Each lever was measured at the clock tree stage (run 21): the leaf gates saved
 spares behind closed gates 0.4 mW, and logic sizing 0.04 mW, which was not
 taken. The tree's slew target went from 0.20 to 0.12 ns at the slow corner,
 since the smaller buffers of the first target spread the registers over
-0.54 ns. The routed layout gives 37.85 mW on sign-off's workload, one third
-below release 1.1, with setup +1.41 ns at the slow corner, so no margin is
+0.54 ns. The routed layout gives 37.67 mW on sign-off's workload, one third
+below release 1.1, with setup +1.385 ns at the slow corner, so no margin is
 given up against release 1.1's +1.024 ns, and the register port's inputs have
-+0.306 ns of hold at the fast corner (run 22). The 32 RTL gates became 709
-gate copies, and 395 of all 737 copies stand a stage below a leaf buffer
-where the parent nets had no free load, which the latest sink of 2.346 ns
-absorbs. Utilization is 53.1% at the start and 55.8% routed.
++0.299 ns of hold at the fast corner (run 23). The 32 RTL gates became 701
+gate copies, and 353 of all 729 copies stand a stage below a leaf buffer
+where the parent nets had no free load, which the latest sink of 2.315 ns
+absorbs. Utilization is 53.2% at the start and 55.5% routed.
 
 Verification of release 1.4
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -9,17 +9,16 @@ pins, with release 1.3's function. ``clk`` runs at 8.695 ns, ``ID`` reads
 0x43520003, and every output equals release 1.3's RTL on every cycle of every
 bench stream. At the pins it differs from release 1.3 only where a core reset
 meets a register access (Register port under a core reset, below). 32 clock
-gates in the RTL, behind the ``clock_gate`` wrapper with
-their test enables on ``test_mode``, stop the clocks of register groups that
-hold on most cycles, and the layout copies them into 709 leaf gates of at most
-seven flops. The release has its own clock tree stage, which sizes the tree's
+gates in the RTL, behind the ``clock_gate`` wrapper with their test enables on
+``test_mode``, stop the clocks of register groups that hold on most cycles,
+and the layout copies them into 701 leaf gates of at most seven flops. The release has its own clock tree stage, which sizes the tree's
 buffers for their loads, and 570 spare cells over all seven units, the spare
 flops behind spare clock gates held closed (*Carrier recovery block:
 specification and plan*, Release 1.4). ``low_power/low_power.patch``, applied
 to a copy of release 1.3's sources, holds every change. It is a new layout,
-laid out from synthesis on. Its configuration gave SIGNOFF PASS in run 22,
-with 37.85 mW on the workload against the 45.0 mW goal, setup +1.411 ns and
-hold +0.092 ns. No release run of the five releases has been made yet, so no
+laid out from synthesis on. Its configuration gave SIGNOFF PASS in run 23,
+with 37.67 mW on the workload against the 45.0 mW goal, setup +1.385 ns and
+hold +0.098 ns. No release run of the five releases has been made yet, so no
 commit is named as release 1.4.
 
 Register port under a core reset
@@ -49,7 +48,7 @@ Power
 ^^^^^
 
 By class and by unit on sign-off's workload at the typical corner, from
-release 1.1's power check and release 1.4's whole sign-off (run 22), as
+release 1.1's power check and release 1.4's whole sign-off (run 23), as
 ``make low-power-breakdown`` writes them:
 
 .. include:: power_breakdown.rst

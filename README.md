@@ -18,28 +18,33 @@ The block has a request/acknowledge register port on its own 40 MHz clock.
 1.3's frame rule. It replaces release 1.1 in the same outline and pins, so the
 chip's floorplan does not change, and runs `clk` at 8.695 ns again. Its
 function is release 1.3's at every pin on every cycle (`make
-low-power-compare`), and `ID` reads 0x43520003. 32 clock gates in the RTL stop
-the clocks of register groups that hold on most cycles: the estimator's
+low-power-compare`), but for one mend: a core reset asserted between the core
+performing a register access and `reg_ack` rising no longer lets `reg_ack`
+rise inside the reset, and the held request is performed after it (`make
+low-power-register-port`, interface, Resets). `ID` reads 0x43520003. 32
+clock gates in the RTL stop the clocks of register groups that hold on most
+cycles: the estimator's
 accumulators and CORDIC, the output derotator's event queues, the slot
 buffer's read capture registers, the register port and others. The layout
-copies them into 709 leaf gates of at most seven flops. The release's own
+copies them into 701 leaf gates of at most seven flops. The release's own
 clock tree stage sizes every tree buffer for its load, and 570 spare cells
 stand over all seven units, their flops behind spare clock gates held closed
-(plan, Release 1.4). Power on sign-off's workload is 37.85 mW at the typical
+(plan, Release 1.4). Power on sign-off's workload is 37.67 mW at the typical
 corner against release 1.1's 56.17 mW, below the 45.0 mW goal. Release 1.4's
 sources are release 1.3's with one patch (`low_power/low_power.patch`),
 applied to a copy in `build/low_power/design`. Run 21 measured each lever at
-the clock tree stage, and run 22 is the whole sign-off of its layout, SIGNOFF
-PASS with 32 checks. The picture is release 1.4's layout (`make
+the clock tree stage. Run 22 signed off its first layout, and run 23 is the
+whole sign-off of the layout with the register port mended, SIGNOFF PASS with
+32 checks. The picture is release 1.4's layout (`make
 low-power-layout-picture`).
 
 | power on the workload (typical) | release 1.1 | release 1.4 |
 |---|---|---|
-| all | 56.17 mW | 37.85 mW |
-| scan flops | 31.74 mW | 18.91 mW |
-| clock tree buffers | 13.52 mW | 7.73 mW |
-| clock gates | 0.03 mW | 1.48 mW |
-| other logic | 9.59 mW | 8.33 mW |
+| all | 56.17 mW | 37.67 mW |
+| scan flops | 31.74 mW | 18.94 mW |
+| clock tree buffers | 13.52 mW | 7.60 mW |
+| clock gates | 0.03 mW | 1.47 mW |
+| other logic | 9.59 mW | 8.27 mW |
 | SRAMs | 1.29 mW | 1.29 mW |
 | spare cells | none | 0.11 mW |
 
@@ -83,32 +88,34 @@ rebuilt releases 1.0, 1.1 and 1.2 from a clean clone of commit 0d9d76f beside
 the locked limits and gave SIGNOFF PASS for all three with the release bars,
 with nothing open and every database equal to the working build's.
 
-| target | limit | release 1.4, run 22 | release 1.3, run 19 | release 1.2, run 16 | release 1.1, run 12 | release 1.0, run 10 |
+| target | limit | release 1.4, run 23 | release 1.3, run 19 | release 1.2, run 16 | release 1.1, run 12 | release 1.0, run 10 |
 |---|---|---|---|---|---|---|
 | core clock | 7.142 ns (1.3, 1.2), 8.695 ns (1.4, 1.1, 1.0) | 8.695 ns | 7.142 ns | 7.142 ns | 8.695 ns | 8.695 ns |
-| throughput | one symbol per cycle sustained | 115.01 Msym/s | 140.017 Msym/s | 140.017 Msym/s | 115.009 Msym/s | 115.009 Msym/s |
+| throughput | one symbol per cycle sustained | 115.009 Msym/s | 140.017 Msym/s | 140.017 Msym/s | 115.009 Msym/s | 115.009 Msym/s |
 | latency | exactly 8,856 cycles | 8,856 cycles | 8,856 cycles | 8,856 cycles | 8,856 cycles | 8,856 cycles |
 | frequency update after the last pilot | <= 28 cycles | 23 cycles, as release 1.3 | 23 cycles | 23 cycles (bench `loop`) | 23 cycles | asserted within 28 in every run |
-| setup, slow corner with 5% OCV | WNS >= 0 | +1.411 ns (TNS 0) | +0.244 ns (TNS 0) | +0.492 ns (TNS 0) | +1.024 ns (TNS 0) | +1.365 ns |
-| hold, slow and fast corners | >= 0 | +0.280 ns slow, +0.092 ns fast | +0.333 ns slow, +0.096 ns fast | +0.333 ns slow, +0.096 ns fast | +0.329 ns slow, +0.099 ns fast | +0.329, +0.097 ns |
-| symbol input, 3.1 ns budget | >= 0 | +2.549 ns setup, +0.249 ns hold | +1.671 ns setup, +0.162 ns hold | +1.671 ns setup, +0.161 ns hold | +2.982 ns setup, +0.189 ns hold | +2.984, +0.189 ns |
-| demapper output, 4.3 ns budget | >= 0 | +2.239 ns setup, +0.252 ns hold | +1.349 ns setup, +0.258 ns hold | +1.349 ns setup, +0.258 ns hold | +2.876 ns setup, +0.242 ns hold | +2.874, +0.242 ns |
-| register port in, 10 ns budget | >= 0 | +13.366 ns setup, +0.306 ns hold | +13.830 ns setup, +0.099 ns hold | +13.830 ns setup, +0.099 ns hold | +14.063 ns setup, +0.107 ns hold | +14.063, +0.107 ns |
-| register port out, 10 ns budget | >= 0 | +13.679 ns setup, +0.195 ns hold | +13.826 ns setup, +0.183 ns hold | +13.826 ns setup, +0.183 ns hold | +14.040 ns setup, +0.152 ns hold | +14.040, +0.152 ns |
+| setup, slow corner with 5% OCV | WNS >= 0 | +1.385 ns (TNS 0) | +0.244 ns (TNS 0) | +0.492 ns (TNS 0) | +1.024 ns (TNS 0) | +1.365 ns |
+| hold, slow and fast corners | >= 0 | +0.282 ns slow, +0.098 ns fast | +0.333 ns slow, +0.096 ns fast | +0.333 ns slow, +0.096 ns fast | +0.329 ns slow, +0.099 ns fast | +0.329, +0.097 ns |
+| symbol input, 3.1 ns budget | >= 0 | +2.734 ns setup, +0.150 ns hold | +1.671 ns setup, +0.162 ns hold | +1.671 ns setup, +0.161 ns hold | +2.982 ns setup, +0.189 ns hold | +2.984, +0.189 ns |
+| demapper output, 4.3 ns budget | >= 0 | +2.528 ns setup, +0.284 ns hold | +1.349 ns setup, +0.258 ns hold | +1.349 ns setup, +0.258 ns hold | +2.876 ns setup, +0.242 ns hold | +2.874, +0.242 ns |
+| register port in, 10 ns budget | >= 0 | +13.401 ns setup, +0.299 ns hold | +13.830 ns setup, +0.099 ns hold | +13.830 ns setup, +0.099 ns hold | +14.063 ns setup, +0.107 ns hold | +14.063, +0.107 ns |
+| register port out, 10 ns budget | >= 0 | +13.887 ns setup, +0.161 ns hold | +13.826 ns setup, +0.183 ns hold | +13.826 ns setup, +0.183 ns hold | +14.040 ns setup, +0.152 ns hold | +14.040, +0.152 ns |
 | port register skew | <= 0.5 ns beside macros | 0.313 ns | 0.126 ns | 0.126 ns | 0.084 ns (0.049 ns functional) | 0.086 ns |
-| outline | 1.6:1, 53% at the start, fixed at RTL freeze | release 1.1's, with its pins (frozen check); 53.1% at the start | release 1.2's, every cell in place (frozen check with base layers) | release 1.1's, with its pins (frozen check); 53.6% at the start | 2,391.36 x 1,496.88 um core, die 3,753,195 um2 | same |
-| core clock insertion delay | <= 2.7 ns | 2.346 ns latest sink | 2.366 ns latest sink | 2.366 ns latest sink | 2.119 ns latest sink | 2.097 ns |
-| idle standard-cell power | <= 15% of full load | 12.3% (4.52 of 36.83 mW, typical) | 11.7% (8.00 of 68.32 mW, typical) | 11.7% (8.00 of 68.28 mW, typical) | 10.9% (6.03 of 55.08 mW, typical) | 10.8% (5.95 of 55.13 mW) |
-| hold buffers | < 8% of cell area | 0.83% (676 cells) | 0.60% (588 cells) | 0.60% (588 cells) | 0.67% (651 cells) | 0.62% (600 cells) |
-| static IR drop | <= 3% per rail | 0.080% | 0.119% | 0.119% | 0.082% | 0.083% |
+| outline | 1.6:1, 53% at the start, fixed at RTL freeze | release 1.1's, with its pins (frozen check); 53.2% at the start | release 1.2's, every cell in place (frozen check with base layers) | release 1.1's, with its pins (frozen check); 53.6% at the start | 2,391.36 x 1,496.88 um core, die 3,753,195 um2 | same |
+| core clock insertion delay | <= 2.7 ns | 2.315 ns latest sink | 2.366 ns latest sink | 2.366 ns latest sink | 2.119 ns latest sink | 2.097 ns |
+| idle standard-cell power | <= 15% of full load | 11.8% (4.33 of 36.65 mW, typical) | 11.7% (8.00 of 68.32 mW, typical) | 11.7% (8.00 of 68.28 mW, typical) | 10.9% (6.03 of 55.08 mW, typical) | 10.8% (5.95 of 55.13 mW) |
+| hold buffers | < 8% of cell area | 0.87% (715 cells) | 0.60% (588 cells) | 0.60% (588 cells) | 0.67% (651 cells) | 0.62% (600 cells) |
+| static IR drop | <= 3% per rail | 0.079% | 0.119% | 0.119% | 0.082% | 0.083% |
 | DRC, LVS | clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean |
 | unlisted cells | 0 | 0 in every netlist and the routed database | 0 in every netlist and the routed database | 0 in every netlist and the routed database | 0 in every netlist and the routed database | 0 |
-| power on the workload | at most 45.0 mW (release 1.4's goal) | 37.85 mW (release 1.1: 56.17 mW) | 69.65 mW | 69.6 mW | 56.17 mW | within 0.2 mW of release 1.1 |
-| size | about 32,000 instances (early estimate) | 42,105 standard cells and 8 SRAMs synthesized, 50,907 and 8 routed | 44,587 standard cells and 8 SRAMs synthesized, 53,325 and 8 routed (release 1.2's cells) | 44,420 standard cells and 8 SRAMs synthesized, 53,325 and 8 routed | 41,747 and 8, 48,550 and 8 | 41,423 and 8, 48,274 and 8 |
+| power on the workload | at most 45.0 mW (release 1.4's goal) | 37.67 mW (release 1.1: 56.17 mW) | 69.65 mW | 69.6 mW | 56.17 mW | within 0.2 mW of release 1.1 |
+| size | about 32,000 instances (early estimate) | 42,319 standard cells and 8 SRAMs synthesized, 50,463 and 8 routed | 44,587 standard cells and 8 SRAMs synthesized, 53,325 and 8 routed (release 1.2's cells) | 44,420 standard cells and 8 SRAMs synthesized, 53,325 and 8 routed | 41,747 and 8, 48,550 and 8 | 41,423 and 8, 48,274 and 8 |
 
-Release 1.3's figures come from run 19's whole sign-off and `make
-metal-own-checks` on the same layout, and release 1.2's from run 16's whole
-sign-off of the grade's configuration and `make grade-own-checks`. Cell counts
+Release 1.4's figures come from run 23's whole sign-off and `make
+low-power-own-checks` and `make low-power-worst-paths` on the same layout,
+release 1.3's from run 19's whole sign-off and `make metal-own-checks`, and
+release 1.2's from run 16's whole sign-off of the grade's configuration and
+`make grade-own-checks`. Cell counts
 are of standard cells, with the eight SRAMs named beside them. The routed
 count of releases 1.2 and 1.3 includes the 570 spare cells, their 200 tie
 cells and 25 spare leaf buffers, and release 1.3's synthesized count is that
@@ -173,15 +180,15 @@ Each item holds for every release unless it names one.
 
 - Release 1.4 only: the equivalence checker proved synthesis's netlist equal
   to release 1.4's RTL, but on the routed netlist it ended INCONCLUSIVE after
-  its 3,600 s budget with 43 compare points undecided, in the CORDIC
+  its 3,600 s budget with 44 compare points undecided, in the CORDIC
   pipelines, whose stage registers now hold while their gate is closed.
   Sign-off's equiv check (the routed netlist against synthesis's) and its rtl
-  check (against the RTL) pass (run 22).
-- Release 1.4 only: 395 of the 737 leaf gate copies stand one stage below a
+  check (against the RTL) pass (run 23).
+- Release 1.4 only: 353 of the 729 leaf gate copies stand one stage below a
   leaf buffer, because the parent nets of the tree builder's leaves had no
   free load, where the plan puts every copy at the leaves' depth. The latest
-  sink is still 2.346 ns against 2.7 ns, and the clock pin slew at typical is
-  within sign-off's 150 ps, with little to spare (146 ps on the first layout).
+  sink is still 2.315 ns against 2.7 ns, and the clock pin slew at typical is
+  within sign-off's 150 ps, with little to spare (147.3 ps, run 23).
 - Release 1.4 only: `make signoff` now builds and signs off release 1.4 after
   the four earlier releases, but it still runs its steps in order, and no
   release run with `--release` from a clean clone has been made for the five
@@ -191,7 +198,21 @@ Each item holds for every release unless it names one.
   1.3 exactly, so no bench can catch it; the per-gate assertions catch only
   an enable that closes early. The mutant that inverts bit 12 of the slot
   buffer's priming count survives because it changes nothing at the pins
-  (run 22).
+  (runs 22 and 23).
+- Release 1.4 only: the core reset's assertion reaches the `reg_ack` register
+  and, as a clear, the acknowledge synchronizer between `reg_clk` edges. A
+  register that it meets inside its sampling window settles to either value
+  within the edge's budget, and either is safe, but no simulation can show
+  that case (design review, C6). With a `clk` period under about 4.2 ns,
+  outside every release, `reg_rdata` can load while the core rewrites the read
+  data after a very short core reset, with `reg_ack` low and the right value
+  loaded again before it rises (C2).
+- After a register port reset with `reg_req` held, the access that the held
+  level starts can raise `reg_ack` just as a master that had already seen the
+  earlier acknowledge raises its next request. The master then takes that
+  `reg_ack` as the answer to its new request, which is never performed. This
+  holds for every release and needs a rule for the master after a register
+  port reset, which the interface does not give (design review, C5).
 
 - The timing views hold for sharp edges at the block's pins. With sign-off's
   drivers at the pins they are up to 26 ps optimistic at the slow corner in
@@ -218,12 +239,17 @@ Each item holds for every release unless it names one.
   none can be told apart at the pins, and none changes what the interface
   defines there.
   - The acknowledge synchronizer's first stage is not cleared while the core is
-    in reset. With a request held through a core reset, `reg_ack` then rises one
-    `reg_clk` edge sooner for some phases of the two clocks, but never before
-    the access is performed and always with the same read data. With the
-    release swept over a `reg_clk` period in 0.5 ns steps, both raise it on the
-    fifth or sixth rising edge after `rst_n` rises, and the interface gives no
-    tighter bound.
+    in reset (drawn in releases 1.0 to 1.3 and in run 22, not in run 23).
+    With a request held through a core reset, `reg_ack` then rises one
+    `reg_clk` edge sooner for some phases of the two clocks. In release 1.4 it
+    still never rises before the access is performed after the reset, and
+    always with the same read data, because the core reset's own synchronizer
+    on `reg_clk` holds it low until the second edge after the core's release.
+    Releases 1.0 to 1.3 lack that synchronizer, and there even the unmutated
+    RTL can raise `reg_ack` inside a core reset (`doc/release.rst`). With the
+    release swept over a `reg_clk` period in 0.5 ns steps, both raise it on
+    the fifth or sixth rising edge after `rst_n` rises (run 10), and the
+    interface gives no tighter bound.
   - `peak_valid` has no reset. It is reloaded from the peak decision on every
     `clk` edge, the decision is 0 while the reset holds the correlator's valid
     flags low, and the core reset synchronizer holds the core in reset for at
@@ -378,8 +404,8 @@ configuration's lock, design and bench checks, and compares release 1.2's
 RTL with release 1.3's, with its bad inputs. For release 1.4 it applies its
 patch, runs the configuration's lock, design and bench checks, compares
 release 1.3's RTL with release 1.4's on every case stream with its bad
-inputs, and runs the bad inputs of the power breakdown, the register activity
-and the gating estimate. `.ci/run` runs the steps three at a time (`make -k
+inputs, runs the bad inputs of the power breakdown, the register activity
+and the gating estimate, and runs `make low-power-register-port`. `.ci/run` runs the steps three at a time (`make -k
 -j 3 ci`), each naming the steps whose results it reads, with thread counts
 pinned to stay within 15 cores. On a clean clone with an empty home folder it
 took 12.6 minutes on commit 335bdf7, while a sign-off held most of the
@@ -432,7 +458,9 @@ machine's cores (11.4 minutes on commit eaf9815 before release 1.4).
     make low-power-breakdown     power by class and unit of releases 1.1 and 1.4 (doc/power_breakdown.rst)
     make low-power-activity      how often each register group changes in the workload, in build/activity
     make low-power-estimate      the estimated saving of each planned clock gate (doc/gating_estimate.rst)
-    make low-power-scan-fault    the scan shift check failing with one leaf gate's test enable cut
+    make low-power-scan-fault    the scan shift check failing with one leaf gate's test enables cut
+    make low-power-register-port the register port's unit bench with a core reset swept over each access,
+                                 and failing on a copy whose reg_ack ignores the core reset's own synchronizer
     signoff run signoff/carrier_recovery_lp.toml -j 8   release 1.4's whole sign-off
     make signoff                 all of the above for the five releases from a clean checkout, in order
 
