@@ -1004,10 +1004,12 @@ access acknowledged with a value from before a core reset).
        request. That master takes the ``reg_ack`` as the answer to its new
        request, which is never performed.
      - medium
-     - Not mended: it needs a rule for the master after a register port
-       reset, a change of the interface outside this release. Listed among
-       the open items of the README.
-     - The reviewer's directed case, failing alike on releases 1.3 and 1.4
+     - No RTL change. The interface gives the master's rule: a ``reg_req``
+       still high after the release starts a new access, which a ``reg_ack``
+       seen before the reset does not answer, so the master lowers
+       ``reg_req`` before the release unless it wants that access.
+     - The reviewer's directed case, with ``reg_req`` held through the
+       release, alike on releases 1.3 and 1.4
    * - C6
      - With C2's fix, the acknowledge synchronizer's second stage samples the
        core reset's assertion through its clear, and its output feeds the

@@ -142,10 +142,12 @@ The request level crosses into the core through a synchronizer, the address and
 data are crossed as qualified data held by the handshake, and the acknowledge
 returns through a synchronizer. At the nominal clocks an access takes 6
 ``reg_clk`` cycles, counted from the ``reg_clk`` edge after which ``reg_req`` is
-high to the edge that raises ``reg_ack``. A late acknowledge synchronizer adds
-one, and a late request synchronizer at most one. A write takes effect, and a
-read takes its value, on the core edge on which the core performs the access,
-one ``clk`` cycle plus two to three ``reg_clk`` cycles before ``reg_ack`` rises.
+high, or from the second rising edge of ``reg_clk`` after ``reg_rst_n`` rises if
+that is later, to the edge that raises ``reg_ack``. A late acknowledge
+synchronizer adds one, and a late request synchronizer at most one. A write
+takes effect, and a read takes its value, on the core edge on which the core
+performs the access, one ``clk`` cycle plus two to three ``reg_clk`` cycles
+before ``reg_ack`` rises.
 A write of ``NCO_FREQ`` reaches ``F`` one ``clk`` cycle later.
 
 ``reg_ack`` and ``reg_rdata`` are synchronous to ``reg_clk`` in every case, a core
@@ -316,8 +318,9 @@ A reset of one domain alone in the middle of an access ends as follows.
   leaves reset, the request, if still raised, is performed once and
   acknowledged. A write is therefore applied after the reset, never lost
   silently, and a read returns the value from after the reset. If the core had
-  performed a read before the reset, ``reg_rdata`` may take that value on the
-  edge where ``reg_ack`` would have risen, while ``reg_ack`` stays low.
+  performed the access before the reset, ``reg_rdata`` may take its read data
+  (0 for a write) on the edge where ``reg_ack`` would have risen, while
+  ``reg_ack`` stays low.
 * Core reset after ``reg_ack`` rose: ``reg_ack`` falls on the third rising edge
   of ``reg_clk`` after ``rst_n`` falls, as the bench measures with the reset 1 ns
   before and 1 ns after an edge (``ack_reset`` run). A synchronizer that resolves
@@ -334,7 +337,10 @@ A reset of one domain alone in the middle of an access ends as follows.
   captured address and data, before any access started after the reset, or not
   at all. The master cannot tell which, and repeats the access after the reset.
 * Front-end reset after ``reg_ack`` rose: ``reg_ack`` falls at once. The access has
-  been performed exactly once.
+  been performed exactly once. A ``reg_req`` still high after the release starts
+  a new access with the lines then on the pins, which a ``reg_ack`` seen before
+  the reset does not answer, so the master lowers ``reg_req`` before the release
+  unless it wants that access.
 
 The first access after either reset behaves as any other, including one whose
 ``reg_req`` rises in the first ``reg_clk`` cycle after ``reg_rst_n`` is released,

@@ -135,7 +135,7 @@ reason = "held by the handshake from the request until the acknowledge is seen l
 scheme = "qualified"
 from = ["u_register_port.read_data"]
 to = ["u_register_port.reg_rdata"]
-reason = "held by the core from the access until its acknowledge falls, and taken only while the synchronized acknowledge is high, which the core reset clears at once. With a clk period above about 4.2 ns, six clk cycles outlast a reg_clk period, so no load meets the core rewriting it after a short core reset"
+reason = "held by the core from the access until its acknowledge falls, and taken only while the synchronized acknowledge is high, which the core reset clears on the first reg_clk edge after its assertion, so that a load on that edge takes the core's value from before the reset. With a clk period above about 4.2 ns, six clk cycles outlast a reg_clk period, so no load meets the core rewriting it after a short core reset"
 
 # bench checks of the second review of the plan, on release 1.4's design
 [[fault]]

@@ -207,12 +207,12 @@ Each item holds for every release unless it names one.
   outside every release, `reg_rdata` can load while the core rewrites the read
   data after a very short core reset, with `reg_ack` low and the right value
   loaded again before it rises (C2).
-- After a register port reset with `reg_req` held, the access that the held
-  level starts can raise `reg_ack` just as a master that had already seen the
-  earlier acknowledge raises its next request. The master then takes that
-  `reg_ack` as the answer to its new request, which is never performed. This
-  holds for every release and needs a rule for the master after a register
-  port reset, which the interface does not give (design review, C5).
+- After a register port reset, a `reg_req` still high starts a new access
+  with the lines then on the pins, which a `reg_ack` seen before the reset
+  does not answer. In every release the master must therefore lower `reg_req`
+  before the release unless it wants that access, as the interface's Resets
+  section states. A master that breaks this rule can take that access's
+  `reg_ack` as the answer to its next request (design review, C5).
 
 - The timing views hold for sharp edges at the block's pins. With sign-off's
   drivers at the pins they are up to 26 ps optimistic at the slow corner in
