@@ -405,11 +405,12 @@ RTL with release 1.3's, with its bad inputs. For release 1.4 it applies its
 patch, runs the configuration's lock, design and bench checks, compares
 release 1.3's RTL with release 1.4's on every case stream with its bad
 inputs, runs the bad inputs of the power breakdown, the register activity
-and the gating estimate, and runs `make low-power-register-port`. `.ci/run` runs the steps three at a time (`make -k
--j 3 ci`), each naming the steps whose results it reads, with thread counts
-pinned to stay within 15 cores. On a clean clone with an empty home folder it
-took 7.4 minutes on commit defedc2, and 12.6 minutes on commit 335bdf7 while a
-sign-off held most of the machine's cores.
+and the gating estimate, and runs `make low-power-register-port`. `.ci/run`
+runs the steps three at a time (`make -k -j 3 ci`), each naming the steps whose
+results it reads, with thread counts pinned to stay within 15 cores. On a
+clean clone with an empty home folder it took 4.3 minutes on commit 985ae7d,
+and 12.6 minutes on commit 335bdf7 while a sign-off held most of the
+machine's cores.
 
     make unit                    every unit bench against the model, logs in build/unit
     make unit-faults             each unit bench failing on its bad input
