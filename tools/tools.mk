@@ -51,6 +51,25 @@ define equiv_run
 	  tail -3 run.log; exit $$status; }
 endef
 
+# equivalence of a netlist with another netlist that a job above proved equal
+# to the RTL. Both are read as cells of the libraries, and the reference's box
+# file gives the SRAM's ports.
+# $(1) proved netlist, $(2) netlist, $(3) job folder of the proved netlist, $(4) job folder
+EQUIV_NETLIST_SCRIPTS = tools/equiv_netlist.yaml.in tools/drop_outputs.py tools/tools.mk
+
+define equiv_netlist_run
+	rm -rf $(4)/in $(4)/report.json $(4)/eqcheck.log
+	mkdir -p $(4)/in
+	cp $(3)/in/ref.v.boxes $(4)/in/ref.v.boxes
+	python3 tools/drop_outputs.py $(1) $(4)/in/golden.v --top $(TOP) --port scan_out
+	python3 tools/drop_outputs.py $(2) $(4)/in/net.v --top $(TOP) --port scan_out
+	sed -e "s|@TOP@|$(TOP)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" \
+	  -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))|" \
+	  tools/equiv_netlist.yaml.in > $(4)/job.yaml
+	cd "$$(realpath $(4))" && { $(EQUIV) --config job.yaml > run.log 2>&1 && status=0 || status=$$?; \
+	  tail -3 run.log; exit $$status; }
+endef
+
 space := $(subst ,, )
 comma := ,
 
