@@ -31,7 +31,7 @@ include flow/layout.mk
 include checks.mk
 include unit.mk
 
-.PHONY: help cells synth check-cells check-cells-fault equiv equiv-fault check-docs check-docs-fault ci signoff FORCE
+.PHONY: help cells synth check-cells check-cells-fault equiv equiv-fault equiv-netlist-fault check-docs check-docs-fault ci signoff FORCE
 
 help:
 	@echo "make cells              approved cell list from the kit ($(CELLS_DIR))"
@@ -125,12 +125,26 @@ EQUIV_NAME ?= synth
 EQUIV_JOB := $(EQUIV_DIR)/$(EQUIV_NAME)
 
 $(EQUIV_JOB)/inputs.sha: $(EQUIV_NETLIST) $(SYNTH_DIR)/$(TOP).v FORCE
-	$(call stamp,$(EQUIV_NETLIST) $(DESIGN) $(RTL_FILES) $(SYNTH_DIR)/stages/ladder.txt $(EQUIV_SCRIPTS) $(SYNTH_LIBS),$(TOOL_VERSIONS) $(RTL_INCLUDES))
+	$(call stamp,$(EQUIV_NETLIST) $(SYNTH_DIR)/$(TOP).v $(DESIGN) $(RTL_FILES) $(SYNTH_DIR)/stages/ladder.txt \
+	  $(EQUIV_SCRIPTS) $(EQUIV_NETLIST_SCRIPTS) $(SYNTH_LIBS),$(TOOL_VERSIONS) $(RTL_INCLUDES) through synthesis $(EQUIV_THROUGH_SYNTH))
 
+# With EQUIV_THROUGH_SYNTH=1 the netlist is proved equal to synthesis's
+# netlist, after the synth job has proved that one equal to the RTL, and the
+# two proofs together prove the netlist equal to the RTL. Release 1.4's routed
+# netlist is proved this way, because a direct job does not end within the
+# budget on it.
+ifeq ($(EQUIV_THROUGH_SYNTH),1)
+$(EQUIV_JOB)/passed: $(EQUIV_JOB)/inputs.sha
+	rm -f $@
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(SYNTH_DIR)/$(TOP).v EQUIV_NAME=synth EQUIV_THROUGH_SYNTH=
+	$(call equiv_netlist_run,$(SYNTH_DIR)/$(TOP).v,$(EQUIV_NETLIST),$(EQUIV_DIR)/synth,$(EQUIV_JOB))
+	touch $@
+else
 $(EQUIV_JOB)/passed: $(EQUIV_JOB)/inputs.sha
 	rm -f $@
 	$(call equiv_run,$(EQUIV_NETLIST),$(EQUIV_JOB))
 	touch $@
+endif
 
 equiv: $(EQUIV_JOB)/passed
 
@@ -146,6 +160,18 @@ equiv-fault: $(SYNTH_DIR)/$(TOP).v
 	fi
 	grep -q 'NOT-EQUIVALENT (exit 1)' $(EQUIV_DIR)/fault/run.log
 	@echo "equivalence fails on the swapped gate, as it must"
+
+# The same swapped gate must make the proof against synthesis's netlist fail.
+equiv-netlist-fault: $(SYNTH_DIR)/$(TOP).v
+	mkdir -p $(EQUIV_DIR)
+	sed '0,/sg13g2_nand2_1 \\u_register_port\./s//sg13g2_nor2_1 \\u_register_port./' $< > $(EQUIV_DIR)/netlist_fault.v
+	if cmp -s $< $(EQUIV_DIR)/netlist_fault.v; then echo "no gate to swap in $<"; exit 1; fi
+	if $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(EQUIV_DIR)/netlist_fault.v EQUIV_NAME=netlist_fault \
+	  EQUIV_THROUGH_SYNTH=1; then \
+	  echo "the proof against synthesis's netlist passed a netlist with a swapped gate"; exit 1; \
+	fi
+	grep -q 'NOT-EQUIVALENT (exit 1)' $(EQUIV_DIR)/netlist_fault/run.log
+	@echo "equivalence with synthesis's netlist fails on the swapped gate, as it must"
 
 # documents
 DOC_FOLDERS := doc runs
@@ -252,6 +278,7 @@ ci-placed-equiv:
 
 ci-equiv-fault:
 	$(MAKE) --no-print-directory equiv-fault
+	$(MAKE) --no-print-directory equiv-netlist-fault
 	$(ci_passed)
 
 ci-early:

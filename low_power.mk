@@ -121,7 +121,7 @@ low-power-layout: low-power-root
 # release 1.4's netlists against its RTL
 low-power-equiv: low-power-layout
 	$(LOW_POWER_ROOT_MAKE) equiv EQUIV_NAME=synth
-	$(LOW_POWER_ROOT_MAKE) equiv EQUIV_NETLIST=build/layout/final.v EQUIV_NAME=final
+	$(LOW_POWER_ROOT_MAKE) equiv EQUIV_NETLIST=build/layout/final.v EQUIV_NAME=final EQUIV_THROUGH_SYNTH=1
 
 low-power-unit: low-power-root
 	$(LOW_POWER_ROOT_MAKE) unit
