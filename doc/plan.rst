@@ -1594,5 +1594,7 @@ Verification of release 1.4
 * The unit benches pass on release 1.4's sources, frame timing's with the four
   window cases that release 1.3 left without a test. Mutants and coverage meet
   the same bars, and a survivor in new logic gets a better test.
-* The equivalence checker proves the routed netlist equal to release 1.4's
-  RTL, and sign-off's equiv and rtl checks pass.
+* The equivalence checker proves synthesis's netlist equal to release 1.4's
+  RTL and the routed netlist equal to synthesis's netlist, which together
+  prove the routed netlist equal to the RTL, and sign-off's equiv and rtl
+  checks pass.

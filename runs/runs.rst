@@ -251,3 +251,13 @@ grade's period, run 17 both periods, and the others 8.695 ns.
      - 0
      - 42,319 synthesized, 50,463 routed
      - 786,559
+   * - 24 make signoff of the five releases, clean clone
+     - tree of 166bb56
+     - SIGNOFF PASS for the five configurations, default bars
+     - +1.365 (1.0), +1.024 (1.1), +0.492 (1.2), +0.244 (1.3), +1.385 (1.4)
+     - 0
+     - +0.097, +0.099, +0.096, +0.096, +0.098 (fast corner)
+     - 0
+     - 0
+     - 48,274, 48,550, 53,325, 53,325, 50,463 placed
+     - 760,197, 764,673, 802,460, 802,460, 786,559
