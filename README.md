@@ -403,7 +403,7 @@ inputs, runs the bad inputs of the power breakdown, the register activity
 and the gating estimate, and runs `make low-power-register-port`. `.ci/run`
 runs the steps three at a time (`make -k -j 3 ci`), each naming the steps whose
 results it reads, with thread counts pinned to stay within 15 cores. On a
-clean clone with an empty home folder it took 4.3 minutes on commit 985ae7d,
+clean clone with an empty home folder it took 7.6 minutes on commit e9ac041,
 and 12.6 minutes on commit 335bdf7 while a sign-off held most of the
 machine's cores.
 
